@@ -1,0 +1,306 @@
+Phase loops
+-----------
+
+Each channel is a digital PLL whose front end is a phasemeter in a cluster
+near the channel's beat pad. The loop engine visits one channel every 8 core
+cycles. It gathers the channel's I/Q snapshot, measures the residual phase with
+a vectoring CORDIC, closes the DPLL by loading a new NCO frequency word and runs
+the piston PI filter that gives the channel's actuator word. The reference model
+``model/cbc_loop.py`` implements every rule of this chapter bit for bit, and
+``python3 -m model.cbc_loop`` runs its self-test.
+
+Time is counted in core cycles. ``sweep_position`` is the engine's 8-bit counter,
+which runs 0 to 255 continuously from core reset. Cycle *v* of a sweep is the
+cycle in which the counter holds *v*, and edge *v* is the rising edge that
+starts it. Channel *k* owns the slot 8\ *k* to 8\ *k* + 7. Its engine cycle *c*
+is edge 8\ *k* + 8 + *c* (modulo 256).
+
+Number formats
+~~~~~~~~~~~~~~
+
+Phases and frequencies are fractions of a turn in two's complement, so they
+wrap without overflow.
+
+==================== ==== =============================== ====================
+Quantity             Bits Unit                            Source
+==================== ==== =============================== ====================
+NCO phase *P*        24   2^-24 turn                      phasemeter
+Frequency word *F*   24   2^-24 turn per cycle            engine, ``ref_freq``
+I, Q                 14   signed sample sum               phasemeter
+Residual *d*         16   2^-16 turn, signed              CORDIC
+Piston phase *w*     16   2^-16 turn                      engine
+Unwrapped piston *U* 24   2^-16 turn, signed (±128 turns) loop state
+Reference phase *R*  32   2^-32 turn                      engine
+Common frequency *C* 24   2^-32 turn per slot, signed     engine
+Setpoint, offset     16   2^-16 turn, signed              ``u_profile``
+Perturbation *a*     16   2^-16 turn, unsigned            SPGD
+Piston error *e*     18   2^-16 turn, signed, saturated   engine
+Actuator word        16   offset binary, 0x8000 = zero    engine
+==================== ==== =============================== ====================
+
+Phasemeter
+~~~~~~~~~~
+
+The beat pin passes a two-flop synchronizer. Its output in cycle *t* is
+*b(t)*, the pin as sampled at edge *t* - 1, and *s(t)* = +1 when *b(t)* = 1,
+else -1. The NCO advances every cycle, *P(t+1)* = *P(t)* + *F(t)*, where *F(t)*
+is the frequency register in cycle *t*.
+
+The reference waveform is a 32-entry table on the top five phase bits
+*p* = *P*\ [23:19]. With *h(i)* = 31, 30, 27, 24, 20, 15, 9, 3 for
+*i* = 0 to 7, which is round(31 cos(π(*i* + 0.5)/16)), the cosine and sine
+entries are those of the angle 2π(*p* + 0.5)/32:
+
+=============== ==================== ====================
+*p*\ [4:3]      cos(*p*)             sin(*p*)
+=============== ==================== ====================
+0               *h(i)*               *h(7 - i)*
+1               -*h(7 - i)*          *h(i)*
+2               -*h(i)*              -*h(7 - i)*
+3               *h(7 - i)*           -*h(i)*
+=============== ==================== ====================
+
+where *i* = *p*\ [2:0]. Each cycle contributes *s(t)* cos(*p(t)*) to I and
+-*s(t)* sin(*p(t)*) to Q, so that the angle of (I, Q) is the beat's phase less
+the NCO's. The register ``window_slots`` gives the window length 8\ *n* with
+*n* = ``window_slots`` for 1 to 32; the values 0 and 33 to 63 select *n* = 32.
+The window of channel *k* holds the contributions of cycles 8\ *k* - 8\ *n* to
+8\ *k* - 1. Its sums enter the snapshot register at edge 8\ *k* + 1, and the
+cluster's gather register takes the snapshot at engine cycle 0. A full-length
+window sums at most 256 x 31 = 7,936 in magnitude, which fits the 14-bit
+accumulators (8,191).
+
+While ``run`` is clear every NCO's phase and frequency word are held at zero.
+The hold reaches the phasemeters two cycles after ``run`` changes, through the
+engine's and the cluster's registers, which is the same path a frequency word
+takes, so a word issued just before ``run`` fell is never loaded.
+
+Clusters
+~~~~~~~~
+
+A cluster holds the phasemeters of one pad edge. It registers ``sweep_position``
+once and derives from it each channel's window marks and the gather select.
+The gather bus is {I, Q} (28 bits). The scatter bus is {valid, channel[4:0],
+*F*\ [23:0]} (30 bits), and the cluster registers it once before the addressed
+phasemeter's frequency register loads. For the loop monitor, the cluster that
+holds channel ``monitor_channel`` raises ``monitor_gather`` in engine cycle 0,
+while its gather register holds that channel's fresh snapshot, and
+``monitor_load`` in cycle 17, after that channel's frequency register has
+loaded. Their distance is the correction latency.
+
+Residual
+~~~~~~~~
+
+The CORDIC takes (I, Q), writes them as 18-bit values *x* = 4I, *y* = 4Q and
+turns the vector into the right half plane: when I < 0 it negates *x* and *y*
+and starts the angle *z* at 0x8000, else at 0. Six steps follow, each of two
+iterations with shifts *i* = 2\ *s* and *j* = 2\ *s* + 1 for step *s* = 0 to 5.
+With *u* = +1 when *y* ≥ 0, else -1, the first iteration gives
+*x'* = *x* + *u* (*y* >>> *i*) and *y'* = *y* - *u* (*x* >>> *i*). With *v* = +1
+when *y'* ≥ 0, else -1, the second gives
+
+    *x''* = *x'* + *v* ((*y* >>> *j*) - *u* (*x* >>> (*i* + *j*))),
+    *y''* = *y'* - *v* ((*x* >>> *j*) + *u* (*y* >>> (*i* + *j*))),
+
+where the terms in brackets stand for *y'* >>> *j* and *x'* >>> *j*, taken from
+the step's inputs so that no shifter follows an adder within the cycle. All
+values are 18-bit two's complement. The angle becomes *z* + *u* *A(i)* +
+*v* *A(j)*, with *A(i)* = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10,
+5 (atan 2^-*i* in units of 2^-16 turn). The residual *d* is the final *z*, a
+16-bit angle that wraps at one turn. The model's self-test finds the angle
+within 13.6 (2^-16 turn) of the exact one over 2,000 random full-scale vectors,
+and the error grows as the window sums shrink.
+
+DPLL
+~~~~
+
+With *kp* = ``dpll_kp`` and *ki* = ``dpll_ki`` (unsigned), the engine forms the
+products *kp*·*d* and *ki*·*d*. The integrator *G* (32 bits, 2^-32 turn per
+cycle) becomes *G'* = sat32(*G* + ((*ki*·*d*) >>> 8)). The new word is
+
+    *F'* = ((``ref_freq`` << 8) + ((*kp*·*d*) >>> 8) + 128 + *G'*)[31:8]
+
+taken modulo 2^32 before the bit selection. Here >>> is an arithmetic shift
+that rounds towards minus infinity and satn saturates to *n* bits. With
+*kp* = 0x4000 and *ki* = 0x0400 the loop has a double pole at 0.875 per sweep.
+
+NCO phase model
+~~~~~~~~~~~~~~~
+
+The DPLL moves the beat's phase into the NCO, so the engine keeps each NCO's
+phase *M* in the cycle 8\ *k*, one cycle after its window's last contribution.
+The new word loads at engine cycle 17, that is 25 cycles after 8\ *k*, so the
+NCO runs 25 cycles on the previous word *F* and 231 on the new word *F'*:
+
+    *M'* = *M* + 25 *F* + 231 *F'* (modulo 2^24).
+
+The engine computes it as *M* + 256 *F'* + 25 (*F* - *F'*).
+
+Piston loop
+~~~~~~~~~~~
+
+The piston phase is the model plus the residual less the reference phase of the
+channel's slot, *w* = *M*\ [23:8] + *d* - *R*\ [31:16] (modulo 2^16). It is
+unwrapped against the stored *U*: *U'* = *U* + sext(*w* - *U*\ [15:0]), with the
+difference taken as a signed 16-bit value. With the profile's setpoint and
+offset, the raw error is *r* = setpoint + offset - *U'* (25 bits). With
+``perturb_active`` the SPGD adds +\ *a* to the setpoint of each built channel
+whose ``perturb_sign`` bit is 0 and -\ *a* where it is 1, so
+*e* = sat18(*r* ± *a*). The filter uses the profile's gains *kp*, *ki*
+(unsigned) and its integrator *H* (32 bits):
+
+    *H'* = sat32(*H* + *ki*·*e*),
+    *o* = sat16(((*kp*·*e*) >>> 12) + (*H'* >>> 16)),
+
+and the actuator word is *o* + 0x8000 (modulo 2^16). A larger word must move the
+beat's phase forward. With an actuator of 8 turns over its range (2^-13 turn per
+step), *kp* = 512 corrects the whole error in one sweep, and *ki* = 8192 does the
+same through the integrator. ``trace_phase_error`` is sat16(*e*).
+
+Common reference
+~~~~~~~~~~~~~~~~
+
+The reference *R* advances by (``ref_freq`` << 11) + *C* in every slot, which is
+256 times the reference frequency per sweep, and the channel of the slot uses
+the value before the advance. A frequency shifter that is off from its
+programmed value would make every piston phase ramp together and drive every
+actuator to its end. The engine therefore corrects *R* and *C* once per sweep
+from the mean error of the locked channels, so the piston filters see only
+differences between channels.
+
+A channel's lock count rises by one, up to 16, in every sweep in which
+\|\ *d*\ \| ≤ ``lock_threshold`` and returns to 0 otherwise. The channel is
+locked when the count is 16, and ``locked_mask`` shows this. A one-bit beat
+sampled at 140 MHz leaves a residual noise of several hundred (2^-16 turn). The
+model's self-test sees up to 731 in its last sweep at a 10.37 MHz beat and sets
+the threshold to 0x1000.
+
+For the locked channels of a round (channels 0 to 31 in order), the engine adds *r* into a sum
+*S* and counts them in *N*. After channel 31, if *N* > 0, the mean is
+*m* = *S* >>> ceil(log2 *N*), and
+
+    *R* ← *R* - *m*·2^14 (modulo 2^32),  *C* ← sat24(*C* - *m*·2^5).
+
+This is a type-2 loop with gains 1/4 and 1/64 per sweep and a double pole at
+0.875. A constant frequency offset therefore leaves no steady common error, and
+a 100 Hz offset at the 546.9 kHz sweep rate takes *C* to about 24,500. The
+power-of-two mean scales both gains by *N*/2^ceil(log2 *N*), which is between
+0.53 and 1, and the poles stay inside the unit circle. *C* resolves 0.004 Hz
+and reaches ±34 kHz.
+
+Start and stop
+~~~~~~~~~~~~~~
+
+While ``run`` is clear the engine makes no engine access to either memory,
+loads no frequency word, writes nothing to the DAC FIFO and holds *R*, *C*,
+*S*, *N*, ``locked_mask`` and its round state at zero. A slot runs only if
+``run`` is set at its engine cycle 0 and stays set, and a fall of ``run``
+abandons the slots in progress. The first slot of each channel after ``run``
+rises is a start: the engine uses zero for *M*, *F*, *U* and the lock count,
+which are then exact, because the NCO holds zero until the slot's own word
+loads. The integrators keep their stored values, which the host may preset.
+The first window after a start holds contributions from before the start, and
+if ``run`` was clear for less than one window these include cycles in which the
+NCO still ran, so that first residual depends on the history before the stop.
+Unbuilt channels keep their slots but make no access, load nothing, are never
+locked and give the actuator word 0x8000.
+
+The engine writes the DAC FIFO every second round. Entry *j* (channels 8\ *j*
+to 8\ *j* + 7) is written at engine cycle 21 of channel 8\ *j* + 7. Only rounds
+that ran from channel 0 with ``run`` set count, and the first such round after
+a start writes, so each set holds one round's words in index order 0 to 3.
+
+Cycle table
+~~~~~~~~~~~
+
+====== ============================================================
+Cycle  Step
+====== ============================================================
+0      Snapshot loaded into the cluster's gather register
+1      Engine gather register
+2      Quadrant pre-rotation
+3 to 8 CORDIC, two iterations per cycle
+9      Residual *d* registered
+10, 11 *kp*·*d* and *ki*·*d* enter the multiplier
+12, 13 DPLL products; base sum of ``ref_freq``, proportional term and rounding
+14     DPLL integrator *G'*, lock count
+15     Frequency word *F'* in the engine's scatter register
+16     Scatter register in the cluster
+17     NCO frequency register loads
+====== ============================================================
+
+The correction latency is 17 cycles against the limit of 24, which leaves 7 for
+register stages that placement may need. The piston path runs alongside: *w* at
+10, the difference at 11, *U'* at 12, *r* at 13, *e* at 14, the piston products
+enter the multiplier at 15 and 16, *H'* at 19 and the actuator word at 20. The
+four products of a slot therefore enter the multiplier on four different cycles
+of the slot, and channels never compete for it.
+The mean correction of *R* and *C* takes effect at cycle 17 of channel 31, one
+cycle before channel 0 of the next round reads *R*.
+
+Memory schedule
+~~~~~~~~~~~~~~~
+
+Each single-port memory gives every requester a fixed cycle in the slot. The
+table lists the slot offset (``sweep_position`` mod 8) of the cycle in which a
+request is presented, and the channel it is for, with *m* the current slot. Read
+data is valid two cycles later.
+
+====== ===================================== ===============================
+Offset ``u_loop_state``                      ``u_profile``
+====== ===================================== ===============================
+0      engine reads word 2 of *m* - 3        engine reads setpoint of *m*
+1      idle                                  idle
+2      engine writes word 0 of *m* - 3       engine reads word of *m* - 2
+3      engine reads word 1 of *m* - 2        idle
+4      engine writes word 1 of *m* - 3       host
+5      engine writes word 2 of *m* - 3       idle
+6      host                                  setpoint write of *m* (SPGD)
+7      engine reads word 0 of *m* - 1        idle
+====== ===================================== ===============================
+
+The profile word is that of ``profile_select``. In a sweep with
+``setpoint_update`` set, the engine reads the setpoint of the slot's channel at
+offset 0, adds ``setpoint_step`` as sampled at offset 5 and writes the sum back
+at offset 6 with the bit mask 0x000000000000FFFF. ``perturb_*`` are sampled at
+offset 4 of slot *k* + 2 for channel *k*.
+
+A host request waits for its memory's offset, and ``engine_host_done`` rises
+with the read data two cycles later, at most 10 cycles after the request. A
+host write to a word in the middle of an engine read-modify-write wins: the
+engine's write of that word is dropped, so the memory keeps the host's value.
+On ``u_loop_state`` this applies to words 0 and 1 of channel *m* - 2, which
+the engine has read and not yet written when the host writes at offset 6. On
+``u_profile`` it applies to the setpoint write of channel *m*, read at offset 0
+and written at offset 6 around the host's offset 4. A host write that lands before the
+engine's read is the value the engine reads and updates in that slot, and one
+that lands after the engine's write stays until the channel's next slot. While
+``run`` is set the engine rewrites words 0 to 2 of every built channel once per
+sweep, so a host write there acts as a preset for the next slot.
+
+Loop state
+~~~~~~~~~~
+
+``u_loop_state`` holds three words per channel at address 8\ *k* + *w*. Words
+3 to 7 are not used by the engine.
+
+==== =============== =========================== ===================
+Word Bits 63:40      Bits 39:16                  Bits 15:0
+==== =============== =========================== ===================
+0    *M*             *U*                         zero
+==== =============== =========================== ===================
+
+==== ============================ =============== ===================
+Word Bits 63:32                   Bits 31:8       Bits 7:0
+==== ============================ =============== ===================
+1    DPLL integrator *G*          frequency *F*   lock count
+==== ============================ =============== ===================
+
+==== ============================ =============== ===================
+Word Bits 63:32                   Bits 31:16      Bits 15:0
+==== ============================ =============== ===================
+2    piston integrator *H*        actuator word   sat16(*e*)
+==== ============================ =============== ===================
+
+Three reads, three writes and one host cycle fill seven of the eight cycles of
+a slot.

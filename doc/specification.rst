@@ -1,0 +1,854 @@
+##############
+Cordonbleu-CBC
+##############
+
+Cordonbleu-CBC is a 32-channel phase controller for coherent beam combining of fiber amplifiers, built as one
+chip in IHP SG13G2 with a ring of 68 pads. Off-chip comparators square each amplifier's heterodyne beat note,
+and the chip measures the phase of each beat with a digital PLL. A loop engine visits one channel every 8
+cycles of the 140 MHz core clock, so a sweep of all 32 channels takes 256 cycles (1.829 us, a sweep rate of
+546.9 kHz). In each visit the engine closes the channel's DPLL and runs a piston PI filter that drives the
+channel's optical phase to its setpoint. Every second sweep the actuator words of all 32 channels leave
+through a FIFO on eight serial DAC lanes. A gradient search engine dithers the setpoints, reads the far-field
+power in the bucket from a serial ADC and moves the setpoints up the gradient. A host reaches the registers,
+the memories, the traces and the memory BIST through an SPI port.
+
+This document is the reference manual of the whole chip: its units, clocks and modes, test structure,
+floorplan, power grid and the budgets that tie them together. What is seen at the ports and registers is
+specified in the Interface document, which this manual refers to and does not repeat.
+
+Design
+======
+
+Data flow
+---------
+
+The 32 beat inputs enter on three pad edges, and the phasemeters of each edge form a cluster beside their
+pads: channels 0 to 11 in the west cluster, 12 to 23 in the south cluster and 24 to 31 in the north cluster.
+Each phasemeter synchronizes its beat, runs a 24-bit NCO and correlates the beat against the NCO's cosine and
+sine over a programmable window. At the end of the window the sums enter a 28-bit snapshot register.
+
+The loop engine sits in the middle of the core. In channel k's slot it takes the snapshot through its cluster's
+gather multiplexer and register (one 28-bit gather bus per cluster), measures the residual phase with a
+vectoring CORDIC, and runs the DPLL filter on the shared multiplier. The new frequency word returns to the
+cluster on a 30-bit scatter bus (frequency word, channel number and valid) and loads the NCO. The engine also
+keeps a model of each NCO's phase, forms the piston phase from it, runs the piston PI filter, and writes the
+actuator words into the DAC FIFO. Loop state and the eight beam profiles live in two 256 x 64 macros beside
+the engine.
+
+The gradient search engine draws pseudo-random perturbation signs, which the engine adds to the setpoints. It
+receives the far-field metric from the ADC receiver, keeps 32 iterations of gradient history per channel in
+four 256 x 32 macros and hands the engine one setpoint step per channel and iteration. The trace unit writes
+the metric and the monitored channel's phase error into two 256 x 16 two-port macros, which the SPI front end
+reads on its own clock.
+
+The DAC FIFO carries each set of 32 actuator words from the core clock into the DAC clock, and the lanes send
+them as 24-bit frames. The SPI front end passes host requests into the core domain, where the register file
+serves registers and forwards memory requests to the owner of each macro. The test access unit holds the test
+instruction register, which starts and reads the memory BIST controller.
+
+Units
+-----
+
+Every unit is one module in one file. ``CHANNELS`` is the sizing parameter of ``cbc_core`` (24 to 32, default
+32). Unbuilt channels are the highest-numbered ones. Their beat inputs are tied off inside the core, their
+slots stay in the schedule and do nothing, and their gather inputs read zero. The clock column gives the
+shift-group clock (0 to 3) of each unit's flops, as described under Test.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 50 16 16
+
+   * - Module
+     - Function
+     - Clock
+     - Estimated cells
+   * - ``cbc_chip``
+     - Pad ring of 68 pads and ``cbc_core`` (``u_core``)
+     - none
+     - 0
+   * - ``cbc_core``
+     - Units, their wiring, the three clusters and the scan-out multiplexers on ``dac_data``
+     - none
+     - in the units
+   * - ``cbc_phasemeter``
+     - Synchronizer, 24-bit NCO, I/Q accumulators over the window, 28-bit snapshot, 24-bit frequency word
+     - group c mod 4 for channel c
+     - 32 x 480
+   * - ``cbc_pm_cluster``
+     - Phasemeters of one pad edge, gather multiplexer and register, scatter register
+     - west 0, south 1, north 2
+     - 3 x 400
+   * - ``cbc_loop_engine``
+     - Slot sequencer, gather and scatter, NCO phase model, DPLL and piston PI, common reference, memory
+       schedule, DAC FIFO writes
+     - 0
+     - 3,500
+   * - ``cbc_cordic``
+     - Vectoring CORDIC, 12 iterations at 2 per cycle, quadrant pre-rotation
+     - 1
+     - 1,200
+   * - ``cbc_multiplier``
+     - Shared signed 18 x 18 multiplier, 3 stages, one product per cycle
+     - 1
+     - 1,300
+   * - ``cbc_spgd``
+     - Perturbation signs, metric differencing, gradient history, average of the last four gradients,
+       setpoint step
+     - 2
+     - 2,500
+   * - ``cbc_adc_rx``
+     - 16-bit serial ADC receiver
+     - adc, core side on 3
+     - 250
+   * - ``cbc_dac_fifo``
+     - Four-entry asynchronous FIFO with Gray pointers, one reset unit for both sides
+     - write side 3, read side dac
+     - 1,000
+   * - ``cbc_dac_lanes``
+     - Eight serializers, frame and load strobes
+     - dac
+     - 800
+   * - ``cbc_spi_slave``
+     - SPI mode 0 front end, held request word, trace port B reads
+     - spi
+     - 400
+   * - ``cbc_regs``
+     - Register file, interrupt, run bit, soft resets, host request bus, loop monitor
+     - 3
+     - 1,800
+   * - ``cbc_test_access``
+     - Test instruction register reached through SPI, BIST commands and status
+     - 3
+     - 300
+   * - ``cbc_trace``
+     - Metric and phase-error trace writes on port A
+     - 2
+     - 300
+   * - ``cbc_mbist``
+     - March C- controller, one comparator per macro, two passes of four macros
+     - 3
+     - 2,000
+   * - ``cbc_clocks``
+     - Shift-group clock gates, stagger counter, ADC clock divider, test clock multiplexers, trace port B
+       clock multiplexers
+     - root
+     - 60
+   * - ``cbc_resets``
+     - Reset synchronizers per domain and their test bypass
+     - per domain
+     - 60
+   * - ``cbc_sram_1p64``, ``cbc_sram_1p32``, ``cbc_sram_2p16``
+     - Macro wrappers with the read data register at the macro's pins
+     - the macro's group
+     - in the owners
+   * - ``cbc_clock_gate``, ``cbc_clock_mux``, ``cbc_sync``
+     - Wrappers of ``sg13g2_slgcp_1``, a two-input clock multiplexer and two-flop synchronizers
+     - the user's
+     - in the users
+
+The estimate is 32,030 logic cells with 32 channels, about half of them in the phasemeters. The first
+synthesis replaces it with the count of logic cells (buffers and ties excluded) by unit, and ``CHANNELS`` is
+then set to the value within 24 to 32 whose count comes nearest 32,000. That run's record in ``runs/`` gives
+both counts.
+
+Loop, gradient search and memories
+==================================
+
+The three chapters below specify the phasemeters and the loop engine, the gradient search engine, and the
+memories with their BIST. The reference model and the testbench are written from them.
+
+.. include:: chapters/loop.rst
+
+.. include:: chapters/spgd.rst
+
+.. include:: chapters/memories.rst
+
+Budgets across units
+====================
+
+Loop latency
+------------
+
+The correction latency is counted from the edge on which a channel's snapshot enters its cluster's gather
+register (engine cycle 0) to the edge on which that channel's NCO frequency register loads. The limit is 24
+core cycles. The cycle table of the phase loops chapter reaches the load at cycle 17, so 7 cycles remain for
+register stages that placement may call for on the gather and scatter buses. The longest run is the north
+cluster's, about 1.8 mm from the cluster's far corner through the bus channel to the engine's east mouth (see
+Bus channels). A repeated route of that length takes well under one cycle, so each bus needs at most one
+extra stage in each direction. The bench measures the latency at the ports through the loop monitor registers
+and prints it as ``FIGURE correction_latency``, and two consecutive gather timestamps give
+``FIGURE sweep_cycles`` (limit 256).
+
+DAC frames and FIFO
+-------------------
+
+A set carries the 32 actuator words as four frames on each of the eight lanes. A frame is 24 bits at 50 MHz
+(480 ns), so the four frames alone take 1.92 us. With ``dac_sync_n`` high for two cycles between frames and the
+load pulse after the last one, the Interface document gives 104 ``clk_dac`` cycles (2.08 us) per set. The
+engine writes one set every second sweep, that is every 512 core cycles (3.657 us).
+
+.. list-table:: DAC set rate
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Quantity
+     - Cycles of ``clk_dac``
+     - us
+   * - Interval between sets (2 x 256 core cycles)
+     - 182.8
+     - 3.657
+   * - One set on the lanes (4 frames of 24 bits, gaps and load pulse)
+     - 104
+     - 2.080
+   * - Idle time of the lanes per set
+     - 78.8
+     - 1.577
+
+The lanes are busy 57% of the time. The engine writes entry j of a set at engine cycle 21 of channel
+8j + 7, so the four entries arrive 64 core cycles (457 ns) apart, a little faster than the lanes send a
+frame (26 cycles of ``clk_dac``, 520 ns). In steady state the FIFO therefore holds at most two entries, and it
+is empty about 2 us before the next set's index 0 arrives. The rule that accepts a set at its index 0 only if
+all four entries fit thus never drops a set while ``clk_dac`` runs at 50 MHz. A set takes 104 cycles of
+``clk_dac``, so the lanes keep pace down to a ``clk_dac`` of 28.4 MHz. The pointer synchronizers add two
+``clk_dac`` cycles before the first frame of a set and two core cycles before the write side sees a freed
+entry, which these margins cover many times over.
+
+SPI read timing
+---------------
+
+A read of a single-port macro makes the longest path from the host's request to the read data. Without a
+dummy byte, the request would cross into the core in up to 3 core cycles (two synchronizer stages and a
+late first stage), wait up to 7 cycles for the host's fixed cycle of the macro's slot, and take 2 cycles
+for the read, 12 cycles or 86 ns in all, against one bit period of 50 ns at 20 MHz. Every read frame
+therefore carries a dummy byte between address and data, which gives the core eight bit periods (400 ns at
+20 MHz) from the request at bit 24 to the launch of the first data bit at bit 32. The Interface document
+(section Read timing) tables the worst case at 221 ns with an owner's reply of 24 cycles, and at 279 ns when
+the register file ends an unanswered access after 32 cycles, which leaves at least 121 ns. At a slower SCK the
+dummy byte only grows. Trace reads stay in the SPI clock domain and take two bit periods.
+
+Clocks and modes
+================
+
+Clocks
+------
+
+Six clocks are defined in the constraints. ``clk_dac`` and ``spi_sck`` are asynchronous to ``clk_core``, and
+every crossing between them goes through a synchronizer or the DAC FIFO. ``adc_clk`` is generated from the
+core clock, so its paths to and from the core domain are timed as synchronous paths. Budgets count from each
+clock's pad.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 34 12 20 22
+
+   * - SDC name
+     - Source
+     - Period (ns)
+     - Setup / hold uncertainty (ns)
+     - Modes
+   * - ``clk_core``
+     - port ``clk_core``
+     - 7.142
+     - 0.2 / 0.05
+     - func, mbist
+   * - ``clk_test``
+     - port ``clk_core``
+     - 25.0
+     - 0.2 / 0.05
+     - shift, capture
+   * - ``clk_dac``
+     - port ``clk_dac``
+     - 20.0
+     - 0.6 / 0.05
+     - func, mbist
+   * - ``spi_sck``
+     - port ``spi_sck``
+     - 50.0
+     - 1.5 / 0.05
+     - func, mbist
+   * - ``adc_clk``
+     - generated at the output of the ADC clock multiplexer in ``cbc_clocks``, ``clk_core`` divided by 8
+     - 57.136
+     - 0.2 / 0.05
+     - func, mbist
+   * - ``adc_sck``
+     - generated at port ``adc_sck``, forwarded from ``adc_clk``
+     - 57.136
+     - 0.2 / 0.05
+     - func, mbist
+
+The ADC divider is a 3-bit counter on the group 3 clock. Its top bit passes the ADC clock multiplexer, whose
+output is the ``adc_clk`` source, so the generated clock starts at a cell output and never at a register.
+The ADC port is timed on ``adc_sck`` at the boundary, with 23 ns input and output delay.
+
+The input pad is not symmetric. At the slow corner ``sg13g2_IOPadIn`` passes a rising edge in 0.13 ns and a
+falling edge in 0.70 ns, so the high phase of every clock is about 0.55 ns longer inside the core than at the
+pin. Only paths that use the falling edge see this, such as the lockup latches, and the static timing
+includes it because both edges are propagated.
+
+Each clock domain has its own reset, asserted asynchronously by ``rst_n`` and released through a synchronizer
+on the domain's clock. What each reset clears, its minimum length and the soft resets of the core datapath and
+the dac domain are given in the Interface document (section Resets). In test mode the synchronizers are
+bypassed, so ``rst_n`` drives every reset directly.
+
+Modes
+-----
+
+The chip has four timing modes, each with its own SDC.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Mode
+     - Operation
+     - Clocks
+   * - func
+     - Normal operation at 140 MHz
+     - ``clk_core``, ``clk_dac``, ``spi_sck``, ``adc_clk``, ``adc_sck``
+   * - shift
+     - Scan load and unload at the 40 MHz test clock, one shift group per test-clock edge
+     - ``clk_test`` on every flop through the shift-group gates
+   * - capture
+     - One capture edge of all four groups together
+     - ``clk_test``
+   * - mbist
+     - March C- on the macros at 140 MHz, started through SPI
+     - as in func, with the trace port B clock on the core clock
+
+Case analysis fixes the static signals of each mode. In test mode (``test_mode`` high) the multiplexers in
+``cbc_clocks`` put the dac, spi and adc domains on the group 3 clock, so those flops shift and capture like
+every other flop.
+
+.. list-table:: Case analysis
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Signal
+     - func
+     - shift
+     - capture
+     - mbist
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 0
+     - 1
+     - timed, 10 ns
+     - 0
+   * - Trace port B clock multiplexer selects
+     - 0 (SPI clock)
+     - 1 (group 2 clock)
+     - 1 (group 2 clock)
+     - 1 (group 2 clock)
+   * - BIST enables of the macros (``A_BIST_EN``, ``B_BIST_EN``)
+     - not held
+     - not held
+     - not held
+     - 1
+
+Scan enable in capture
+----------------------
+
+``scan_en`` is held only in shift, func and mbist. In capture it is an input with 10 ns input delay on
+``clk_test``, so the shift-to-capture change is timed to the scan enable pin of every scan flop and to the
+test enable of every functional clock gate. A capture pattern lowers ``scan_en`` after the last shift edge and
+raises it after the capture edge. The setup check leaves the scan enable tree 25 - 10 - 0.2 = 14.8 ns less the
+clock insertion at the flop, which is ample. The hold check is the harder one. ``scan_en`` may change at the
+pad as early as the clock edge (minimum delay 0 ns), and the clock reaches the flops about 1.9 ns after the
+pad (see Clock insertion), so the scan enable tree to each flop must be slower than the clock tree to that
+flop. The repair adds delay at the root of the scan enable tree, where one buffer serves every flop, and not
+at its leaves. The capture-mode timing run reports these paths at both corners.
+
+Trace port B clock
+------------------
+
+The trace macros' port B is read on the SPI clock in function and is tested by BIST on the core clock. The
+kit's Liberty times read data only from ``B_CLK``, so ``B_CLK`` and ``B_BIST_CLK`` both take the output of one
+clock multiplexer per trace macro (``u_trace_metric_mux`` and ``u_trace_phase_mux`` in ``cbc_clocks``). The
+select comes from the BIST controller, is 0 (SPI clock) in function and 1 (group 2 clock) during BIST, and
+changes only while that port is deselected with its BIST enable high, so a short pulse at the switch
+accesses nothing. The mbist SDC holds the selects at 1 and the BIST enables at 1, so the 5.1 ns port B read
+into the BIST comparator is timed at 140 MHz. The func SDC holds the selects at 0.
+
+In test mode each select is forced to 1 (the select is ORed with ``test_mode``). The select registers are scan
+flops, so without the force a shift would switch the port B clock between the group 3 and the group 2 clock
+at random. With the force, the port B read data register shifts with its macro in group 2, and the shift
+and capture SDCs hold the selects at 1.
+
+Clock insertion
+---------------
+
+The ``clk_core`` pad is at the middle of the south edge (core x about 780 um). Its trunk runs north to the
+four shift-group gates at about (780, 520) um, just south of the engine shelf, and each group's tree covers
+the whole core. The farthest register is about 2.4 mm from the pad (0.56 mm of trunk and 1.84 mm to the
+north-west or north-east corner). The limits are 3.5 ns of insertion from the pad and 0.6 ns of skew, in
+each mode.
+
+The trunk and the upper levels of the group trees are built by script on Metal4 and Metal5 at double width
+and double spacing, with ``sg13g2_buf_16`` stages about 1 mm apart. The estimate below reads the delay and
+transition tables of ``sg13g2_stdcell_slow_1p08V_125C.lib`` (``sg13g2_buf_16``, ``sg13g2_buf_8``,
+``sg13g2_buf_4``, ``sg13g2_slgcp_1`` and the input capacitance of ``sg13g2_sdfrbp_1``) and the ``p2c`` arc of
+``sg13g2_IOPadIn`` in ``sg13g2_io_slow_1p08V_3p0V_125C.lib``, for the rising edge. The wire is the flow's
+Metal4 figure of 0.63 ohm/um at minimum width, halved at double width to 0.32 ohm/um, with 0.20 fF/um
+assumed at double spacing. A 1 mm stage then costs 0.25 ns (0.20 ns in the buffer and 0.04 ns of wire),
+and its transition stays at 0.13 ns. The stock tree's wire model of 2.5 ohm/um would cost 0.5 ns/mm with the
+same buffers at their best spacing and 0.7 to 1.2 ns/mm with the small buffers that the tree builder uses.
+
+.. list-table:: Insertion delay of the farthest register, slow corner, rising edge
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Stage
+     - Budget (ns)
+     - Derived (ns)
+   * - Input pad, ``pad`` to ``p2c`` into a ``sg13g2_buf_16``
+     - 0.15
+     - 0.13
+   * - Trunk, 0.56 mm to the group gates
+     - 0.6 with the branches
+     - 0.17
+   * - Group gate ``sg13g2_slgcp_1`` into a ``sg13g2_buf_16``
+     - 0.75 with the functional gate
+     - 0.21
+   * - Branches, two 0.92 mm ``sg13g2_buf_16`` stages
+     - in the trunk line
+     - 0.46
+   * - Functional gate ``sg13g2_slgcp_1`` into ``sg13g2_buf_8`` loads
+     - in the group gate line
+     - 0.22
+   * - Four local levels at a fanout of 8 (three ``sg13g2_buf_8``, one ``sg13g2_buf_4`` into 8 flops)
+     - 1.0
+     - 0.65
+   * - Total
+     - 2.5
+     - 1.84
+
+With the 5% late derate the derived figure is 1.93 ns, which leaves 1.57 ns to the limit for detours around
+the macros and for the coupling that extraction adds. The budget of 2.5 ns is kept. The falling
+edge arrives about 0.5 ns later, because of the pad. The project's insertion and skew script measures both
+figures on the routed design with extracted parasitics in func, shift, capture and mbist, from the first
+clock tree on, and its run record replaces this estimate. The dac, spi and adc trees are small and local, and
+in test mode they hang off group 3 and are balanced to the group trees.
+
+Test
+====
+
+Scan chains and shift groups
+----------------------------
+
+Every flop is a scan flop on one of eight chains, except the two flops of the stagger counter. Chain k
+(0 to 7) takes scan-in from the core side of ``beat[k]``'s pad on the west edge and drives scan-out on
+``dac_data[k]``. In test mode ``cbc_core`` drives ``dac_data[k]`` from the scan-out buffer ``u_scan_out_<k>``,
+which the flow's stitch script connects to the chain's last flop after placement. Chains 2g and 2g+1 form
+shift group g, and every flop of a group is clocked from that group's gated clock.
+
+The four group clocks come from four ``sg13g2_slgcp_1`` gates near the root of ``clk_core``. A 2-bit stagger
+counter on the ungated root clock, reset by ``rst_n``, counts while ``test_mode`` and ``scan_en`` are both
+high. Gate g is enabled when the chip is not shifting or when the counter equals g. In shift each group
+therefore pulses on one test-clock edge in four, and no two groups pulse on the same edge. In capture and in
+function all four gates are enabled, so capture pulses every group together. The counter holds its value
+through capture, and its state after a load is set by the number of shift edges modulo 4, which the pattern
+generator models.
+
+Each flop shifts at 10 MHz, a quarter of the test clock. A chain of L flops is loaded and unloaded in 4L
+test-clock cycles, which is 100 us for chains of 1,000 flops.
+
+Balance rules:
+
+* Groups hold equal flop counts within 5%, and chains within a group and across groups are equal in length
+  within 1%.
+* Each group is spread over the whole core. Phasemeter channel c is in group c mod 4, and the other units are
+  assigned as in the Units table, with the assignment held as a parameter of ``cbc_core`` so the flop counts
+  can be balanced after synthesis.
+* Each macro and the registers at its pins are in one group.
+* No chain ends on the first stage of a synchronizer.
+* A chain that passes from one clock branch to another (another functional gate or another domain's
+  multiplexed clock) gets a lockup latch (``sg13g2_dllrq_1``) at the crossing. The latch is transparent while
+  the launching clock is low, so the captured bit is held for half a cycle beyond the launching edge and the
+  skew between the branches cannot cause a hold race.
+
+The project's chain script checks membership, lengths and group balance on the final netlist, and the scan
+simulation loads and unloads every chain with the groups staggered.
+
+Shift current
+-------------
+
+The shift groups bound the current that a scan load draws from the grid, which is the concern of the paper
+*Design and Optimization of Test Solutions for Core-based System-On-Chip Benchmark Circuits Using Genetic
+Algorithm*. Section I of that paper notes that power must be controlled during test because it can damage
+the part, and Section II describes scheduling tests in sessions so that the tests that run at the same time
+stay under a power limit. Here a session is one test-clock edge, and the four groups are the sessions of a
+fixed schedule that repeats every four edges.
+
+With N scan flops and a charge q drawn from the supply by one flop's shift (its clock pin and local clock
+wire, its output with a random-fill toggle probability of one half, and the logic it feeds), an unstaggered
+shift draws N q on every test-clock edge, all within the arrival spread of the clock tree. With four groups
+only N/4 flops switch on each edge, so the charge per edge is N q / 4, and with it the peak current, since
+the arrival spread of one group's tree is no wider than that of the whole tree. The average current falls
+by the same factor, because each flop shifts once in four edges. Because every group is spread over the
+whole core, every part of the grid sees a quarter of its own flops switch on each edge, and no region takes
+a full group's current.
+
+With the estimate of 8,000 flops and the typical figures of Power grid, q is 0.056 pC, so an unstaggered
+edge would draw 448 pC and a staggered edge draws 112 pC. Spread over the 0.6 ns skew window, that is about
+0.75 A against 0.19 A. The average power of a staggered shift at 40 MHz with random fill is 6.8 mW.
+
+Memory BIST and test access
+---------------------------
+
+Memory BIST runs March C- at 140 MHz in two passes of four macros (the gradient banks, then the other four),
+on both ports of the two-port macros. The sequence and the flags are given in the memories chapter. BIST is
+controlled through the test instruction register in ``cbc_test_access``, which the host writes and reads
+with ordinary SPI register frames. This is test control reached through a functional port, as in the paper
+*Remote SoC Test through Network Management and IEEE 1500*, where Section 2 places a proxy agent between a
+functional port and the cores' test wrappers and Section 4.2 maps each request of the port onto an
+instruction of the wrapper instruction register. Here the SPI front end and the register file play the part
+of the proxy, the test instruction register that of the wrapper instruction register, and the BIST status
+bits are returned as ordinary register reads.
+
+A BIST start is refused unless the run bit is clear, and a write that sets the run bit is refused while BIST
+is active or in its deselect cycles, so the engine never uses March patterns as data. The contents of the
+macros are lost after a run. The passes bound the macro current to that of four macros, and the BIST
+workload is measured by signoff's power and IR checks against the same limit as the two main workloads.
+
+Floorplan
+=========
+
+Core and die
+------------
+
+The core is square and sized for 50% utilization, counted as standard-cell area plus macro area over the
+core area less the 200 x 200 um keep-out. The macro area from the kit's LEF sizes is 0.499 mm2:
+
+.. list-table:: Macro sizes from the kit's LEF
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (mm2)
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - 784.48 x 118.78
+     - 0.186
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 4
+     - 416.64 x 118.78
+     - 0.198
+   * - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 2
+     - 419.95 x 136.97
+     - 0.115
+   * - Total
+     - 8
+     -
+     - 0.499
+
+With the estimate of 0.70 mm2 of cells (scan flops included), the core area is
+(0.70 + 0.50) / 0.5 + 0.04 = 2.44 mm2 and the side is 1,562 um. The floorplan below uses 1,560 um, which puts
+utilization at 50.1%. The flow's floorplan script computes the side again from the cell area of the first
+synthesis with every flop counted as its scan twin, and that run's record gives the measured figure, which
+replaces this one. The regions below are drawn for 1,560 um and scale with the measured side.
+
+The die adds the pad ring on each side: 40 um from the core to the pads for the core power ring, 180 um of
+pad, 70 um of bond pad and 70 um to the die edge for the seal ring. The die side is
+1,560 + 2 x (40 + 180 + 70 + 70) = 2,280 um. A margin of 35 um, which would give 2,270 um, is too narrow for
+the power ring derived under Power grid.
+
+Regions
+-------
+
+Coordinates are in um from the core's south-west corner. Every macro's pins lie on one long edge (the south
+edge in R0), so each macro is placed unrotated (R0) or mirrored about the x axis (MX) with its pins facing a
+logic channel. Its Metal4 supply pins then run north to south.
+
+.. list-table:: Regions of a 1,560 um core
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Region
+     - x
+     - y
+     - Contents
+   * - Keep-out
+     - 1,360 to 1,560
+     - 1,360 to 1,560
+     - The analog group's process monitor and temperature sensor. No rows, a placement blockage and routing
+       blockages on Metal1 to Metal5.
+   * - Engine shelf
+     - 290 to 1,074.5
+     - 560 to 1,040
+     - ``u_profile`` (MX) at y 560 to 678.8, engine, CORDIC and multiplier 679 to 921, ``u_loop_state`` (R0)
+       at 921 to 1,039.8
+   * - East column
+     - 1,140 to 1,560
+     - 40 to 1,320
+     - Three facing pairs: ``u_grad_bank0`` (MX) and ``u_grad_bank1`` (R0) around gradient channel A
+       (y 159 to 319), ``u_grad_bank2`` (MX) and ``u_grad_bank3`` (R0) around gradient channel B (597 to
+       757), ``u_trace_metric`` (MX) and ``u_trace_phase`` (R0) around the trace channel (1,053 to 1,183).
+       The gradient search logic sits in channels A and B, the trace writer in the trace channel.
+   * - West cluster, channels 0 to 11
+     - 0 to 290
+     - 0 to 1,040
+     - Beside the west beat pads
+   * - South cluster, channels 12 to 23
+     - 290 to 1,140
+     - 0 to 540
+     - Beside the south beat pads, on both sides of the clock trunk
+   * - North cluster, channels 24 to 31
+     - 0 to 1,140
+     - 1,040 to 1,560
+     - Beside the north beat pads
+   * - SPI, registers, test access, BIST control
+     - 1,140 to 1,360
+     - 1,320 to 1,560
+     - Under the SPI pads, beside the trace pair
+   * - DAC FIFO and lanes, ADC receiver
+     - 1,074.5 to 1,560
+     - channels of the east column
+     - Beside the east pads
+
+.. list-table:: Macro fit, 1,560 um core
+   :header-rows: 1
+   :widths: 20 10 30 40
+
+   * - Instance
+     - Orientation
+     - Placed at x, y (um)
+     - Fit
+   * - ``u_profile``
+     - MX
+     - 290.0 to 1,074.48, 560.0 to 678.78
+     - Fills the shelf width. The shelf ends at 1,074.5, so the bus channel is 65.5 um.
+   * - ``u_loop_state``
+     - R0
+     - 290.0 to 1,074.48, 921.0 to 1,039.78
+     - As ``u_profile``
+   * - ``u_grad_bank0``
+     - MX
+     - 1,140.0 to 1,556.64, 40.22 to 159.0
+     - 3.4 um spare in x, 0.2 um above the column's foot
+   * - ``u_grad_bank1``
+     - R0
+     - 1,140.0 to 1,556.64, 319.0 to 437.78
+     - 40.4 um to ``u_grad_bank2``
+   * - ``u_grad_bank2``
+     - MX
+     - 1,140.0 to 1,556.64, 478.22 to 597.0
+     -
+   * - ``u_grad_bank3``
+     - R0
+     - 1,140.0 to 1,556.64, 757.0 to 875.78
+     - 40.3 um to ``u_trace_metric``
+   * - ``u_trace_metric``
+     - MX
+     - 1,140.0 to 1,559.95, 916.03 to 1,053.0
+     - 0.05 um spare in x, so the column is as wide as this macro allows
+   * - ``u_trace_phase``
+     - R0
+     - 1,140.0 to 1,559.95, 1,183.0 to 1,319.97
+     - Ends 0.03 um below the column's top and 40 um south of the keep-out
+
+Every macro fits its region. The two 256 x 64 macros are 784.48 um wide, more than half the core, which is
+why they form a centre shelf and the other six macros an east column of facing pairs.
+
+Bus channels
+------------
+
+Each cluster sends one 28-bit gather bus to the engine and receives one 30-bit scatter bus, so only three
+buses of each kind cross the core, 174 wires in all. The engine's logic band (y 679 to 921) is closed to the
+north and south by the two 256 x 64 macros, which span the shelf's whole width and block Metal1 to Metal4, so
+no wire crosses them north to south. The band has two mouths. The west mouth at x 290 is 242 um tall and
+opens onto the west cluster. The east mouth at x 1,074.5 opens into the bus channel, the 65.5 um gap between
+the shelf and the east column, which is kept free of macros. The south cluster's buses run north through the
+channel from y 540 and the north cluster's run south through it from y 1,040, 58 wires each. In the channel
+they use the vertical layers Metal2 and Metal4, which have about 136 tracks each across its width. The engine's
+connections to the gradient search in channel B of the east column (setpoint steps and perturbation signs),
+to the DAC FIFO and to the host request bus cross the channel east to west on Metal3 and Metal5 over the
+band's 242 um height. Global routing of the placed design shows whether these tracks suffice, and its
+overflow is recorded in the run table.
+
+The east pads enter through the column's channels and gaps. Metal5 runs east to west and is free over the
+macros apart from their supply straps, so a pad net that meets a macro crosses it on Metal5. Four pads face
+the keep-out (``rst_n`` and ``irq`` on the north edge, ``adc_cs_n`` and ``adc_sdo`` on the east edge). Their
+nets run in the 40 um margin between core and pads to the nearest edge of the keep-out before they enter the
+core.
+
+Pad ring
+--------
+
+Each edge has 17 pads: 14 signal pads, one core VDD, one core VSS and one I/O supply pad, so each core rail has
+four pads. Signal pads are ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut16mA``, and the supply pads are
+``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. The pad order of each
+edge is tabled in the Interface document (section Ports). It runs west to east on the north and south edges
+and south to north on the east and west edges.
+
+Every pad is 80 um wide and 180 um deep. The centres are 96 um apart, and the first lies 13 um from the core's
+corner line, so the last lies 1,549 um along the edge and 11 um short of the far corner line. Each corner cell
+(``sg13g2_Corner``, 180 x 180 um) ends 40 um before the core's corner line, which leaves 13 um and 11 um to
+the end pads. Pad fillers close the gaps, and a 70 x 70 um bond pad sits outside each pad. The clock pad
+``clk_core`` is the ninth pad of the south edge, at core x 781 um.
+
+Power grid
+----------
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Static IR drop is limited to 2% per core rail at 1.25 times the power of the heavier workload, which is 1.6%
+of 1.2 V, or 19.2 mV per rail, at the workload's own power. The estimate below reads the kit's typical
+figures at 1.2 V and 25 C: the internal energies and pin capacitances of ``sg13g2_stdcell_typ_1p20V_25C.lib``
+(``sg13g2_sdfrbp_1`` for flops, ``sg13g2_nand2_1`` for logic) and the energy per access in the typical
+Liberty of each macro. It assumes 8,000 flops (a quarter of the cells), 2 fF of clock wire per flop, 13 fF on
+a flop output and 10 fF on a gate output, and a toggle rate of 0.2 per cycle in full lock. No clock gating is
+counted.
+
+.. list-table:: Power in full lock with gradient search, typical figures
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Part
+     - Basis
+     - Power (mW)
+   * - Clock of the flops
+     - 21 fJ in the flop's clock pin per cycle, 4.9 fF of pin and wire at 1.2 V, 2.5 fJ of tree buffers,
+       140 MHz
+     - 34.3
+   * - Flop outputs
+     - 36 fJ internal and 13 fF per toggle, rate 0.2
+     - 10.2
+   * - Logic, 24,000 cells
+     - 2.0 fJ internal and 10 fF per toggle, rate 0.2
+     - 6.2
+   * - Macros
+     - ``u_loop_state`` 6 and ``u_profile`` 2 accesses per slot at about 55 pJ, each gradient bank 1.25
+       accesses per slot at about 30 pJ, traces a few accesses per sweep
+     - 10.4
+   * - Total
+     -
+     - 61
+
+The full-lock workload draws about 61 mW (51 mA). Scan shift with random fill draws about 6.8 mW, because each
+flop shifts at 10 MHz. The second BIST pass draws about as much as full lock, because its four macros take
+25 mW and the clock of every flop still runs. signoff's power check on the bench's
+workload runs replaces these figures, and its IR check measures the drop on the routed grid for each
+workload and for BIST.
+
+The grid is sized for twice the estimate, 102 mA per rail, because the flop count and the activity are
+assumptions until the first synthesis and the workload run.
+
+Structure
+~~~~~~~~~
+
+The grid has a core ring on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides) joined to the four
+VDD and four VSS pads, a mesh of TopMetal1 vertical and TopMetal2 horizontal straps over the whole core,
+Metal1 rails on every row joined to the TopMetal1 straps by via stacks, and Metal5 straps over each macro that
+cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and are joined up to TopMetal1. ``VDD!`` and
+``VDDARRAY!`` both connect to VDD. Signals route on Metal1 to Metal5 only, so the TopMetal layers carry the
+grid alone.
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Layer and use
+     - Width (um)
+     - Pitch per net (um)
+     - Placement
+   * - TopMetal1 and TopMetal2 core ring
+     - 12
+     - one ring per net
+     - 4.5 um from the core, 4 um between VDD and VSS rings
+   * - TopMetal1 straps, vertical
+     - 4
+     - 100
+     - VDD at x = 82 + 100k (k = 0 to 14), VSS at x = 32 + 100k (k = 0 to 15), so a VDD and a VSS strap land in the bus
+       channel at x 1,082 and 1,132
+   * - TopMetal2 straps, horizontal
+     - 3
+     - 100
+     - VDD and VSS 50 um apart
+   * - Metal1 rails
+     - 0.44
+     - every row
+     - Follow the rows, joined to every TopMetal1 strap they cross
+   * - Metal5 over each macro
+     - 5
+     - two straps per net
+     - Four straps across the macro's width, VDD and VSS alternating 30 um apart
+
+The strap pitch is set by the floorplan. The rows in the bus channel between the engine shelf and the east
+column are cut off by macros on both sides for parts of their length, so they are fed only by straps that
+fall inside the 65.5 um channel. A pitch of 100 um per net with VDD and VSS 50 um apart, aligned as in the
+table, puts one strap of each net there with at least 5.5 um of clearance to the macros. Every other row
+segment between macros is longer than 100 um.
+
+Drop budget
+~~~~~~~~~~~
+
+The drop is taken in four parts. The ring and the mesh are modelled as a square core of side a held at the
+ring's potential on all four sides, with the current I drawn evenly over its area. The mesh then has its
+largest drop at the centre,
+
+    dV_mesh = 0.0737 x I x R_mesh,
+
+where 0.0737 is the peak of the solution of Poisson's equation with unit load on the unit square with zero
+boundary, and R_mesh is the larger of the two directions' sheet resistances, R_TM1 x s / w1 and
+R_TM2 x s / w2, for straps of width w at pitch s per net. The ring is fed by one pad at about the middle of each
+side, and the current leaves it evenly along its length, so each half side carries I/8 at the pad falling to
+zero at the corner,
+
+    dV_ring = I x R_ring x a / (32 x w_ring).
+
+A Metal1 rail fed from straps at pitch s on both sides, carrying a current i per um, drops
+
+    dV_rail = i x r_rail x s^2 / 8,
+
+and a via stack from Metal1 to TopMetal1 carries i x s. The sheet resistances are from the kit's technology
+LEF (``RESISTANCE RPERSQ``): TopMetal1 0.021, TopMetal2 0.0145, Metal5 0.103 and Metal1 0.135 ohm per
+square. The ring bound uses TopMetal1, the higher of the two.
+
+.. list-table:: Drop per rail at the design current of 102 mA
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Part
+     - Figures
+     - Drop (mV)
+   * - Ring
+     - w_ring = 12 um, a = 1,560 um, TopMetal1
+     - 8.70
+   * - Mesh
+     - R_mesh = max(0.021 x 100 / 4, 0.0145 x 100 / 3) = 0.525 ohm per square
+     - 3.95
+   * - Metal1 rails
+     - Twice the average cell current density, 3.78 um rows, 0.307 ohm/um, s = 100 um
+     - 0.13
+   * - Via stacks
+     - 34 uA per stack through about 10 ohm (nine cuts per level under a 4 um strap)
+     - 0.34
+   * - Macro straps and their TopVia1 arrays
+     - 13 mA into a 256 x 64 macro (its BIST current at twice the estimate) over two 5 um straps per net
+     - 0.49
+   * - Total
+     -
+     - 13.6
+
+The total of 13.6 mV is 71% of the 19.2 mV budget at twice the estimated power, and 6.8 mV (0.57% of 1.2 V)
+at the estimate. The widths come from the budget as follows. With the ring at 12 um, the widest that fits the
+40 um margin with the 4.5 um ring offset, 4 um between the rings and 7.5 um of clearance to the pads, the
+ring takes 8.7 mV, and the
+mesh may take 4.3 mV of the 13 mV given to ring and mesh, which needs R_mesh at or below 0.57 ohm per square.
+TopMetal1 then needs at least 3.7 um at 100 um and TopMetal2 at least 2.5 um, rounded up to 4 um and 3 um.
+The model holds the whole boundary at the ring's potential and spreads the load evenly, which the engine
+shelf's higher density and the four discrete pads violate, and the remaining 5.6 mV of the budget is kept
+for that. The ring carries at most 12.8 mA on a side, far below the TopMetal1 current density limit of
+15 mA per um of width.
+
+The flow's power grid script builds this grid, the CI floorplan check holds its layers, and signoff's IR check
+on the routed design gives the measured drop for each workload.
