@@ -344,7 +344,7 @@ module cbc_core #(
         .loop_state_write_data (loop_state_write_data),
         .loop_state_bit_mask   (loop_state_bit_mask),
         .loop_state_read_data  (loop_state_read_data),
-        .profile_select_port   (profile_select_macro),
+        .profile_memory_select (profile_select_macro),
         .profile_write         (profile_write),
         .profile_read          (profile_read),
         .profile_address       (profile_address),
