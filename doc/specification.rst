@@ -50,7 +50,7 @@ Units
 -----
 
 Every unit is one module in one file. ``CHANNELS`` is the sizing parameter of ``cbc_core`` (24 to 32, default
-32). Unbuilt channels are the highest-numbered ones. Their beat inputs are tied off inside the core, their
+24, set by the first synthesis). Unbuilt channels are the highest-numbered ones. Their beat inputs are tied off inside the core, their
 slots stay in the schedule and do nothing, and their gather inputs read zero. The clock column gives the
 shift-group clock (0 to 3) of each unit's flops, as described under Test.
 
@@ -148,8 +148,11 @@ shift-group clock (0 to 3) of each unit's flops, as described under Test.
 
 The estimate is 32,030 logic cells with 32 channels, about half of them in the phasemeters. The first
 synthesis replaces it with the count of logic cells (buffers and ties excluded) by unit, and ``CHANNELS`` is
-then set to the value within 24 to 32 whose count comes nearest 32,000. That run's record in ``runs/`` gives
-both counts.
+then set to the value within 24 to 32 whose count comes nearest 32,000. The first synthesis counted 38,426
+logic cells with 32 channels, 37,969 with 31, 36,387 with 28 and 34,133 with 24, about 535 a channel. The
+loop engine, the gradient search and the multiplier came out larger than estimated. ``CHANNELS`` is
+therefore 24, and the north cluster (channels 24 to 31) is not built. The record of the first synthesis in
+``runs/`` gives the counts by unit.
 
 Loop, gradient search and memories
 ==================================

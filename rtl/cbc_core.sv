@@ -1,5 +1,5 @@
 module cbc_core #(
-    parameter int CHANNELS = 32
+    parameter int CHANNELS = 24
 ) (
     input  logic [31:0] beat,
     input  logic        clk_core,
