@@ -1,0 +1,1395 @@
+module cbc_chip_tb;
+
+  // register map
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CONTROL = 16'h0001;
+  localparam logic [15:0] STATUS = 16'h0002;
+  localparam logic [15:0] IRQ_MASK = 16'h0003;
+  localparam logic [15:0] SOFT_RESET = 16'h0004;
+  localparam logic [15:0] WINDOW_SLOTS = 16'h0008;
+  localparam logic [15:0] REF_FREQ = 16'h0009;
+  localparam logic [15:0] DPLL_KP = 16'h000A;
+  localparam logic [15:0] DPLL_KI = 16'h000B;
+  localparam logic [15:0] LOCK_THRESHOLD = 16'h000C;
+  localparam logic [15:0] LOCKED = 16'h000D;
+  localparam logic [15:0] SPGD_GAIN = 16'h0010;
+  localparam logic [15:0] SPGD_AMPLITUDE = 16'h0011;
+  localparam logic [15:0] SPGD_SHIFT = 16'h0012;
+  localparam logic [15:0] SPGD_PHASE_SWEEPS = 16'h0013;
+  localparam logic [15:0] SPGD_SETTLE_SWEEPS = 16'h0014;
+  localparam logic [15:0] SPGD_SAMPLES = 16'h0015;
+  localparam logic [15:0] SPGD_STATUS = 16'h0016;
+  localparam logic [15:0] DAC_COMMAND = 16'h0018;
+  localparam logic [15:0] ADC_SAMPLE = 16'h0019;
+  localparam logic [15:0] MONITOR_CHANNEL = 16'h0020;
+  localparam logic [15:0] CYCLE_COUNT = 16'h0021;
+  localparam logic [15:0] MONITOR_GATHER = 16'h0022;
+  localparam logic [15:0] MONITOR_LOAD = 16'h0023;
+  localparam logic [15:0] TRACE_CONTROL = 16'h0028;
+  localparam logic [15:0] TRACE_POINTER = 16'h0029;
+  localparam logic [15:0] TEST_INSTRUCTION = 16'h0030;
+
+  // memory map
+  localparam logic [15:0] LOOP_STATE = 16'h1000;
+  localparam logic [15:0] PROFILE = 16'h1100;
+  localparam logic [15:0] GRADIENT_BANK = 16'h1200;
+  localparam logic [15:0] TRACE_METRIC = 16'h1600;
+  localparam logic [15:0] TRACE_PHASE = 16'h1700;
+
+  // status bits
+  localparam int FIFO_OVERFLOW = 0;
+  localparam int RUN_REFUSED = 1;
+  localparam int BIST_REFUSED = 2;
+  localparam int HOST_REFUSED = 3;
+  localparam int HOST_TIMEOUT = 4;
+  localparam int BIST_DONE = 5;
+  localparam int BIST_FAIL = 6;
+  localparam int RUN_LIVE = 16;
+  localparam int BIST_BUSY = 17;
+  localparam int CORE_RESET_ACTIVE = 18;
+  localparam int DAC_READY = 19;
+
+  localparam real BIT_NS = 50.0;
+  localparam int  SWEEP = 256;
+
+  logic        clk_core;
+  logic        clk_dac;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [31:0] beat;
+  logic [31:0] generated_beat;
+  logic [7:0]  scan_in;
+  logic        scan_drive;
+  logic        spi_sck;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  logic        spi_miso;
+  logic        irq;
+  logic [7:0]  dac_data;
+  logic        dac_sync_n;
+  logic        dac_ldac_n;
+  logic        adc_sck;
+  logic        adc_cnv;
+  logic        adc_cs_n;
+  logic        adc_sdo;
+
+  bench_clocks u_clocks (
+    .clk_core(clk_core),
+    .clk_dac(clk_dac),
+    .rst_n(rst_n)
+  );
+
+  spi_host u_spi (
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+  dac_receiver u_dac (
+    .clk_dac(clk_dac),
+    .dac_data(dac_data),
+    .dac_sync_n(dac_sync_n),
+    .dac_ldac_n(dac_ldac_n)
+  );
+
+  adc_converter u_adc (
+    .adc_sck(adc_sck),
+    .adc_cnv(adc_cnv),
+    .adc_cs_n(adc_cs_n),
+    .rst_n(rst_n),
+    .adc_sdo(adc_sdo)
+  );
+
+  beat_generator u_beats (
+    .clk_core(clk_core),
+    .beat(generated_beat)
+  );
+
+  bench_score u_score ();
+
+  // scan-in pads take the bench's fill in shift runs
+  assign beat = scan_drive ? {generated_beat[31:8], scan_in} : generated_beat;
+
+  cbc_chip dut (
+    .beat(beat),
+    .clk_core(clk_core),
+    .clk_dac(clk_dac),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .irq(irq),
+    .dac_data(dac_data),
+    .dac_sync_n(dac_sync_n),
+    .dac_ldac_n(dac_ldac_n),
+    .adc_sck(adc_sck),
+    .adc_cnv(adc_cnv),
+    .adc_cs_n(adc_cs_n),
+    .adc_sdo(adc_sdo)
+  );
+
+  string       test_name;
+  int          seed;
+  int unsigned random_state;
+  int          channels;
+  bit          plant_metric;
+  bit          metric_hold;
+  int          conversions_at_reset;
+  real         core_period_ns;
+
+  // bench random numbers, independent of the simulator's generator
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // plant: each load moves the beats, and the adc sees the far-field power
+  always @(u_dac.load_done) begin
+    for (int k = 0; k < 32; k++) begin
+      u_beats.apply_actuator(k, u_dac.output_word[k]);
+    end
+    if (plant_metric) begin
+      update_metric();
+    end
+  end
+
+  function automatic void update_metric();
+    real power;
+    power = u_beats.bucket_power(channels);
+    u_adc.input_code = (power >= 1.0) ? 16'hFFFF : 16'(int'(power * 65535.0));
+  endfunction
+
+  always @(posedge rst_n) begin
+    conversions_at_reset = u_adc.conversions;
+  end
+
+  // host access
+
+  task automatic write(input logic [15:0] address, input logic [63:0] data);
+    u_spi.write_word(address, data);
+  endtask
+
+  task automatic read(input logic [15:0] address, output logic [63:0] data);
+    u_spi.read_word(address, data);
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [63:0] expected, input logic [63:0] mask,
+                             input string name);
+    logic [63:0] data;
+    read(address, data);
+    u_score.check((data & mask) == (expected & mask), name,
+                  $sformatf("address 0x%04x read 0x%016x, expected 0x%016x under mask 0x%016x", address, data,
+                            expected, mask));
+  endtask
+
+  task automatic wait_ns(input real delay);
+    #(delay);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_sweeps(input int sweeps);
+    repeat (sweeps * SWEEP) @(posedge clk_core);
+  endtask
+
+  // chip reset and first contact
+  task automatic power_up();
+    logic [63:0] data;
+    test_mode = 0;
+    scan_en = 0;
+    u_clocks.rst_n = 0;
+    wait_ns(250.0);
+    if (test_name == "adc" || test_name == "resets") begin
+      check_idle_in_reset("outputs idle in the power-up reset");
+    end
+    wait_ns(50.0);
+    u_clocks.rst_n = 1;
+    wait_ns(200.0);
+    if (test_name != "adc" && test_name != "resets") begin
+      u_adc.clear_counts();
+    end
+    read(ID, data);
+    u_score.check(data[31:16] == 16'hCBC1 && data[7:0] == 8'h01, "id", $sformatf("ID reads 0x%08x", data[31:0]));
+    channels = int'(data[15:8]);
+    u_score.check(channels >= 24 && channels <= 32, "id channels", $sformatf("%0d built channels", channels));
+    if (channels < 1 || channels > 32) begin
+      channels = 32;
+    end
+  endtask
+
+  // every port is known
+  function automatic void check_outputs_known(input string name);
+    u_score.check(!$isunknown({spi_miso, irq, dac_data, dac_sync_n, dac_ldac_n, adc_sck, adc_cnv, adc_cs_n}), name,
+                  "an output is unknown");
+  endfunction
+
+  function automatic logic [63:0] profile_word(input int kp, input int ki, input int offset, input int setpoint);
+    return {16'(ki), 16'(kp), 16'(offset), 16'(setpoint)};
+  endfunction
+
+  // integrators preset: dpll integrator g, piston integrator h
+  task automatic preset_channel(input int k, input logic [31:0] dpll_integrator, input logic [31:0] piston_integrator);
+    write(LOOP_STATE + 16'(8 * k + 1), {dpll_integrator, 32'h0});
+    write(LOOP_STATE + 16'(8 * k + 2), {piston_integrator, 16'h8000, 16'h0});
+  endtask
+
+  // dpll registers and beats at the programmed frequency
+  task automatic program_loop(input int frequency_word, input int dpll_kp, input int dpll_ki, input int threshold);
+    write(WINDOW_SLOTS, 64'd32);
+    write(REF_FREQ, 64'(frequency_word));
+    write(DPLL_KP, 64'(dpll_kp));
+    write(DPLL_KI, 64'(dpll_ki));
+    write(LOCK_THRESHOLD, 64'(threshold));
+  endtask
+
+  function automatic real word_frequency(input int frequency_word, input real offset_hz);
+    return real'(frequency_word) / 16777216.0 / core_period_ns + offset_hz * 1.0e-9;
+  endfunction
+
+  task automatic start_beats(input int frequency_word);
+    u_beats.set_frequency(word_frequency(frequency_word, 0.0));
+    for (int k = 0; k < 32; k++) begin
+      u_beats.disturbance[k] = real'(random32() % 10000) / 10000.0;
+      u_beats.far_field_error[k] = real'(random32() % 10000) / 10000.0;
+    end
+    u_beats.enabled = 1;
+  endtask
+
+  // a set of frames must have been seen well formed since the counts were cleared
+  function automatic void check_dac_clean(input string name);
+    u_score.check(u_dac.errors() == 0, name,
+                  $sformatf("order breaks %0d, lane mismatches %0d, bad loads %0d, timing %0d, unknown %0d, data outside frames %0d",
+                            u_dac.index_order_breaks, u_dac.lane_mismatches, u_dac.load_errors, u_dac.timing_errors,
+                            u_dac.unknown_samples, u_dac.data_outside_frames));
+  endfunction
+
+  task automatic wait_loads(input int count, input real limit_ns, output bit seen);
+    int target;
+    real started;
+    target = u_dac.loads + count;
+    started = $realtime;
+    while (u_dac.loads < target && $realtime - started < limit_ns) begin
+      wait_ns(100.0);
+    end
+    seen = u_dac.loads >= target;
+  endtask
+
+  task automatic wait_status(input int bit_number, input logic value, input real limit_ns, output bit seen);
+    logic [63:0] data;
+    real started;
+    started = $realtime;
+    seen = 0;
+    while (!seen && $realtime - started < limit_ns) begin
+      read(STATUS, data);
+      seen = data[bit_number] == value;
+    end
+  endtask
+
+  // loop monitor figures; the two registers are read one after the other, so the
+  // load time is reduced modulo the measured sweep
+  task automatic loop_monitor(output int sweep_cycles, output int latency);
+    logic [63:0] gather;
+    logic [63:0] load;
+    read(MONITOR_GATHER, gather);
+    read(MONITOR_LOAD, load);
+    sweep_cycles = int'(16'(gather[15:0] - gather[31:16]));
+    latency = int'(16'(load[15:0] - gather[15:0]));
+    if (sweep_cycles > 0) begin
+      latency = latency % sweep_cycles;
+    end
+  endtask
+
+  task automatic wait_locked(input int limit_sweeps, output logic [31:0] locked_mask);
+    logic [63:0] data;
+    logic [31:0] wanted;
+    real started;
+    wanted = (channels >= 32) ? 32'hFFFFFFFF : ((32'h1 << channels) - 1);
+    started = $realtime;
+    locked_mask = '0;
+    while (locked_mask != wanted && $realtime - started < real'(limit_sweeps * SWEEP) * core_period_ns) begin
+      wait_sweeps(4);
+      read(LOCKED, data);
+      locked_mask = data[31:0];
+    end
+  endtask
+
+  function automatic logic [31:0] built_mask();
+    return (channels >= 32) ? 32'hFFFFFFFF : ((32'h1 << channels) - 1);
+  endfunction
+
+  // mean bucket power over a number of dac loads
+  task automatic average_power(input int loads, output real power);
+    real total;
+    total = 0.0;
+    for (int i = 0; i < loads; i++) begin
+      @(u_dac.load_done);
+      total = total + u_beats.bucket_power(channels);
+    end
+    power = total / real'(loads);
+  endtask
+
+  // largest phase error of the built channels against their setpoints, in turns,
+  // measured between channels so that the common phase drops out
+  function automatic real worst_relative_error(input int setpoints[32]);
+    real worst;
+    real error;
+    worst = 0.0;
+    for (int k = 1; k < channels; k++) begin
+      error = u_beats.relative_phase(k, 0) - real'(setpoints[k] - setpoints[0]) / 65536.0;
+      error = error - $floor(error + 0.5);
+      if (error < 0.0) begin
+        error = -error;
+      end
+      if (error > worst) begin
+        worst = error;
+      end
+    end
+    return worst;
+  endfunction
+
+  localparam int TEN_MHZ_WORD = 1198373;
+
+  // profiles, integrators and dpll for a closed loop on profile 0
+  task automatic set_up_loop(input int setpoints[32], input int piston_kp, input int piston_ki);
+    program_loop(TEN_MHZ_WORD, 16'h8000, 16'h1000, 16'h2000);
+    for (int k = 0; k < 32; k++) begin
+      write(PROFILE + 16'(k), profile_word(piston_kp, piston_ki, 0, setpoints[k]));
+      preset_channel(k, 32'h0, 32'h0);
+    end
+  endtask
+
+  task automatic test_workload();
+    int          setpoints[32];
+    logic [31:0] locked_mask;
+    logic [63:0] data;
+    int          sweep_cycles;
+    int          latency;
+    real         power_before;
+    real         power_after;
+    int          spgd_sweeps;
+    int          spgd_gain;
+    int          phase_sweeps;
+    u_score.watchdog_ns = 8.0e6;
+    power_up();
+    for (int k = 0; k < 32; k++) begin
+      setpoints[k] = 0;
+    end
+    set_up_loop(setpoints, 256, 1024);
+    spgd_gain = 1024;
+    phase_sweeps = 6;
+    write(SPGD_GAIN, 64'(spgd_gain));
+    write(SPGD_SHIFT, 64'd12);
+    write(SPGD_AMPLITUDE, 64'd1000);
+    write(SPGD_PHASE_SWEEPS, 64'(phase_sweeps));
+    write(SPGD_SETTLE_SWEEPS, 64'(phase_sweeps - 2));
+    write(SPGD_SAMPLES, 64'd0);
+    write(MONITOR_CHANNEL, 64'd5);
+    write(IRQ_MASK, 64'h7F);
+    start_beats(TEN_MHZ_WORD);
+    for (int k = 0; k < 32; k++) begin
+      u_beats.far_field_error[k] = (real'(random32() % 10000) / 10000.0 - 0.5) * 0.4;
+    end
+    plant_metric = 1;
+    update_metric();
+    u_dac.clear_counts();
+    u_dac.checking = 1;
+
+    // lock
+    write(CONTROL, 64'h1);
+    wait_locked(160, locked_mask);
+    u_score.check(locked_mask == built_mask(), "workload lock", $sformatf("LOCKED 0x%08x after %0.1f us", locked_mask,
+                  $realtime / 1000.0));
+    $display("NOTE all channels locked at %0.1f us", $realtime / 1000.0);
+    loop_monitor(sweep_cycles, latency);
+    $display("FIGURE sweep_cycles %0d", sweep_cycles);
+    $display("FIGURE correction_latency %0d", latency);
+    u_score.check(sweep_cycles == 256, "sweep cycles", $sformatf("%0d cycles between two gathers of one channel", sweep_cycles));
+    u_score.check(latency > 0 && latency <= 24, "correction latency", $sformatf("%0d cycles from snapshot to NCO load", latency));
+
+    // gradient search
+    average_power(4, power_before);
+    write(CONTROL, 64'h101);
+    spgd_sweeps = 0;
+    if (!$value$plusargs("sweeps=%d", spgd_sweeps)) begin
+      spgd_sweeps = 360;
+    end
+    wait_sweeps(spgd_sweeps);
+    average_power(8, power_after);
+    $display("NOTE bucket power %0.3f before the search, %0.3f after %0d sweeps", power_before, power_after, spgd_sweeps);
+    u_score.check(power_after > power_before + 0.03, "metric rises",
+                  $sformatf("bucket power %0.3f before, %0.3f after", power_before, power_after));
+    read(SPGD_STATUS, data);
+    u_score.check(data[15:0] >= 16'(spgd_sweeps / (2 * phase_sweeps) - 1) && data[18:16] == 3'd4 && data[24] == 1'b0, "spgd status",
+                  $sformatf("iteration %0d, valid count %0d, shortfall %0d", data[15:0], data[18:16], data[24]));
+    read(LOCKED, data);
+    u_score.check(data[31:0] == built_mask(), "lock held during the search", $sformatf("LOCKED 0x%08x", data[31:0]));
+    read(STATUS, data);
+    u_score.check(data[6:0] == 7'h0 && data[RUN_LIVE] && irq == 1'b0, "workload status",
+                  $sformatf("STATUS 0x%08x, irq %0d", data[31:0], irq));
+    u_score.check(u_dac.loads > spgd_sweeps / 2 - 4, "dac sets", $sformatf("%0d loads", u_dac.loads));
+    check_dac_clean("workload dac frames");
+    u_score.check(u_adc.protocol_errors == 0, "adc protocol", $sformatf("%0d errors", u_adc.protocol_errors));
+  endtask
+
+  // scan shift with random fill at 40 MHz. Each fill bit is held for four test
+  // clocks, so every staggered group takes it once. In RTL the chains are not
+  // stitched and the scan-out ports are low; a stitched netlist must show the fill
+  // again after the chain's length.
+  task automatic test_shift();
+    localparam int BLOCKS = 4200;
+    logic [7:0] fill [BLOCKS];
+    logic [7:0] seen [BLOCKS];
+    bit         matched;
+    bit         all_low;
+    int         lag;
+    u_score.watchdog_ns = 2.0e6;
+    power_up();
+    u_clocks.rst_n = 0;
+    wait_ns(100.0);
+    test_mode = 1;
+    scan_en = 1;
+    scan_drive = 1;
+    u_clocks.set_core_period(25.0);
+    u_beats.enabled = 0;
+    wait_ns(200.0);
+    u_clocks.rst_n = 1;
+    @(posedge clk_core);
+    for (int n = 0; n < BLOCKS; n++) begin
+      @(negedge clk_core);
+      fill[n] = 8'(random32());
+      scan_in = fill[n];
+      for (int i = 0; i < 3; i++) begin
+        @(negedge clk_core);
+      end
+      seen[n] = dac_data;
+      if ($isunknown(dac_data)) begin
+        u_score.check(0, "scan out known", $sformatf("dac_data 0x%02x in block %0d", dac_data, n));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      all_low = 1;
+      for (int n = 0; n < BLOCKS; n++) begin
+        if (seen[n][k] !== 1'b0) begin
+          all_low = 0;
+        end
+      end
+      matched = 0;
+      lag = 0;
+      if (!all_low) begin
+        for (int l = 1; l < BLOCKS - 256 && !matched; l++) begin
+          matched = 1;
+          for (int n = l; n < BLOCKS && matched; n++) begin
+            if (seen[n][k] !== fill[n - l][k]) begin
+              matched = 0;
+            end
+          end
+          lag = l;
+        end
+      end
+      if (all_low) begin
+        $display("NOTE chain %0d: scan-out low (chain not stitched)", k);
+      end
+      else if (matched) begin
+        $display("NOTE chain %0d: fill returns after %0d shifts", k, lag);
+      end
+      u_score.check(all_low || matched, "scan out", $sformatf("chain %0d shows neither a low port nor the delayed fill", k));
+    end
+    test_mode = 0;
+    scan_en = 0;
+    scan_drive = 0;
+  endtask
+
+  // memory bist through the test instruction register
+  task automatic test_mbist();
+    logic [63:0] data;
+    bit          seen;
+    int          frames_before;
+    int          loads_before;
+    u_score.watchdog_ns = 3.0e6;
+    power_up();
+    u_dac.checking = 1;
+
+    // a start is refused while run is set
+    write(CONTROL, 64'h1);
+    write(TEST_INSTRUCTION, 64'h1);
+    read(STATUS, data);
+    u_score.check(data[BIST_REFUSED] && !data[BIST_BUSY] && data[RUN_LIVE], "bist refused while running",
+                  $sformatf("STATUS 0x%08x", data[31:0]));
+    read(TEST_INSTRUCTION, data);
+    u_score.check(data[8] == 1'b0, "bist idle after a refused start", $sformatf("TEST_INSTRUCTION 0x%08x", data[31:0]));
+    write(CONTROL, 64'h0);
+    write(STATUS, 64'h7F);
+    expect_read(STATUS, 64'h0, 64'h7F, "status cleared");
+
+    // a run set during bist is refused; no dac frame while bist runs
+    wait_ns(8000.0);
+    frames_before = u_dac.frames;
+    loads_before = u_dac.loads;
+    write(IRQ_MASK, 64'h20);
+    write(TEST_INSTRUCTION, 64'h1);
+    read(TEST_INSTRUCTION, data);
+    u_score.check(data[8] == 1'b1, "bist busy after start", $sformatf("TEST_INSTRUCTION 0x%08x", data[31:0]));
+    write(CONTROL, 64'h1);
+    read(STATUS, data);
+    u_score.check(data[RUN_REFUSED] && !data[RUN_LIVE] && data[BIST_BUSY], "run refused during bist",
+                  $sformatf("STATUS 0x%08x", data[31:0]));
+    read(CONTROL, data);
+    u_score.check(data[0] == 1'b0, "run stays clear", $sformatf("CONTROL 0x%08x", data[31:0]));
+    read(LOOP_STATE + 16'd5, data);
+    read(STATUS, data);
+    u_score.check(data[HOST_REFUSED], "memory access refused during bist", $sformatf("STATUS 0x%08x", data[31:0]));
+    wait_status(BIST_DONE, 1'b1, 80000.0, seen);
+    u_score.check(seen, "bist done", "bist_done not set within 80 us");
+    read(TEST_INSTRUCTION, data);
+    u_score.check(data[8] == 1'b0 && data[23:16] == 8'hFF && data[31:24] == 8'h00, "bist result",
+                  $sformatf("TEST_INSTRUCTION 0x%08x", data[31:0]));
+    read(STATUS, data);
+    u_score.check(!data[BIST_FAIL] && !data[BIST_BUSY], "bist pass", $sformatf("STATUS 0x%08x", data[31:0]));
+    u_score.check(irq == 1'b1, "irq on bist done", "irq low with bist_done enabled");
+    u_score.check(u_dac.frames == frames_before && u_dac.loads == loads_before && dac_sync_n === 1'b1 &&
+                  dac_ldac_n === 1'b1, "dac quiet during bist",
+                  $sformatf("%0d frames and %0d loads during bist", u_dac.frames - frames_before, u_dac.loads - loads_before));
+    write(STATUS, 64'h7F);
+    wait_cycles(4);
+    u_score.check(irq == 1'b0, "irq cleared", "irq stays high after the status is cleared");
+
+    // memories work again after bist
+    write(PROFILE + 16'd37, 64'h0123_4567_89AB_CDEF);
+    write(GRADIENT_BANK + 16'h0305, 64'hFFFF_FFFF_8765_4321);
+    expect_read(PROFILE + 16'd37, 64'h0123_4567_89AB_CDEF, '1, "profile after bist");
+    expect_read(GRADIENT_BANK + 16'h0305, 64'h0000_0000_8765_4321, '1, "gradient bank after bist");
+
+    // abort
+    write(TEST_INSTRUCTION, 64'h1);
+    wait_ns(3000.0);
+    write(TEST_INSTRUCTION, 64'h2);
+    wait_status(BIST_BUSY, 1'b0, 10000.0, seen);
+    u_score.check(seen, "bist abort", "bist still busy after abort");
+    read(STATUS, data);
+    u_score.check(data[BIST_DONE], "done after abort", $sformatf("STATUS 0x%08x", data[31:0]));
+    read(TEST_INSTRUCTION, data);
+    u_score.check(data[23:16] == 8'h00, "no macro done after an early abort", $sformatf("TEST_INSTRUCTION 0x%08x", data[31:0]));
+    write(CONTROL, 64'h1);
+    expect_read(STATUS, 64'(1) << RUN_LIVE, 64'(1) << RUN_LIVE, "run accepted after abort");
+    write(CONTROL, 64'h0);
+    check_dac_clean("dac frames");
+  endtask
+
+  // read/write registers: address, writable bits, reset value
+  localparam int RW_COUNT = 15;
+  localparam logic [15:0] RW_ADDRESS [RW_COUNT] = '{CONTROL, IRQ_MASK, WINDOW_SLOTS, REF_FREQ, DPLL_KP, DPLL_KI,
+      LOCK_THRESHOLD, SPGD_GAIN, SPGD_AMPLITUDE, SPGD_SHIFT, SPGD_PHASE_SWEEPS, SPGD_SETTLE_SWEEPS, SPGD_SAMPLES,
+      DAC_COMMAND, MONITOR_CHANNEL};
+  localparam logic [63:0] RW_MASK [RW_COUNT] = '{64'h170, 64'h7F, 64'h3F, 64'hFFFFFF, 64'hFFFF, 64'hFFFF, 64'hFFFF,
+      64'hFFFF, 64'hFFFF, 64'hF, 64'hFF, 64'hFF, 64'h3, 64'hF, 64'h1F};
+  localparam logic [63:0] RW_RESET [RW_COUNT] = '{64'h0, 64'h0, 64'd32, 64'h0, 64'h0, 64'h0, 64'h0, 64'h0, 64'h0,
+      64'h0, 64'd8, 64'd2, 64'h0, 64'h3, 64'h0};
+
+  // sweep position of a host request completed at a bench time, from the loop
+  // monitor of channel 0 and one read of the cycle counter
+  real calibration_time_ns;
+  int  calibration_position;
+
+  task automatic calibrate_sweep();
+    logic [63:0] gather;
+    logic [63:0] count;
+    write(MONITOR_CHANNEL, 64'd0);
+    wait_sweeps(2);
+    read(MONITOR_GATHER, gather);
+    read(CYCLE_COUNT, count);
+    calibration_time_ns = u_spi.access_time_ns;
+    calibration_position = int'(8'(count[15:0] - gather[15:0] + 16'd8));
+  endtask
+
+  // bench time at which bit 88 of a write should complete so that the request
+  // reaches the core at a sweep position, no sooner than a given time
+  function automatic real time_of_position(input int position, input real earliest_ns);
+    real cycles;
+    real when;
+    cycles = real'((position - calibration_position) & 255);
+    when = calibration_time_ns + cycles * core_period_ns;
+    while (when < earliest_ns) begin
+      when = when + real'(SWEEP) * core_period_ns;
+    end
+    return when;
+  endfunction
+
+  task automatic write_at(input real access_ns, input logic [15:0] address, input logic [63:0] data);
+    real delay;
+    delay = access_ns - 88.0 * BIT_NS - $realtime;
+    u_score.check(delay >= 0.0, "bench schedule", $sformatf("write of 0x%04x planned %0.1f ns too late", address, -delay));
+    if (delay > 0.0) begin
+      wait_ns(delay);
+    end
+    write(address, data);
+  endtask
+
+  // host writes of loop state placed across the engine's read-modify-write windows:
+  // with zero gains, no beat and a zero reference the engine keeps M (at F = 0), the
+  // turn count of U and both integrators, so every write must survive
+  task automatic loop_state_merge();
+    localparam int WRITES = 8;
+    logic [63:0] data;
+    logic [23:0] model_value [WRITES];
+    logic [7:0]  turns [WRITES];
+    logic [31:0] dpll_integrator [WRITES];
+    logic [31:0] piston_integrator [WRITES];
+    int          channel;
+    int          offset;
+    real         when;
+    for (int i = 0; i < WRITES; i++) begin
+      write(PROFILE + 16'(i), 64'h0);
+      write(LOOP_STATE + 16'(8 * i + 1), 64'h0);
+    end
+    u_beats.enabled = 0;
+    write(CONTROL, 64'h1);
+    calibrate_sweep();
+    for (int word = 0; word < 3; word++) begin
+      for (int i = 0; i < WRITES; i++) begin
+        channel = (word == 1) ? 16 + i : i;
+        offset = (i * 24) / WRITES;
+        when = time_of_position(8 * (channel + 1) + offset, $realtime + 88.0 * BIT_NS + 200.0) + 0.37 * real'(i);
+        model_value[i] = 24'(random32());
+        turns[i] = 8'(random_range(20, 100));
+        dpll_integrator[i] = random32();
+        piston_integrator[i] = random32();
+        case (word)
+          0: write_at(when, LOOP_STATE + 16'(8 * channel), {model_value[i], turns[i], 16'(random32()), 16'h0});
+          1: write_at(when, LOOP_STATE + 16'(8 * channel + 1), {dpll_integrator[i], 32'(random32())});
+          default: write_at(when, LOOP_STATE + 16'(8 * channel + 2), {piston_integrator[i], 32'(random32())});
+        endcase
+      end
+      wait_sweeps(2);
+      for (int i = 0; i < WRITES; i++) begin
+        channel = (word == 1) ? 16 + i : i;
+        read(LOOP_STATE + 16'(8 * channel + word), data);
+        case (word)
+          0: u_score.check(data[63:40] == model_value[i] && (data[39:32] == turns[i] || data[39:32] == turns[i] - 8'd1 ||
+                           data[39:32] == turns[i] + 8'd1), "loop state word 0 merge",
+                           $sformatf("channel %0d offset %0d: M 0x%06x turns %0d, wrote M 0x%06x turns %0d", channel,
+                                     (i * 24) / WRITES, data[63:40], data[39:32], model_value[i], turns[i]));
+          1: u_score.check(data[63:32] == dpll_integrator[i], "loop state word 1 merge",
+                           $sformatf("channel %0d offset %0d: G 0x%08x, wrote 0x%08x", channel, (i * 24) / WRITES,
+                                     data[63:32], dpll_integrator[i]));
+          default: u_score.check(data[63:32] == piston_integrator[i], "loop state word 2 merge",
+                                 $sformatf("channel %0d offset %0d: H 0x%08x, wrote 0x%08x", channel, (i * 24) / WRITES,
+                                           data[63:32], piston_integrator[i]));
+        endcase
+      end
+    end
+    write(CONTROL, 64'h0);
+  endtask
+
+  // reads spread over every core cycle of the slot, and over the cycle itself
+  task automatic read_phases(input logic [15:0] address, input logic [63:0] expected, input logic [63:0] mask,
+                             input string name);
+    for (int i = 0; i < 9; i++) begin
+      wait_ns(real'(i) * core_period_ns * 1.125 + 0.61 * real'(i));
+      expect_read(address, expected, mask, name);
+    end
+  endtask
+
+  task automatic test_spi();
+    logic [63:0]  data;
+    logic [63:0]  pattern [RW_COUNT];
+    logic [255:0] returned;
+    logic [63:0]  words [8];
+    logic [15:0]  addresses [8];
+    u_score.watchdog_ns = 4.0e6;
+    power_up();
+
+    // reset values, read-only and unused addresses
+    for (int r = 0; r < RW_COUNT; r++) begin
+      expect_read(RW_ADDRESS[r], RW_RESET[r], '1, $sformatf("reset value of 0x%04x", RW_ADDRESS[r]));
+    end
+    expect_read(STATUS, 64'(1) << DAC_READY, '1, "status after reset");
+    expect_read(LOCKED, 64'h0, '1, "locked after reset");
+    expect_read(SPGD_STATUS, 64'h0, '1, "spgd status after reset");
+    expect_read(TEST_INSTRUCTION, 64'h0, '1, "test instruction after reset");
+    expect_read(SOFT_RESET, 64'h0, '1, "soft reset after reset");
+    write(ID, 64'h0);
+    expect_read(ID, {32'h0, 16'hCBC1, 8'(channels), 8'h01}, '1, "id ignores writes");
+    addresses = '{16'h0005, 16'h000E, 16'h0017, 16'h0024, 16'h0031, 16'h00FF, 16'h0FFF, 16'h1800};
+    foreach (addresses[i]) begin
+      write(addresses[i], '1);
+      expect_read(addresses[i], 64'h0, '1, $sformatf("unused address 0x%04x", addresses[i]));
+    end
+
+    // every writable bit both ways
+    for (int r = 0; r < RW_COUNT; r++) begin
+      // run stays clear here; the engine would overwrite the loop state under test
+      pattern[r] = {random32(), random32()};
+      if (RW_ADDRESS[r] == CONTROL) begin
+        pattern[r][0] = 1'b0;
+      end
+      write(RW_ADDRESS[r], pattern[r]);
+    end
+    for (int r = 0; r < RW_COUNT; r++) begin
+      expect_read(RW_ADDRESS[r], pattern[r] & RW_MASK[r], '1, $sformatf("register 0x%04x", RW_ADDRESS[r]));
+      write(RW_ADDRESS[r], ~pattern[r] & ~64'(RW_ADDRESS[r] == CONTROL));
+    end
+    for (int r = 0; r < RW_COUNT; r++) begin
+      expect_read(RW_ADDRESS[r], ~pattern[r] & RW_MASK[r] & ~64'(RW_ADDRESS[r] == CONTROL), '1,
+                  $sformatf("register 0x%04x inverted", RW_ADDRESS[r]));
+      write(RW_ADDRESS[r], RW_RESET[r]);
+    end
+
+    // every memory, first and last words and reads at every phase of the slot
+    addresses = '{LOOP_STATE, LOOP_STATE + 16'hFF, PROFILE, PROFILE + 16'hFF, GRADIENT_BANK, GRADIENT_BANK + 16'h1FF,
+                  GRADIENT_BANK + 16'h2AA, GRADIENT_BANK + 16'h3FF};
+    foreach (addresses[i]) begin
+      words[i] = {random32(), random32()};
+      write(addresses[i], words[i]);
+    end
+    foreach (addresses[i]) begin
+      expect_read(addresses[i], words[i], (addresses[i] >= GRADIENT_BANK) ? 64'hFFFF_FFFF : '1,
+                  $sformatf("memory 0x%04x", addresses[i]));
+      if (addresses[i] >= GRADIENT_BANK) begin
+        expect_read(addresses[i], 64'h0, 64'hFFFF_FFFF_0000_0000, "gradient upper half reads zero");
+      end
+    end
+    read_phases(LOOP_STATE + 16'hFF, words[1], '1, "loop state read phase");
+    read_phases(GRADIENT_BANK + 16'h2AA, words[6], 64'hFFFF_FFFF, "gradient read phase");
+    expect_read(STATUS, 64'h0, 64'h7F, "memory accesses make no error");
+
+    // with the engine running, profile reads at every phase of the slot
+    write(CONTROL, 64'h1);
+    read_phases(PROFILE + 16'hFF, words[3], '1, "profile read phase while running");
+    write(CONTROL, 64'h0);
+
+    // frames that end early, a bad command, and a deselect right after the last bit
+    write(LOCK_THRESHOLD, 64'h1111);
+    u_spi.frame({168'h0, 8'h02, LOCK_THRESHOLD, 64'h2222}, 88, returned, 87);
+    expect_read(LOCK_THRESHOLD, 64'h1111, '1, "write frame one bit short");
+    u_spi.frame({168'h0, 8'h05, LOCK_THRESHOLD, 64'h3333}, 88, returned);
+    expect_read(LOCK_THRESHOLD, 64'h1111, '1, "unknown command ignored");
+    u_score.check(returned[87:0] == 88'h0, "miso low on a bad command", "miso not low");
+    u_spi.frame({160'h0, 8'h03, LOCK_THRESHOLD, 8'h00, 64'h0}, 96, returned, 23);
+    u_spi.frame({160'h0, 8'h03, ID, 8'h00, 64'h0}, 96, returned, 48);
+    u_score.check(returned[63:48] == 16'h0 && returned[95:80] == 16'h0, "short read returns the bits clocked",
+                  $sformatf("returned 0x%024x", returned[95:0]));
+    expect_read(STATUS, 64'h0, 64'h7F, "short frames leave no error");
+    for (int i = 0; i < 8; i++) begin
+      wait_ns(real'(i) * 3.3);
+      u_spi.write_word(LOCK_THRESHOLD, 64'(16'h4000 + 16'(i)), real'(i) * 0.9);
+      expect_read(LOCK_THRESHOLD, 64'(16'h4000 + 16'(i)), '1, "write with spi_cs_n raised right after the last bit");
+    end
+
+    // rst_n in the middle of a frame: the rest of the frame would be a write of
+    // IRQ_MASK and must be ignored
+    fork
+      u_spi.frame({112'h0, 8'h02, CONTROL, 10'h0, 8'h02, IRQ_MASK, 64'h7F, 22'h0}, 144, returned);
+      begin
+        wait_ns(1560.0);
+        u_clocks.rst_n = 0;
+        wait_ns(165.0);
+        u_clocks.rst_n = 1;
+      end
+    join
+    expect_read(IRQ_MASK, 64'h0, '1, "frame after rst_n ignored");
+    expect_read(CONTROL, 64'h0, '1, "no write from the interrupted frame");
+    expect_read(ID, {32'h0, 16'hCBC1, 8'(channels), 8'h01}, '1, "id after rst_n in a frame");
+
+    // host writes against the engine's read-modify-writes
+    loop_state_merge();
+    expect_read(STATUS, 64'h0, 64'h7F, "no error after the merge test");
+  endtask
+
+  // actuator words that the dac run presets through the piston integrators
+  logic [15:0] case_words [64];
+  logic [23:0] case_frames [64];
+  bit          set_check;
+  int          set_errors;
+  logic [15:0] set_a [32];
+  logic [15:0] set_b [32];
+
+  task automatic load_cases();
+    $readmemh("tests/cases/dac_words.hex", case_words);
+    $readmemh("tests/cases/dac_frames.hex", case_frames);
+    u_score.check(!$isunknown(case_words[63]) && !$isunknown(case_frames[63]), "case files",
+                  "tests/cases/dac_words.hex or dac_frames.hex missing or short");
+  endtask
+
+  // with zero piston gains the actuator word is 0x8000 plus the integrator's upper half
+  task automatic preset_words(input logic [15:0] words [32], input bit profiles);
+    for (int k = 0; k < 32; k++) begin
+      if (profiles) begin
+        write(PROFILE + 16'(k), 64'h0);
+      end
+      write(LOOP_STATE + 16'(8 * k + 2), {words[k] - 16'h8000, 48'h0});
+    end
+  endtask
+
+  // every load takes all 32 words from one set, either set_a or set_b
+  always @(u_dac.load_done) begin
+    bit all_a;
+    bit all_b;
+    all_a = 1;
+    all_b = 1;
+    for (int k = 0; k < 32; k++) begin
+      if (k < channels) begin
+        all_a = all_a && u_dac.output_word[k] == set_a[k];
+        all_b = all_b && u_dac.output_word[k] == set_b[k];
+      end
+    end
+    if (set_check && !all_a && !all_b) begin
+      set_errors = set_errors + 1;
+      $display("NOTE dac: load at %0.1f ns mixes sets, channel 0 0x%04x, channel 31 0x%04x", $realtime,
+               u_dac.output_word[0], u_dac.output_word[31]);
+    end
+  end
+
+  function automatic void check_set(input logic [15:0] words [32], input string name);
+    int wrong;
+    wrong = 0;
+    for (int k = 0; k < 32; k++) begin
+      if (u_dac.output_word[k] != ((k < channels) ? words[k] : 16'h8000)) begin
+        wrong = wrong + 1;
+      end
+    end
+    u_score.check(wrong == 0, name, $sformatf("%0d channels differ, channel 0 0x%04x expected 0x%04x", wrong,
+                                              u_dac.output_word[0], words[0]));
+  endfunction
+
+  // a soft reset issued while clk_dac restarts, so that it lands in the second
+  // frame of a queued set with two entries still in the fifo
+  task automatic soft_reset_in_frame(input logic [63:0] which, input string name);
+    logic [63:0] data;
+    bit          seen;
+    int          loads_before;
+    int          frames_before;
+    real         access_ns;
+    wait_loads(1, 20000.0, seen);
+    u_clocks.stop_dac();
+    wait_sweeps(3);
+    loads_before = u_dac.loads;
+    frames_before = u_dac.frames;
+    access_ns = $realtime + 88.0 * BIT_NS + 100.0;
+    fork
+      write_at(access_ns, SOFT_RESET, which);
+      begin
+        wait_ns(access_ns - 39.0 * 20.0 - $realtime);
+        u_clocks.start_dac();
+      end
+    join
+    read(STATUS, data);
+    u_score.check(!data[RUN_LIVE] && !data[CORE_RESET_ACTIVE], {name, ": first access after the reset"},
+                  $sformatf("STATUS 0x%08x", data[31:0]));
+    wait_ns(4000.0);
+    u_score.check(u_dac.loads == loads_before, {name, ": the broken set loads nothing"},
+                  $sformatf("%0d loads, %0d frames since the reset", u_dac.loads - loads_before, u_dac.frames - frames_before));
+    u_score.check(u_dac.frames - frames_before <= 2, {name, ": queued entries dropped"},
+                  $sformatf("%0d frames sent", u_dac.frames - frames_before));
+    read(STATUS, data);
+    u_score.check(data[DAC_READY] && !data[RUN_LIVE], {name, ": dac ready, run clear"}, $sformatf("STATUS 0x%08x", data[31:0]));
+    write(STATUS, 64'h7F);
+    write(CONTROL, 64'h1);
+    wait_loads(2, 20000.0, seen);
+    u_score.check(seen, {name, ": sets resume"}, "no load after run was set again");
+    check_set(set_a, {name, ": set after the reset"});
+  endtask
+
+  task automatic test_dac();
+    logic [63:0] data;
+    bit          seen;
+    real         first_load;
+    int          wrong;
+    u_score.watchdog_ns = 4.0e6;
+    load_cases();
+    power_up();
+    for (int k = 0; k < 32; k++) begin
+      set_a[k] = case_words[k];
+      set_b[k] = case_words[32 + k];
+    end
+    write(DAC_COMMAND, 64'h5);
+    preset_words(set_a, 1);
+    write(IRQ_MASK, 64'h1);
+    u_dac.clear_counts();
+    u_dac.checking = 1;
+    set_errors = 0;
+    set_check = 1;
+    write(CONTROL, 64'h1);
+
+    // frames against the model
+    wait_loads(2, 20000.0, seen);
+    first_load = $realtime;
+    wait_loads(1, 20000.0, seen);
+    u_score.check(seen, "dac loads", "no dac load while running");
+    u_score.check(u_dac.load_interval_ns > 3600.0 && u_dac.load_interval_ns < 3720.0, "dac set period",
+                  $sformatf("%0.1f ns between loads, 3657 ns expected", u_dac.load_interval_ns));
+    wrong = 0;
+    for (int j = 0; j < 4; j++) begin
+      for (int l = 0; l < 8; l++) begin
+        if ({u_dac.last_command[8 * j + l], 2'b00, 2'(j), u_dac.input_word[8 * j + l]} != case_frames[8 * j + l]) begin
+          wrong = wrong + 1;
+        end
+      end
+    end
+    u_score.check(wrong == 0, "dac frames against the model", $sformatf("%0d of 32 frames differ", wrong));
+    check_set(set_a, "dac words");
+
+    // clk_dac stopped: overflow, irq, and whole sets after the restart
+    for (int i = 0; i < 3; i++) begin
+      wait_loads(1, 20000.0, seen);
+      u_clocks.stop_dac();
+      wait_sweeps(6);
+      read(STATUS, data);
+      u_score.check(data[FIFO_OVERFLOW], "fifo overflow with clk_dac stopped", $sformatf("STATUS 0x%08x", data[31:0]));
+      wait_cycles(4);
+      u_score.check(irq == 1'b1, "irq on overflow", "irq low");
+      preset_words((i % 2 == 0) ? set_b : set_a, 0);
+      wait_ns(real'(i) * 1311.0 + real'(random_range(0, 600)));
+      u_clocks.start_dac();
+      wait_loads(1, 20000.0, seen);
+      check_set((i % 2 == 0) ? set_a : set_b, "queued set sent whole after the restart");
+      wait_loads(2, 20000.0, seen);
+      check_set((i % 2 == 0) ? set_b : set_a, "new set after the restart");
+      write(STATUS, 64'h1);
+      read(STATUS, data);
+      u_score.check(!data[FIFO_OVERFLOW], "overflow cleared", $sformatf("STATUS 0x%08x", data[31:0]));
+      u_score.check(irq == 1'b0, "irq cleared", "irq high");
+    end
+    set_check = 0;
+    preset_words(set_a, 0);
+    wait_loads(2, 20000.0, seen);
+    set_check = 1;
+
+    // soft resets in the middle of a queued set
+    soft_reset_in_frame(64'h2, "dac soft reset");
+    soft_reset_in_frame(64'h1, "core soft reset");
+    expect_read(DAC_COMMAND, 64'h5, '1, "registers keep their values over soft resets");
+    u_score.check(set_errors == 0, "every load from one set", $sformatf("%0d mixed loads", set_errors));
+    check_dac_clean("dac frames");
+    set_check = 0;
+  endtask
+
+  // adc samples against what the converter model was given
+  task automatic check_adc_sample(input string name);
+    logic [63:0] data;
+    int          index;
+    read(ADC_SAMPLE, data);
+    index = conversions_at_reset + int'(data[31:16]) - 1;
+    u_score.check(data[31:16] != 16'h0 && index >= 0 && index < u_adc.conversions &&
+                  data[15:0] == u_adc.history[index % 4096], name,
+                  $sformatf("sample 0x%04x count %0d, converter gave 0x%04x", data[15:0], data[31:16],
+                            u_adc.history[((index % 4096) + 4096) % 4096]));
+  endtask
+
+  always @(u_adc.converted) begin
+    if (!plant_metric && !metric_hold) begin
+      u_adc.input_code = 16'(random32());
+    end
+  end
+
+  task automatic test_adc();
+    logic [63:0] data;
+    logic [63:0] sample;
+    logic [63:0] trace_word;
+    int          pointer;
+    int          count;
+    int          base;
+    u_score.watchdog_ns = 2.0e6;
+    power_up();
+    for (int i = 0; i < 8; i++) begin
+      wait_ns(real'(random_range(100, 3000)));
+      check_adc_sample("adc sample");
+    end
+    u_score.check(u_adc.conversion_interval_ns > 1827.0 && u_adc.conversion_interval_ns < 1830.0, "adc sample period",
+                  $sformatf("%0.1f ns between conversions", u_adc.conversion_interval_ns));
+
+    // metric trace: frozen, its pointer and the last samples; fewer than 256
+    // samples since reset, so address a holds sample a
+    read(ADC_SAMPLE, sample);
+    count = int'(sample[31:16]);
+    write(TRACE_CONTROL, 64'h1);
+    read(TRACE_POINTER, data);
+    pointer = int'(data[7:0]);
+    u_score.check(count < 250 && pointer >= count && pointer <= count + 4, "trace pointer",
+                  $sformatf("pointer %0d, %0d samples before the freeze", pointer, count));
+    base = conversions_at_reset;
+    for (int j = 0; j < 6; j++) begin
+      read(TRACE_METRIC + 16'((pointer - 1 - j) & 255), trace_word);
+      u_score.check(trace_word == 64'(u_adc.history[(base + pointer - 1 - j) % 4096]), "metric trace",
+                    $sformatf("trace 0x%02x holds 0x%04x, sample was 0x%04x", (pointer - 1 - j) & 255, trace_word[15:0],
+                              u_adc.history[(base + pointer - 1 - j) % 4096]));
+    end
+    write(TRACE_METRIC + 16'((pointer - 1) & 255), 64'hFFFF);
+    expect_read(TRACE_METRIC + 16'((pointer - 1) & 255), 64'(u_adc.history[(base + pointer - 1) % 4096]), '1,
+                "trace ignores writes");
+    expect_read(TRACE_POINTER, 64'(pointer), '1, "frozen pointer holds");
+    write(TRACE_CONTROL, 64'h0);
+
+    // the receiver is not touched by the soft resets
+    write(SOFT_RESET, 64'h3);
+    read(ADC_SAMPLE, data);
+    u_score.check(int'(data[31:16]) > count, "adc runs through soft resets", $sformatf("count %0d after %0d", data[31:16], count));
+    check_adc_sample("adc sample after soft resets");
+
+    // after rst_n the first sample is the first conversion
+    wait_ns(real'(random_range(0, 1800)));
+    u_clocks.rst_n = 0;
+    wait_ns(100.0);
+    u_score.check(adc_cnv === 1'b0 && adc_cs_n === 1'b1, "adc port idle in reset",
+                  $sformatf("adc_cnv %0d adc_cs_n %0d", adc_cnv, adc_cs_n));
+    u_clocks.rst_n = 1;
+    @(u_adc.converted);
+    wait_ns(1750.0);
+    read(ADC_SAMPLE, data);
+    u_score.check(data[31:16] == 16'd1 && data[15:0] == u_adc.history[conversions_at_reset % 4096], "first sample after reset",
+                  $sformatf("sample 0x%04x count %0d", data[15:0], data[31:16]));
+    check_adc_sample("adc sample after reset");
+    u_score.check(u_adc.protocol_errors == 0, "adc protocol", $sformatf("%0d errors", u_adc.protocol_errors));
+  endtask
+
+  // outputs while a reset holds the chip
+  function automatic void check_idle_in_reset(input string name);
+    u_score.check(dac_sync_n === 1'b1 && dac_ldac_n === 1'b1 && dac_data === 8'h00 && adc_cnv === 1'b0 &&
+                  adc_cs_n === 1'b1 && irq === 1'b0 && spi_miso === 1'b0, name,
+                  $sformatf("sync_n %0d ldac_n %0d data 0x%02x cnv %0d cs_n %0d irq %0d miso %0d", dac_sync_n, dac_ldac_n,
+                            dac_data, adc_cnv, adc_cs_n, irq, spi_miso));
+  endfunction
+
+  // each reset alone and all together, at its minimum length, placed at a random
+  // point of the traffic and stepped over the cycles of the fifo transfer
+  task automatic test_resets();
+    logic [63:0]  data;
+    logic [255:0] returned;
+    bit           seen;
+    int           kind;
+    real          access_ns;
+    real          offset_ns;
+    int           iterations;
+    u_score.watchdog_ns = 4.0e6;
+    load_cases();
+    power_up();
+    for (int k = 0; k < 32; k++) begin
+      set_a[k] = case_words[k];
+      set_b[k] = case_words[k];
+    end
+    preset_words(set_a, 1);
+    u_dac.clear_counts();
+    u_dac.checking = 1;
+    set_errors = 0;
+    set_check = 1;
+    iterations = 8;
+    for (int i = 0; i < iterations; i++) begin
+      kind = (i + seed) % 4;
+      write(IRQ_MASK, 64'h1);
+      write(CONTROL, 64'h1);
+      wait_loads(1, 20000.0, seen);
+      u_score.check(seen, "sets before the reset", $sformatf("iteration %0d", i));
+
+      // the reset falls somewhere in the next set, a core cycle and a dac cycle later each time
+      offset_ns = real'(random_range(0, 2000)) + real'(i) * (core_period_ns + 20.0) + real'(seed) * 1.7;
+      access_ns = u_dac.last_load_ns + 3657.0 * real'(2 + (88 * 50 / 3657)) + offset_ns;
+      case (kind)
+        0: begin
+          // rst_n alone, in the middle of a write frame
+          fork
+            write_at(access_ns + 40.0 * BIT_NS, IRQ_MASK, 64'h7F);
+            begin
+              wait_ns(access_ns - $realtime);
+              u_clocks.rst_n = 0;
+              wait_ns(50.0);
+              check_idle_in_reset("outputs idle in rst_n");
+              wait_ns(50.0);
+              u_clocks.rst_n = 1;
+            end
+          join
+          expect_read(IRQ_MASK, 64'h0, '1, "registers reset by rst_n");
+          expect_read(DAC_COMMAND, 64'h3, '1, "dac command reset by rst_n");
+          write(DAC_COMMAND, 64'h5);
+        end
+        1: write_at(access_ns, SOFT_RESET, 64'h1);
+        2: write_at(access_ns, SOFT_RESET, 64'h2);
+        default: begin
+          // both soft resets and rst_n together
+          fork
+            write_at(access_ns, SOFT_RESET, 64'h3);
+            begin
+              wait_ns(access_ns + 20.0 - $realtime);
+              u_clocks.rst_n = 0;
+              wait_ns(50.0);
+              check_idle_in_reset("outputs idle in all resets");
+              wait_ns(50.0);
+              u_clocks.rst_n = 1;
+            end
+          join
+          write(DAC_COMMAND, 64'h5);
+        end
+      endcase
+      check_outputs_known("outputs known after reset");
+
+      // first access after the reset, then the loop again
+      read(STATUS, data);
+      u_score.check(!data[RUN_LIVE], "run cleared by the reset", $sformatf("kind %0d STATUS 0x%08x", kind, data[31:0]));
+      expect_read(ID, {32'h0, 16'hCBC1, 8'(channels), 8'h01}, '1, "id after the reset");
+      if (kind == 1 || kind == 2) begin
+        expect_read(IRQ_MASK, 64'h1, '1, "registers kept by a soft reset");
+      end
+      write(STATUS, 64'h7F);
+      write(CONTROL, 64'h1);
+      wait_loads(2, 20000.0, seen);
+      u_score.check(seen, "sets after the reset", $sformatf("kind %0d: no load", kind));
+      check_set(set_a, "set after the reset");
+      write(CONTROL, 64'h0);
+      wait_ns(real'(random_range(0, 3000)));
+    end
+    u_score.check(set_errors == 0, "every load from one set", $sformatf("%0d mixed loads", set_errors));
+    check_dac_clean("dac frames over the resets");
+    u_score.check(u_adc.protocol_errors == 0, "adc protocol over the resets", $sformatf("%0d errors", u_adc.protocol_errors));
+    set_check = 0;
+  endtask
+
+  // closed loops: a phase step on one beat, a common frequency offset, a restart
+  task automatic test_piston();
+    int          setpoints[32];
+    logic [31:0] locked_mask;
+    logic [63:0] data;
+    logic [15:0] held_word [32];
+    real         worst;
+    real         moved;
+    int          stepped;
+    real         step_turns;
+    int          piston_ki;
+    u_score.watchdog_ns = 8.0e6;
+    power_up();
+    for (int k = 0; k < 32; k++) begin
+      setpoints[k] = random_range(-8000, 8000);
+    end
+    piston_ki = 256;
+    set_up_loop(setpoints, 256, piston_ki);
+    start_beats(TEN_MHZ_WORD);
+    u_dac.clear_counts();
+    u_dac.checking = 1;
+    write(CONTROL, 64'h1);
+    wait_locked(120, locked_mask);
+    u_score.check(locked_mask == built_mask(), "dpll lock", $sformatf("LOCKED 0x%08x", locked_mask));
+    wait_sweeps(80);
+    worst = worst_relative_error(setpoints);
+    $display("NOTE locked at %0.1f us, worst phase error %0.4f turn", $realtime / 1000.0, worst);
+    u_score.check(worst < 0.03, "piston phases at their setpoints", $sformatf("worst error %0.4f turn", worst));
+
+    // a phase step on one beat is cancelled by its actuator
+    stepped = random_range(1, channels - 1);
+    step_turns = 0.2;
+    u_beats.disturbance[stepped] = u_beats.disturbance[stepped] + step_turns;
+    wait_sweeps(80);
+    worst = worst_relative_error(setpoints);
+    $display("NOTE step of %0.2f turn on channel %0d: worst error %0.4f turn after 80 sweeps", step_turns, stepped, worst);
+    u_score.check(worst < 0.03, "piston cancels a phase step", $sformatf("worst error %0.4f turn", worst));
+
+    // a common frequency offset on every beat must not ramp the actuators
+    u_beats.set_frequency(word_frequency(TEN_MHZ_WORD, 2000.0));
+    wait_sweeps(150);
+    for (int k = 0; k < 32; k++) begin
+      held_word[k] = u_dac.output_word[k];
+    end
+    wait_sweeps(100);
+    worst = 0.0;
+    for (int k = 0; k < channels; k++) begin
+      moved = real'(int'({1'b0, u_dac.output_word[k]}) - int'({1'b0, held_word[k]})) / 8192.0;
+      if (moved < 0.0) begin
+        moved = -moved;
+      end
+      if (moved > worst) begin
+        worst = moved;
+      end
+    end
+    $display("NOTE 2 kHz common offset: beats moved %0.2f turn, actuators at most %0.4f turn in 100 sweeps",
+             2000.0 * 100.0 * 256.0 * core_period_ns * 1.0e-9, worst);
+    u_score.check(worst < 0.02, "no actuator ramp under a common offset", $sformatf("actuator moved %0.4f turn", worst));
+    read(LOCKED, data);
+    u_score.check(data[31:0] == built_mask(), "lock under a common offset", $sformatf("LOCKED 0x%08x", data[31:0]));
+    worst = worst_relative_error(setpoints);
+    u_score.check(worst < 0.03, "piston phases under a common offset", $sformatf("worst error %0.4f turn", worst));
+
+    // stop, new frequency word, restart: the loops return to their setpoints
+    write(CONTROL, 64'h0);
+    wait_sweeps(40);
+    write(REF_FREQ, 64'(TEN_MHZ_WORD + 91733));
+    u_beats.set_frequency(word_frequency(TEN_MHZ_WORD + 91733, 0.0));
+    for (int k = 0; k < channels; k++) begin
+      u_beats.disturbance[k] = u_beats.disturbance[k] + real'(random_range(-300, 300)) / 10000.0;
+    end
+    write(CONTROL, 64'h1);
+    wait_locked(120, locked_mask);
+    u_score.check(locked_mask == built_mask(), "lock after restart", $sformatf("LOCKED 0x%08x", locked_mask));
+    wait_sweeps(80);
+    worst = worst_relative_error(setpoints);
+    $display("NOTE after restart: worst phase error %0.4f turn", worst);
+    u_score.check(worst < 0.03, "piston phases back at their setpoints after restart", $sformatf("worst error %0.4f turn", worst));
+    check_dac_clean("dac frames");
+  endtask
+
+  // gradient search: a first update from preloaded stale banks, and host writes
+  // of setpoints against the search's read-modify-writes
+  logic [31:0] stale [128];
+  int          step_gradient [64];
+  int          step_expected [64];
+  int          case_gain;
+  int          case_shift;
+
+  function automatic int first_step(input int gradient);
+    longint product;
+    product = longint'(gradient) * longint'(case_gain);
+    product = product >>> case_shift;
+    if (product > 32767) begin
+      product = 32767;
+    end
+    if (product < -32768) begin
+      product = -32768;
+    end
+    return int'(product);
+  endfunction
+
+  task automatic test_spgd();
+    localparam int CHECKED = 8;
+    localparam logic [31:0] SEED = 32'h6A09E667;
+    logic [63:0] data;
+    logic [31:0] settings [4];
+    logic [15:0] setpoint [CHECKED];
+    logic [31:0] gradient [CHECKED];
+    logic [15:0] value;
+    int          difference;
+    int          wrong;
+    real         when;
+    real         enabled_ns;
+    int          channel;
+    u_score.watchdog_ns = 4.0e6;
+    $readmemh("tests/cases/spgd_stale.hex", stale);
+    $readmemh("tests/cases/spgd_settings.hex", settings);
+    $readmemh("tests/cases/spgd_steps.hex", step_gradient, 0, 63);
+    $readmemh("tests/cases/spgd_expected.hex", step_expected, 0, 63);
+    case_gain = int'(settings[0]);
+    case_shift = int'(settings[1]);
+    wrong = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (first_step(step_gradient[i]) != step_expected[i]) begin
+        wrong = wrong + 1;
+      end
+    end
+    u_score.check(wrong == 0, "bench step formula against the model", $sformatf("%0d of 64 differ", wrong));
+    power_up();
+
+    // stale history in every bank, random setpoints, zero piston gains
+    for (int c = 0; c < CHECKED; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        write(GRADIENT_BANK + 16'(256 * b + 8 * c), 64'(stale[32 * b + c]));
+      end
+      setpoint[c] = 16'(random32());
+      write(PROFILE + 16'(c), {48'h0, setpoint[c]});
+    end
+    write(SPGD_GAIN, 64'(case_gain));
+    write(SPGD_SHIFT, 64'(case_shift));
+    write(SPGD_AMPLITUDE, 64'd0);
+    write(SPGD_PHASE_SWEEPS, 64'd8);
+    write(SPGD_SETTLE_SWEEPS, 64'd1);
+    write(SPGD_SAMPLES, 64'd0);
+    write(CONTROL, 64'h1);
+    write(CONTROL, 64'h101);
+    enabled_ns = u_spi.access_time_ns;
+    wait_ns(enabled_ns + 40000.0 - $realtime);
+    write(CONTROL, 64'h1);
+    read(SPGD_STATUS, data);
+    u_score.check(data[15:0] == 16'd1 && data[18:16] == 3'd1 && !data[24], "one iteration",
+                  $sformatf("SPGD_STATUS iteration %0d valid %0d shortfall %0d", data[15:0], data[18:16], data[24]));
+    difference = 0;
+    for (int c = 0; c < CHECKED; c++) begin
+      read(GRADIENT_BANK + 16'(8 * c), data);
+      gradient[c] = data[31:0];
+      if (c == 0) begin
+        difference = SEED[0] ? -int'(gradient[0]) : int'(gradient[0]);
+      end
+      u_score.check(int'(gradient[c]) == (SEED[c] ? -difference : difference), "gradient sign",
+                    $sformatf("channel %0d gradient %0d, metric difference %0d", c, int'(gradient[c]), difference));
+      read(PROFILE + 16'(c), data);
+      value = 16'(setpoint[c] + 16'(first_step(int'(gradient[c]))));
+      u_score.check(data[15:0] == value && data[63:16] == 48'h0, "first update is gain times the first gradient",
+                    $sformatf("channel %0d setpoint 0x%04x, expected 0x%04x (gradient %0d)", c, data[15:0], value,
+                              int'(gradient[c])));
+      for (int b = 1; b < 4; b++) begin
+        expect_read(GRADIENT_BANK + 16'(256 * b + 8 * c), 64'(stale[32 * b + c]), '1, "other banks untouched");
+      end
+    end
+    u_score.check(difference != 0, "metric difference", "the first iteration saw no metric difference");
+
+    // host setpoint writes against update sweeps; with a constant metric every step
+    // is zero, so only a lost host write changes the word
+    write(SPGD_PHASE_SWEEPS, 64'd2);
+    write(SPGD_SETTLE_SWEEPS, 64'd1);
+    metric_hold = 1;
+    u_adc.input_code = 16'h5A5A;
+    calibrate_sweep();
+    when = time_of_position(128, $realtime + 88.0 * BIT_NS + 500.0);
+    write_at(when, CONTROL, 64'h101);
+    enabled_ns = when + real'(SWEEP - 128) * core_period_ns;
+    for (int i = 0; i < 12; i++) begin
+      channel = 8 + 2 * i;
+      value = 16'(random32());
+      // update sweeps are the first of every iteration after the first
+      when = enabled_ns + real'(4 * SWEEP * (2 + 2 * i)) * core_period_ns + real'(8 * channel - 10 + 2 * i) * core_period_ns +
+             0.43 * real'(i);
+      write_at(when, PROFILE + 16'(channel), {48'h0, value});
+      wait_sweeps(1);
+      expect_read(PROFILE + 16'(channel), {48'h0, value}, '1,
+                  $sformatf("host setpoint write at offset %0d of the update slot wins", 2 * i - 10));
+    end
+    read(SPGD_STATUS, data);
+    u_score.check(data[15:0] > 16'd10 && !data[24], "search ran", $sformatf("SPGD_STATUS 0x%08x", data[31:0]));
+    write(CONTROL, 64'h0);
+  endtask
+
+
+  initial begin
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    scan_drive = 0;
+    plant_metric = 0;
+    metric_hold = 0;
+    channels = 32;
+    conversions_at_reset = 0;
+    core_period_ns = 7.142;
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    $display("test %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload": test_workload();
+      "shift": test_shift();
+      "mbist": test_mbist();
+      "spi": test_spi();
+      "dac": test_dac();
+      "adc": test_adc();
+      "resets": test_resets();
+      "piston": test_piston();
+      "spgd": test_spgd();
+      default: u_score.check(0, "test", {"unknown test ", test_name});
+    endcase
+    u_score.finish();
+  end
+
+endmodule
