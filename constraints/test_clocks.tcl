@@ -1,0 +1,8 @@
+# clocks
+create_clock -name clk_test -period 25.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_test]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
+
+# In test mode the dac, spi and adc domains run on the group 3 clock, so no other clock is defined.
+set_case_analysis 1 [get_ports test_mode]
+

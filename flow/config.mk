@@ -1,0 +1,65 @@
+export DESIGN_NAME = cbc_chip
+export DESIGN_NICKNAME = cbc_chip
+export PLATFORM = ihp-sg13g2
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# sources
+# FLOW_VERILOG_FILES replaces the RTL list where a netlist stands in for it.
+RTL_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+export VERILOG_FILES = $(if $(FLOW_VERILOG_FILES),$(FLOW_VERILOG_FILES),$(RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# libraries and corners
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.05
+
+# synthesis
+# The pads go on the dont-use list, or ABC takes input pads for buffers.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# floorplan
+# The floorplan generator writes die, core, pad ring, macros and keep-out from the plan's tables.
+export FLOORPLAN_OUT = $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_OUT)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pad.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macro.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_pads.tcl
+export MACRO_PLACE_HALO = 10 10
+export IO_SEALRING_OFFSET = 70
+export IO_BONDPAD_SIZE = 70
+
+# placement
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# clock tree, for the stages after placement
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

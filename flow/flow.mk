@@ -1,0 +1,52 @@
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cbc_chip/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/cbc_chip/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cbc_chip/base
+FLOW_THREADS ?= 8
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: synth floorplan place check-place check-cases ci-flow flow-image
+
+# synthesis, with the scan flops' growth counted later by the floorplan generator
+synth:
+	$(ORFS) synth
+
+# The generator sizes die and core from the synthesized area, then ORFS builds
+# the floorplan, macro placement, taps and grid from the synthesized database.
+floorplan: synth
+	python3 flow/floorplan.py --stat $(FLOW_REPORTS)/synth_stat.txt --out $(FLOW_WORK)/floorplan
+	$(ORFS) floorplan
+
+# Global placement, the stock repair of slew, capacitance and fanout, legal placement and
+# one round of setup repair, so that timing is read with the high-fanout nets buffered.
+place: floorplan
+	$(ORFS) place place_repair_timing
+	$(MAKE) -f flow/flow.mk check-place
+
+# The placed design against the flow's constraints, the plan's macros and the grid. A warning
+# while the constraints are read means a name that matches nothing.
+CHECK_LOG ?= 3_9_check_place
+check-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=$(CHECK_LOG) \
+		CHECK_ODB=3_6_place_repair_timing.odb CHECK_CASE=$(CHECK_CASE) > /dev/null
+	! grep -E '^\[(WARNING|ERROR) STA|^CHECK FAIL' $(FLOW_LOGS)/$(CHECK_LOG).log
+	grep '^check:' $(FLOW_LOGS)/$(CHECK_LOG).log
+	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_6_place_repair_timing.odb --config flow/config.mk --floorplan $(FLOW_WORK)/floorplan
+
+# Both checks must fail on their bad inputs, each fault with its own line.
+check-cases:
+	! $(MAKE) -f flow/flow.mk check-place CHECK_LOG=3_9_check_case CHECK_CASE=$(CURDIR)/tests/cases/check_place_faults.tcl
+	grep -q 'CHECK FAIL .*unconstrained endpoints' $(FLOW_LOGS)/3_9_check_case.log
+	grep -q 'WARNING STA.*not found' $(FLOW_LOGS)/3_9_check_case.log
+	grep -q 'CHECK FAIL macro .* is in R90' $(FLOW_LOGS)/3_9_check_case.log
+	grep -q 'CHECK FAIL .* has no supply net' $(FLOW_LOGS)/3_9_check_case.log
+	! python3 scripts/check_floorplan.py --facts tests/cases/floorplan_faults.json > $(FLOW_LOGS)/3_9_floorplan_case.log
+	grep -c '^FAIL' $(FLOW_LOGS)/3_9_floorplan_case.log
+
+flow-image:
+	IMAGE_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb IMAGE_PNG=$(FLOW_WORK)/cbc_chip_placed.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+
+ci-flow: place check-cases flow-image
+	signoff run signoff/cbc_chip.toml --early $(FLOW_RESULTS)/3_6_place_repair_timing.odb --out $(FLOW_WORK)/early

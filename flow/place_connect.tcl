@@ -1,0 +1,2 @@
+# buffers added by repair join the supply nets
+global_connect

@@ -1,0 +1,149 @@
+include = "signoff/cbc_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/cbc_chip/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/cbc_chip/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/cbc_chip/base/6_final.gds"
+
+# corners, with the pad ring's Liberty
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# kit macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# The board load of 5 pF is above the 16 mA output pad's Liberty limit of 2.1 pF at the slow
+# corner, but inside its delay tables, which reach 15 pF.
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_dac_data_*/pad", "u_pad_dac_sync_n/pad",
+        "u_pad_dac_ldac_n/pad", "u_pad_adc_sck/pad", "u_pad_adc_cnv/pad", "u_pad_adc_cs_n/pad"]
+reason = "5 pF board load, above the pad's 2.1 pF Liberty limit and within its delay tables"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["beat"]
+reason = "beat notes from the off-chip comparators, asynchronous to every clock"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+to = ["u_core.u_clocks.stagger"]
+modes = ["func", "mbist"]
+reason = "the stagger counter counts only while test_mode and scan_en are high, so here it holds at zero through the release of rst_n"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "mbist"]
+reason = "the SPI front end is reset by rst_n directly, and the host runs no SCK edge until a frame starts after the release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously, released through one synchronizer per domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the synchronizers are bypassed and rst_n drives every reset directly"
+
+# The binary pointers' top bits equal the Gray codes' and synthesis shares those flops.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_dac_fifo.read_gray", "u_core.u_dac_fifo.read_pointer[2]", "u_core.u_dac_fifo.write_gray",
+        "u_core.u_dac_fifo.write_pointer[2]", "u_core.u_spi.request_toggle"]
+reason = "DAC FIFO Gray pointers, and the toggle that marks a completed SPI word"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_dac_fifo.read_ready", "u_core.u_regs.core_soft_reset", "u_core.u_regs.dac_soft_reset"]
+reason = "soft resets and the FIFO's ready flag assert the other side's reset, which is released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_dac_fifo.storage_data", "u_core.u_dac_fifo.storage_command", "u_core.u_dac_fifo.storage_index"]
+reason = "FIFO entries, read only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.request_data", "u_core.u_spi.request_write", "u_core.u_spi.request_address"]
+reason = "the completed SPI word, held from its toggle until the next complete word"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regs.read_data", "u_core.u_trace_metric.b_read_data", "u_core.u_trace_phase.b_read_data"]
+to = ["u_core.u_spi.shift_register"]
+reason = "read data is held from the owner's reply, within 24 core cycles, until the dummy byte of the frame has passed"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_mbist.bist_write", "u_core.u_mbist.bist_read", "u_core.u_mbist.bist_select_b", "u_core.u_mbist.operation_data",
+        "u_core.u_mbist.bist_address"]
+to = ["u_core.u_trace_metric.u_macro", "u_core.u_trace_phase.u_macro"]
+modes = ["func"]
+reason = "BIST is idle outside memory test, so its port B inputs hold still while port B runs on the SPI clock"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_trace_metric.b_read_data", "u_core.u_trace_phase.b_read_data"]
+to = ["u_core.u_mbist.bist_fail"]
+modes = ["func"]
+reason = "the BIST comparators sample port B only under memory test, when it runs on the core clock"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_spi.trace_pending", "u_core.u_spi.frame_address"]
+to = ["u_core.u_trace_metric.u_macro", "u_core.u_trace_phase.u_macro"]
+modes = ["mbist"]
+reason = "the host reads no trace during memory test, so the SPI side of port B holds still while it runs on the core clock"
+
+# scan, swapped in by the flow and stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and their chains stitched after placement"
+
+# lockup latches where a chain crosses from one clock branch to the next
+[[allow]]
+what = "latch"
+names = ["*scan_lockup*"]
+reason = "sg13g2_dllrq_1 lockup latches between shift-group clock branches"
