@@ -151,7 +151,11 @@ module cbc_loop_engine #(
     logic [25:0] error_perturbed;
     logic [32:0] dpll_sum;
     logic [34:0] piston_sum;
-    logic [22:0] output_sum;
+    logic [16:0] output_low;
+    logic [6:0]  output_high;
+    logic [6:0]  output_high_carry;
+    logic        output_fits;
+    logic        output_negative;
     logic [15:0] actuator_value;
     logic [31:0] word_sum;
     logic [30:0] common_sum;
@@ -180,13 +184,6 @@ module cbc_loop_engine #(
             return value[25] ? 18'h20000 : 18'h1FFFF;
         end
         return value[17:0];
-    endfunction
-
-    function automatic logic [15:0] saturate_23(input logic [22:0] value);
-        if (value[22:15] != {8{value[15]}}) begin
-            return value[22] ? 16'h8000 : 16'h7FFF;
-        end
-        return value[15:0];
     endfunction
 
     function automatic logic [15:0] saturate_18(input logic [17:0] value);
@@ -356,8 +353,18 @@ module cbc_loop_engine #(
     end
 
     // stage 3: unwrapped phase (cycle 12) and actuator word (cycle 20)
-    assign output_sum = {piston_term[21], piston_term} + {{7{piston_integrator_next[31]}}, piston_integrator_next[31:16]};
-    assign actuator_value = saturate_23(output_sum) ^ 16'h8000;
+    // The 23-bit sum is split at bit 16. The range test of the upper seven bits is prepared for both
+    // carries out of the low half, and that carry selects one, so the saturation does not wait for the
+    // whole carry chain. The offset 0x8000 inverts bit 15.
+    assign output_low = {1'b0, piston_term[15:0]} + {1'b0, piston_integrator_next[31:16]};
+    assign output_high = {piston_term[21], piston_term[21:16]} + {7{piston_integrator_next[31]}};
+    assign output_high_carry = output_high + 7'd1;
+    assign output_fits = output_low[16]
+                       ? (output_low[15] ? &output_high_carry : ~|output_high_carry)
+                       : (output_low[15] ? &output_high : ~|output_high);
+    assign output_negative = output_low[16] ? output_high_carry[6] : output_high[6];
+    assign actuator_value = output_fits ? {!output_low[15], output_low[14:0]}
+                          : (output_negative ? 16'h0000 : 16'hFFFF);
 
     always_ff @(posedge stage_clock[3] or negedge reset_n) begin
         if (!reset_n) begin
@@ -369,10 +376,12 @@ module cbc_loop_engine #(
         end
     end
 
+    // lanes copy the registered word a cycle later (cycle 21), together with the fifo write
+    // Loaded from the adder, the 128 lane flops hung a long and heavily loaded net after the saturation.
     for (genvar l = 0; l < 8; l++) begin : g_lane
         cbc_clock_gate u_lane_gate (
             .clock       (clock),
-            .enable      (at[3] && slot_back_3[2:0] == 3'(l)),
+            .enable      (at[4] && slot_back_3[2:0] == 3'(l)),
             .test_enable (scan_en),
             .gated_clock (lane_clock[l])
         );
@@ -383,7 +392,7 @@ module cbc_loop_engine #(
             if (!reset_n) begin
                 lane <= 16'h8000;
             end else begin
-                lane <= valid_c ? actuator_value : 16'h8000;
+                lane <= actuator;
             end
         end
 
