@@ -300,8 +300,8 @@ run bit among the registers.
      - ``ID``
      - [31:0]
      - RO
-     - 0xCBC12001
-     - [31:16] 0xCBC1 part, [15:8] built channel count (32), [7:0] revision 1.
+     - 0xCBC11801
+     - [31:16] 0xCBC1 part, [15:8] built channel count (24 in this build), [7:0] revision 1.
    * - 0x0001
      - ``CONTROL``
      - [0] ``run``
@@ -533,8 +533,9 @@ run bit among the registers.
      - [7:0] ``metric``, [15:8] ``phase``
      - RO
      - 0
-     - Address that the next sample of each trace will be written to. Once a trace has wrapped, it is also
-       the address of its oldest sample.
+     - Write pointers of the two traces: [7:0] that of ``u_trace_metric``, [15:8] that of ``u_trace_phase``.
+       Each is the address that the trace's next sample will be written to and, once the trace has
+       wrapped, the address of its oldest sample.
    * - 0x0030
      - ``TEST_INSTRUCTION``
      - [0] ``bist_start``
@@ -807,6 +808,14 @@ No port accepts a transfer while the logic behind it is in reset:
 * ADC. While the adc domain is in reset, ``adc_cnv`` is low, ``adc_cs_n`` is high and no sample is passed.
 * Beat inputs. While the core datapath is in reset or ``run`` is clear, every phasemeter holds its NCO phase
   and frequency word at zero.
+
+The values of ``adc_cnv``, ``adc_cs_n``, ``dac_sync_n`` and ``dac_ldac_n`` in reset are forced at the port
+by the domain's reset, in addition to the reset of the flop behind each. ``adc_clk`` stops while the core
+domain is in reset and ``clk_dac`` may be stopped, so these flops can see no clock edge until the release.
+The gate holds the port from the assertion of the reset, also in a simulation whose reset net is low from
+time zero and never falls. The outputs that are low in reset (``dac_data``, ``spi_miso``, ``irq``) have no
+such gate. Their flops are cleared asynchronously like every other, and a simulation that starts from zeros
+shows the same value.
 
 SPI front end and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~

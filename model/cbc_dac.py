@@ -104,9 +104,46 @@ class FifoSetRule:
         return False
 
 
+def self_test(bad=False):
+    failures = []
+
+    # frame layout and lane order
+    words = [0x8000 + 0x101 * channel for channel in range(CHANNELS)]
+    if bad:
+        words[9] ^= 0x0004
+    frames = set_frames(words, 0x3)
+    for index in range(ENTRIES):
+        for lane in range(LANES):
+            channel = LANES * index + lane
+            expected = (0x3 << 20) | (index << 16) | (0x8000 + 0x101 * channel)
+            if frames[index][lane] != expected:
+                failures.append("frame of channel %d is %06x, not %06x" % (channel, frames[index][lane], expected))
+    if len(set_cycles(words, 0x3)) != ENTRIES * (FRAME_BITS + GAP_CYCLES):
+        failures.append("a set does not take 104 clk_dac cycles")
+
+    # load only after 0, 1, 2, 3 in order
+    tracker = LoadTracker()
+    loads = [tracker.send(index) for index in (2, 3, 0, 1, 2, 3, 0, 1, 3)]
+    if loads != [False, False, False, False, False, True, False, False, False]:
+        failures.append("load pattern %s" % loads)
+
+    # whole sets only
+    rule = FifoSetRule()
+    stored = [rule.write(0, 3), rule.write(1, 3), rule.write(0, 4), rule.write(1, 3)]
+    if stored != [False, False, True, True] or not rule.overflow:
+        failures.append("set rule stored %s" % stored)
+
+    for line in failures:
+        print("FAIL " + line)
+    print("SELF-TEST %s (%d failures)" % ("FAIL" if failures else "PASS", len(failures)))
+    return 1 if failures else 0
+
+
 def main(arguments):
+    if not arguments or arguments == ["--bad"]:
+        return self_test(bad=bool(arguments))
     if len(arguments) != CHANNELS + 1:
-        sys.stderr.write("usage: cbc_dac.py COMMAND WORD0 ... WORD31 (hexadecimal)\n")
+        sys.stderr.write("usage: cbc_dac.py [--bad] | COMMAND WORD0 ... WORD31 (hexadecimal)\n")
         return 2
     command = int(arguments[0], 16)
     words = [int(value, 16) for value in arguments[1:]]

@@ -1,6 +1,7 @@
 """Bit-exact reference of the phasemeters and the loop engine."""
 
 import math
+import sys
 
 import numpy as np
 
@@ -13,6 +14,7 @@ LOCK_SWEEPS = 16
 HALF_TABLE = (31, 30, 27, 24, 20, 15, 9, 3)
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 FIFO_SET = 0x8000
+DAC_LOAD_CYCLES = 385
 
 
 def wrap(value, bits):
@@ -314,16 +316,30 @@ class Phasemeter:
 
 
 class LoopSimulation:
-    """Closes the loops on synthetic beats; beat(k, cycles) gives phases in turns."""
+    """Closes the loops on synthetic beats; beat(k, cycles) gives phases in turns.
+
+    The actuators move as the chip's DAC outputs do: a set is taken from every second
+    round, starting with the first, and loads `load_cycles` core cycles after the start
+    of the round that computed it.
+    """
 
     def __init__(self, registers, beat_phase, profiles, actuator_gain=1 / 8192,
-                 channels=SLOTS):
+                 channels=SLOTS, load_cycles=DAC_LOAD_CYCLES):
         self.engine = LoopEngine(registers, channels)
         self.meters = [Phasemeter() for _ in range(SLOTS)]
         self.beat_phase = beat_phase
         self.profiles = profiles
         self.actuator_gain = actuator_gain
+        self.load_cycles = load_cycles
+        self.loads = []
         self.sweep = 0
+
+    def actuator(self, k, cycles):
+        """Actuator word of channel k at the DAC output in each of `cycles`."""
+        words = np.full(len(cycles), FIFO_SET, dtype=np.int64)
+        for when, actuators in self.loads:
+            words[cycles >= when] = actuators[k]
+        return words
 
     def run_sweep(self):
         records = []
@@ -331,7 +347,7 @@ class LoopSimulation:
         for k in range(SLOTS):
             close = SWEEP_CYCLES * self.sweep + SLOT_CYCLES * k
             cycles = np.arange(close - length, close, dtype=np.int64)
-            actuator = self.engine.state[k].actuator - 0x8000
+            actuator = self.actuator(k, cycles) - FIFO_SET
             phase = self.beat_phase(k, cycles) + self.actuator_gain * actuator
             beat = (np.cos(2 * np.pi * phase) >= 0).astype(np.int64)
             if self.sweep == 0:
@@ -347,6 +363,10 @@ class LoopSimulation:
                 record["snapshot"] = snapshot_word(in_phase, quadrature)
             records.append(record)
         self.engine.end_round()
+        if self.sweep % 2 == 0:
+            # a window reaches back one sweep, so the last three sets are enough
+            self.loads = self.loads[-2:] + [(SWEEP_CYCLES * self.sweep + self.load_cycles,
+                                             self.engine.actuators())]
         self.sweep += 1
         return records
 
@@ -441,6 +461,53 @@ def run_case(offset_hz=100.0, sweeps=600, settle_sweeps=200, seed=1):
     return simulation, records, settle
 
 
+def phase_resolution(ref_freq, length=SWEEP_CYCLES):
+    """Widest gap, in turns, between the beat phases at which one window samples a beat at ref_freq.
+
+    A phase shift inside that gap changes no sample, so the piston phase is resolved no finer.
+    """
+    phases = np.sort((np.arange(length) * ref_freq % (1 << 24)) / (1 << 24))
+    return float(max(np.max(np.diff(phases)), 1 - phases[-1] + phases[0]))
+
+
+def piston_case(kp, ki, ref_freq, sweeps=200, channels=24, seed=1, dpll_kp=0x8000, dpll_ki=0x1000):
+    """Worst phase error between built channels against their setpoints, in turns, over the last 40 sweeps.
+
+    Beats at the programmed frequency, random start phases and setpoints, the actuator
+    moving the beat's phase by 2^-13 turn per step through the chip's DAC path.
+    """
+    registers = Registers(ref_freq, dpll_kp, dpll_ki, lock_threshold=0x2000)
+    rng = np.random.default_rng(seed)
+    start = rng.random(SLOTS)
+    frequency = ref_freq / (1 << 24)
+
+    def beat_phase(k, cycles):
+        return start[k] + frequency * cycles
+
+    profiles = [Profile(setpoint=int(rng.integers(-8000, 8000)), kp=kp, ki=ki) for _ in range(SLOTS)]
+    simulation = LoopSimulation(registers, beat_phase, profiles, channels=channels)
+    worst = 0.0
+    for sweep in range(sweeps):
+        simulation.run_sweep()
+        if sweep < sweeps - 40:
+            continue
+        now = np.array([SWEEP_CYCLES * simulation.sweep])
+        optical = [start[k] + simulation.actuator_gain * (int(simulation.actuator(k, now)[0]) - FIFO_SET)
+                   - signed(profiles[k].setpoint, 16) / 65536 for k in range(channels)]
+        for k in range(1, channels):
+            error = optical[k] - optical[0]
+            worst = max(worst, abs(error - math.floor(error + 0.5)))
+    return worst
+
+
+def gain_table(ref_freq=1193633):
+    """Piston settling over a grid of gains, printed as worst error in turns."""
+    gains = (0, 128, 256, 384, 512, 1024, 2048, 4096)
+    print("kp \\ ki " + "".join("%8d" % ki for ki in gains))
+    for kp in (64, 128, 192, 256, 320, 384, 448):
+        print("%8d " % kp + "".join("%8.4f" % piston_case(kp, ki, ref_freq) for ki in gains), flush=True)
+
+
 def self_test():
     checks = 0
     for in_phase, quadrature in ((7000, 0), (0, 7000), (-7000, 1), (-5000, -5000), (300, -40)):
@@ -477,8 +544,30 @@ def self_test():
     print(f"beat 1.5 MHz off the programmed frequency: {len(failures)} failures, first {failures[:1]}")
     assert failures, "the lock check passed on a beat outside the pull-in range"
     checks += 1
+
+    # piston loops closed through the DAC path, at a beat that the samples resolve finely
+    # and at clk_core / 14, whose samples resolve 1/14 turn
+    fine = 1193633
+    coarse = 1198373
+    worst = piston_case(256, 1024, fine)
+    print(f"piston kp 256 ki 1024 at {fine * 140 / (1 << 24):.4f} MHz (resolution {phase_resolution(fine):.4f} turn): "
+          f"worst error {worst:.4f} turn")
+    assert worst < 0.01, worst
+    checks += 1
+    worst = piston_case(256, 256, coarse)
+    print(f"piston kp 256 ki 256 at {coarse * 140 / (1 << 24):.4f} MHz (resolution {phase_resolution(coarse):.4f} turn): "
+          f"worst error {worst:.4f} turn")
+    assert worst > 0.02, "a beat at clk_core / 14 resolved finer than its samples allow"
+    checks += 1
+    worst = piston_case(512, 256, fine)
+    print(f"piston kp 512 ki 256: worst error {worst:.4f} turn")
+    assert worst > 0.1, "the piston loop settled with kp at its stability limit"
+    checks += 1
     print(f"SELF-TEST PASS ({checks} checks)")
 
 
 if __name__ == "__main__":
-    self_test()
+    if sys.argv[1:] == ["gains"]:
+        gain_table()
+    else:
+        self_test()

@@ -11,6 +11,8 @@ module cbc_adc_rx (
 );
 
     logic [4:0]  cycle;
+    logic        convert;
+    logic        read_select_n;
     logic [4:0]  next_cycle;
     logic [14:0] shift_register;
     logic [15:0] sample;
@@ -24,18 +26,18 @@ module cbc_adc_rx (
     always_ff @(posedge adc_clock or negedge adc_reset_n) begin
         if (!adc_reset_n) begin
             cycle <= 5'd31;
-            adc_cnv <= 1'b0;
-            adc_cs_n <= 1'b1;
+            convert <= 1'b0;
+            read_select_n <= 1'b1;
             shift_register <= 15'd0;
             sample <= 16'd0;
             sample_toggle <= 1'b0;
         end else begin
             cycle <= next_cycle;
-            adc_cnv <= next_cycle == 5'd0;
+            convert <= next_cycle == 5'd0;
             if (next_cycle == 5'd14) begin
-                adc_cs_n <= 1'b0;
+                read_select_n <= 1'b0;
             end else if (next_cycle == 5'd30) begin
-                adc_cs_n <= 1'b1;
+                read_select_n <= 1'b1;
             end
             if (next_cycle >= 5'd15 && next_cycle <= 5'd30) begin
                 shift_register <= {shift_register[13:0], adc_sdo};
@@ -46,6 +48,11 @@ module cbc_adc_rx (
             end
         end
     end
+
+    // The adc clock stops while the core domain is in reset, so its flops may see no edge
+    // until the release. The reset itself holds the port values instead.
+    assign adc_cnv = convert && adc_reset_n;
+    assign adc_cs_n = read_select_n || !adc_reset_n;
 
     // core side: adc_clock is derived from the core clock, so no synchronizer is needed
     always_ff @(posedge clock or negedge reset_n) begin

@@ -9,6 +9,7 @@ module cbc_clocks (
     input  logic [1:0] trace_port_b_select,
     output logic [3:0] group_clock,
     output logic       adc_clock,
+    output logic       adc_port_clock,
     output logic       dac_clock,
     output logic       spi_clock,
     output logic       trace_metric_b_clock,
@@ -24,8 +25,10 @@ module cbc_clocks (
     assign shifting = test_mode && scan_en;
 
     // stagger counter, the only flops on the ungated root
-    always_ff @(posedge clock_root or negedge reset_n) begin
-        if (!reset_n) begin
+    // The core reset is released in step with the root clock, so its release is timed as a
+    // synchronous recovery path. In test mode it follows rst_n.
+    always_ff @(posedge clock_root or negedge core_reset_n) begin
+        if (!core_reset_n) begin
             stagger <= 2'd0;
         end else if (shifting) begin
             stagger <= stagger + 2'd1;
@@ -59,6 +62,15 @@ module cbc_clocks (
         .clock_1 (group_clock[3]),
         .select  (test_mode),
         .clock   (adc_clock)
+    );
+
+    // forwarded adc clock, held low in test mode, where the converter needs no clock and the
+    // group 3 clock would otherwise leave the chip as data
+    cbc_clock_mux u_adc_port_mux (
+        .clock_0 (adc_clock),
+        .clock_1 (1'b0),
+        .select  (test_mode),
+        .clock   (adc_port_clock)
     );
 
     cbc_clock_mux u_dac_mux (

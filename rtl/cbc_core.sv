@@ -35,6 +35,7 @@ module cbc_core #(
 
     logic [3:0]   group_clock;
     logic         adc_clock;
+    logic         adc_port_clock;
     logic         dac_clock;
     logic         spi_clock;
     logic         trace_metric_b_clock;
@@ -154,6 +155,8 @@ module cbc_core #(
     logic [3:0]   entry_command;
     logic [127:0] entry_data;
     logic [7:0]   lane_data;
+    logic         lane_sync_n;
+    logic         lane_ldac_n;
     logic [7:0]   scan_out;
 
     // macro ports
@@ -205,13 +208,13 @@ module cbc_core #(
         .clock_root           (clk_core),
         .dac_clock_in         (clk_dac),
         .spi_clock_in         (spi_sck),
-        .reset_n              (rst_n),
         .core_reset_n         (core_reset_n),
         .test_mode            (test_mode),
         .scan_en              (scan_en),
         .trace_port_b_select  (port_b_select),
         .group_clock          (group_clock),
         .adc_clock            (adc_clock),
+        .adc_port_clock       (adc_port_clock),
         .dac_clock            (dac_clock),
         .spi_clock            (spi_clock),
         .trace_metric_b_clock (trace_metric_b_clock),
@@ -634,9 +637,13 @@ module cbc_core #(
         .entry_data    (entry_data),
         .entry_pop     (entry_pop),
         .lane_data     (lane_data),
-        .dac_sync_n    (dac_sync_n),
-        .dac_ldac_n    (dac_ldac_n)
+        .dac_sync_n    (lane_sync_n),
+        .dac_ldac_n    (lane_ldac_n)
     );
+
+    // strobes held high by the reset itself, also with clk_dac stopped
+    assign dac_sync_n = lane_sync_n || !dac_reset_n;
+    assign dac_ldac_n = lane_ldac_n || !dac_reset_n;
 
     // scan-out buffers: the stitch script connects each input to its chain's last flop
     for (genvar k = 0; k < 8; k++) begin : g_scan_out
@@ -662,7 +669,7 @@ module cbc_core #(
         .metric       (metric)
     );
 
-    assign adc_sck = adc_clock;
+    assign adc_sck = adc_port_clock;
 
     // macros
     cbc_sram_1p64 u_loop_state (

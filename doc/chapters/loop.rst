@@ -210,6 +210,93 @@ to 8\ *j* + 7) is written at engine cycle 21 of channel 8\ *j* + 7. Only rounds
 that ran from channel 0 with ``run`` set count, and the first such round after
 a start writes, so each set holds one round's words in index order 0 to 3.
 
+Actuator delay and piston gains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A piston correction reaches the beat only through the DAC path. Entry 0 of a
+set is written at cycle 85 of the round that computed it (engine cycle 21 of
+channel 7) and stored at edge 86, 614 ns after the round began. Its write
+pointer crosses into the dac domain through a two-stage synchronizer, and the
+lanes start the first frame about three ``clk_dac`` cycles later, near
+680 ns. The further entries follow every 64 core cycles (457 ns), sooner than
+a frame ends (26 ``clk_dac`` cycles, 520 ns), so the four frames run back to
+back and ``dac_ldac_n`` falls 25 cycles into the fourth:
+
+    680 ns + 3 x 520 ns + 25 x 20 ns = 2,740 ns, or 385 core cycles.
+
+A set therefore loads at cycle 129 of the round after the one that computed
+it and holds for two rounds. Channel *k*'s window of the next round contains
+the load only when 8\ *k* > 129, for (8\ *k* - 129)/256 of its length. The
+window of the round after that holds the new set for (127 + 8\ *k*)/256 of its
+length when 8\ *k* < 129, and whole otherwise. The loop thus corrects once per
+two rounds, and a correction is measured one to three rounds after the round
+that computed it. The model's ``LoopSimulation`` moves its actuators at this
+cycle (``DAC_LOAD_CYCLES``).
+
+With 2^-13 turn per actuator step and errors in 2^-16 turn, the proportional
+term corrects *p* = *kp*/512 of an error in one update, and the integrator adds
+*q* = *ki*/8192 of the error to the actuator in every round. Take a channel
+with 8\ *k* near 129, which measures each set whole in the second round after
+it and the previous set in the first. Counted in periods *m* of two rounds, the
+error of the writing round is *e*\ :sub:`m+1` = -(*p* *e*\ :sub:`m` + *I*\ :sub:`m`),
+and the integrator takes both rounds of a period,
+*I*\ :sub:`m` = *I*\ :sub:`m-1` + *q* (*e*\ :sub:`m-1` + *e*\ :sub:`m`),
+because the first round still measures the previous set. This gives
+
+    *z*\ :sup:`2` + (*p* + *q* - 1) *z* + (*q* - *p*) = 0,
+
+whose roots lie inside the unit circle for *p* < 1 and *q* < 1 + *p*. The
+proportional gain must therefore stay below *kp* = 512, which would correct the
+whole error in one update. Two effects narrow the range further. The piston
+phase is read from the NCO model at window close, so it differs from the
+beat's mean phase over the window by half the DPLL's excess phase ramp, and it
+overshoots a step of the beat in the rounds in which the DPLL pulls the NCO
+after it. The common reference also acts on the same errors. The closed loop
+of the model gives the range (``python3 -m model.cbc_loop gains``: 24 built channels, start
+phases random over a turn, setpoints within ±8000, DPLL *kp* 0x8000, *ki*
+0x1000, the beat at ``ref_freq`` 1193633, worst error between two channels over
+sweeps 160 to 199, in turns):
+
+====== ====== ====== ====== ====== ======
+*kp*   *ki*   *ki*   *ki*   *ki*   *ki*
+       256    512    1024   2048   4096
+====== ====== ====== ====== ====== ======
+64     0.0107 0.0012 0.0018 0.0027 0.1762
+128    0.0155 0.0016 0.0025 0.0035 0.4937
+256    0.0267 0.0030 0.0037 0.0092 0.4989
+320    0.0322 0.0043 0.0046 0.0123 0.4911
+384    0.0409 0.0077 0.5000 0.3865 0.4999
+448    0.0803 0.3972 0.2230 0.4891 0.4547
+====== ====== ====== ====== ====== ======
+
+The loops settle for *kp* up to 320 with *ki* from 512 to 2048. They diverge
+for *ki* = 4096, for *kp* = 448 with *ki* of 512 or more, and for *kp* = 384
+with *ki* of 1024 or more.
+A *ki* of 256 or less is stable but slow, and a start error of up to a turn
+has not yet settled after 200 sweeps. *kp* = 256 with *ki* = 1024 is the
+setting to use, a factor of 1.5 in *kp* and 4 in *ki* from the nearest
+diverging setting. The model's self-test settles it to within 0.004 turn.
+
+Phase resolution
+~~~~~~~~~~~~~~~~
+
+A one-bit beat gives the piston phase only as finely as its 256 samples in a
+window spread over a turn. When the beat frequency is *a*/*b* of ``clk_core``
+with a small *b*, the samples fall on *b* phases, and a shift of the beat
+within 1/*b* turn changes no sample. At 10 MHz (``ref_freq`` 1198373, *b* = 14)
+the phase is resolved to 0.071 turn, so each channel can rest anywhere within
+0.036 turn of its setpoint and the integrators wander across the steps. A beat
+close to such a ratio behaves the same until its drift carries the samples
+over a step. The model's ``phase_resolution`` gives the widest gap between the
+sampled phases, which is 0.0714 turn at ``ref_freq`` 1198373, 0.0365 turn at
+10.37 MHz and 0.0040 turn at ``ref_freq`` 1193633 (9.9604 MHz). In the
+model's self-test (``python3 -m model.cbc_loop``) the loops with *kp* = 256 and
+*ki* = 256 end up to 0.057 turn apart at 10 MHz, and those with *ki* = 1024
+within 0.004 turn at 9.9604 MHz.
+Beats in service carry phase noise that spreads the samples. A test with
+noiseless beats must use a frequency whose widest gap lies well below its
+tolerance.
+
 Cycle table
 ~~~~~~~~~~~
 
