@@ -138,7 +138,10 @@ module cbc_chip_tb;
   int unsigned random_state;
   int          channels;
   bit          plant_metric;
-  bit          metric_hold;
+  bit          metric_pattern;
+  int          metric_run;
+  logic [15:0] metric_high;
+  logic [15:0] metric_low;
   int          conversions_at_reset;
   real         core_period_ns;
 
@@ -298,18 +301,15 @@ module cbc_chip_tb;
     end
   endtask
 
-  // loop monitor figures; the two registers are read one after the other, so the
-  // load time is reduced modulo the measured sweep
+  // loop monitor figures: each register holds a consistent pair, the last two gathers
+  // and the last load with the gather before it
   task automatic loop_monitor(output int sweep_cycles, output int latency);
     logic [63:0] gather;
     logic [63:0] load;
     read(MONITOR_GATHER, gather);
     read(MONITOR_LOAD, load);
     sweep_cycles = int'(16'(gather[15:0] - gather[31:16]));
-    latency = int'(16'(load[15:0] - gather[15:0]));
-    if (sweep_cycles > 0) begin
-      latency = latency % sweep_cycles;
-    end
+    latency = int'(16'(load[15:0] - load[31:16]));
   endtask
 
   task automatic wait_locked(input int limit_sweeps, output logic [31:0] locked_mask);
@@ -418,6 +418,8 @@ module cbc_chip_tb;
     $display("FIGURE correction_latency %0d", latency);
     u_score.check(sweep_cycles == 256, "sweep cycles", $sformatf("%0d cycles between two gathers of one channel", sweep_cycles));
     u_score.check(latency > 0 && latency <= 24, "correction latency", $sformatf("%0d cycles from snapshot to NCO load", latency));
+    u_score.check(latency == 17, "correction latency of the cycle table",
+                  $sformatf("%0d cycles from snapshot to NCO load, the Phase loops chapter's cycle table gives 17", latency));
 
     // gradient search
     average_power(4, power_before);
@@ -436,12 +438,36 @@ module cbc_chip_tb;
                   $sformatf("iteration %0d, valid count %0d, shortfall %0d", data[15:0], data[18:16], data[24]));
     read(LOCKED, data);
     u_score.check(data[31:0] == built_mask(), "lock held during the search", $sformatf("LOCKED 0x%08x", data[31:0]));
+    check_unbuilt_words("unbuilt channels send the zero word during the search");
     read(STATUS, data);
     u_score.check(data[6:0] == 7'h0 && data[RUN_LIVE] && irq == 1'b0, "workload status",
                   $sformatf("STATUS 0x%08x, irq %0d", data[31:0], irq));
     u_score.check(u_dac.loads > spgd_sweeps / 2 - 4, "dac sets", $sformatf("%0d loads", u_dac.loads));
     check_dac_clean("workload dac frames");
     u_score.check(u_adc.protocol_errors == 0, "adc protocol", $sformatf("%0d errors", u_adc.protocol_errors));
+    phase_trace();
+  endtask
+
+  // the phase trace takes the monitored channel's error once per sweep; after a stop far
+  // from that channel's slot its last sample is the error in the channel's loop state
+  task automatic phase_trace();
+    logic [63:0] data;
+    logic [63:0] sample;
+    logic [7:0]  first;
+    calibrate_sweep();
+    wait_sweeps(2);
+    read(TRACE_POINTER, data);
+    first = data[15:8];
+    wait_sweeps(8);
+    read(TRACE_POINTER, data);
+    u_score.check(8'(data[15:8] - first) >= 8'd9 && 8'(data[15:8] - first) <= 8'd12, "phase trace pointer",
+                  $sformatf("pointer moved from %0d to %0d in about 10.6 sweeps", first, data[15:8]));
+    write_at(time_of_position(128, $realtime + 88.0 * BIT_NS + 100.0), CONTROL, 64'h0);
+    read(TRACE_POINTER, data);
+    read(TRACE_PHASE + 16'(8'(data[15:8] - 8'd1)), sample);
+    read(LOOP_STATE + 16'd2, data);
+    u_score.check(sample == {48'h0, data[15:0]}, "phase trace against the loop state",
+                  $sformatf("last sample 0x%04x, channel 0 error 0x%04x", sample[15:0], data[15:0]));
   endtask
 
   // scan shift with random fill at 40 MHz. Each fill bit is held for four test
@@ -599,23 +625,33 @@ module cbc_chip_tb;
       64'h0, 64'd8, 64'd2, 64'h0, 64'h3, 64'h0};
 
   // sweep position of a host request completed at a bench time, from the loop
-  // monitor of channel 0 and one read of the cycle counter
+  // monitor of channel 0 and one read of the cycle counter. Every planned access
+  // falls at the same point of the core clock cycle, so each one crosses into the
+  // core domain on a known edge and consecutive plans are exactly one cycle apart.
   real calibration_time_ns;
   int  calibration_position;
+
+  function automatic real core_phase_time(input real earliest_ns);
+    real edges;
+    edges = $ceil((earliest_ns - 1.3) / core_period_ns);
+    return 1.3 + edges * core_period_ns + 0.45 * core_period_ns;
+  endfunction
 
   task automatic calibrate_sweep();
     logic [63:0] gather;
     logic [63:0] count;
+    real         access_ns;
     write(MONITOR_CHANNEL, 64'd0);
     wait_sweeps(2);
     read(MONITOR_GATHER, gather);
-    read(CYCLE_COUNT, count);
-    calibration_time_ns = u_spi.access_time_ns;
+    access_ns = core_phase_time($realtime + 24.0 * BIT_NS + 100.0);
+    read_at(access_ns, CYCLE_COUNT, count);
+    calibration_time_ns = access_ns;
     calibration_position = int'(8'(count[15:0] - gather[15:0] + 16'd8));
   endtask
 
-  // bench time at which bit 88 of a write should complete so that the request
-  // reaches the core at a sweep position, no sooner than a given time
+  // bench time at which the access bit of a frame should complete so that the
+  // request reaches the core at a sweep position, no sooner than a given time
   function automatic real time_of_position(input int position, input real earliest_ns);
     real cycles;
     real when;
@@ -637,59 +673,123 @@ module cbc_chip_tb;
     write(address, data);
   endtask
 
-  // host writes of loop state placed across the engine's read-modify-write windows:
-  // with zero gains, no beat and a zero reference the engine keeps M (at F = 0), the
-  // turn count of U and both integrators, so every write must survive
+  task automatic read_at(input real access_ns, input logic [15:0] address, output logic [63:0] data);
+    real delay;
+    delay = access_ns - 24.0 * BIT_NS - $realtime;
+    u_score.check(delay >= 0.0, "bench schedule", $sformatf("read of 0x%04x planned %0.1f ns too late", address, -delay));
+    if (delay > 0.0) begin
+      wait_ns(delay);
+    end
+    read(address, data);
+  endtask
+
+  // Host writes met against read-modify-writes at consecutive core cycles. Each
+  // write is read back before the owner's next write of the word, so it shows
+  // either the owner's update of the host's word (served before the owner's read)
+  // or the host's word whole (merged into the owner's write, or served after it).
+  // The first write that shows the host's word whole marks the host cycle that
+  // follows the owner's read; anything else is a lost or torn write.
+  localparam int MERGE_WRITES = 32;
+
+  function automatic int merge_boundary(input bit whole [MERGE_WRITES], input string name);
+    int boundary;
+    bit ordered;
+    boundary = -1;
+    ordered = 1;
+    for (int i = 0; i < MERGE_WRITES; i++) begin
+      if (whole[i] && boundary < 0) begin
+        boundary = i;
+      end
+      if (!whole[i] && boundary >= 0) begin
+        ordered = 0;
+      end
+    end
+    u_score.check(ordered && boundary >= 1 && boundary <= MERGE_WRITES - 9, {name, ": one boundary between the owner's read and write"},
+                  $sformatf("first whole host word at write %0d of %0d, in order %0d", boundary, MERGE_WRITES, ordered));
+    return boundary;
+  endfunction
+
+  // Loop state, three words. The dpll and piston gains are zero and the reference
+  // word is small, so the engine keeps both integrators, keeps F at the reference
+  // word and advances the phase model M by exactly 256 F per sweep.
+  localparam int MERGE_REFERENCE = 3;
+
   task automatic loop_state_merge();
-    localparam int WRITES = 8;
     logic [63:0] data;
-    logic [23:0] model_value [WRITES];
-    logic [7:0]  turns [WRITES];
-    logic [31:0] dpll_integrator [WRITES];
-    logic [31:0] piston_integrator [WRITES];
+    logic [63:0] host;
+    logic [63:0] updated;
+    logic [63:0] mask;
+    bit          whole [MERGE_WRITES];
+    int          first_arrival [3];
+    int          boundary [3];
     int          channel;
-    int          offset;
-    real         when;
-    for (int i = 0; i < WRITES; i++) begin
-      write(PROFILE + 16'(i), 64'h0);
-      write(LOOP_STATE + 16'(8 * i + 1), 64'h0);
+    int          arrival;
+    int          turns;
+    real         base;
+    write(REF_FREQ, 64'(MERGE_REFERENCE));
+    write(DPLL_KP, 64'h0);
+    write(DPLL_KI, 64'h0);
+    write(LOCK_THRESHOLD, 64'hFFFF);
+    for (int k = 0; k < channels; k++) begin
+      write(PROFILE + 16'(k), 64'h0);
+      write(LOOP_STATE + 16'(8 * k + 1), {32'h0, 24'(MERGE_REFERENCE), 8'h0});
     end
     u_beats.enabled = 0;
     write(CONTROL, 64'h1);
     calibrate_sweep();
+
+    // arrivals in cycles from the channel's slot: the engine reads word 0 of channel c
+    // at 8c + 15, word 1 at 8c + 19 and word 2 at 8c + 24, the host cycles are 8c + 6 + 8j
+    first_arrival = '{-1, -1, 7};
     for (int word = 0; word < 3; word++) begin
-      for (int i = 0; i < WRITES; i++) begin
-        channel = (word == 1) ? 16 + i : i;
-        offset = (i * 24) / WRITES;
-        when = time_of_position(8 * (channel + 1) + offset, $realtime + 88.0 * BIT_NS + 200.0) + 0.37 * real'(i);
-        model_value[i] = 24'(random32());
-        turns[i] = 8'(random_range(20, 100));
-        dpll_integrator[i] = random32();
-        piston_integrator[i] = random32();
+      for (int i = 0; i < MERGE_WRITES; i++) begin
+        channel = (word == 1) ? 12 + i % 8 : 1 + i % 8;
+        arrival = first_arrival[word] + i;
+        base = time_of_position(0, $realtime + 88.0 * BIT_NS + 100.0);
         case (word)
-          0: write_at(when, LOOP_STATE + 16'(8 * channel), {model_value[i], turns[i], 16'(random32()), 16'h0});
-          1: write_at(when, LOOP_STATE + 16'(8 * channel + 1), {dpll_integrator[i], 32'(random32())});
-          default: write_at(when, LOOP_STATE + 16'(8 * channel + 2), {piston_integrator[i], 32'(random32())});
+          0: begin
+            turns = random_range(-100, 100);
+            host = {24'(random32()), 8'(turns), 16'(random32()), 16'(random32() | 1)};
+            updated = {host[63:40] + 24'(256 * MERGE_REFERENCE), 40'h0};
+            mask = 64'hFFFFFF00_0000FFFF;
+          end
+          1: begin
+            host = {random32(), 24'(random32()), 8'(random_range(0, 14))};
+            updated = {host[63:32], 24'((32'(MERGE_REFERENCE) << 8) + 32'd128 + host[63:32] >> 8), host[7:0] + 8'd1};
+            mask = '1;
+          end
+          default: begin
+            host = {random32(), 16'h0, 16'(random32())};
+            host[31:16] = ~(host[63:48] + 16'h8000);
+            updated = {host[63:32], host[63:48] + 16'h8000, 16'h0};
+            mask = 64'hFFFFFFFF_FFFF0000;
+          end
         endcase
+        write_at(base + real'(8 * channel + arrival) * core_period_ns, LOOP_STATE + 16'(8 * channel + word), host);
+        read_at(base + real'(8 * channel + 240) * core_period_ns, LOOP_STATE + 16'(8 * channel + word), data);
+        whole[i] = data == host;
+        if (word == 0 && !whole[i]) begin
+          turns = int'(8'(data[39:32] - host[39:32]));
+          if (turns > 127) begin
+            turns = turns - 256;
+          end
+          if (turns < -1 || turns > 1) begin
+            mask = '0;
+          end
+        end
+        u_score.check(whole[i] || (mask != 0 && (data & mask) == (updated & mask)), $sformatf("loop state word %0d merge", word),
+                      $sformatf("channel %0d, arrival %0d: read 0x%016x, host wrote 0x%016x, owner's update 0x%016x under 0x%016x",
+                                channel, arrival, data, host, updated, mask));
       end
-      wait_sweeps(2);
-      for (int i = 0; i < WRITES; i++) begin
-        channel = (word == 1) ? 16 + i : i;
-        read(LOOP_STATE + 16'(8 * channel + word), data);
-        case (word)
-          0: u_score.check(data[63:40] == model_value[i] && (data[39:32] == turns[i] || data[39:32] == turns[i] - 8'd1 ||
-                           data[39:32] == turns[i] + 8'd1), "loop state word 0 merge",
-                           $sformatf("channel %0d offset %0d: M 0x%06x turns %0d, wrote M 0x%06x turns %0d", channel,
-                                     (i * 24) / WRITES, data[63:40], data[39:32], model_value[i], turns[i]));
-          1: u_score.check(data[63:32] == dpll_integrator[i], "loop state word 1 merge",
-                           $sformatf("channel %0d offset %0d: G 0x%08x, wrote 0x%08x", channel, (i * 24) / WRITES,
-                                     data[63:32], dpll_integrator[i]));
-          default: u_score.check(data[63:32] == piston_integrator[i], "loop state word 2 merge",
-                                 $sformatf("channel %0d offset %0d: H 0x%08x, wrote 0x%08x", channel, (i * 24) / WRITES,
-                                           data[63:32], piston_integrator[i]));
-        endcase
-      end
+      boundary[word] = first_arrival[word] + merge_boundary(whole, $sformatf("loop state word %0d", word));
     end
+    $display("NOTE loop state: first whole host word at arrival %0d, %0d and %0d for words 0, 1 and 2 (calibrated, 15, 15 and 23 by the schedule)",
+             boundary[0], boundary[1], boundary[2]);
+    $display("NOTE loop state: arrivals %0d to %0d were merged into the engine's writes of words 0 and 1", boundary[0], boundary[0] + 7);
+    u_score.check(boundary[1] == boundary[0] && boundary[2] == boundary[0] + 8, "loop state host cycle",
+                  $sformatf("boundaries %0d, %0d and %0d do not follow one host cycle per slot", boundary[0], boundary[1], boundary[2]));
+    u_score.check(boundary[0] >= 11 && boundary[0] <= 19, "loop state host cycle against the calibration",
+                  $sformatf("word 0 boundary at arrival %0d, 15 expected within 4", boundary[0]));
     write(CONTROL, 64'h0);
   endtask
 
@@ -738,7 +838,9 @@ module cbc_chip_tb;
       write(RW_ADDRESS[r], pattern[r]);
     end
     for (int r = 0; r < RW_COUNT; r++) begin
+      // reads have no side effect, so a second read returns the same
       expect_read(RW_ADDRESS[r], pattern[r] & RW_MASK[r], '1, $sformatf("register 0x%04x", RW_ADDRESS[r]));
+      expect_read(RW_ADDRESS[r], pattern[r] & RW_MASK[r], '1, $sformatf("register 0x%04x read again", RW_ADDRESS[r]));
       write(RW_ADDRESS[r], ~pattern[r] & ~64'(RW_ADDRESS[r] == CONTROL));
     end
     for (int r = 0; r < RW_COUNT; r++) begin
@@ -782,6 +884,14 @@ module cbc_chip_tb;
     u_score.check(returned[63:48] == 16'h0 && returned[95:80] == 16'h0, "short read returns the bits clocked",
                   $sformatf("returned 0x%024x", returned[95:0]));
     expect_read(STATUS, 64'h0, 64'h7F, "short frames leave no error");
+
+    // frames longer than their access: the extra bits are ignored and miso stays low
+    u_spi.frame({152'h0, 8'h02, LOCK_THRESHOLD, 64'h5A5A, 16'hFFFF}, 104, returned);
+    expect_read(LOCK_THRESHOLD, 64'h5A5A, '1, "write frame with extra bits");
+    u_score.check(returned[103:0] == 104'h0, "miso low in a long write frame", $sformatf("returned 0x%026x", returned[103:0]));
+    u_spi.frame({144'h0, 8'h03, LOCK_THRESHOLD, 8'h00, 64'h0, 32'hFFFF_FFFF}, 128, returned);
+    u_score.check(returned[95:32] == 64'h5A5A && returned[31:0] == 32'h0 && returned[127:96] == 32'h0,
+                  "read frame with extra bits", $sformatf("returned 0x%032x", returned[127:0]));
     for (int i = 0; i < 8; i++) begin
       wait_ns(real'(i) * 3.3);
       u_spi.write_word(LOCK_THRESHOLD, 64'(16'h4000 + 16'(i)), real'(i) * 0.9);
@@ -904,6 +1014,7 @@ module cbc_chip_tb;
 
   task automatic test_dac();
     logic [63:0] data;
+    logic [63:0] unbuilt_state [16];
     bit          seen;
     real         first_load;
     int          wrong;
@@ -916,6 +1027,12 @@ module cbc_chip_tb;
     end
     write(DAC_COMMAND, 64'h5);
     preset_words(set_a, 1);
+    for (int k = channels; k < 32; k++) begin
+      unbuilt_state[2 * (k - channels)] = {random32(), random32()};
+      unbuilt_state[2 * (k - channels) + 1] = {random32(), random32()};
+      write(LOOP_STATE + 16'(8 * k), unbuilt_state[2 * (k - channels)]);
+      write(LOOP_STATE + 16'(8 * k + 1), unbuilt_state[2 * (k - channels) + 1]);
+    end
     write(IRQ_MASK, 64'h1);
     u_dac.clear_counts();
     u_dac.checking = 1;
@@ -933,7 +1050,9 @@ module cbc_chip_tb;
     wrong = 0;
     for (int j = 0; j < 4; j++) begin
       for (int l = 0; l < 8; l++) begin
-        if ({u_dac.last_command[8 * j + l], 2'b00, 2'(j), u_dac.input_word[8 * j + l]} != case_frames[8 * j + l]) begin
+        // unbuilt channels send the model's frames of the zero word
+        if ({u_dac.last_command[8 * j + l], 2'b00, 2'(j), u_dac.input_word[8 * j + l]} !=
+            case_frames[(8 * j + l < channels) ? 8 * j + l : 32 + 8 * j + l]) begin
           wrong = wrong + 1;
         end
       end
@@ -974,6 +1093,13 @@ module cbc_chip_tb;
     u_score.check(set_errors == 0, "every load from one set", $sformatf("%0d mixed loads", set_errors));
     check_dac_clean("dac frames");
     set_check = 0;
+
+    // unbuilt channels make no access: their loop state keeps the host's words
+    for (int k = channels; k < 32; k++) begin
+      expect_read(LOOP_STATE + 16'(8 * k), unbuilt_state[2 * (k - channels)], '1, "unbuilt loop state untouched");
+      expect_read(LOOP_STATE + 16'(8 * k + 1), unbuilt_state[2 * (k - channels) + 1], '1, "unbuilt loop state untouched");
+      expect_read(LOOP_STATE + 16'(8 * k + 2), {set_a[k] - 16'h8000, 48'h0}, '1, "unbuilt loop state untouched");
+    end
   endtask
 
   // adc samples against what the converter model was given
@@ -988,8 +1114,12 @@ module cbc_chip_tb;
                             u_adc.history[((index % 4096) + 4096) % 4096]));
   endtask
 
+  // the metric for the next conversion: random, or runs of equal samples, high and low in turn
   always @(u_adc.converted) begin
-    if (!plant_metric && !metric_hold) begin
+    if (metric_pattern) begin
+      u_adc.input_code = ((u_adc.conversions / metric_run) % 2 == 0) ? metric_high : metric_low;
+    end
+    else if (!plant_metric) begin
       u_adc.input_code = 16'(random32());
     end
   end
@@ -1154,6 +1284,19 @@ module cbc_chip_tb;
     set_check = 0;
   endtask
 
+  // unbuilt channels are never locked and always send 0x8000, whatever their beats do
+  function automatic void check_unbuilt_words(input string name);
+    int wrong;
+    wrong = 0;
+    for (int k = channels; k < 32; k++) begin
+      if (u_dac.output_word[k] != 16'h8000) begin
+        wrong = wrong + 1;
+      end
+    end
+    u_score.check(wrong == 0 && u_dac.loads > 0, name, $sformatf("%0d unbuilt channels not at 0x8000 after %0d loads", wrong,
+                                                                 u_dac.loads));
+  endfunction
+
   // closed loops: a phase step on one beat, a common frequency offset, a restart
   task automatic test_piston();
     int          setpoints[32];
@@ -1182,6 +1325,7 @@ module cbc_chip_tb;
     worst = worst_relative_error(setpoints);
     $display("NOTE locked at %0.1f us, worst phase error %0.4f turn", $realtime / 1000.0, worst);
     u_score.check(worst < 0.03, "piston phases at their setpoints", $sformatf("worst error %0.4f turn", worst));
+    check_unbuilt_words("unbuilt channels send the zero word in closed loop");
 
     // a phase step on one beat is cancelled by its actuator
     stepped = random_range(1, channels - 1);
@@ -1232,12 +1376,16 @@ module cbc_chip_tb;
     worst = worst_relative_error(setpoints);
     $display("NOTE after restart: worst phase error %0.4f turn", worst);
     u_score.check(worst < 0.03, "piston phases back at their setpoints after restart", $sformatf("worst error %0.4f turn", worst));
+    check_unbuilt_words("unbuilt channels send the zero word after restart");
     check_dac_clean("dac frames");
   endtask
 
   // gradient search: a first update from preloaded stale banks, and host writes
   // of setpoints against the search's read-modify-writes
+  localparam int UPDATE_ITERATIONS = 72;
   logic [31:0] stale [128];
+  logic [31:0] update_settings [5];
+  logic [15:0] update_steps [2 * 32 * UPDATE_ITERATIONS];
   int          step_gradient [64];
   int          step_expected [64];
   int          case_gain;
@@ -1264,10 +1412,20 @@ module cbc_chip_tb;
     logic [15:0] setpoint [CHECKED];
     logic [31:0] gradient [CHECKED];
     logic [15:0] value;
+    logic [63:0] unbuilt_profile [8];
+    logic [63:0] host;
+    logic [63:0] updated;
+    logic [15:0] step;
+    bit          whole [MERGE_WRITES];
     int          difference;
     int          wrong;
+    int          half;
+    int          iteration;
+    int          arrival;
+    int          boundary;
     real         when;
     real         enabled_ns;
+    real         iteration_ns;
     int          channel;
     u_score.watchdog_ns = 4.0e6;
     $readmemh("tests/cases/spgd_stale.hex", stale);
@@ -1293,12 +1451,23 @@ module cbc_chip_tb;
       setpoint[c] = 16'(random32());
       write(PROFILE + 16'(c), {48'h0, setpoint[c]});
     end
+    for (int c = channels; c < 32; c++) begin
+      unbuilt_profile[c - channels] = {random32(), random32()};
+      write(PROFILE + 16'(c), unbuilt_profile[c - channels]);
+    end
     write(SPGD_GAIN, 64'(case_gain));
     write(SPGD_SHIFT, 64'(case_shift));
     write(SPGD_AMPLITUDE, 64'd0);
     write(SPGD_PHASE_SWEEPS, 64'd8);
     write(SPGD_SETTLE_SWEEPS, 64'd1);
     write(SPGD_SAMPLES, 64'd0);
+
+    // the plus and minus samples are eight conversions apart, so runs of eight give the largest
+    // difference, and the steps of both signs saturate
+    metric_high = 16'hFFF0;
+    metric_low = 16'h0010;
+    metric_run = 8;
+    metric_pattern = 1;
     write(CONTROL, 64'h1);
     write(CONTROL, 64'h101);
     enabled_ns = u_spi.access_time_ns;
@@ -1325,32 +1494,78 @@ module cbc_chip_tb;
         expect_read(GRADIENT_BANK + 16'(256 * b + 8 * c), 64'(stale[32 * b + c]), '1, "other banks untouched");
       end
     end
-    u_score.check(difference != 0, "metric difference", "the first iteration saw no metric difference");
+    metric_pattern = 0;
+    u_score.check(difference == 65504 || difference == -65504, "metric difference",
+                  $sformatf("the first iteration saw a difference of %0d, 65504 expected", difference));
+    for (int c = channels; c < 32; c++) begin
+      read(GRADIENT_BANK + 16'(8 * c), data);
+      u_score.check(int'(data[31:0]) == (SEED[c] ? -difference : difference), "unbuilt channel gradient",
+                    $sformatf("channel %0d gradient %0d, metric difference %0d", c, int'(data[31:0]), difference));
+    end
 
-    // host setpoint writes against update sweeps; with a constant metric every step
-    // is zero, so only a lost host write changes the word
+    // host profile writes at consecutive core cycles around the update sweep's
+    // setpoint read-modify-write. The metric alternates every two samples, so each
+    // iteration sees the same difference and the model gives every step.
+    $readmemh("tests/cases/spgd_update_settings.hex", update_settings);
+    $readmemh("tests/cases/spgd_update_steps.hex", update_steps);
+    u_score.check(!$isunknown(update_settings[4]) && !$isunknown(update_steps[2 * 32 * UPDATE_ITERATIONS - 1]), "case files",
+                  "tests/cases/spgd_update_settings.hex or spgd_update_steps.hex missing or short");
+    write(SPGD_GAIN, 64'(update_settings[0]));
+    write(SPGD_SHIFT, 64'(update_settings[1]));
+    write(SPGD_AMPLITUDE, 64'd0);
     write(SPGD_PHASE_SWEEPS, 64'd2);
     write(SPGD_SETTLE_SWEEPS, 64'd1);
-    metric_hold = 1;
-    u_adc.input_code = 16'h5A5A;
+    metric_high = 16'(update_settings[2]);
+    metric_low = 16'(update_settings[3]);
+    metric_run = 2;
+    metric_pattern = 1;
     calibrate_sweep();
     when = time_of_position(128, $realtime + 88.0 * BIT_NS + 500.0);
     write_at(when, CONTROL, 64'h101);
-    enabled_ns = when + real'(SWEEP - 128) * core_period_ns;
-    for (int i = 0; i < 12; i++) begin
-      channel = 8 + 2 * i;
-      value = 16'(random32());
-      // update sweeps are the first of every iteration after the first
-      when = enabled_ns + real'(4 * SWEEP * (2 + 2 * i)) * core_period_ns + real'(8 * channel - 10 + 2 * i) * core_period_ns +
-             0.43 * real'(i);
-      write_at(when, PROFILE + 16'(channel), {48'h0, value});
-      wait_sweeps(1);
-      expect_read(PROFILE + 16'(channel), {48'h0, value}, '1,
-                  $sformatf("host setpoint write at offset %0d of the update slot wins", 2 * i - 10));
+    iteration_ns = when + real'(SWEEP - 128) * core_period_ns;
+
+    // the first gradient gives the sign of the difference
+    read_at(iteration_ns + real'(4 * SWEEP + 400) * core_period_ns, GRADIENT_BANK, data);
+    difference = SEED[0] ? -int'(data[31:0]) : int'(data[31:0]);
+    half = (difference == int'(metric_high) - int'(metric_low)) ? 0 : 1;
+    u_score.check(difference == int'(metric_high) - int'(metric_low) || difference == int'(metric_low) - int'(metric_high),
+                  "metric difference of the update test", $sformatf("difference %0d, metrics 0x%04x and 0x%04x", difference,
+                                                                     metric_high, metric_low));
+    for (int i = 0; i < MERGE_WRITES; i++) begin
+      iteration = 2 + 2 * i;
+      arrival = -14 + i;
+      channel = 2 + (5 * i) % (channels - 2);
+      for (int tries = 0; tries < channels && update_steps[32 * (UPDATE_ITERATIONS * half + iteration) + channel] == 16'h0; tries++) begin
+        channel = 2 + (channel - 1) % (channels - 2);
+      end
+      step = update_steps[32 * (UPDATE_ITERATIONS * half + iteration) + channel];
+      host = {random32(), random32()};
+      updated = {host[63:16], host[15:0] + step};
+      // iteration n's steps are carried by the first sweep of iteration n + 1
+      when = iteration_ns + real'(4 * SWEEP * (iteration + 1)) * core_period_ns;
+      write_at(when + real'(8 * channel + arrival) * core_period_ns, PROFILE + 16'(channel), host);
+      read_at(when + real'(8 * channel + 220) * core_period_ns, PROFILE + 16'(channel), data);
+      whole[i] = data == host;
+      u_score.check(step != 16'h0, "a nonzero step to test with", $sformatf("iteration %0d channel %0d", iteration, channel));
+      u_score.check(whole[i] || data == updated, "profile setpoint merge",
+                    $sformatf("channel %0d, arrival %0d: read 0x%016x, host wrote 0x%016x, update 0x%016x (step %0d)", channel,
+                              arrival, data, host, updated, int'(signed'(step))));
     end
+    boundary = -14 + merge_boundary(whole, "profile setpoint");
+    $display("NOTE profile: first whole host word at arrival %0d (calibrated, -3 by the schedule), arrivals %0d to %0d merged",
+             boundary, boundary, boundary + 7);
+    u_score.check(boundary >= -7 && boundary <= 1, "profile host cycle against the calibration",
+                  $sformatf("boundary at arrival %0d, -3 expected within 4", boundary));
+    metric_pattern = 0;
     read(SPGD_STATUS, data);
-    u_score.check(data[15:0] > 16'd10 && !data[24], "search ran", $sformatf("SPGD_STATUS 0x%08x", data[31:0]));
+    u_score.check(data[15:0] > 16'(2 * MERGE_WRITES) && data[18:16] == 3'd4 && !data[24], "search ran",
+                  $sformatf("SPGD_STATUS 0x%08x", data[31:0]));
     write(CONTROL, 64'h0);
+
+    // unbuilt channels: gradients like every channel, but the engine leaves their profiles alone
+    for (int c = channels; c < 32; c++) begin
+      expect_read(PROFILE + 16'(c), unbuilt_profile[c - channels], '1, "unbuilt profile untouched");
+    end
   endtask
 
 
@@ -1360,7 +1575,10 @@ module cbc_chip_tb;
     scan_in = '0;
     scan_drive = 0;
     plant_metric = 0;
-    metric_hold = 0;
+    metric_pattern = 0;
+    metric_run = 2;
+    metric_high = 16'h0;
+    metric_low = 16'h0;
     channels = 32;
     conversions_at_reset = 0;
     core_period_ns = 7.142;

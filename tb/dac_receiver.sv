@@ -9,7 +9,6 @@ module dac_receiver (
   logic [15:0] input_word [32];
   logic [15:0] output_word [32];
   logic [3:0]  last_command [32];
-  logic [23:0] last_frame [8];
 
   // frame collection, all lanes framed by one dac_sync_n
   logic [23:0] shift [8];
@@ -21,7 +20,6 @@ module dac_receiver (
   int          load_errors;
   int          timing_errors;
   int          unknown_samples;
-  int          runt_frames;
   int          data_outside_frames;
   int          in_order;
   int          cycles_since_frame;
@@ -32,7 +30,6 @@ module dac_receiver (
   real         last_load_ns;
   real         load_interval_ns;
 
-  event frame_done;
   event load_done;
 
   initial begin
@@ -43,7 +40,6 @@ module dac_receiver (
     end
     for (int l = 0; l < 8; l++) begin
       shift[l] = '0;
-      last_frame[l] = '0;
     end
     last_index = 2'd3;
     checking = 0;
@@ -76,8 +72,8 @@ module dac_receiver (
       end
     end
     else begin
+      // a frame cut short by a reset breaks the set in progress
       if (bit_count != 0) begin
-        runt_frames = runt_frames + 1;
         in_order = -8;
       end
       bit_count = 0;
@@ -110,7 +106,6 @@ module dac_receiver (
       end
       input_word[l + 8 * int'(shift[l][17:16])] = shift[l][15:0];
       last_command[l + 8 * int'(shift[l][17:16])] = shift[l][23:20];
-      last_frame[l] = shift[l];
     end
     if (index == 2'd0) begin
       in_order = 1;
@@ -124,7 +119,6 @@ module dac_receiver (
     end
     last_index = index;
     frames = frames + 1;
-    -> frame_done;
   endfunction
 
   // a load must follow the four frames of one set, sent as 0, 1, 2, 3, two cycles after the last
@@ -156,7 +150,6 @@ module dac_receiver (
     load_errors = 0;
     timing_errors = 0;
     unknown_samples = 0;
-    runt_frames = 0;
     data_outside_frames = 0;
     in_order = 0;
     cycles_since_frame = 100;
