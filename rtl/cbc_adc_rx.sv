@@ -1,6 +1,7 @@
 module cbc_adc_rx (
     input  logic        adc_clock,
     input  logic        adc_reset_n,
+    input  logic        test_mode,
     input  logic        adc_sdo,
     output logic        adc_cnv,
     output logic        adc_cs_n,
@@ -50,9 +51,11 @@ module cbc_adc_rx (
     end
 
     // The adc clock stops while the core domain is in reset, so its flops may see no edge
-    // until the release. The reset itself holds the port values instead.
-    assign adc_cnv = convert && adc_reset_n;
-    assign adc_cs_n = read_select_n || !adc_reset_n;
+    // until the release. The reset itself holds the port values instead. In test mode the
+    // override is off, because rst_n bypasses the synchronizer there and would reach the pads
+    // combinationally; the flops' own reset still clears them.
+    assign adc_cnv = convert && (adc_reset_n || test_mode);
+    assign adc_cs_n = read_select_n || !(adc_reset_n || test_mode);
 
     // core side: adc_clock is derived from the core clock, so no synchronizer is needed
     always_ff @(posedge clock or negedge reset_n) begin

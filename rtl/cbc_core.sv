@@ -641,9 +641,10 @@ module cbc_core #(
         .dac_ldac_n    (lane_ldac_n)
     );
 
-    // strobes held high by the reset itself, also with clk_dac stopped
-    assign dac_sync_n = lane_sync_n || !dac_reset_n;
-    assign dac_ldac_n = lane_ldac_n || !dac_reset_n;
+    // Strobes are held high by the reset itself, also with clk_dac stopped. Not in test mode,
+    // where rst_n bypasses the synchronizer and would reach the pads combinationally.
+    assign dac_sync_n = lane_sync_n || !(dac_reset_n || test_mode);
+    assign dac_ldac_n = lane_ldac_n || !(dac_reset_n || test_mode);
 
     // scan-out buffers: the stitch script connects each input to its chain's last flop
     for (genvar k = 0; k < 8; k++) begin : g_scan_out
@@ -660,6 +661,7 @@ module cbc_core #(
     cbc_adc_rx u_adc_rx (
         .adc_clock    (adc_clock),
         .adc_reset_n  (adc_reset_n),
+        .test_mode    (test_mode),
         .adc_sdo      (adc_sdo),
         .adc_cnv      (adc_cnv),
         .adc_cs_n     (adc_cs_n),
