@@ -7,6 +7,8 @@ import random
 import sys
 from pathlib import Path
 
+import numpy as np
+
 from model import cbc_dac
 from model import cbc_loop
 from model import cbc_spgd
@@ -20,6 +22,13 @@ UPDATE_GAIN = 16
 UPDATE_SHIFT = 7
 UPDATE_METRICS = (0x9000, 0x7000)
 UPDATE_ITERATIONS = 72
+LOOP_WORD = 1193409
+LOOP_DPLL_KP = 0x8000
+LOOP_DPLL_KI = 0x1000
+LOOP_THRESHOLD = 0x2000
+LOOP_SWEEPS = 24
+LOOP_CHANNELS = 24
+LOOP_DELAYS = (-3, 3)
 
 
 def write_hex(name, values, digits):
@@ -95,12 +104,63 @@ def update_cases():
     write_hex("spgd_update_steps.hex", steps, 4)
 
 
+def loop_beat_bits(steps, starts, cycles, delay):
+    """Beat pins as the bench drives them: bit t of channel k is 1 while (start + t x step) mod 2^24
+    is below 2^23, and the pins are low before the pattern starts, `delay` cycles after cycle 0."""
+    bits = np.zeros((cycles, cbc_loop.SLOTS), dtype=np.int64)
+    for k in range(cbc_loop.SLOTS):
+        t = np.arange(cycles - delay, dtype=np.int64) if delay >= 0 else np.arange(-delay, cycles - delay, dtype=np.int64)
+        phase = (starts[k] + t * steps[k]) & 0xFFFFFF
+        column = (phase < 0x800000).astype(np.int64)
+        if delay >= 0:
+            bits[delay:, k] = column
+        else:
+            bits[:, k] = column
+    return bits
+
+
+def loop_cases(rng):
+    """Open-loop words of every built channel after LOOP_SWEEPS rounds, for a range of beat delays.
+
+    The bench drives square-wave beats from integer phase accumulators, sets run just before
+    channel 0's slot of sweep 1 and clears it after channel 23's slot of sweep LOOP_SWEEPS. Entry
+    72 i + 3 k + w of loop_words.hex is word w of channel k when the pattern starts LOOP_DELAYS[0] + i
+    cycles after sweep position 0 of sweep 0, as the bench's calibration places it.
+    """
+    steps = [LOOP_WORD + rng.randrange(-1500, 1500) for _ in range(cbc_loop.SLOTS)]
+    starts = [rng.randrange(1 << 24) for _ in range(cbc_loop.SLOTS)]
+    profiles = [cbc_loop.Profile(setpoint=rng.randrange(-8000, 8000), offset=rng.randrange(-2000, 2000),
+                                 kp=rng.choice((128, 192, 256, 320)), ki=1024) for _ in range(cbc_loop.SLOTS)]
+    words = []
+    for delay in range(LOOP_DELAYS[0], LOOP_DELAYS[1] + 1):
+        registers = cbc_loop.Registers(LOOP_WORD, LOOP_DPLL_KP, LOOP_DPLL_KI, LOOP_THRESHOLD, 32)
+        bits = loop_beat_bits(steps, starts, cbc_loop.SWEEP_CYCLES * (LOOP_SWEEPS + 1), delay)
+        rounds, _, engine = cbc_loop.run_open_loop(bits, registers, profiles, 1, LOOP_SWEEPS, LOOP_CHANNELS)
+        locked = sum(1 for record in rounds[-1] if record is not None and record["locked"])
+        # the common reference must see locked channels in the last rounds
+        if locked < LOOP_CHANNELS - 4:
+            raise SystemExit(f"model: only {locked} channels locked in the open-loop case")
+        for k in range(LOOP_CHANNELS):
+            words.extend(engine.state[k].words())
+    write_hex("loop_settings.hex", [LOOP_WORD, LOOP_DPLL_KP, LOOP_DPLL_KI, LOOP_THRESHOLD, LOOP_SWEEPS,
+                                    LOOP_CHANNELS, LOOP_DELAYS[0] & 0xFFFFFFFF, LOOP_DELAYS[1] - LOOP_DELAYS[0] + 1], 8)
+    write_hex("loop_beats.hex", steps + starts, 8)
+    write_hex("loop_profiles.hex", [(wrap16(p.ki) << 48) | (wrap16(p.kp) << 32) | (wrap16(p.offset) << 16)
+                                    | wrap16(p.setpoint) for p in profiles], 16)
+    write_hex("loop_words.hex", words, 16)
+
+
+def wrap16(value):
+    return value & 0xFFFF
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     rng = random.Random(2024)
     dac_cases(rng)
     spgd_cases(rng)
     update_cases()
+    loop_cases(rng)
     return 0
 
 

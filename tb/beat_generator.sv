@@ -14,6 +14,11 @@ module beat_generator (
   real last_time_ns;
   bit  enabled;
 
+  // square waves from integer phase accumulators, bit exact against the reference model
+  bit          exact;
+  logic [23:0] exact_phase [32];
+  logic [23:0] exact_step [32];
+
   initial begin
     for (int k = 0; k < 32; k++) begin
       frequency[k] = 0.0;
@@ -25,6 +30,7 @@ module beat_generator (
     actuator_turns_per_step = 1.0 / 8192.0;
     last_time_ns = 0.0;
     enabled = 0;
+    exact = 0;
     beat = '0;
   end
 
@@ -40,7 +46,13 @@ module beat_generator (
     now_ns = $realtime;
     step_ns = now_ns - last_time_ns;
     last_time_ns = now_ns;
-    if (enabled) begin
+    if (exact) begin
+      for (int k = 0; k < 32; k++) begin
+        beat[k] = !exact_phase[k][23];
+        exact_phase[k] = exact_phase[k] + exact_step[k];
+      end
+    end
+    else if (enabled) begin
       for (int k = 0; k < 32; k++) begin
         phase[k] = wrap(phase[k] + frequency[k] * step_ns);
         beat[k] = wrap(phase[k] + disturbance[k] + actuator_phase[k] + 0.25) < 0.5;

@@ -360,7 +360,11 @@ module cbc_chip_tb;
     return worst;
   endfunction
 
-  localparam int TEN_MHZ_WORD = 1198373;
+  // 9.9584 MHz, near 10 MHz but off every simple fraction of clk_core, so that the
+  // 256 one-bit samples of a window resolve the piston phase to 0.0041 turn (at
+  // 1198373 = clk_core/14 they fall on 14 phases only, 0.071 turn apart)
+  localparam int TEN_MHZ_WORD = 1193409;
+  localparam int RESTART_WORD = TEN_MHZ_WORD + 91942;
 
   // profiles, integrators and dpll for a closed loop on profile 0
   task automatic set_up_loop(input int setpoints[32], input int piston_kp, input int piston_ki);
@@ -540,7 +544,8 @@ module cbc_chip_tb;
 
   // memory bist through the test instruction register
   task automatic test_mbist();
-    logic [63:0] data;
+    logic [63:0]  data;
+    logic [255:0] returned;
     bit          seen;
     int          frames_before;
     int          loads_before;
@@ -577,6 +582,17 @@ module cbc_chip_tb;
     read(LOOP_STATE + 16'd5, data);
     read(STATUS, data);
     u_score.check(data[HOST_REFUSED], "memory access refused during bist", $sformatf("STATUS 0x%08x", data[31:0]));
+
+    // a read frame makes its access at bit 24 and none when it ends before
+    write(STATUS, 64'(1) << HOST_REFUSED);
+    u_spi.frame({160'h0, 8'h03, LOOP_STATE + 16'd5, 8'h00, 64'h0}, 96, returned, 23);
+    read(STATUS, data);
+    u_score.check(!data[HOST_REFUSED] && data[BIST_BUSY], "read frame of 23 bits makes no access",
+                  $sformatf("STATUS 0x%08x", data[31:0]));
+    u_spi.frame({160'h0, 8'h03, LOOP_STATE + 16'd5, 8'h00, 64'h0}, 96, returned, 24);
+    read(STATUS, data);
+    u_score.check(data[HOST_REFUSED] && data[BIST_BUSY], "read frame of 24 bits makes its access",
+                  $sformatf("STATUS 0x%08x", data[31:0]));
     wait_status(BIST_DONE, 1'b1, 80000.0, seen);
     u_score.check(seen, "bist done", "bist_done not set within 80 us");
     read(TEST_INSTRUCTION, data);
@@ -644,6 +660,8 @@ module cbc_chip_tb;
     write(MONITOR_CHANNEL, 64'd0);
     wait_sweeps(2);
     read(MONITOR_GATHER, gather);
+    u_score.check(16'(gather[15:0] - gather[31:16]) == 16'(SWEEP), "sweep between two gathers",
+                  $sformatf("MONITOR_GATHER last 0x%04x previous 0x%04x", gather[15:0], gather[31:16]));
     access_ns = core_phase_time($realtime + 24.0 * BIT_NS + 100.0);
     read_at(access_ns, CYCLE_COUNT, count);
     calibration_time_ns = access_ns;
@@ -892,6 +910,11 @@ module cbc_chip_tb;
     u_spi.frame({144'h0, 8'h03, LOCK_THRESHOLD, 8'h00, 64'h0, 32'hFFFF_FFFF}, 128, returned);
     u_score.check(returned[95:32] == 64'h5A5A && returned[31:0] == 32'h0 && returned[127:96] == 32'h0,
                   "read frame with extra bits", $sformatf("returned 0x%032x", returned[127:0]));
+    // mosi high from the dummy byte on: it is ignored, and miso falls after bit 96
+    u_spi.frame({96'h0, 8'h03, LOCK_THRESHOLD, 8'hFF, 64'hFFFF_FFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFF}, 160, returned);
+    u_score.check(returned[127:64] == 64'h5A5A && returned[63:0] == 64'h0 && returned[159:128] == 32'h0,
+                  "read frame with mosi high", $sformatf("returned 0x%040x", returned[159:0]));
+    expect_read(LOCK_THRESHOLD, 64'h5A5A, '1, "a read frame writes nothing");
     for (int i = 0; i < 8; i++) begin
       wait_ns(real'(i) * 3.3);
       u_spi.write_word(LOCK_THRESHOLD, 64'(16'h4000 + 16'(i)), real'(i) * 0.9);
@@ -1313,7 +1336,7 @@ module cbc_chip_tb;
     for (int k = 0; k < 32; k++) begin
       setpoints[k] = random_range(-8000, 8000);
     end
-    piston_ki = 256;
+    piston_ki = 1024;
     set_up_loop(setpoints, 256, piston_ki);
     start_beats(TEN_MHZ_WORD);
     u_dac.clear_counts();
@@ -1364,8 +1387,8 @@ module cbc_chip_tb;
     // stop, new frequency word, restart: the loops return to their setpoints
     write(CONTROL, 64'h0);
     wait_sweeps(40);
-    write(REF_FREQ, 64'(TEN_MHZ_WORD + 91733));
-    u_beats.set_frequency(word_frequency(TEN_MHZ_WORD + 91733, 0.0));
+    write(REF_FREQ, 64'(RESTART_WORD));
+    u_beats.set_frequency(word_frequency(RESTART_WORD, 0.0));
     for (int k = 0; k < channels; k++) begin
       u_beats.disturbance[k] = u_beats.disturbance[k] + real'(random_range(-300, 300)) / 10000.0;
     end
@@ -1380,7 +1403,104 @@ module cbc_chip_tb;
     check_dac_clean("dac frames");
   endtask
 
-  // gradient search: a first update from preloaded stale banks, and host writes
+  // Open loop, bit exact: square-wave beats from integer phase accumulators, started at
+  // sweep position 0 of sweep 0 as the calibration places it, run set just before channel
+  // 0's slot of sweep 1 and cleared after channel 23's slot of the last sweep. Every word of
+  // the loop state must equal the model's for one beat delay within the calibration's
+  // uncertainty, the same for all channels.
+  localparam int LOOP_RUN_POSITION = 4;
+  localparam int LOOP_STOP_POSITION = 232;
+  localparam int LOOP_DELAY_LIMIT = 16;
+  logic [31:0] loop_settings [8];
+  logic [31:0] loop_beats [64];
+  logic [63:0] loop_profiles [32];
+  logic [63:0] loop_words [LOOP_DELAY_LIMIT * 72];
+
+  task automatic open_loop();
+    logic [63:0] state [72];
+    real         run_ns;
+    real         start_ns;
+    real         stop_ns;
+    int          sweeps;
+    int          delays;
+    int          first_delay;
+    int          matched;
+    int          wrong;
+    int          fewest;
+    $readmemh("tests/cases/loop_settings.hex", loop_settings);
+    $readmemh("tests/cases/loop_beats.hex", loop_beats);
+    $readmemh("tests/cases/loop_profiles.hex", loop_profiles);
+    $readmemh("tests/cases/loop_words.hex", loop_words);
+    sweeps = int'(loop_settings[4]);
+    first_delay = int'(loop_settings[6]);
+    delays = int'(loop_settings[7]);
+    u_score.check(!$isunknown(loop_profiles[31]) && delays >= 1 && delays <= LOOP_DELAY_LIMIT &&
+                  !$isunknown(loop_words[72 * delays - 1]), "case files", "tests/cases/loop_*.hex missing or short");
+    u_score.check(channels == int'(loop_settings[5]), "built channels of the open-loop case",
+                  $sformatf("%0d built, the case is for %0d", channels, loop_settings[5]));
+    program_loop(int'(loop_settings[0]), int'(loop_settings[1]), int'(loop_settings[2]), int'(loop_settings[3]));
+    for (int k = 0; k < 32; k++) begin
+      write(PROFILE + 16'(k), loop_profiles[k]);
+      if (k < channels) begin
+        preset_channel(k, 32'h0, 32'h0);
+      end
+      u_beats.exact_step[k] = loop_beats[k][23:0];
+      u_beats.exact_phase[k] = loop_beats[32 + k][23:0];
+    end
+    calibrate_sweep();
+
+    // beats from the edge of sweep 0's position 0, run at position 4 of sweep 1
+    run_ns = time_of_position(LOOP_RUN_POSITION, $realtime + 88.0 * BIT_NS + 100.0 + real'(2 * SWEEP) * core_period_ns);
+    start_ns = run_ns - real'(SWEEP + LOOP_RUN_POSITION) * core_period_ns - 0.45 * core_period_ns + 0.1;
+    stop_ns = run_ns + real'((sweeps - 1) * SWEEP + LOOP_STOP_POSITION - LOOP_RUN_POSITION) * core_period_ns;
+    fork
+      write_at(run_ns, CONTROL, 64'h1);
+      begin
+        wait_ns(start_ns - $realtime);
+        u_beats.exact = 1;
+      end
+    join
+    write_at(stop_ns, CONTROL, 64'h0);
+    u_beats.exact = 0;
+    for (int k = 0; k < channels && k < 24; k++) begin
+      for (int w = 0; w < 3; w++) begin
+        read(LOOP_STATE + 16'(8 * k + w), state[3 * k + w]);
+      end
+    end
+
+    // the delay whose words all match
+    matched = -1;
+    fewest = 72;
+    for (int i = 0; i < delays; i++) begin
+      wrong = 0;
+      for (int j = 0; j < 72; j++) begin
+        if (state[j] !== loop_words[72 * i + j]) begin
+          wrong = wrong + 1;
+        end
+      end
+      if (wrong == 0 && matched < 0) begin
+        matched = i;
+      end
+      if (wrong < fewest) begin
+        fewest = wrong;
+      end
+    end
+    if (matched >= 0) begin
+      $display("NOTE open loop: loop state of %0d channels after %0d sweeps matches the model with the beats %0d cycles late",
+               channels, sweeps, first_delay + matched);
+    end
+    u_score.check(matched >= 0, "open-loop state against the model",
+                  $sformatf("%0d of 72 words differ at the nearest of %0d beat delays", fewest, delays));
+    for (int j = 0; j < 72 && matched < 0; j++) begin
+      if (state[j] !== loop_words[72 * (-first_delay) + j]) begin
+        $display("NOTE channel %0d word %0d: 0x%016x, model 0x%016x without delay", j / 3, j % 3, state[j],
+                 loop_words[72 * (-first_delay) + j]);
+      end
+    end
+  endtask
+
+  // the loop engine bit exact in open loop, then the gradient search: a first update
+  // from preloaded stale banks, and host writes
   // of setpoints against the search's read-modify-writes
   localparam int UPDATE_ITERATIONS = 72;
   logic [31:0] stale [128];
@@ -1442,6 +1562,7 @@ module cbc_chip_tb;
     end
     u_score.check(wrong == 0, "bench step formula against the model", $sformatf("%0d of 64 differ", wrong));
     power_up();
+    open_loop();
 
     // stale history in every bank, random setpoints, zero piston gains
     for (int c = 0; c < CHECKED; c++) begin
