@@ -7,7 +7,7 @@ CONFIG = signoff/cbc_chip.toml
 include flow/flow.mk
 include tests/reset_xcheck/xcheck.mk
 
-ci: check-model xcheck xcheck-fault bench ci-flow
+ci: check-model xcheck xcheck-fault bench mutants ci-flow
 
 # reference model self-tests
 check-model:
