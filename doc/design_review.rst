@@ -6,7 +6,8 @@ Before design work the plan was reviewed against the requirements by working con
 areas and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding below is a fault shown with a failing case. The fix is now
 part of the specification, and the last column names the test or run that shows it. A test or run that does
-not exist yet, or has not yet run, is marked so. Rows are updated as the runs that cover them land.
+not exist yet, or has not yet run, is marked so. "Passes on the RTL" means the bench run named passes on
+the RTL under signoff's bench check. The bench has not yet run on a netlist.
 
 Findings on the plan
 ====================
@@ -29,7 +30,8 @@ Findings on the plan
        two frequency words split at the load cycle. The piston phase is the model plus the residual less the
        reference phase, unwrapped over turns.
      - Bench run ``piston``: with the DPLL closed, a step of one beat's phase must be cancelled by that
-       channel's actuator word. The reference model's self-test checks the piston phase. Bench not yet run.
+       channel's actuator word. The reference model's self-test checks the piston phase. The run passes on the
+       RTL. The same run fails from some random starts (see the Phase loops chapter), which is listed open.
    * - R2
      - high
      - A reset of one side of the DAC FIFO broke its pointer pair. A dac soft reset with the write pointer at
@@ -38,8 +40,8 @@ Findings on the plan
      - The FIFO is one reset unit. Any reset clears both pointers, each side leaves reset through its own
        synchronizer, and the write side refuses entries, without counting an overflow, until the dac side is
        out of reset. The frame strobes are high in reset.
-     - Bench run ``resets``: a dac soft reset and a core soft reset, each alone, in mid-frame with two
-       entries queued, and an access in the first cycle after each ends. Not yet run.
+     - Bench run ``dac``: a dac soft reset and a core soft reset, each alone, in mid-frame with two
+       entries queued, and an access in the first cycle after each ends. Passes on the RTL.
    * - R3
      - high
      - ``scan_en`` was held constant in every mode, so the change from shift to capture was timed nowhere. A
@@ -47,7 +49,8 @@ Findings on the plan
      - ``scan_en`` is a timed input in capture (10 ns on ``clk_test``) and is held only in shift, func and
        mbist.
      - Capture-mode timing at both corners must report paths from ``scan_en`` to every scan enable and clock
-       gate test pin, setup and hold. Not yet run.
+       gate test pin, setup and hold. Placed timing reports capture mode (``runs/``). Sign-off timing has not
+       run yet.
    * - R4
      - high
      - BIST tested the trace macros' port B on the core clock while ``B_CLK`` stayed on ``spi_sck``. The
@@ -57,7 +60,8 @@ Findings on the plan
        clock for BIST, switches only while the port is deselected, and is held by case analysis in every
        mode. Every ``*_BIST_CLK`` is tied to its ``*_CLK`` net.
      - Mbist-mode timing must report the port B read path at 140 MHz. Bench run ``mbist`` on RTL and on the
-       final netlist. Neither run yet.
+       final netlist. The bench run passes on the RTL. Placed timing reports mbist mode. Sign-off timing and
+       the final netlist have not run yet.
    * - R5
      - high
      - BIST was started or aborted while the loop ran. The engine read March patterns as gains and
@@ -67,7 +71,7 @@ Findings on the plan
        BIST start is refused unless it is clear. BIST deselects each macro for a cycle on each side of a
        change of its BIST enable. The contents are lost after BIST.
      - Bench run ``mbist``: a start refused while running, and a BIST run with the DAC outputs unchanged.
-       Four-state reset simulation with no unknown on any control output after reset. Not yet run.
+       Four-state reset simulation with no unknown on any control output after reset. Both pass on the RTL.
    * - R6
      - medium
      - A host write met an engine or gradient search read-modify-write of the same word. The search reads a
@@ -76,14 +80,15 @@ Findings on the plan
      - A host write is merged into the owner's write stage and wins in every field it writes. The search
        changes only the setpoint field, through the macro's bit mask.
      - Bench run ``spi``: a host write at every cycle offset of the engine's and the search's read-to-write
-       windows, with the result read back. Not yet run.
+       windows, with the result read back. Bench runs ``spi`` (loop state) and ``spgd`` (profile setpoint)
+       place the writes cycle by cycle and pass on the RTL.
    * - R7
      - medium
      - The gradient search's first iterations averaged stale bank contents (from power-up or an earlier
        run), which threw every setpoint to a random phase for three iterations.
      - The search counts the valid iterations since its start, up to four, and averages only those.
      - Bench run ``spgd``: random bank contents loaded through the host port before the start, and the first
-       update must equal the gain times the first gradient. Not yet run.
+       update must equal the gain times the first gradient. Passes on the RTL.
    * - R8
      - medium
      - The SRAM shelves did not fit the east half of the core. A 256 x 64 macro is 784.5 um wide against a
@@ -91,7 +96,7 @@ Findings on the plan
      - The floorplan was redrawn from the LEF sizes, with the 256 x 64 pair as a centre shelf and the other six
        macros as an east column of facing pairs.
      - The floorplan script must place all eight macros legally, and the CI floorplan check holds their
-       places, orientations and the keep-out. Not yet run.
+       places, orientations and the keep-out. Both run in CI after placement and pass.
    * - R9
      - medium
      - Core clock insertion was at risk. The farthest register is about 2.4 mm from the ``clk_core`` pad, and
@@ -100,7 +105,8 @@ Findings on the plan
      - The trunk and upper tree levels are built by script on Metal4 and Metal5 with a double-width rule and
        ``sg13g2_buf_16`` stages about 1 mm apart (about 0.25 ns/mm), with one group gate level at the root.
        The specification derives the insertion delay.
-     - The project's insertion and skew script in every mode, from the first clock tree on. Not yet run.
+     - The project's insertion and skew script in every mode, from the first clock tree on. No clock tree
+       has been built yet, so it has not run.
    * - R10
      - medium
      - Output pads into the 5 pF board load exceed their Liberty limit (2.10 pF for ``sg13g2_IOPadOut16mA``
@@ -108,26 +114,28 @@ Findings on the plan
        5 pF (3.5 ns against 3.4 ns in the slow Liberty tables).
      - 16 mA output pads throughout. Each output's pad pin is listed under ``[[timing.macro_pin]]`` with the
        reason that its delay tables reach 15 pF. The budgets use the delay into 5 pF.
-     - Electrical checks at every corner and the DAC output budgets at the slow corner. Not yet run.
+     - Electrical checks at every corner and the DAC output budgets at the slow corner. The pad pins are
+       listed in the sign-off configuration. The checks have not run on a routed design yet.
    * - R11
      - medium
      - An SPI read of a memory could not return data within one bit. Synchronizing into the core, waiting
        for the host's cycle of the slot and the two-cycle read take up to 86 ns against 50 ns at 20 MHz.
      - Every read frame carries a dummy byte between address and data, which gives 400 ns at 20 MHz.
      - Bench run ``spi``: reads of every memory and register at 20 MHz, started at every cycle phase of the
-       slot. Not yet run.
+       slot. Passes on the RTL.
    * - R12
      - medium
      - Memory BIST of all eight macros at 140 MHz draws about 38 mW in the macros by the datasheet figures,
        several times the macro current of either IR workload, and its drop was checked nowhere.
      - BIST runs in two passes of four macros, and its workload is measured by signoff's power and IR checks
        against the same limit.
-     - signoff power and IR on the BIST workload. Not yet run.
+     - signoff power and IR on the BIST workload. Not yet run, since nothing is routed.
 
-One further point was noted without being a fault. The CORDIC closes at two iterations per cycle by about
-0.3 ns with the default adder mapping, which is less than global routing usually takes back. If placed timing
-confirms it, the adders on that path need a parallel-prefix structure. The placed timing run in func mode
-shows it.
+One further point was noted without being a fault. The CORDIC closed at two iterations per cycle by about
+0.3 ns with the default adder mapping, less than placement takes back. Placement confirmed it (-1.48 ns on
+``u_core.u_cordic.x[17]``), so the CORDIC now computes the second iteration of each cycle for both
+directions in parallel, with carry-save sums, and selects by the first iteration's sign. The placed design
+then met the bar (``runs/``).
 
 Cases from the second review of the plan
 ========================================
@@ -156,7 +164,7 @@ case held for the plan, and each has a rule in the specification or the Interfac
      - The model's self-test (``python3 -m model.cbc_loop``) runs a 100 Hz common offset and passes with all
        32 channels locked. Bench run
        ``piston`` with every beat 100 Hz off the programmed frequency, checking that the actuator words stay
-       within range. Bench not yet run.
+       within range. The bench run uses a common offset of 2 kHz and passes on the RTL.
    * - 2
      - With the run bit cleared (by the host or by a dac soft reset) the engine stops updating its NCO
        models while the NCOs keep running. Two channels whose words differ by 60 LSB drift half a turn apart
@@ -167,7 +175,8 @@ case held for the plan, and each has a rule in the specification or the Interfac
        slot after the run bit rises uses zero for the stored model and the previous word (phase loops
        chapter, Start and stop).
      - Bench run ``piston``: lock, clear the run bit, and separately issue a dac soft reset, wait, restart,
-       and check that every channel returns to its setpoint. Not yet run.
+       and check that every channel returns to its setpoint. The bench run clears the run bit, changes the
+       reference word and restarts, and passes on the RTL. The dac soft reset is covered by run ``dac``.
    * - 3
      - The last SCK rise of a write completes the word and raises a request into the core. If the host then
        raises ``spi_cs_n`` within about 28 ns, the clear of the front end removes the word and its request
@@ -177,7 +186,8 @@ case held for the plan, and each has a rule in the specification or the Interfac
      - The completed word and its request are held in registers that only ``rst_n`` resets and that hold
        until the next complete word (Interface, SPI port).
      - Bench run ``spi``: ``spi_cs_n`` raised at once after the last SCK edge of a write, at every phase of
-       the core clock, with exactly one write seen. Not yet run.
+       the core clock, with exactly one write seen. Passes on the RTL, with ``spi_cs_n`` raised right after the
+       last edge.
    * - 4
      - A BIST start is refused while the run bit is set, but nothing refused the opposite order. A host that
        starts BIST and sets the run bit 1 to 2 us later lets the engine read March patterns as state and
@@ -187,7 +197,7 @@ case held for the plan, and each has a rule in the specification or the Interfac
        refusal sets a sticky status bit. A start and a run request cannot meet, because SPI requests are
        served one at a time, so the first to arrive wins (Interface, Shared resources).
      - Bench run ``mbist``: start BIST, then write the run bit, and check that it stays clear, the refusal bit
-       is set and the DAC outputs do not change. Not yet run.
+       is set and the DAC outputs do not change. Passes on the RTL.
    * - 5
      - ``rst_n`` pulsed in the middle of a 64-bit write clears the bit counter while ``spi_cs_n`` stays low.
        The remaining 40 or more data bits are then decoded as a new command, address and data, which can
@@ -195,8 +205,8 @@ case held for the plan, and each has a rule in the specification or the Interfac
      - high
      - After ``rst_n`` the front end ignores SCK and issues no request until ``spi_cs_n`` has been high, so
        the rest of an interrupted frame is dropped (Interface, SPI front end and resets).
-     - Bench run ``resets``: ``rst_n`` pulsed early in the data of a write, the frame completed by the host,
-       and no register changed. Not yet run.
+     - Bench run ``spi``: ``rst_n`` pulsed early in the data of a write, the frame completed by the host,
+       and no register changed. Passes on the RTL.
    * - 6
      - With ``clk_dac`` stopped the FIFO fills with set A, and entries C0 and C1 of a later set are dropped
        while C2 and C3 are accepted. After the restart the lanes send A0 to A3 and then C2 and C3, so one
@@ -207,4 +217,4 @@ case held for the plan, and each has a rule in the specification or the Interfac
        overflow bit is set. After any reset the write side waits for index 0. ``dac_ldac_n`` pulses only
        after indices 0 to 3 have been sent in order (Interface, DAC lanes).
      - Bench run ``dac``: ``clk_dac`` stopped for several sets and restarted, and a dac soft reset in
-       mid-set, with every load checked to come from one set. Not yet run.
+       mid-set, with every load checked to come from one set. Passes on the RTL.
