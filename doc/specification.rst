@@ -770,8 +770,8 @@ grid alone.
    * - TopMetal1 straps, vertical
      - 4
      - 100
-     - VDD at x = 82 + 100k (k = 0 to 14), VSS at x = 32 + 100k (k = 0 to 15), so a VDD and a VSS strap land in the bus
-       channel at x 1,082 and 1,132
+     - VDD and VSS 30 um apart, aligned so that one pair is centred on the rows of the bus channel, which puts
+       VDD at x = 92.25 + 100k and VSS at x = 22.25 + 100k in the 1,560 um plan (straps at x 1,092.25 and 1,122.25 in the channel)
    * - TopMetal2 straps, horizontal
      - 3
      - 100
@@ -787,9 +787,11 @@ grid alone.
 
 The strap pitch is set by the floorplan. The rows in the bus channel between the engine shelf and the east
 column are cut off by macros on both sides for parts of their length, so they are fed only by straps that
-fall inside the 65.5 um channel. A pitch of 100 um per net with VDD and VSS 50 um apart, aligned as in the
-table, puts one strap of each net there with at least 5.5 um of clearance to the macros. Every other row
-segment between macros is longer than 100 um.
+lie over the channel's own rows. Rows stop 10 um short of every macro, so the 65.5 um channel holds 45.5 um
+of rows, and a VDD and a VSS strap 50 um apart cannot both lie over them. The straps of each period are
+therefore 30 um apart. The flow aligns the pattern to the placed macros, so that one pair is centred on the
+channel's rows with 5.75 um from each strap to the rows' ends, and the offsets follow the core when it is
+scaled. Every other row segment between macros is longer than 100 um.
 
 Drop budget
 ~~~~~~~~~~~

@@ -6,7 +6,7 @@ FLOW_THREADS ?= 8
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place check-place check-cases ci-flow flow-image
+.PHONY: synth floorplan place check-place check-cases ci-flow flow-image report-modes
 
 # synthesis, with the scan flops' growth counted later by the floorplan generator
 synth:
@@ -50,3 +50,12 @@ flow-image:
 
 ci-flow: place check-cases flow-image
 	signoff run signoff/cbc_chip.toml --early $(FLOW_RESULTS)/3_6_place_repair_timing.odb --out $(FLOW_WORK)/early
+	$(MAKE) -f flow/flow.mk report-modes
+
+# Slack of the placed design in each sign-off mode, one session a mode, each stopped after 10 minutes.
+MODES = func shift capture mbist
+report-modes:
+	for mode in $(MODES); do \
+		timeout 600 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_modes.tcl RUN_LOG_NAME_STEM=3_9_mode_$$mode MODE=$$mode > /dev/null || exit 1; \
+		grep '^mode ' $(FLOW_LOGS)/3_9_mode_$$mode.log || exit 1; \
+	done

@@ -11,17 +11,47 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# TopMetal1 straps: the VDD and VSS strap of each 100 um period lie 30 um apart, and the
+# pattern is aligned so that one pair is centred on the rows of the bus channel between the
+# engine shelf and the east column. Rows stop 10 um short of each macro, which leaves about
+# 46 um of channel rows, too narrow for a pair 50 um apart.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set shelf_east {}
+set column_west {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[regexp {u_(profile|loop_state)\.} [$inst getName]]} {
+    lappend shelf_east [$box xMax]
+  } else {
+    lappend column_west [$box xMin]
+  }
+}
+set channel_centre [expr {([tcl::mathfunc::max {*}$shelf_east] + [tcl::mathfunc::min {*}$column_west]) / 2.0 / $dbu}]
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set vdd_offset [expr {fmod($channel_centre - 15.0 - $core_west, 100.0)}]
+puts [format "pdn: bus channel centred at core x %.2f, TopMetal1 VDD at %.2f + 100k and VSS 30 um east" \
+  [expr {$channel_centre - $core_west}] $vdd_offset]
+
 # core: TopMetal ring joined to the four VDD and four VSS pads, TopMetal mesh, Metal1 rails
+# Offsets are strap centres.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 4.0 -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 26.0 -pitch 100.0 -offset $vdd_offset -starts_with POWER -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -spacing 47.0 -pitch 100.0 -offset 32.0 -starts_with GROUND -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# SRAMs: Metal5 stripes across the upright Metal4 VDD!, VDDARRAY! and VSS! pins, tied up to TopMetal1
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 10.0 -offset 2.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+# SRAMs: two Metal5 straps per net across the upright Metal4 VDD!, VDDARRAY! and VSS! pins,
+# VDD and VSS alternating 30 um apart and centred on the macro, tied up to TopMetal1
+define_pdn_grid -name sram_single -voltage_domains CORE -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+add_pdn_stripe -grid sram_single -layer Metal5 -width 5.0 -spacing 25.0 -pitch 60.0 -offset 14.4
+add_pdn_connect -grid sram_single -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_single -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name sram_dual -voltage_domains CORE -macro -cells {RM_IHPSG13_2P_256x16_c2_bm_bist}
+add_pdn_stripe -grid sram_dual -layer Metal5 -width 5.0 -spacing 25.0 -pitch 60.0 -offset 23.5
+add_pdn_connect -grid sram_dual -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_dual -layers {Metal5 TopMetal1}

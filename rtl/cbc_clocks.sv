@@ -2,7 +2,6 @@ module cbc_clocks (
     input  logic       clock_root,
     input  logic       dac_clock_in,
     input  logic       spi_clock_in,
-    input  logic       reset_n,
     input  logic       core_reset_n,
     input  logic       test_mode,
     input  logic       scan_en,

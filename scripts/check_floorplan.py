@@ -14,6 +14,15 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_RANGE = (0.45, 0.56)
 TOLERANCE = 0.01
 
+# power grid figures of the specification (Power grid, Structure), in um
+RING_WIDTH = 12.0
+STRAP_WIDTH = {"TopMetal1": 4.0, "TopMetal2": 3.0}
+STRAP_PITCH = 100.0
+STRAP_APART = {"TopMetal1": 30.0, "TopMetal2": 50.0}
+ROW_HALO = 10.0
+MACRO_STRAP_WIDTH = 5.0
+MACRO_STRAPS_PER_NET = 2
+
 # Run inside 'openroad -python': the facts that the checks below need, in um.
 EXTRACT = r'''
 import json, os
@@ -30,7 +39,7 @@ def inside_keep(b):
 core = um(block.getCoreArea())
 facts = {"die": um(block.getDieArea()), "core": core, "keep_out": keep,
          "macros": [], "pads": [], "keep_out_cells": [], "keep_out_rows": [], "keep_out_shapes": [],
-         "blockages": [], "obstructions": [], "cell_area": 0.0, "macro_area": 0.0}
+         "blockages": [], "obstructions": [], "grid": [], "cell_area": 0.0, "macro_area": 0.0}
 for inst in block.getInsts():
     master = inst.getMaster()
     box = um(inst.getBBox())
@@ -58,6 +67,15 @@ for net in block.getNets():
         box = wire.getBBox()
         if box is not None and inside_keep(um(box)):
             facts["keep_out_shapes"].append([net.getName(), "wire"])
+for name in ("VDD", "VSS"):
+    net = block.findNet(name)
+    for swire in (net.getSWires() if net else []):
+        for sbox in swire.getWires():
+            if sbox.isVia() or sbox.getTechLayer().getName() not in ("Metal5", "TopMetal1", "TopMetal2"):
+                continue
+            box = um(sbox)
+            if max(box[2] - box[0], box[3] - box[1]) > 100.0:
+                facts["grid"].append([name, sbox.getTechLayer().getName()] + box)
 for blockage in block.getBlockages():
     facts["blockages"].append(um(blockage.getBBox()))
 for obstruction in block.getObstructions():
@@ -158,10 +176,77 @@ def check(facts, settings):
     if len(facts["macros"]) != len(floorplan.MACROS):
         failures.append("%d macros, the plan has %d" % (len(facts["macros"]), len(floorplan.MACROS)))
 
+    failures += check_grid(facts, macros)
+
     # signal routing on Metal1 to Metal5
     for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
         if settings.get(key) not in SIGNAL_LAYERS:
             failures.append("%s is %s" % (key, settings.get(key)))
+    return failures
+
+
+def check_grid(facts, macros):
+    failures = []
+    core = facts["core"]
+    grid = facts.get("grid")
+    if not grid:
+        return ["no power grid shapes on Metal5, TopMetal1 or TopMetal2"]
+
+    # ring: the sides outside the core, each net one ring
+    for net in ("VDD", "VSS"):
+        sides = [shape for shape in grid if shape[0] == net and shape[1] in ("TopMetal1", "TopMetal2")
+                 and (shape[4] <= core[0] or shape[2] >= core[2] or shape[5] <= core[1] or shape[3] >= core[3])]
+        widths = sorted({round(min(s[4] - s[2], s[5] - s[3]), 2) for s in sides})
+        if len(sides) < 4 or widths != [RING_WIDTH]:
+            failures.append("%s ring has %d sides of width %s, the plan has 4 of %.0f" % (net, len(sides), widths, RING_WIDTH))
+
+    # straps over the core: TopMetal1 upright, TopMetal2 across, each net at the plan's pitch
+    centres = {}
+    for layer, upright in (("TopMetal1", True), ("TopMetal2", False)):
+        for net in ("VDD", "VSS"):
+            # Straps across most of the core. The grid generator ends some TopMetal2 straps at the
+            # outermost TopMetal1 strap of their net, short of the ring, and adds short repair straps
+            # in channels that have none, which are left out here.
+            straps = [s for s in grid if s[0] == net and s[1] == layer and (s[5] - s[3] > s[4] - s[2]) == upright
+                      and (core[0] < s[2] and s[4] < core[2] and s[5] - s[3] > 0.85 * (core[3] - core[1])
+                           if upright else core[1] < s[3] and s[5] < core[3] and s[4] - s[2] > 0.85 * (core[2] - core[0]))]
+            found = sorted((s[2] + s[4]) / 2 if upright else (s[3] + s[5]) / 2 for s in straps)
+            widths = sorted({round(s[4] - s[2] if upright else s[5] - s[3], 2) for s in straps})
+            centres[layer, net] = found
+            if len(found) < 2 or widths != [STRAP_WIDTH[layer]]:
+                failures.append("%s %s straps: %d of width %s, the plan has %.0f um" % (layer, net, len(found), widths, STRAP_WIDTH[layer]))
+                continue
+            steps = sorted({round(b - a, 2) for a, b in zip(found, found[1:])})
+            if steps != [STRAP_PITCH]:
+                failures.append("%s %s straps at pitches %s, the plan has %.0f um" % (layer, net, steps, STRAP_PITCH))
+        if centres[layer, "VDD"] and centres[layer, "VSS"]:
+            apart = {round(min(abs(v - g) for g in centres[layer, "VSS"]), 2) for v in centres[layer, "VDD"]}
+            if apart != {STRAP_APART[layer]}:
+                failures.append("%s VDD straps lie %s from VSS, the plan has %.0f um" % (layer, sorted(apart), STRAP_APART[layer]))
+
+    # one strap of each net over the rows of the bus channel between the engine shelf and the east
+    # column, which stop 10 um short of the macros
+    shelf = [m["box"] for name, m in macros.items() if name in ("u_profile", "u_loop_state")]
+    column = [m["box"] for name, m in macros.items() if name not in ("u_profile", "u_loop_state")]
+    if shelf and column:
+        west = max(b[2] for b in shelf) + ROW_HALO
+        east = min(b[0] for b in column) - ROW_HALO
+        for net in ("VDD", "VSS"):
+            inside = [s for s in grid if s[0] == net and s[1] == "TopMetal1" and s[5] - s[3] > s[4] - s[2]
+                      and west < s[2] and s[4] < east]
+            if not inside:
+                failures.append("no TopMetal1 %s strap over the bus channel's rows from x %.1f to %.1f" % (net, west, east))
+
+    # Metal5 over each macro, across its Metal4 supply pins
+    for name, macro in macros.items():
+        box = macro["box"]
+        for net in ("VDD", "VSS"):
+            straps = [s for s in grid if s[0] == net and s[1] == "Metal5" and s[2] < box[2] and box[0] < s[4]
+                      and box[1] <= s[3] and s[5] <= box[3]]
+            widths = sorted({round(s[5] - s[3], 2) for s in straps})
+            if len(straps) != MACRO_STRAPS_PER_NET or widths != [MACRO_STRAP_WIDTH]:
+                failures.append("macro %s: %d Metal5 %s straps of width %s, the plan has %d of %.0f um"
+                                % (name, len(straps), net, widths, MACRO_STRAPS_PER_NET, MACRO_STRAP_WIDTH))
     return failures
 
 

@@ -62,13 +62,6 @@ reason = "beat notes from the off-chip comparators, asynchronous to every clock"
 [[crossing]]
 scheme = "static"
 from = ["rst_n"]
-to = ["u_core.u_clocks.stagger"]
-modes = ["func", "mbist"]
-reason = "the stagger counter counts only while test_mode and scan_en are high, so here it holds at zero through the release of rst_n"
-
-[[crossing]]
-scheme = "static"
-from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func", "mbist"]
 reason = "the SPI front end is reset by rst_n directly, and the host runs no SCK edge until a frame starts after the release"

@@ -23,6 +23,21 @@ for macro in facts["macros"]:
     if macro["name"].endswith("u_grad_bank2.u_macro"):
         macro["box"] = [value + 20.0 for value in macro["box"]]
 
+# grid: a TopMetal1 VDD strap widened to 6 um, the bus channel's VSS strap moved 80 um west,
+# and one Metal5 VSS strap over the phase trace macro left out
+core = facts["core"]
+upright = [s for s in facts["grid"] if s[1] == "TopMetal1" and s[5] - s[3] > s[4] - s[2] and core[0] < s[2] and s[4] < core[2]]
+widened = min((s for s in upright if s[0] == "VDD"), key=lambda s: s[2])
+widened[4] += 2.0
+channel = {m["name"].split(".")[-2]: m["box"] for m in facts["macros"]}
+west = channel["u_profile"][2]
+moved = next(s for s in upright if s[0] == "VSS" and s[2] > west and s[4] < channel["u_grad_bank0"][0])
+moved[2] -= 80.0
+moved[4] -= 80.0
+trace = channel["u_trace_phase"]
+dropped = next(s for s in facts["grid"] if s[0] == "VSS" and s[1] == "Metal5" and trace[1] <= s[3] and s[5] <= trace[3])
+facts["grid"].remove(dropped)
+
 # signals allowed onto TopMetal1
 facts["settings"] = {"MAX_ROUTING_LAYER": "TopMetal1"}
 
