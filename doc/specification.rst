@@ -282,7 +282,9 @@ clock's pad.
 
 The ADC divider is a 3-bit counter on the group 3 clock. Its top bit passes the ADC clock multiplexer, whose
 output is the ``adc_clk`` source, so the generated clock starts at a cell output and never at a register.
-The ADC port is timed on ``adc_sck`` at the boundary, with 23 ns input and output delay.
+The ADC port is timed on ``adc_sck`` at the boundary, with 23 ns input and output delay. A second clock
+multiplexer holds ``adc_sck`` low while ``test_mode`` is high, because the ADC needs no clock in scan test and
+the group 3 clock would otherwise leave the chip there as data.
 
 The input pad is not symmetric. At the slow corner ``sg13g2_IOPadIn`` passes a rising edge in 0.13 ns and a
 falling edge in 0.70 ns, so the high phase of every clock is about 0.55 ns longer inside the core than at the
@@ -450,7 +452,8 @@ which the flow's stitch script connects to the chain's last flop after placement
 shift group g, and every flop of a group is clocked from that group's gated clock.
 
 The four group clocks come from four ``sg13g2_slgcp_1`` gates near the root of ``clk_core``. A 2-bit stagger
-counter on the ungated root clock, reset by ``rst_n``, counts while ``test_mode`` and ``scan_en`` are both
+counter on the ungated root clock, reset by the core domain's reset (which follows ``rst_n`` in test mode),
+counts while ``test_mode`` and ``scan_en`` are both
 high. Gate g is enabled when the chip is not shifting or when the counter equals g. In shift each group
 therefore pulses on one test-clock edge in four, and no two groups pulse on the same edge. In capture and in
 function all four gates are enabled, so capture pulses every group together. The counter holds its value

@@ -508,6 +508,25 @@ def gain_table(ref_freq=1193633):
         print("%8d " % kp + "".join("%8.4f" % piston_case(kp, ki, ref_freq) for ki in gains), flush=True)
 
 
+def start_case(gains):
+    kp, ki, seed = gains
+    return piston_case(kp, ki, 1193409, seed=seed)
+
+
+def start_table(seeds=30):
+    """Piston settling from 30 random starts for a few gain pairs, at the bench's beat word."""
+    from multiprocessing import Pool
+    pairs = ((256, 1024), (256, 512), (192, 1024), (128, 1024), (128, 512), (64, 1024))
+    cases = [(kp, ki, seed) for kp, ki in pairs for seed in range(1, seeds + 1)]
+    with Pool(4) as pool:
+        worst = pool.map(start_case, cases)
+    for index, (kp, ki) in enumerate(pairs):
+        errors = worst[index * seeds:(index + 1) * seeds]
+        failing = [seed + 1 for seed, error in enumerate(errors) if error > 0.03]
+        print(f"kp {kp:3d} ki {ki:4d}: median {sorted(errors)[seeds // 2]:.4f} worst {max(errors):.4f} turn, "
+              f"seeds above 0.03 turn {failing}", flush=True)
+
+
 def self_test():
     checks = 0
     for in_phase, quadrature in ((7000, 0), (0, 7000), (-7000, 1), (-5000, -5000), (300, -40)):
@@ -569,5 +588,7 @@ def self_test():
 if __name__ == "__main__":
     if sys.argv[1:] == ["gains"]:
         gain_table()
+    elif sys.argv[1:] == ["starts"]:
+        start_table()
     else:
         self_test()

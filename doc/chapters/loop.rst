@@ -269,13 +269,64 @@ sweeps 160 to 199, in turns):
 448    0.0803 0.3972 0.2230 0.4891 0.4547
 ====== ====== ====== ====== ====== ======
 
-The loops settle for *kp* up to 320 with *ki* from 512 to 2048. They diverge
-for *ki* = 4096, for *kp* = 448 with *ki* of 512 or more, and for *kp* = 384
-with *ki* of 1024 or more.
-A *ki* of 256 or less is stable but slow, and a start error of up to a turn
-has not yet settled after 200 sweeps. *kp* = 256 with *ki* = 1024 is the
-setting to use, a factor of 1.5 in *kp* and 4 in *ki* from the nearest
-diverging setting. The model's self-test settles it to within 0.004 turn.
+From this one set of start phases the loops settle for *kp* up to 320 with
+*ki* from 512 to 2048. They diverge for *ki* = 4096, for *kp* = 448 with *ki*
+of 512 or more, and for *kp* = 384 with *ki* of 1024 or more. A *ki* of 256 or
+less is stable but slow, and a start error of up to a turn has not yet settled
+after 200 sweeps. Other start phases narrow the range, as the next section
+shows, and *kp* = 128 with *ki* = 512 is the setting to use.
+
+Acquisition
+~~~~~~~~~~~
+
+The piston filter runs from the first slot after a start, while the DPLL is
+still pulling in. Over 30 sets of start phases and setpoints
+(``python3 -m model.cbc_loop starts``, as for the table above but with the beat
+at ``ref_freq`` 1193409 and seeds 1 to 30) the loops settle as follows, where
+a set fails when its worst error exceeds 0.03 turn:
+
+====== ====== ============ =========== =============
+*kp*   *ki*   Median, turn Worst, turn Failing seeds
+====== ====== ============ =========== =============
+256    1024   0.0051       0.2774      5, 21
+256    512    0.0044       0.0053      none
+192    1024   0.0042       0.2608      29
+128    1024   0.0031       0.0037      none
+128    512    0.0024       0.0030      none
+64     1024   0.0024       0.0028      none
+====== ====== ============ =========== =============
+
+The failing starts share one course. The first residual after a start compares
+the beat with an NCO held at zero, so it comes out near 0 or near half a turn
+whatever the beat's phase, and the piston phase starts up to half a turn wrong.
+While the DPLL's residual is still near half a turn, the filter moves the
+actuator by 0.4 to 0.7 turn per update. The beat's phase then changes by about
+half a turn between windows, which neither the DPLL nor the unwrap can tell from
+a change the other way, so *U* runs against the actuator and the loop's sign is
+reversed. The error saturates at two turns, where the integrator alone moves
+the actuator by *ki*/2048 turn per update, half a turn at *ki* = 1024, and the
+loop cannot climb back. In seed 5 channel 0 reaches the word 0x0000 at sweep 13
+and its integrator the end of its range at sweep 17, with *U* seven turns from
+the beat's phase. An actuator of ±4 turns cannot remove such an error, so its
+sign never changes and the integrator never unwinds. When the DPLL locks at
+sweep 44, the saturated error enters the common mean, and the common loop takes
+*C* above 2,000,000 (8 kHz) and moves every other actuator with it. In seed 21
+channel 0 ends at 0x0000 and channel 10 at 0xFFFF in the same way.
+
+A smaller *kp* or *ki* lowers the move per update, and with *ki* = 512 the
+saturated integrator moves the actuator by a quarter turn per update, half the
+limit. *kp* = 128 with *ki* = 512 settles from all 30 starts and is the setting
+to use until the engine changes. The runs cover first starts with the
+integrators at zero. They do not cover a restart, or integrators preset far
+from the actuator words that the DAC holds, where the first load steps the
+actuator by up to four turns while the DPLL pulls in.
+
+The cure in the engine is to hold a channel's piston filter until its DPLL is
+locked: while the lock count is below 16, the integrator *H* and the actuator
+word keep their values and *U* restarts from *w*. The channel then joins the
+loop with its piston phase within half a turn of the beat's and the DPLL's
+residual below ``lock_threshold``. This hold is not in the RTL or in the
+model.
 
 Phase resolution
 ~~~~~~~~~~~~~~~~
