@@ -1,0 +1,75 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with 5% derates and the
+specification's uncertainties, in func mode with ideal clocks unless the record says otherwise. Hold is at
+the fast corner. No run has reached detailed routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 10 10 10 8 14
+
+   * - Record
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``001-first-synthesis``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``002-first-placement`` (32 channels)
+     - placement
+     - -1.477
+     - -167.7
+     - met
+     -
+     -
+     - 819,675
+   * - ``003-placement-24-channels``
+     - placement
+     - -0.636
+     - -15.47
+     - met
+     -
+     -
+     - 735,868
+   * - ``004-grid-and-repair-hook``
+     - placement
+     - -0.072
+     - -0.076
+     - met
+     -
+     -
+     - 731,704
+   * - ``005-placement-after-engine-timing``
+     - placement
+     - -0.016
+     - -0.045
+     - met
+     -
+     -
+     - 731,849
+   * - ``006-strobes-outside-test-mode``
+     - placement
+     - +0.002
+     - 0
+     - +0.001
+     -
+     -
+     - 733,502
+   * - ``007-first-clock-tree-and-global-route``
+     - global route (not converged)
+     - -0.063
+     - -0.110
+     - -4.391
+     - 7,067
+     -
+     -
