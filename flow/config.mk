@@ -63,9 +63,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree
 # Liberty's fanout limit of 8 binds the leaves. The repair after the tree runs in the post
-# hook, once the constraints have been read again with the tree built.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# hook, once the constraints have been read again with the tree built. Clock gates and SRAMs
+# form their own tree below each group gate: clustered across the whole core, its leaves drove
+# gates a millimetre apart. Buffers 200 um apart, not 100, took two levels off the engine's
+# branches (0.7 ns at global route).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-macro_clustering_size 4 -macro_clustering_max_diameter 100 -distance_between_buffers 200
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -74,6 +77,8 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # routing
 # Fill cells without decap, which breaks Metal1 spacing next to some cells.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+# The core clock is balanced after global route, against its parasitics.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # The repair after global route is skipped: its incremental route alone ran single-threaded for
 # over 30 minutes. Timing after the tree stands, and the last misses go to an ECO after routing.
 export SKIP_INCREMENTAL_REPAIR = 1

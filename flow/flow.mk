@@ -25,15 +25,16 @@ place: floorplan
 	$(ORFS) place place_repair_timing
 	$(MAKE) -f flow/flow.mk check-place
 
-# Clock tree with the repair after it, global and detailed routing with antenna repair and metal
-# fill, then the final database and its GDS.
+# Clock tree with the repair after it, global route with the core clock balanced after it,
+# detailed routing with antenna repair, the electrical repair on the routed database (eco.mk),
+# then metal fill, the final database and its GDS.
 cts: place
 	$(ORFS) cts
 
 route: cts
 	$(ORFS) route
 
-final: route
+final: eco
 	$(ORFS) finish
 
 # A value of the generated floorplan, read when a recipe runs. In a clean checkout the generated file
@@ -51,6 +52,7 @@ seal-ring: final
 		-rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(SEALED_GDS)
 
 include flow/fill.mk
+include flow/eco.mk
 
 # The placed design against the flow's constraints, the plan's macros and the grid. A warning
 # while the constraints are read means a name that matches nothing.

@@ -1,0 +1,334 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set ::parasitics $::env(OBJECTS_DIR)/eco
+file mkdir $::parasitics
+
+# Sign-off extracts at the kit's nominal rules, with the technology LEF's via resistance, and
+# scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+set ::capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Extraction rewrites the wires that it measures, and the rewrite can short them, so it runs
+# only in a session that writes no database: on its own before the change, and after the
+# result is written.
+proc extract_corners {state} {
+  set tech [ord::get_db_tech]
+  set layer ""
+  set lef [open $::env(TECH_LEF)]
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer [$tech findLayer $name]
+    } elseif {[regexp {^\s*END\s+\S+\s*$} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [$layer getType] eq "CUT"
+              && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      $layer setResistance $ohms
+    }
+  }
+  close $lef
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::parasitics/${state}_nominal.spef
+  foreach corner $::env(CORNERS) {
+    set nominal [open $::parasitics/${state}_nominal.spef]
+    set scaled [open $::parasitics/${state}_$corner.spef w]
+    while {[gets $nominal line] >= 0} {
+      if {[string match "*C_UNIT 1 PF" $line]} {
+        puts $scaled "*C_UNIT [dict get $::capacitance_scale $corner] PF"
+        break
+      }
+      puts $scaled $line
+    }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+  }
+  file delete $::parasitics/${state}_nominal.spef
+}
+
+proc read_parasitics {state} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::parasitics/${state}_$corner.spef
+  }
+}
+
+# Slew, capacitance and fanout misses from the checker's list, with the pad pins apart: their
+# board load is above the pads' Liberty limits by design.
+proc report_electrical {state} {
+  set report $::env(REPORTS_DIR)/5_4_eco_electrical_$state.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set pads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isPad]} {
+      dict set pads [$inst getName] 1
+    }
+  }
+  set file [open $report]
+  set check ""
+  set misses {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> found]} {
+      set check $found
+      dict set misses $check {core 0 pad 0 worst 0 limit 0 pin none}
+    } elseif {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S*\s*\(VIOLATED\)$} $line -> pin limit value]} {
+      set kind [expr {[dict exists $pads [string range $pin 0 [string last / $pin]-1]] ? "pad" : "core"}]
+      dict set misses $check $kind [expr {[dict get $misses $check $kind] + 1}]
+      if {$kind eq "core" && $value > [dict get $misses $check worst]} {
+        dict set misses $check worst $value
+        dict set misses $check limit $limit
+        dict set misses $check pin $pin
+      }
+    }
+  }
+  close $file
+  foreach {check count scale unit} {
+    slew max_slew_violation_count 1 ns
+    capacitance max_capacitance_violation_count 1000 fF
+    fanout max_fanout_violation_count 1 loads
+  } {
+    if {![dict exists $misses $check]} {
+      if {[sta::$count] > 0} {
+        error "eco: [sta::$count] $check misses but no max $check section in $report"
+      }
+      dict set misses $check {core 0 pad 0 worst 0 limit 0 pin none}
+    }
+    dict with misses $check {
+      puts [format "eco electrical: %s %s %d pins over, worst %g %s at %s (limit %g %s), and %d pad pins" \
+        $state $check $core [expr {$worst * $scale}] $unit $pin [expr {$limit * $scale}] $unit $pad]
+    }
+  }
+}
+
+proc report_slack {state} {
+  foreach corner $::env(CORNERS) {
+    # path ends are freed by the next timing update, so the slack is read at once
+    set recovery none
+    foreach path_end [find_timing_paths -to [all_registers -async_pins] -path_delay max \
+                        -sort_by_slack -scenes $corner] {
+      set recovery [format "%.3f ns" [sta::time_sta_ui [$path_end slack]]]
+      break
+    }
+    set scene [sta::find_scene $corner]
+    puts [format "eco slack: %s %s setup %.3f ns, hold %.3f ns, recovery %s" $state $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] $recovery]
+  }
+  puts [format "eco slack: %s endpoints missing setup %d, hold %d" $state \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+proc antenna_nets {state} {
+  set report $::env(REPORTS_DIR)/5_4_eco_antennas_$state.log
+  check_antennas -report_file $report
+  set file [open $report]
+  set nets [regexp -all -inline -line {^Net: (\S+)} [read $file]]
+  close $file
+  set names [dict values $nets]
+  puts "eco antenna: $state [llength $names] nets over the ratio [lsort $names]"
+  return $names
+}
+
+proc route_detail {} {
+  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set file [open $report]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $markers
+}
+
+proc cell_and_place {inst} {
+  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+
+# every signal net's pins, with the cell and place of each
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName] [[$iterm getMTerm] getName] [cell_and_place $inst]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc connections {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set found [$net getName] [net_pins $net]
+  }
+  return $found
+}
+
+# Signal nets still over their slew or capacitance limit on the extraction, that is nets that
+# the resizer left unchanged, driven by a cell other than a pad.
+proc nets_still_over {unchanged} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/5_4_eco_electrical_repaired.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set nets {}
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+\S*\s*\(VIOLATED\)$} $line -> name port]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set name [$net getName]
+    if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [net_pins $net]} continue
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] != 1 || [[[lindex $drivers 0] getMaster] isPad]} continue
+    dict set nets $name [lindex $drivers 0]
+  }
+  close $file
+  return $nets
+}
+
+# The stage reads the detailed route before its fill cells, which leaves the room for new and
+# larger cells, and places the fill cells itself.
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {[info exists ::env(ECO_EXTRACT)]} {
+  extract_corners before
+  exit
+}
+
+# timing before the change
+set ::clock_tree_built 1
+read_parasitics before
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+# the constraints' board load is timed only once the parasitics are read again
+read_parasitics before
+report_electrical before
+report_slack before
+set antennas_before [antenna_nets before]
+
+# The resizer estimates the nets that it changes from placement, and takes the extraction
+# for the rest. Its first pin change needs an incremental global routing session, or the
+# global router's callback crashes.
+set block [ord::get_db_block]
+set before [connections]
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [cell_and_place $inst]
+}
+# the route stage's layers and adjustments (flow/grt_pre.tcl), against which the route was made
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
+global_route -start_incremental
+estimate_parasitics -placement
+read_parasitics before
+set_dont_use $::env(DONT_USE_CELLS)
+# A changed net is estimated on its Steiner tree, shorter than the routed wire, hence the margins.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Nets that the router took far around the SRAMs carry much more wire than their Steiner
+# tree, which is all that the resizer sees of a net, so it leaves some of them over. Each of
+# those gets a sg13g2_buf_4 at its driver.
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+dict for {name driver} [nets_still_over $before] {
+  set net [get_nets $name]
+  if {[llength $net] != 1} {
+    error "eco: net $name not found in the timer"
+  }
+  lassign [$driver getLocation] x y
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
+  incr buffered
+}
+puts "eco: $buffered nets over their limit on the extraction buffered at their driver"
+
+# Cells that kept their place and master are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+      && [dict get $cells $name] eq [cell_and_place $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires, and so do the nets over the antenna
+# ratio, which the router then takes again with their diodes.
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set touched {}
+dict for {name pins} [connections] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins
+      && $name ni $antennas_before} continue
+  lappend touched $name
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $added cells added, $resized resized, [llength $touched] nets routed again"
+
+# incremental global and detailed route
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+set markers [route_detail]
+
+# Antenna repair, each round followed by another detailed route. The rerouted nets bring new
+# violations, so the stage allows four rounds where the route stage allows two.
+set antennas [antenna_nets routed]
+set round 0
+while {[llength $antennas] && $round < 4} {
+  repair_antennas -allow_congestion
+  set markers [route_detail]
+  set antennas [antenna_nets "repair [incr round]"]
+}
+puts "eco: $markers router markers"
+
+# fill cells, as the flow's route stage places them
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+set failed [expr {$markers > 0 || [llength $antennas] > [llength $antennas_before]}]
+if {$failed} {
+  write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+} else {
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+}
+
+# timing after the change, on the written database's own extraction
+extract_corners after
+read_parasitics after
+report_electrical after
+report_slack after
+
+if {$failed} {
+  puts "eco: FAIL, $markers router markers, antenna nets from [llength $antennas_before] to [llength $antennas]"
+  exit 1
+}

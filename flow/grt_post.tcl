@@ -1,0 +1,33 @@
+# Core clock balanced against global-route parasitics. Estimated at placement, the engine's
+# branches read up to 0.9 ns earlier than after global route, too far off to balance on.
+source $::env(FLOW_DIR)/clock_balance.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+clock_balance::report clk_core slow
+
+# The buffer insertion legalizes each new cell while incremental routing is on, and stops on a
+# divide by zero unless the detailed placer has been set up in this session.
+detailed_placement
+
+# late gates moved up to their group root
+clock_balance::lift clk_core slow 0.95 0.3
+clock_balance::report clk_core slow
+
+# Delay chains ahead of early branches, repeated as the estimate settles. The target stays
+# the latency of the 95th percentile after the lift; read again after each pass, it would climb
+# with every chain that overshoots.
+set target [clock_balance::quantile clk_core slow 0.95]
+foreach pass {1 2 3} {
+  set added [clock_balance::pass clk_core slow $target]
+  clock_balance::report clk_core slow
+  if {$added == 0} break
+}
+clock_balance::report clk_core fast
+
+# port budgets follow the balanced tree
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
