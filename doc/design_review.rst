@@ -111,10 +111,11 @@ Findings on the plan
        ``sg13g2_buf_16`` stages about 1 mm apart (about 0.25 ns/mm), with one group gate level at the root.
        The specification derives the insertion delay.
      - The project's insertion and skew script in every mode, from the first clock tree on. It ran on the
-       routed design with extracted parasitics (record 010) and fails in every mode, 5.38 ns of insertion
-       and 4.70 ns of skew at the slow corner. The tree is still the tree builder's, with the root gates at
-       the plan's point, and the gated trees are not balanced against each other. A double-width rule on
-       the 30 trunk nets did not let global route end, and is not applied. Open.
+       routed design with extracted parasitics and fails in every mode. Record 010 read 5.38 ns of insertion
+       and 4.70 ns of skew at the slow corner. In record 011 the late clock gates are driven from their
+       group's root buffer and delay chains balance the early branches after global route, which gives
+       4.35 ns and 1.57 ns. A double-width rule on the 30 trunk nets did not let global route end, and is
+       not applied. Open.
    * - R10
      - medium
      - Output pads into the 5 pF board load exceed their Liberty limit (2.10 pF for ``sg13g2_IOPadOut16mA``

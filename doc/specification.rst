@@ -442,11 +442,14 @@ figures on the routed design with extracted parasitics in func, shift, capture a
 clock tree on, and its run record replaces this estimate. The dac, spi and adc trees are small and local, and
 in test mode they hang off group 3 and are balanced to the group trees.
 
-On the routed design of record 010 the script reads 5.38 ns of insertion and 4.70 ns of skew at the slow
-corner. The tree there is still the tree builder's. Its stage-gated branches in the engine have up to ten
-buffer levels below the root against the four planned, the SRAMs' clock pins see the edge about 0.4 ns
-before the earliest registers, and the stagger counter, clocked from the trunk, 1.6 ns before them. The
-scripted trunk and balanced upper levels of the plan are still to be built.
+On the routed design of record 010 the script read 5.38 ns of insertion and 4.70 ns of skew at the slow
+corner, with the tree builder's tree. Its stage-gated branches in the engine had up to ten buffer levels
+below the root against the four planned. The flow now balances the tree after global route
+(``flow/clock_balance.tcl``). Clock gates whose registers are late are driven from their group tree's root
+buffer, and each early branch gets a chain of small buffers at its input, toward the 95th percentile of
+the registers' latencies. On the routed design of record 011 the script reads 4.35 ns of insertion and
+1.57 ns of skew at the slow corner. The latest registers are the engine's, four levels below their stage
+gates.
 
 Test
 ====

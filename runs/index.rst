@@ -105,3 +105,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 5
      - 0
      - 856,823
+   * - ``011-clock-balance-and-eco`` (extracted, sign-off)
+     - routed, filled GDS, sign-off
+     - -4.332
+     - -1,616
+     - -0.632
+     - 4
+     - 0
+     - 890,090
