@@ -125,9 +125,9 @@ stay open with the figures now in ``signoff/pending``.
    clock report: func fast clk_core sinks 6292 insertion 2.380 ns (limit 3.5) skew 1.223 ns (limit 0.6) FAIL
    hold area: 334 hold buffers, 5454 um2, 0.61% of 887234 um2 of cells (limit 8%)
 
-Power and IR of the scan-shift and BIST workloads, the scan check and scan simulation and the four-state
-reset simulation of the final netlist were not run on this layout in this record. Their last figures are
-record 010's.
+The scan-shift and BIST variants (``--only power,ir``) passed with 20.1 mW and 0.12% and with 96.8 mW and
+0.80% of static drop. The scan check, the scan simulation and the four-state reset simulation of the final
+netlist were not run on this layout in this record. Their last results are record 010's.
 
 What failed or went unchecked
 -----------------------------
