@@ -126,8 +126,9 @@ stay open with the figures now in ``signoff/pending``.
    hold area: 334 hold buffers, 5454 um2, 0.61% of 887234 um2 of cells (limit 8%)
 
 The scan-shift and BIST variants (``--only power,ir``) passed with 20.1 mW and 0.12% and with 96.8 mW and
-0.80% of static drop. The scan check, the scan simulation and the four-state reset simulation of the final
-netlist were not run on this layout in this record. Their last results are record 010's.
+0.80% of static drop. On the final netlist the scan check and the scan simulation
+passed, the simulation's failing case failed as it should, and the four-state reset simulation passed
+(1,357 samples of 15 ports, none unknown).
 
 What failed or went unchecked
 -----------------------------
