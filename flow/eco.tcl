@@ -165,7 +165,8 @@ proc connections {} {
 }
 
 # Signal nets still over their slew or capacitance limit on the extraction, that is nets that
-# the resizer left unchanged, driven by a cell other than a pad.
+# the resizer left unchanged, driven by a cell other than a pad. Each comes with the pin that
+# gets the buffer: the macro input that is over its limit, or else the driver.
 proc nets_still_over {unchanged} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/5_4_eco_electrical_repaired.rpt
@@ -176,21 +177,26 @@ proc nets_still_over {unchanged} {
     if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+\S*\s*\(VIOLATED\)$} $line -> name port]} continue
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} continue
-    set net [[$inst findITerm $port] getNet]
+    set iterm [$inst findITerm $port]
+    set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
     set name [$net getName]
     if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [net_pins $net]} continue
     set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
+    foreach each [$net getITerms] {
+      if {[$each isOutputSignal]} {
+        lappend drivers $each
       }
     }
-    if {[llength $drivers] != 1 || [[[lindex $drivers 0] getMaster] isPad]} continue
-    dict set nets $name [lindex $drivers 0]
+    if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] isPad]} continue
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+      dict set nets "$name [$iterm getName]" [list $name $iterm]
+    } elseif {![dict exists $nets $name]} {
+      dict set nets $name [list $name [lindex $drivers 0]]
+    }
   }
   close $file
-  return $nets
+  return [dict values $nets]
 }
 
 # The stage reads the detailed route before its fill cells, which leaves the room for new and
@@ -241,18 +247,36 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # those gets a sg13g2_buf_4 at its driver.
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
-dict for {name driver} [nets_still_over $before] {
+# The buffer stands at the pin, since an SRAM's origin can lie hundreds of microns from it.
+foreach {name pin} [concat {*}[nets_still_over $before]] {
   set net [get_nets $name]
   if {[llength $net] != 1} {
     error "eco: net $name not found in the timer"
   }
-  lassign [$driver getLocation] x y
-  insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
+  set box [$pin getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[$pin isOutputSignal]} {
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location $location \
+      -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
+  } else {
+    insert_buffer -net $net -load_pins [sta::find_pin [$pin getName]] -buffer_cell sg13g2_buf_4 \
+      -location $location -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
+  }
   incr buffered
 }
-puts "eco: $buffered nets over their limit on the extraction buffered at their driver"
+puts "eco: $buffered nets over their limit on the extraction buffered at the pin"
+
+# Hold repair on the extraction. Setup is repaired at global route (flow/grt_repair.tcl): with
+# setup repaired here too, 3,390 nets were routed again and detailed routing stopped at about
+# 1,600 markers, most of them Metal4 shorts. With two corners in one session the ADC clocks,
+# generated from the core clock, get the slow corner's latency at the fast corner too, which
+# shows fast hold misses of up to 4 ns into them that sign-off, a corner at a time, does not
+# have. Their hold is left out here, and only here.
+set_false_path -hold -to [get_clocks {adc_clk adc_sck}]
+repair_timing -hold -hold_margin 0.05 -verbose
+unset_path_exceptions -hold -to [get_clocks {adc_clk adc_sck}]
+report_slack repaired
 
 # Cells that kept their place and master are locked, so that only new and resized cells move.
 set locked {}
