@@ -267,15 +267,10 @@ foreach {name pin} [concat {*}[nets_still_over $before]] {
 }
 puts "eco: $buffered nets over their limit on the extraction buffered at the pin"
 
-# Hold repair on the extraction. Setup is repaired at global route (flow/grt_repair.tcl): with
-# setup repaired here too, 3,390 nets were routed again and detailed routing stopped at about
-# 1,600 markers, most of them Metal4 shorts. With two corners in one session the ADC clocks,
-# generated from the core clock, get the slow corner's latency at the fast corner too, which
-# shows fast hold misses of up to 4 ns into them that sign-off, a corner at a time, does not
-# have. Their hold is left out here, and only here.
-set_false_path -hold -to [get_clocks {adc_clk adc_sck}]
-repair_timing -hold -hold_margin 0.05 -verbose
-unset_path_exceptions -hold -to [get_clocks {adc_clk adc_sck}]
+# Timing is repaired at global route (flow/grt_repair.tcl), not here. Repaired here as well,
+# setup and hold together rerouted 3,390 nets, and hold alone added 708 buffers and rerouted
+# 2,359. Detailed routing then stopped at about 1,600 and 850 markers, most of them Metal4
+# shorts, where the stage without a timing repair ends clean.
 report_slack repaired
 
 # Cells that kept their place and master are locked, so that only new and resized cells move.
