@@ -165,8 +165,7 @@ proc connections {} {
 }
 
 # Signal nets still over their slew or capacitance limit on the extraction, that is nets that
-# the resizer left unchanged, driven by a cell other than a pad. Each comes with the pin that
-# gets the buffer: the macro input that is over its limit, or else the driver.
+# the resizer left unchanged, driven by a cell other than a pad. Each comes with its driver pin.
 proc nets_still_over {unchanged} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/5_4_eco_electrical_repaired.rpt
@@ -189,11 +188,7 @@ proc nets_still_over {unchanged} {
       }
     }
     if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] isPad]} continue
-    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
-      dict set nets "$name [$iterm getName]" [list $name $iterm]
-    } elseif {![dict exists $nets $name]} {
-      dict set nets $name [list $name [lindex $drivers 0]]
-    }
+    dict set nets $name [list $name [lindex $drivers 0]]
   }
   close $file
   return [dict values $nets]
@@ -247,7 +242,10 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # those gets a sg13g2_buf_4 at its driver.
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
-# The buffer stands at the pin, since an SRAM's origin can lie hundreds of microns from it.
+# The buffer stands at the driver pin, since an SRAM's origin can lie hundreds of microns from
+# it. Placed at the origin, record 011's buffers took SRAM data outputs from 90 to 290 fF. A trial
+# on record 011's route that also buffered SRAM inputs at their pins lowered the capacitance
+# misses from 97 to 67 but took setup from -4.33 to -5.45 ns, so the input buffers are not kept.
 foreach {name pin} [concat {*}[nets_still_over $before]] {
   set net [get_nets $name]
   if {[llength $net] != 1} {
@@ -256,16 +254,11 @@ foreach {name pin} [concat {*}[nets_still_over $before]] {
   set box [$pin getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  if {[$pin isOutputSignal]} {
-    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location $location \
-      -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
-  } else {
-    insert_buffer -net $net -load_pins [sta::find_pin [$pin getName]] -buffer_cell sg13g2_buf_4 \
-      -location $location -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
-  }
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location $location \
+    -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
   incr buffered
 }
-puts "eco: $buffered nets over their limit on the extraction buffered at the pin"
+puts "eco: $buffered nets over their limit on the extraction buffered at their driver pin"
 
 # Timing is repaired at global route (flow/grt_repair.tcl), not here. Repaired here as well,
 # setup and hold together rerouted 3,390 nets, and hold alone added 708 buffers and rerouted
