@@ -115,7 +115,9 @@ Findings on the plan
        and 4.70 ns of skew at the slow corner. In record 011 the late clock gates are driven from their
        group's root buffer and delay chains balance the early branches after global route, which gives
        4.35 ns and 1.57 ns. A double-width rule on the 30 trunk nets did not let global route end, and is
-       not applied. Open.
+       not applied. Record 012 found leaf buffers up to 600 um from their registers, and moving the tree
+       buffers to their loads cut the clock pins over 150 ps at global route from 499 to 33 at about the
+       same latency, but that route failed the ECO stage and the change is not in the flow. Open.
    * - R10
      - medium
      - Output pads into the 5 pF board load exceed their Liberty limit (2.10 pF for ``sg13g2_IOPadOut16mA``

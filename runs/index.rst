@@ -113,3 +113,19 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 4
      - 0
      - 890,090
+   * - ``011-clock-balance-and-eco``, clean clone of 81b0d0e (extracted, sign-off)
+     - routed, filled GDS, sign-off
+     - -4.332
+     - -1,616
+     - -0.632
+     - 4
+     - 0
+     - 890,090
+   * - ``012-tree-buffers-and-repair-after-balance`` (extracted before the ECO stage, flow constraints)
+     - detailed route, ECO stage failed
+     - -4.545
+     - not read
+     - -0.112 (slow corner)
+     - 0
+     - 0, and 55 after the ECO stage
+     -
