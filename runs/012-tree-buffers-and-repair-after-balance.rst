@@ -119,7 +119,9 @@ The ECO stage then added 223 cells, resized 116 and rerouted 820 nets. Its detai
 markers and its two antenna rounds at 55, all Metal4 shorts on three nets (``u_core.ref_freq[6]``,
 ``net1883`` and ``net3810``) that the incremental global route had taken across an SRAM, against its
 supply pins and the Metal4 blockage. The stage failed, as it should, and wrote no database for the finish
-stage.
+stage. Record 011's ECO script, with its buffers at the driver's origin, was then run on the same route.
+It added the same 223 cells, and its detailed route ended at 4 markers and its first antenna round at 6.
+It was stopped at 12 markers in its second round, so the driver-pin buffers are not the cause.
 
 .. code-block:: text
 
