@@ -1,3 +1,61 @@
+# Tree buffers to the middle of their loads, leaves first. The tree builder divides each gated
+# tree's region evenly and fills every leaf up to eight loads, so where a gate's registers crowd
+# into part of the region, a leaf buffer can stand 600 um from all six of its registers. Routed,
+# that wire carried 0.5 pF and gave 0.77 ns of clock slew at the typical corner. The buffers
+# above the leaves then follow their moved loads. A buffer with a single tree buffer as its load
+# repeats a long wire and keeps its place.
+proc tree_loads {buffer} {
+  set net [[$buffer findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+proc tree_height {buffer} {
+  if {[dict exists $::tree_heights $buffer]} {
+    return [dict get $::tree_heights $buffer]
+  }
+  set height 0
+  foreach load [tree_loads $buffer] {
+    if {[string match clkbuf_* [$load getName]]} {
+      set height [expr {max($height, [tree_height $load] + 1)}]
+    }
+  }
+  dict set ::tree_heights $buffer $height
+  return $height
+}
+set ::tree_heights {}
+set order {}
+foreach buffer [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$buffer getName]]} {
+    lappend order [list [tree_height $buffer] $buffer]
+  }
+}
+set moved 0
+foreach entry [lsort -integer -index 0 $order] {
+  set buffer [lindex $entry 1]
+  set loads [tree_loads $buffer]
+  if {![llength $loads]} continue
+  if {[llength $loads] == 1 && [string match clkbuf_* [[lindex $loads 0] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set box [$load getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "clock tree: $moved buffers moved to the middle of their loads"
+
 # Root buffers next to their clock gate. A clock gate comes in one drive strength, and the tree
 # builder puts the root buffers of a gated tree at the centre of its registers, up to a millimetre
 # away. Routed, a gate took 1.6 ns and a 1.8 ns slew over that wire, twice on the engine's paths.

@@ -165,7 +165,7 @@ proc connections {} {
 }
 
 # Signal nets still over their slew or capacitance limit on the extraction, that is nets that
-# the resizer left unchanged, driven by a cell other than a pad.
+# the resizer left unchanged, driven by a cell other than a pad. Each comes with its driver pin.
 proc nets_still_over {unchanged} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/5_4_eco_electrical_repaired.rpt
@@ -176,21 +176,22 @@ proc nets_still_over {unchanged} {
     if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+\S*\s*\(VIOLATED\)$} $line -> name port]} continue
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} continue
-    set net [[$inst findITerm $port] getNet]
+    set iterm [$inst findITerm $port]
+    set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
     set name [$net getName]
     if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [net_pins $net]} continue
     set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
+    foreach each [$net getITerms] {
+      if {[$each isOutputSignal]} {
+        lappend drivers $each
       }
     }
-    if {[llength $drivers] != 1 || [[[lindex $drivers 0] getMaster] isPad]} continue
-    dict set nets $name [lindex $drivers 0]
+    if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] isPad]} continue
+    dict set nets $name [list $name [lindex $drivers 0]]
   }
   close $file
-  return $nets
+  return [dict values $nets]
 }
 
 # The stage reads the detailed route before its fill cells, which leaves the room for new and
@@ -241,18 +242,29 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # those gets a sg13g2_buf_4 at its driver.
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
-dict for {name driver} [nets_still_over $before] {
+# The buffer stands at the driver pin, since an SRAM's origin can lie hundreds of microns from
+# it. Placed at the origin, record 011's buffers took SRAM data outputs from 90 to 290 fF. A trial
+# on record 011's route that also buffered SRAM inputs at their pins lowered the capacitance
+# misses from 97 to 67 but took setup from -4.33 to -5.45 ns, so the input buffers are not kept.
+foreach {name pin} [concat {*}[nets_still_over $before]] {
   set net [get_nets $name]
   if {[llength $net] != 1} {
     error "eco: net $name not found in the timer"
   }
-  lassign [$driver getLocation] x y
-  insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  set box [$pin getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location $location \
     -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
   incr buffered
 }
-puts "eco: $buffered nets over their limit on the extraction buffered at their driver"
+puts "eco: $buffered nets over their limit on the extraction buffered at their driver pin"
+
+# Timing is repaired at global route (flow/grt_repair.tcl), not here. Repaired here as well,
+# setup and hold together rerouted 3,390 nets, and hold alone added 708 buffers and rerouted
+# 2,359. Detailed routing then stopped at about 1,600 and 850 markers, most of them Metal4
+# shorts, where the stage without a timing repair ends clean.
+report_slack repaired
 
 # Cells that kept their place and master are locked, so that only new and resized cells move.
 set locked {}

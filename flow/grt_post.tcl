@@ -30,4 +30,5 @@ clock_balance::report clk_core fast
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/grt_repair.tcl
 write_guides $::env(RESULTS_DIR)/route.guide

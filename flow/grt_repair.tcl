@@ -1,0 +1,58 @@
+# Setup, recovery and hold repair on global-route parasitics, after the clock balance. Timing a
+# changed net on global routing makes the resizer reroute it at once, one net at a time, which
+# ran for over half an hour here. So every net's parasitics are written to a file and read back,
+# and the resizer estimates only the nets that it changes from placement, under an incremental
+# route that takes them all at the end. Placement reads those nets short of their route, so a
+# second round repairs again on the new route: in a trial, one round left -0.88 ns by its own
+# count and -1.96 ns once the changed nets were routed.
+set repair_parasitics $::env(OBJECTS_DIR)/grt_repair
+file mkdir $repair_parasitics
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach round {1 2} {
+  estimate_parasitics -global_routing -spef_file $repair_parasitics/global_route.spef
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+  }
+
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $repair_parasitics/global_route_$corner.spef
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # With two corners in one session the ADC clocks, generated from the core clock, get the slow
+  # corner's latency at the fast corner too, which shows fast hold misses of up to 4 ns into
+  # them that sign-off, a corner at a time, does not have. Their hold is left out of the repair,
+  # and only there. Buffer removal is skipped, since the incremental route stopped on GRT-0703
+  # at the first merged net.
+  set_false_path -hold -to [get_clocks {adc_clk adc_sck}]
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  unset_path_exceptions -hold -to [get_clocks {adc_clk adc_sck}]
+
+  # Cells that kept their place and master are locked, so that only new and resized cells move.
+  set locked {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr added
+    } elseif {[$inst getPlacementStatus] eq "PLACED"
+              && [dict get $cells $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "timing repair: round %d, %d cells added, setup %.3f ns, hold %.3f ns, %d setup and %d hold endpoints missing" \
+    $round $added [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
