@@ -82,7 +82,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # The stock repair after global route is skipped: its incremental route alone ran single-threaded
 # for over 30 minutes. The balance hook repairs setup and hold after the tree is balanced, on
 # global-route parasitics read back from a file (flow/grt_repair.tcl), and the ECO stage after
-# routing repairs hold and the electrical limits on the extraction.
+# routing repairs only the electrical limits on the extraction.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antennas are repaired after detailed routing only. Repaired at global route, the diodes' own
 # incremental route ran single-threaded for over 15 minutes without an end.

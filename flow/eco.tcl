@@ -224,12 +224,15 @@ set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [cell_and_place $inst]
 }
-# the route stage's layers and adjustments (flow/grt_pre.tcl), against which the route was made
+# The incremental route counts the kept nets at their global-route guides and reroutes only the
+# changed ones. With the route stage's layer adjustments (flow/grt_pre.tcl) it was left with
+# overflow on the trial route of record 012, and took three nets across an SRAM, where detailed
+# routing left 55 Metal4 shorts on them. The adjustments hold room for a whole route, not for a
+# few hundred nets among wires that stay, so this route takes none.
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0
+}
 global_route -start_incremental
 estimate_parasitics -placement
 read_parasitics before
@@ -260,10 +263,11 @@ foreach {name pin} [concat {*}[nets_still_over $before]] {
 }
 puts "eco: $buffered nets over their limit on the extraction buffered at their driver pin"
 
-# Timing is repaired at global route (flow/grt_repair.tcl), not here. Repaired here as well,
-# setup and hold together rerouted 3,390 nets, and hold alone added 708 buffers and rerouted
-# 2,359. Detailed routing then stopped at about 1,600 and 850 markers, most of them Metal4
-# shorts, where the stage without a timing repair ends clean.
+# Timing is repaired at global route (flow/grt_repair.tcl), not here. Repaired here on record
+# 011's route, setup and hold together rerouted 3,390 nets, and hold alone added 708 buffers and
+# rerouted 2,359. Detailed routing then stopped at about 1,600 and 850 markers, most of them
+# Metal4 shorts. On record 012's route a repair of both here rerouted 1,911 nets and left six
+# Metal4 shorts on one net that the incremental route took across an SRAM.
 report_slack repaired
 
 # Cells that kept their place and master are locked, so that only new and resized cells move.
@@ -309,6 +313,27 @@ puts "eco: $added cells added, $resized resized, [llength $touched] nets routed 
 # incremental global and detailed route
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+# guides of the rerouted nets that lie wholly within a macro
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set inside {}
+foreach name $touched {
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    foreach macro $macros {
+      if {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax]
+          && [$box yMin] >= [$macro yMin] && [$box yMax] <= [$macro yMax]} {
+        dict incr inside $name
+      }
+    }
+  }
+}
+puts "eco: [llength [dict keys $inside]] rerouted nets with guides inside a macro [lsort [dict keys $inside]]"
 set markers [route_detail]
 
 # Antenna repair, each round followed by another detailed route. The rerouted nets bring new
