@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF_THREADS ?= 8
 CONFIG = signoff/cbc_chip.toml
 
-.PHONY: ci check-model cases bench mutants signoff final-checks final-xcheck clock-report hold-area clean
+.PHONY: ci check-model cases bench mutants signoff final-checks final-xcheck clock-report hold-area piston-sweep clean
 
 include flow/flow.mk
 include tests/reset_xcheck/xcheck.mk
@@ -67,3 +67,7 @@ hold-area:
 	! HOLD_CASE=tests/cases/hold_area_fault.tcl HOLD_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/hold_area.tcl \
 		> build/hold_area_case.log 2>&1
 	grep 'hold area: FAIL' build/hold_area_case.log
+
+# the piston test at the bench's gains and at two lower settings (Phase loops chapter, Acquisition)
+piston-sweep:
+	scripts/piston_sweep.sh build/piston $(SIGNOFF_THREADS)

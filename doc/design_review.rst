@@ -191,7 +191,10 @@ case held for the plan, and each has a rule in the specification or the Interfac
        chapter, Start and stop).
      - Bench run ``piston``: lock, clear the run bit, and separately issue a dac soft reset, wait, restart,
        and check that every channel returns to its setpoint. The bench run clears the run bit, changes the
-       reference word and restarts, and passes on the RTL. The dac soft reset is covered by run ``dac``.
+       reference word and restarts, and passes on the RTL at its own seed. Over 30 seeds at the bench's gains
+       (``make piston-sweep``) a channel fails to relock after the restart in 12, where its piston integrator
+       has run to the end of its range, and ``signoff/pending`` lists it. The dac soft reset is covered by
+       run ``dac``.
    * - 3
      - The last SCK rise of a write completes the word and raises a request into the core. If the host then
        raises ``spi_cs_n`` within about 28 ns, the clear of the front end removes the word and its request

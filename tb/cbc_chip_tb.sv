@@ -1429,14 +1429,23 @@ module cbc_chip_tb;
     real         moved;
     int          stepped;
     real         step_turns;
+    int          piston_kp;
     int          piston_ki;
     u_score.watchdog_ns = 8.0e6;
     power_up();
     for (int k = 0; k < 32; k++) begin
       setpoints[k] = random_range(-8000, 8000);
     end
-    piston_ki = 1024;
-    set_up_loop(setpoints, 256, piston_ki);
+
+    // piston gains, for trying other settings from the command line
+    if (!$value$plusargs("piston_kp=%d", piston_kp)) begin
+      piston_kp = 256;
+    end
+    if (!$value$plusargs("piston_ki=%d", piston_ki)) begin
+      piston_ki = 1024;
+    end
+    $display("NOTE piston kp %0d, ki %0d", piston_kp, piston_ki);
+    set_up_loop(setpoints, piston_kp, piston_ki);
     start_beats(TEN_MHZ_WORD);
     u_dac.clear_counts();
     u_dac.checking = 1;

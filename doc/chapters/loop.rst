@@ -274,7 +274,7 @@ From this one set of start phases the loops settle for *kp* up to 320 with
 of 512 or more, and for *kp* = 384 with *ki* of 1024 or more. A *ki* of 256 or
 less is stable but slow, and a start error of up to a turn has not yet settled
 after 200 sweeps. Other start phases narrow the range, as the next section
-shows, and *kp* = 128 with *ki* = 512 is the setting to use.
+shows, and the chip's own runs there settle on *kp* = 256 with *ki* = 512.
 
 Acquisition
 ~~~~~~~~~~~
@@ -315,11 +315,36 @@ channel 0 ends at 0x0000 and channel 10 at 0xFFFF in the same way.
 
 A smaller *kp* or *ki* lowers the move per update, and with *ki* = 512 the
 saturated integrator moves the actuator by a quarter turn per update, half the
-limit. *kp* = 128 with *ki* = 512 settles from all 30 starts and is the setting
-to use until the engine changes. The runs cover first starts with the
-integrators at zero. They do not cover a restart, or integrators preset far
-from the actuator words that the DAC holds, where the first load steps the
-actuator by up to four turns while the DPLL pulls in.
+limit. *kp* = 128 with *ki* = 512 settles from all 30 starts of the model. The
+runs cover first starts with the integrators at zero. They do not cover a
+restart, or integrators preset far from the actuator words that the DAC holds,
+where the first load steps the actuator by up to four turns while the DPLL
+pulls in.
+
+The bench's piston test (``test=piston``) covers both on the chip. It locks
+the channels from a first start, steps one setpoint, adds a common offset and
+then restarts the loops on a new ``ref_freq`` with the integrators kept. Its
+gains are kp 256 and ki 1024 unless ``+piston_kp`` and ``+piston_ki`` give
+others. ``make piston-sweep`` runs it over seeds 1 to 30 at three settings, and
+gave the following on the frozen RTL.
+
+====== ====== ================================================ ==================
+*kp*   *ki*   Failing seeds                                    Restart, worst turn
+====== ====== ================================================ ==================
+256    1024   2, 3, 5, 6, 8, 15, 16, 17, 18, 25, 26, 28, 29    0.4858
+128    512    2                                                0.0041
+256    512    none                                             0.0179
+====== ====== ================================================ ==================
+
+At kp 256 and ki 1024 every failing seed but seed 17 fails at the restart. A
+diagnostic copy of the bench found the lost channel as the model's first
+starts leave it, with its piston integrator at the end of its range and its
+actuator word at 0x0000 or 0xFFFF. At kp 128 and ki 512, channel 21 of seed 2
+never locks after the restart. Its frequency word swings every two or three
+sweeps between two values about a quarter turn per sweep apart, and it was
+still unlocked 150 sweeps after the restart, although its phase passes the
+test's tolerance at the moment of the check. Only kp 256 with ki 512 settled in
+every run, and it is the setting to use until the engine changes.
 
 The cure in the engine is to hold a channel's piston filter until its DPLL is
 locked: while the lock count is below 16, the integrator *H* and the actuator
