@@ -129,3 +129,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0, and 55 after the ECO stage
      -
+   * - ``013-eco-route-on-the-new-tree`` (extracted, sign-off)
+     - routed, filled GDS, sign-off
+     - -5.280
+     - -791
+     - -0.165
+     - 0
+     - 0
+     - 894,340
