@@ -84,7 +84,8 @@ Sign-off and own checks
 
 ``signoff run signoff/cbc_chip.toml -j 8`` in the clean clone ended in SIGNOFF FAIL with 23 checks
 passing. Its one failure was the record check, since setup, hold and power moved from record 011's
-figures. The run was repeated with ``--record``, and ``runs/signoff.csv`` holds its figures. drc, lvs,
+figures. The run was repeated with ``--record`` and read SIGNOFF OPEN with the same 23 checks passing, and
+``runs/signoff.csv`` holds its figures. drc, lvs,
 antenna and crossings pass on the filled, sealed GDS. Routing, slack, clocks, electrical and sdc stay
 open, with the figures now in ``signoff/pending``.
 
@@ -123,7 +124,7 @@ open, with the figures now in ``signoff/pending``.
      - 93.0, 0.68%
    * - Cell area (um2) and hold buffers
      - 890,090, 0.61%
-     - 894,340, 1.43%
+     - 894,345, 1.43%
 
 .. code-block:: text
 

@@ -136,4 +136,4 @@ the fast corner. The DRC column counts the detailed router's violations.
      - -0.165
      - 0
      - 0
-     - 894,340
+     - 894,345
