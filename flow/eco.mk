@@ -1,3 +1,4 @@
+ECO_FIRST_ODB = $(FLOW_RESULTS)/5_4_eco_1.odb
 ECO_ODB = $(FLOW_RESULTS)/5_4_eco.odb
 
 .PHONY: eco
@@ -9,10 +10,23 @@ ECO_ODB = $(FLOW_RESULTS)/5_4_eco.odb
 eco: route
 	$(MAKE) -f flow/flow.mk $(ECO_ODB)
 
-$(ECO_ODB): $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/eco.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_EXTRACT=1 > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
-		{ grep '^eco' $(FLOW_LOGS)/5_4_eco.log; exit 1; }
-	grep '^eco' $(FLOW_LOGS)/5_4_eco.log
+# One pass of flow/eco.tcl: extraction of the input, then the repair and its route.
+define eco_pass
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2)_extract ECO_EXTRACT=1 \
+		ECO_INPUT=$(1) ECO_STAGE=$(2) > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(1) ECO_STAGE=$(2) \
+		> /dev/null || { grep '^eco' $(FLOW_LOGS)/$(2).log; exit 1; }
+	grep '^eco' $(FLOW_LOGS)/$(2).log
+endef
+
+$(ECO_FIRST_ODB): $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/eco.tcl
+	$(call eco_pass,5_2_route.odb,5_4_eco_1)
+
+# The first pass judges the nets that it changes on their Steiner trees, and the router takes
+# many of them around the SRAMs, so a second pass repairs again on the first one's extraction.
+# On record 013's route it took the slew misses from 196 to 26 and setup from -5.28 to
+# -4.73 ns, and rerouted 193 nets.
+$(ECO_ODB): $(ECO_FIRST_ODB) flow/eco.tcl
+	$(call eco_pass,5_4_eco_1.odb,5_4_eco)
 	cp $(ECO_ODB) $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set ::parasitics $::env(OBJECTS_DIR)/eco
+set ::stage $::env(ECO_STAGE)
+set ::parasitics $::env(OBJECTS_DIR)/$::stage
 file mkdir $::parasitics
 
 # Sign-off extracts at the kit's nominal rules, with the technology LEF's via resistance, and
@@ -55,7 +56,7 @@ proc read_parasitics {state} {
 # Slew, capacitance and fanout misses from the checker's list, with the pad pins apart: their
 # board load is above the pads' Liberty limits by design.
 proc report_electrical {state} {
-  set report $::env(REPORTS_DIR)/5_4_eco_electrical_$state.rpt
+  set report $::env(REPORTS_DIR)/${::stage}_electrical_$state.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set pads {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -118,7 +119,7 @@ proc report_slack {state} {
 }
 
 proc antenna_nets {state} {
-  set report $::env(REPORTS_DIR)/5_4_eco_antennas_$state.log
+  set report $::env(REPORTS_DIR)/${::stage}_antennas_$state.log
   check_antennas -report_file $report
   set file [open $report]
   set nets [regexp -all -inline -line {^Net: (\S+)} [read $file]]
@@ -129,7 +130,7 @@ proc antenna_nets {state} {
 }
 
 proc route_detail {} {
-  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set report $::env(REPORTS_DIR)/${::stage}_drc.rpt
   file delete $report
   detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   set file [open $report]
@@ -168,7 +169,7 @@ proc connections {} {
 # the resizer left unchanged, driven by a cell other than a pad. Each comes with its driver pin.
 proc nets_still_over {unchanged} {
   set block [ord::get_db_block]
-  set report $::env(REPORTS_DIR)/5_4_eco_electrical_repaired.rpt
+  set report $::env(REPORTS_DIR)/${::stage}_electrical_repaired.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
   set file [open $report]
   set nets {}
@@ -194,9 +195,11 @@ proc nets_still_over {unchanged} {
   return [dict values $nets]
 }
 
-# The stage reads the detailed route before its fill cells, which leaves the room for new and
-# larger cells, and places the fill cells itself.
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+# The stage works without fill cells, which leaves the room for new and larger cells, and places
+# them itself. The first pass reads the detailed route before its fill cells, and the second
+# reads the first one's result, whose fill cells it removes.
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+remove_fillers
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 if {[info exists ::env(ECO_EXTRACT)]} {
@@ -312,7 +315,7 @@ puts "eco: $added cells added, $resized resized, [llength $touched] nets routed 
 
 # incremental global and detailed route
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/${::stage}_congestion.rpt
 
 # guides of the rerouted nets that lie wholly within a macro
 set macros {}
@@ -354,9 +357,9 @@ global_connect
 
 set failed [expr {$markers > 0 || [llength $antennas] > [llength $antennas_before]}]
 if {$failed} {
-  write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+  write_db $::env(RESULTS_DIR)/${::stage}_failed.odb
 } else {
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  write_db $::env(RESULTS_DIR)/${::stage}.odb
 }
 
 # timing after the change, on the written database's own extraction
