@@ -137,3 +137,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 894,345
+   * - ``014-second-eco-pass`` (extracted, sign-off)
+     - routed, filled GDS, sign-off
+     - -4.729
+     - -893
+     - -0.165
+     - 0
+     - 0
+     - 895,069
