@@ -84,9 +84,10 @@ Sign-off and own checks
 
 ``signoff run signoff/cbc_chip.toml -j 8`` in the clean clone ended in SIGNOFF FAIL with 23 checks
 passing. Its one failure was the record check, since setup, hold and power moved from record 011's
-figures. The run was repeated with ``--record`` and read SIGNOFF OPEN with the same 23 checks passing, and
-``runs/signoff.csv`` holds its figures. drc, lvs,
-antenna and crossings pass on the filled, sealed GDS. Routing, slack, clocks, electrical and sdc stay
+figures. ``make signoff`` stops there, so the power and IR variants and the project's own checks then
+ran in the clone by the Makefile's own commands. Sign-off was repeated with ``--record`` and read SIGNOFF
+OPEN with the same 23 checks passing, and ``runs/signoff.csv`` holds its figures. drc, lvs, antenna and
+crossings pass on the filled, sealed GDS. Routing, slack, clocks, electrical and sdc stay
 open, with the figures now in ``signoff/pending``.
 
 .. list-table:: Sign-off and own checks, record 011 and this run
