@@ -85,3 +85,10 @@ max = 256
 [[goal]]
 figure = "bench_correction_latency"   # FIGURE correction_latency N: snapshot read to NCO correction, in core cycles
 max = 24
+
+# outline, fixed at RTL freeze: a square core of 1,555 to 1,560 um at 50% utilization, and the
+# pad ring with its bond pads and seal ring (360 um a side), so a die of 2,280 um square at most
+
+[[goal]]
+figure = "die_area_um2"
+max = 5198400.0
