@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF_THREADS ?= 8
 CONFIG = signoff/cbc_chip.toml
 
-.PHONY: ci check-model cases bench mutants signoff final-checks final-xcheck clock-report hold-area piston-sweep clean
+.PHONY: ci check-model cases bench mutants signoff final-checks final-xcheck clock-report hold-area signal-layers piston-sweep clean
 
 include flow/flow.mk
 include tests/reset_xcheck/xcheck.mk
@@ -41,7 +41,7 @@ signoff: fill
 	$(MAKE) -k final-checks
 
 # Each own check runs even where another has failed.
-final-checks: scan-check scan-sim scan-sim-fault clock-report hold-area final-xcheck
+final-checks: scan-check scan-sim scan-sim-fault clock-report hold-area signal-layers final-xcheck
 
 final-xcheck:
 	$(MAKE) xcheck XCHECK_DESIGN=$(FINAL_NETLIST) XCHECK_WORK=build/xcheck/final
@@ -67,6 +67,14 @@ hold-area:
 	! HOLD_CASE=tests/cases/hold_area_fault.tcl HOLD_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/hold_area.tcl \
 		> build/hold_area_case.log 2>&1
 	grep 'hold area: FAIL' build/hold_area_case.log
+
+# signal and clock nets on Metal1 to Metal5 in the final database, and its failing case
+signal-layers:
+	SIGNAL_LAYERS_ODB=$(FINAL_ODB) openroad -python -no_init -exit scripts/check_signal_layers.py \
+		> build/signal_layers.log 2>&1; status=$$?; grep '^signal layers' build/signal_layers.log; [ $$status -eq 0 ]
+	! SIGNAL_LAYERS_CASE=tests/cases/signal_layers_fault.py SIGNAL_LAYERS_ODB=$(FINAL_ODB) \
+		openroad -python -no_init -exit scripts/check_signal_layers.py > build/signal_layers_case.log 2>&1
+	grep 'signal layers: FAIL .* on TopMetal1 at' build/signal_layers_case.log
 
 # the piston test at the bench's gains and at two lower settings (Phase loops chapter, Acquisition)
 piston-sweep:
