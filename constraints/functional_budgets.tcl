@@ -1,15 +1,17 @@
 source [file join [file dirname [info script]] electrical.tcl]
-source /opt/signoff/sdc.tcl
+
+# Every pad budget counts from the clock at its pin, as the specification times the pads. Input
+# hold at the pins is then met with delay on the input paths, which the repairs add.
 
 # spi, mode 0 on spi_sck
-set spi_outside [at_mean_arrival spi_sck]
+set spi_outside [list -clock spi_sck]
 set_input_delay {*}$spi_outside -max 20.0 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay {*}$spi_outside -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay {*}$spi_outside -max 20.0 [get_ports spi_miso]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
 
 # dac lanes, system-synchronous on clk_dac
-set dac_outside [at_mean_arrival clk_dac]
+set dac_outside [list -clock clk_dac]
 set dac_ports [get_ports {dac_data[*] dac_sync_n dac_ldac_n}]
 set_output_delay {*}$dac_outside -max 8.0 $dac_ports
 set_output_delay {*}$dac_outside -min 0.0 $dac_ports

@@ -286,6 +286,15 @@ The ADC port is timed on ``adc_sck`` at the boundary, with 23 ns input and outpu
 multiplexer holds ``adc_sck`` low while ``test_mode`` is high, because the ADC needs no clock in scan test and
 the group 3 clock would otherwise leave the chip there as data.
 
+Every pad's budget counts from the clock at its pin, as the specification's limits time the pads, so the
+clock tree's insertion lies inside each port path. An output gains nothing from the tree and loses its
+insertion from the budget. An input meets its hold check only where its path from the pad is slower than the
+clock tree to the register that samples it, because its minimum input delay is 0 ns. On record 015's routed
+tree that takes about 0.9 ns on ``spi_mosi`` and ``spi_cs_n`` in func mode at the slow corner, and in shift
+and capture, where the group clocks sample ``beat``, ``spi_cs_n``, ``spi_mosi``, ``adc_sdo`` and ``rst_n``, up
+to 3.3 ns at the slow corner and 1.5 ns at the fast one. The repairs add that delay on the input paths and
+never in the clock tree.
+
 The input pad is not symmetric. At the slow corner ``sg13g2_IOPadIn`` passes a rising edge in 0.13 ns and a
 falling edge in 0.70 ns, so the high phase of every clock is about 0.55 ns longer inside the core than at the
 pin. Only paths that use the falling edge see this, such as the lockup latches, and the static timing
