@@ -3,6 +3,8 @@
 # shift-group and functional gates leave whole branches up to 2 ns apart. A branch gets a chain
 # of buffers at its input where every register below it is early by more than one buffer's delay.
 # The tree builder ignores set_clock_latency on pins, hence insert_buffer after it.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
 namespace eval clock_balance {
   variable buffer_cell sg13g2_buf_2
   variable macro_cell sg13g2_buf_8
@@ -57,7 +59,7 @@ proc clock_balance::input_iterm {inst} {
 proc clock_balance::subtree_latest {clock corner} {
   set latest {}
   set sinks 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+  dict for {pin corners} [clock_sinks::latencies $clock] {
     if {![dict exists $corners $corner]} continue
     set time [expr {[dict get $corners $corner] * 1e9}]
     incr sinks
@@ -170,9 +172,69 @@ proc clock_balance::pass {clock corner target} {
   return $buffers
 }
 
+# earliest and latest register below each clock-tree cell, {inst {earliest latest iterm}}
+proc clock_balance::subtree_span {clock corner} {
+  set span {}
+  dict for {pin corners} [clock_sinks::latencies $clock] {
+    if {![dict exists $corners $corner]} continue
+    set time [expr {[dict get $corners $corner] * 1e9}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    while {1} {
+      if {[dict exists $span $inst]} {
+        lassign [dict get $span $inst] earliest latest
+        dict set span $inst [list [expr {min($earliest, $time)}] [expr {max($latest, $time)}] $iterm]
+      } else {
+        dict set span $inst [list $time $time $iterm]
+      }
+      set inst [driver $iterm]
+      if {$inst eq ""} break
+      set iterm [input_iterm $inst]
+      if {$iterm eq "NULL"} break
+    }
+  }
+  return $span
+}
+
+# A chain's buffers can take more than the step each, and a branch then overshoots the target.
+# The topmost delay buffer above registers later than the target by more than half a step is
+# taken out, its loads moved to its input net, where no register below it then falls more than
+# two steps short of the target.
+proc clock_balance::trim {clock corner target} {
+  variable step
+  set span [subtree_span $clock $corner]
+  set removed 0
+  dict for {inst entry} $span {
+    if {![string match clock_delay_* [$inst getName]]} continue
+    lassign $entry earliest latest iterm
+    if {$latest <= $target + $step / 2 || $earliest <= $target - $step} continue
+    set parent [driver $iterm]
+    if {$parent ne "" && [string match clock_delay_* [$parent getName]] && [dict exists $span $parent]} {
+      lassign [dict get $span $parent] parent_earliest parent_latest
+      if {$parent_latest > $target + $step / 2 && $parent_earliest > $target - $step} continue
+    }
+    begin_edits
+    set input [$iterm getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  end_edits
+  puts [format "clock balance: %s %s %d delay buffers taken out of branches later than %.3f ns" \
+    $clock $corner $removed [expr {$target + $step / 2}]]
+  return $removed
+}
+
 proc clock_balance::quantile {clock corner fraction} {
   set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+  dict for {pin corners} [clock_sinks::latencies $clock] {
     if {[dict exists $corners $corner]} { lappend times [expr {[dict get $corners $corner] * 1e9}] }
   }
   set times [lsort -real $times]
@@ -181,7 +243,7 @@ proc clock_balance::quantile {clock corner fraction} {
 
 proc clock_balance::report {clock corner} {
   set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+  dict for {pin corners} [clock_sinks::latencies $clock] {
     if {[dict exists $corners $corner]} { lappend times [expr {[dict get $corners $corner] * 1e9}] }
   }
   set times [lsort -real $times]

@@ -21,6 +21,10 @@ foreach pass {1 2 3} {
   clock_balance::report clk_core slow
   if {$added == 0} break
 }
+foreach pass {1 2} {
+  if {[clock_balance::trim clk_core slow $target] == 0} break
+  clock_balance::report clk_core slow
+}
 clock_balance::report clk_core fast
 
 # port budgets follow the balanced tree

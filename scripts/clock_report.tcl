@@ -31,20 +31,24 @@ if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
   source $::env(CLOCK_CASE)
 }
 
-# latency of each register's active edge, midway between early and late
+source $project/flow/clock_sinks.tcl
+
+# latency of each register, midway between early and late
 set core_clock [expr {$mode in {shift capture} ? "clk_test" : "clk_core"}]
-set latencies [::clock_arrival::latencies]
-if {![dict exists $latencies $core_clock]} {
+set latencies [clock_sinks::latencies $core_clock]
+if {[dict size $latencies] == 0} {
   puts "clock report: FAIL no register on $core_clock in mode $mode"
   exit 1
 }
 set times {}
-dict for {pin corners} [dict get $latencies $core_clock] {
+set latches 0
+dict for {pin corners} $latencies {
   dict for {name seconds} $corners { lappend times [expr {$seconds * 1e9}] }
+  incr latches [clock_sinks::is_latch $pin]
 }
 set insertion [tcl::mathfunc::max {*}$times]
 set skew [expr {$insertion - [tcl::mathfunc::min {*}$times]}]
 set verdict [expr {$insertion <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
-puts [format "clock report: %s %s %s sinks %d insertion %.3f ns (limit %.1f) skew %.3f ns (limit %.1f) %s" \
-  $mode $corner $core_clock [llength $times] $insertion $insertion_limit $skew $skew_limit $verdict]
+puts [format "clock report: %s %s %s sinks %d (%d lockup latches at the rising edge) insertion %.3f ns (limit %.1f) skew %.3f ns (limit %.1f) %s" \
+  $mode $corner $core_clock [llength $times] $latches $insertion $insertion_limit $skew $skew_limit $verdict]
 if {$verdict ne "PASS"} { exit 1 }
