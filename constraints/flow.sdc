@@ -11,7 +11,10 @@ source $::env(CONSTRAINTS_DIR)/functional_budgets.tcl
 
 # scan_en stays free here, so that the flow repairs hold on the scan paths too. Its own
 # timing to the scan enables is judged in capture mode, on the test clock.
-set_input_delay -clock clk_core 0.0 [get_ports scan_en]
+# Its setup budget is capture mode's, 25 ns of the test clock less 10 ns of input delay, counted
+# here against the core clock's 7.142 ns period.
+set_input_delay -clock clk_core -max [expr {10.0 - (25.0 - 7.142)}] [get_ports scan_en]
+set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
 
 # A lockup latch between two clock domains passes scan data only while scan_en is high, which
 # needs test mode, where both domains run on the group 3 clock at the 25 ns test period. With

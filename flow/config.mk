@@ -23,6 +23,10 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fa
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.05
+# Wire parasitics fitted to the extraction of record 015's route (scripts/fit_parasitics.py, run
+# record 016). With the platform's figures the global-route estimate read the nets above 0.1 pF
+# 30% short of their extracted capacitance at the slow corner.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # synthesis
 # The pads go on the dont-use list, or ABC takes input pads for buffers.
@@ -54,10 +58,14 @@ export IO_BONDPAD_SIZE = 70
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export DONT_BUFFER_PORTS = 1
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement, now that the placement estimate follows the extraction.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
+# The longest wire that one cell drives, derived in flow/place_resize.tcl and used by every repair.
+export MAX_WIRE_LENGTH_UM = 1000
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 

@@ -21,7 +21,7 @@ foreach round {1 2} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $repair_parasitics/global_route_$corner.spef
   }
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
 
   # With two corners in one session the ADC clocks, generated from the core clock, get the slow
   # corner's latency at the fast corner too, which shows fast hold misses of up to 4 ns into
@@ -29,7 +29,13 @@ foreach round {1 2} {
   # and only there. Buffer removal is skipped, since the incremental route stopped on GRT-0703
   # at the first merged net.
   set_false_path -hold -to [get_clocks {adc_clk adc_sck}]
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+  # The second round sizes only. With buffering it took a trial on record 015's placement from
+  # -3.90 to -6.36 ns, on a path through a new chain of 30 sg13g2_buf_1 (record 016).
+  if {$round == 1} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+  } else {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap" -verbose
+  }
   repair_timing -hold -hold_margin 0.05 -verbose
   unset_path_exceptions -hold -to [get_clocks {adc_clk adc_sck}]
 

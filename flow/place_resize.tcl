@@ -1,0 +1,7 @@
+# Long wires are buffered by length ahead of the stock repair. At the slow corner the fitted
+# estimate (flow/parasitics.tcl) gives 0.20 fF/um, so 1 mm of wire carries 0.20 pF, which a 1x
+# cell (0.3 pF limit) drives with a 1.25 ns edge, half the 2.5 ns slew limit, leaving the other
+# half for the pins and for the route's detours.
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -verbose
