@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/clock_gates.tcl
+
 # shift-group gates and stagger counter at the root, where the plan puts them: a third of the
 # way up the core on its centre line, south of the engine shelf
 set block [ord::get_db_block]
