@@ -409,8 +409,15 @@ four group gates and the stagger counter. Each group gate drives a ``sg13g2_buf_
 a west and an east buffer, and each of those drives the buffers of its two quadrants. The core's centre
 lines divide the quadrants, and each quadrant buffer stands at the centre of the group gate's loads in its
 quadrant. The west and east buffers stand midway between their quadrant buffers. The tree builder then
-builds 16 trees, one from each quadrant buffer down, with the gated trees below them, and leaves the levels
-above alone. The 13 long nets, the trunk and per group the root and half nets, carry a non-default rule of
+builds 16 trees, one from each quadrant buffer down, and leaves the levels above alone.
+
+Before the trunk is built, every functional clock gate is cloned into leaf gates of at most eight registers
+each, each placed at the centre of its registers (``flow/clock_gates.tcl``). A leaf gate takes the place of
+a leaf buffer, so a gated register sits as deep in its group's tree as a free one, and no tree stands
+between a gate and its registers. The clones share the gate's clock, enable and test enable, and the enable
+nets are buffered to them like any other net. On record 015's placement the 79 functional gates became 383
+leaf gates. On record 015's routed tree, before this step, the engine's stage gates drove up to 112
+registers over 700 um through three buffer levels, and their registers were the latest sinks. The 13 long nets, the trunk and per group the root and half nets, carry a non-default rule of
 double width and double spacing on Metal4 and Metal5, and global route keeps every clock net that clocks
 no register to those two layers. The estimate below reads the delay and
 transition tables of ``sg13g2_stdcell_slow_1p08V_125C.lib`` (``sg13g2_buf_16``, ``sg13g2_buf_8``,
@@ -458,16 +465,81 @@ clock tree on, and its run record replaces this estimate. The dac, spi and adc t
 in test mode they hang off group 3 and are balanced to the group trees.
 
 On the routed design of record 010 the script read 5.38 ns of insertion and 4.70 ns of skew at the slow
-corner, with the tree builder's tree. Its stage-gated branches in the engine had up to ten buffer levels
-below the root against the four planned. The flow balances the tree after global route
+corner, with the tree builder's tree. The flow therefore balances the tree after global route
 (``flow/clock_balance.tcl``). Each early branch gets a chain of small buffers at its input, toward the
-latency of the latest register. With the tree builder's own upper levels, the script read 4.31 ns of
-insertion and 1.42 ns of skew (record 014). With the scripted trunk and branches it reads 3.95 ns and
-1.04 ns at the slow corner in func mode, and 4.20 ns and 1.53 ns on the test clock (record 015). The pad
-then takes 0.13 ns, and the group gates switch at 0.63 ns. The latest sinks are lockup latches and
-engine registers three levels below their stage gates, and the routed tree runs about 0.2 ns slower
-than its global-route estimate at the median register, so the balance's chains, sized on that estimate,
-overshoot.
+latency of the latest register, in up to three passes. A chain's buffers can each take more than the 0.2 ns
+that the balance counts, so a trim then takes out the topmost delay buffer above any register that ends
+more than half a step past the target, where no register below it falls more than a step short. With the
+tree builder's own upper levels the script read 4.31 ns of insertion and 1.42 ns of skew (record 014), and
+with the scripted trunk and branches 3.95 ns and 1.04 ns at the slow corner in func mode (record 015).
+
+The balance reads the clock on global-route parasitics, and those follow the extraction only as far as the
+estimate does (see Parasitic estimate). With the platform's wire figures the estimate read each register's
+latency 0.14 ns early at the median, and the spread of that error (0.28 ns from the 5th to the 95th
+percentile) passed into the skew. With the fitted figures the estimate reads 0.25 ns late at the median,
+and 94% of the registers lie within 0.1 ns of that offset, against 79% before. A common offset moves the
+target and every register together and leaves the skew alone.
+
+Lockup latches open on the falling edge, which the input pad passes about 0.55 ns after the rising edge.
+The tree delivers both edges through the same cells, so the insertion and skew script and the balance count
+each latch at the rising edge at its clock pin, like every flop (``flow/clock_sinks.tcl``). The falling
+edge's lag belongs to the pad and lies inside the half cycle that a lockup latch is there to give. The script
+reports the latches' latest falling edge apart.
+
+Parasitic estimate
+------------------
+
+Every repair before routing, and the clock balance, judges nets on estimated parasitics. The flow's
+estimate takes per-layer wire resistance and capacitance from ``flow/parasitics.tcl``, which
+``scripts/fit_parasitics.py`` writes from a routed database and its extraction. The fit reads each net's
+routed length on every layer and its extracted capacitance and resistance at the slow corner, takes out the
+slow corner's capacitance scale of 1.12 and the cuts at the technology LEF's 20 ohm each, and solves for
+the figures per um by least squares. It was run on record 015's detailed route and the ECO stage's
+extraction of it, over 12,247 signal and 1,681 clock nets longer than 20 um.
+
+.. list-table:: Fitted wire figures, nominal rules
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Layer
+     - Signal wire share
+     - Signal fF/um
+     - Clock fF/um
+     - Platform fF/um
+     - Fitted ohm/um (platform)
+   * - Metal2
+     - 27.8%
+     - 0.153
+     - 0.157
+     - 0.169
+     - 0.45 (2.54)
+   * - Metal3
+     - 40.3%
+     - 0.190
+     - 0.216
+     - 0.183
+     - 0.44 (1.54)
+   * - Metal4
+     - 14.4%
+     - 0.176
+     - 0.110
+     - 0.166
+     - 0.44 (0.63)
+   * - Metal5
+     - 17.5%
+     - 0.191
+     - 0.181
+     - 0.086
+     - 0.44 (0.68)
+
+The flow uses the signal figures on every net, scaled by 1.12 at the slow corner and 0.88 at the fast
+one, and 20 ohm per cut. The platform's Metal5 capacitance was less than half the extracted one, which is
+where most of the long nets run. On record 015's global route, the estimate of the nets above 0.1 pF read
+0.70 of their extracted capacitance at the slow corner with the platform's figures, and 1.02 of it with the
+fitted ones (10th to 90th percentile 0.86 to 1.21). Short nets read high with either set (median 1.44 and
+1.51), which was not traced further. Clock nets above 0.1 pF read 1.08 of their
+extraction. Where placement estimates a net, without a route, it uses the wire-share average of the same
+figures.
 
 Test
 ====
