@@ -17,6 +17,7 @@ parser.add_argument("--scale", type=float, default=1.12, help="the slow corner's
 parser.add_argument("--fast-scale", type=float, default=0.88, help="the fast corner's capacitance scale")
 parser.add_argument("--estimate", action="append", default=[], help="NAME=SPEF of an estimate to judge")
 parser.add_argument("--tcl", help="layer parasitics to write for the flow")
+parser.add_argument("--note", default="", help="where the routed database came from, for the written file")
 parser.add_argument("--minimum", type=float, default=20.0, help="shortest net in um that the fit reads")
 arguments = parser.parse_args()
 
@@ -199,7 +200,7 @@ if arguments.tcl:
     signal = table["signal"]
     clock = table["clock"]
     with open(arguments.tcl, "w") as out:
-        out.write("# written by scripts/fit_parasitics.py from a routed database and its extraction\n")
+        out.write("# written by scripts/fit_parasitics.py from a routed database and its extraction %s\n" % arguments.note)
         out.write("# Metal1 and the top layers keep the platform's figures.\n")
         out.write("source $::env(PLATFORM_DIR)/setRC.tcl\n")
         for corner, scale in (("slow", arguments.scale), ("fast", arguments.fast_scale)):
