@@ -7,6 +7,7 @@ CONFIG = signoff/cbc_chip.toml
 include flow/flow.mk
 include tests/reset_xcheck/xcheck.mk
 include tests/scan_shift/scan.mk
+include flow/handoff.mk
 
 ci: check-model xcheck xcheck-fault bench mutants scan-faults ci-flow
 
@@ -71,3 +72,9 @@ hold-area:
 # the piston test at the bench's gains and at two lower settings (Phase loops chapter, Acquisition)
 piston-sweep:
 	scripts/piston_sweep.sh build/piston $(SIGNOFF_THREADS)
+
+# The hand-off views of a signed-off build, then their checks and failing cases, each run even
+# where another has failed (flow/handoff.mk).
+handoff:
+	$(MAKE) handoff-views
+	$(MAKE) -k handoff-checks
