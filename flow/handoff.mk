@@ -90,6 +90,15 @@ handoff-pinout:
 	sed -f tests/cases/pinout_swap.sed doc/pinout.rst > $(HANDOFF)/pinout/case.rst
 	! diff -q $(HANDOFF)/pinout/case.rst $(HANDOFF)/pinout/pinout.rst
 
-# static IR drop maps of both core rails for the three workloads, from sign-off's voltage files
+# Static IR drop maps of both core rails for the three workloads, from sign-off's voltage files,
+# then the same on a full-lock report whose worst drop the voltage file contradicts.
 handoff-ir:
 	$(PYTHON) scripts/ir_map.py --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)/ir
+	rm -rf $(HANDOFF)/ir_case && mkdir -p $(HANDOFF)/ir_case
+	for variant in cbc_chip-workload cbc_chip-shift cbc_chip-mbist; do \
+		mkdir -p $(HANDOFF)/ir_case/$$variant && ln -s $(abspath $(HANDOFF_SIGNOFF))/$$variant/ir $(HANDOFF)/ir_case/$$variant/ir && \
+		cp $(HANDOFF_SIGNOFF)/$$variant/report.json $(HANDOFF)/ir_case/$$variant/ || exit 1; \
+	done
+	sed -i -f tests/cases/ir_report_fault.sed $(HANDOFF)/ir_case/cbc_chip-workload/report.json
+	! $(PYTHON) scripts/ir_map.py --signoff $(HANDOFF)/ir_case --out $(HANDOFF)/ir_case > $(HANDOFF)/ir_case/case.log
+	grep '^ir map: FAIL workload VDD' $(HANDOFF)/ir_case/case.log
