@@ -4,8 +4,21 @@ set out $::env(HANDOFF_OUT)
 read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
 
-# The abstract keeps the bond pad pins on TopMetal2 and, on every layer, the shapes of the layout
-# merged over the default bloat, so the keep-out stays open on Metal1 to Metal5.
+# The keep-out's routing blockages only keep this layout's router out of the analog group's corner.
+# They are left out of the abstract, which then shows the corner open on Metal1 to Metal5 for the
+# analog blocks. The database is not written back.
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] == [$area xMin] && [$box yMin] == [$area yMin] && [$box xMax] == [$area xMax] && [$box yMax] == [$area yMax]} {
+      puts "handoff views: keep-out blockage on [[$box getTechLayer] getName] left out of the abstract"
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+}
+
+# bond pad pins on TopMetal2, and on every layer the layout's shapes merged over the default bloat
 file mkdir $out/lef
 write_abstract_lef $out/lef/cbc_chip.lef
 
