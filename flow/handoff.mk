@@ -21,7 +21,8 @@ handoff_setting = $(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(
 
 handoff-checks: handoff-check handoff-pinout handoff-ir
 
-# GDS, SPEF, abstract, netlists, one standalone SDC per mode, and a timing model per corner.
+# GDS, SPEF, abstract, netlists, one standalone SDC per mode at the slow corner, a timing model per
+# corner in func mode, and the timing at each pin, also at the fast corner in func, shift and capture.
 # Each corner runs in a session of its own, with only that corner's libraries and parasitics.
 handoff-views:
 	rm -rf $(HANDOFF)
@@ -42,9 +43,9 @@ handoff-views:
 		grep '^handoff timing' $(HANDOFF)/logs/timing.$$mode.slow.log || exit 1; \
 	done < $(HANDOFF)/modes.txt
 	for run in func:typ func:fast shift:fast capture:fast; do \
-		mode=$${run%:*}; corner=$${run#*:}; \
+		mode=$${run%:*}; corner=$${run#*:}; sdc=$$(awk -v mode=$$mode '$$1 == mode { print $$2 }' $(HANDOFF)/modes.txt); \
 		HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$$(ls $(HANDOFF)/spef/cbc_chip_$$corner*.spef) HANDOFF_MODE=$$mode \
-			HANDOFF_SOURCE=constraints/$$mode.sdc HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) \
+			HANDOFF_SOURCE=$$sdc HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) \
 			$(HANDOFF_OPENROAD) scripts/handoff_timing.tcl > $(HANDOFF)/logs/timing.$$mode.$$corner.log 2>&1 || exit 1; \
 		grep '^handoff timing' $(HANDOFF)/logs/timing.$$mode.$$corner.log || exit 1; \
 	done
