@@ -74,6 +74,8 @@
       "+test=adc",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_sweep",
       "+test=piston",
       "+test=spgd"
     ]

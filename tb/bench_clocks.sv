@@ -8,6 +8,7 @@ module bench_clocks (
   real dac_period_ns;
   bit  core_running;
   bit  dac_running;
+  bit  dac_restart_at_once;
   longint unsigned core_cycles;
 
   initial begin
@@ -17,6 +18,7 @@ module bench_clocks (
     dac_period_ns = 20.0;
     core_running = 1;
     dac_running = 1;
+    dac_restart_at_once = 0;
     core_cycles = 0;
     clk_core = 0;
     clk_dac = 0;
@@ -50,6 +52,9 @@ module bench_clocks (
         clk_dac = 0;
         #(dac_period_ns - dac_period_ns / 2.0);
       end
+      else if (dac_restart_at_once) begin
+        wait (dac_running);
+      end
       else begin
         #(dac_period_ns);
       end
@@ -74,6 +79,12 @@ module bench_clocks (
   endtask
 
   task automatic start_dac();
+    dac_running = 1;
+  endtask
+
+  // a restart whose first rising edge falls at the call, off the clock's old grid
+  task automatic restart_dac_now();
+    dac_restart_at_once = 1;
     dac_running = 1;
   endtask
 

@@ -199,7 +199,9 @@ module cbc_chip_tb;
   endtask
 
   task automatic wait_ns(input real delay);
-    #(delay);
+    if (delay > 0.0) begin
+      #(delay);
+    end
   endtask
 
   task automatic wait_cycles(input int cycles);
@@ -215,8 +217,19 @@ module cbc_chip_tb;
     logic [63:0] data;
     test_mode = 0;
     scan_en = 0;
+
+    // From a random start the frame flag of the SPI front end is cleared only by a rise of
+    // spi_cs_n, and the gated ports only by a fall of rst_n, so both are shown in the first
+    // nanosecond, before the first clock edge.
+    u_clocks.rst_n = 1;
+    u_spi.spi_cs_n = 0;
+    wait_ns(0.5);
+    $display("NOTE outputs at the start: dac_data 0x%02x dac_sync_n %b dac_ldac_n %b adc_cnv %b adc_cs_n %b irq %b spi_miso %b",
+             dac_data, dac_sync_n, dac_ldac_n, adc_cnv, adc_cs_n, irq, spi_miso);
+    wait_ns(0.5);
     u_clocks.rst_n = 0;
-    wait_ns(250.0);
+    u_spi.spi_cs_n = 1;
+    wait_ns(249.0);
     if (test_name == "adc" || test_name == "resets") begin
       check_idle_in_reset("outputs idle in the power-up reset");
     end
@@ -1406,6 +1419,419 @@ module cbc_chip_tb;
                             SOFT_RESET_SPACING));
   endtask
 
+  // Reset figures of the Interface document (section Resets), and the Phase loops chapter's
+  // delay from a set's index 0 to its first frame. The sweeps below are placed and judged by
+  // these alone.
+  localparam real RESET_LENGTH_NS = 100.0;
+  localparam int  SOFT_RESET_CYCLES = 16;
+  localparam int  CORE_RELEASE_EDGES = 2;
+  localparam int  ADC_RELEASE_EDGES = 2;
+  localparam int  DAC_RELEASE_EDGES = 2;
+  localparam int  ADC_DIVIDER = 8;
+  localparam real DAC_PERIOD_NS = 20.0;
+  localparam real SET_START_DELAY_NS = 60.0;
+
+  // A host request reaches cbc_regs within 5 core cycles of its access bit (Interface, Read
+  // timing: 3 through the synchronizer, 2 to the capture and the owner's request).
+  localparam int  REQUEST_CYCLES = 5;
+
+  // each sweep steps one core cycle from SWEEP_FIRST to SWEEP_LAST around its transfer
+  localparam int  SWEEP_FIRST = -8;
+  localparam int  SWEEP_LAST = 16;
+
+  real anchor_ns;
+  real set_offset_ns;
+  int  anchor_loads;
+  int  anchor_sets;
+  logic [63:0] spare_profile;
+
+  // adc_sck stays low in reset; after the release the core runs within CORE_RELEASE_EDGES,
+  // the divider's first rise follows within ADC_DIVIDER core edges, and adc_cnv rises at
+  // cycle 0, ADC_RELEASE_EDGES or one more adc_sck edges into the run
+  task automatic check_adc_release(input string name);
+    int core_edges;
+    int adc_edges;
+    core_edges = 0;
+    while (adc_sck !== 1'b1 && core_edges <= CORE_RELEASE_EDGES + ADC_DIVIDER + 1) begin
+      @(posedge clk_core);
+      core_edges = core_edges + 1;
+      #(0.5);
+    end
+    u_score.check(core_edges <= CORE_RELEASE_EDGES + ADC_DIVIDER, {name, ": adc_sck starts after rst_n"},
+                  $sformatf("no rise of adc_sck within %0d core edges of the release", core_edges));
+    adc_edges = 1;
+    while (adc_cnv !== 1'b1 && adc_edges <= ADC_RELEASE_EDGES + 2) begin
+      @(posedge adc_sck);
+      adc_edges = adc_edges + 1;
+      #(1.0);
+    end
+    u_score.check(adc_edges >= ADC_RELEASE_EDGES && adc_edges <= ADC_RELEASE_EDGES + 1, {name, ": adc domain release"},
+                  $sformatf("adc_cnv rose at adc_sck edge %0d after the release", adc_edges));
+  endtask
+
+  // rst_n low for its minimum length from a given time; the ports are judged in the middle
+  // and at the end, and no adc_sck edge may come in between
+  task automatic reset_pulse(input real fall_ns, input string name);
+    int adc_edges;
+    if (fall_ns > $realtime) begin
+      wait_ns(fall_ns - $realtime);
+    end
+    u_clocks.rst_n = 0;
+    adc_edges = 0;
+    fork
+      begin
+        wait_ns(RESET_LENGTH_NS / 2.0);
+        check_idle_in_reset({name, ": outputs idle in rst_n"});
+        wait_ns(RESET_LENGTH_NS / 2.0 - 0.5);
+        check_idle_in_reset({name, ": outputs idle at the end of rst_n"});
+        wait_ns(0.5);
+      end
+      begin
+        #(1.0);
+        while (u_clocks.rst_n == 1'b0) begin
+          @(posedge adc_sck or posedge u_clocks.rst_n);
+          if (u_clocks.rst_n == 1'b0) begin
+            adc_edges = adc_edges + 1;
+          end
+        end
+      end
+      begin
+        wait_ns(RESET_LENGTH_NS);
+        u_clocks.rst_n = 1;
+      end
+    join
+    anchor_ns = $realtime;
+    anchor_loads = u_dac.loads;
+    anchor_sets = u_dac.set_starts;
+    u_score.check(adc_edges == 0, {name, ": adc_sck stopped in rst_n"}, $sformatf("%0d rising edges in reset", adc_edges));
+    fork
+      check_adc_release(name);
+    join_none
+  endtask
+
+  // The host's first frame starts as the reset ends, then run is set. The release falls on a
+  // fixed phase of the core clock, so the engine writes every set at the same core cycle after it.
+  task automatic restart_after_reset(input string name);
+    logic [63:0] data;
+    read(ID, data);
+    u_score.check(data[31:0] == {16'hCBC1, 8'(channels), 8'h01}, {name, ": first frame after rst_n"},
+                  $sformatf("ID reads 0x%08x", data[31:0]));
+    write(CONTROL, 64'h1);
+  endtask
+
+  // bench time at which the fourth set after the last release writes its index 0, moved by cycles
+  function automatic real set_write_time(input int cycles);
+    return anchor_ns + set_offset_ns - SET_START_DELAY_NS + real'(cycles) * core_period_ns;
+  endfunction
+
+  task automatic check_running(input logic ready, input string name);
+    logic [63:0] data;
+    read(STATUS, data);
+    u_score.check(data[RUN_LIVE] && !data[CORE_RESET_ACTIVE] && data[DAC_READY] == ready && !data[FIFO_OVERFLOW] &&
+                  !data[HOST_REFUSED], name, $sformatf("STATUS 0x%08x, dac_ready %0d expected", data[31:0], ready));
+  endtask
+
+  // rst_n on a core clock phase, with the release as the new anchor
+  task automatic anchor_reset(input string name);
+    reset_pulse(core_phase_time($realtime + 100.0), name);
+  endtask
+
+  task automatic measure_set_offset();
+    real started;
+    anchor_reset("calibration");
+    restart_after_reset("calibration");
+    check_running(1'b1, "calibration: running");
+    started = $realtime;
+    while (u_dac.set_starts < anchor_sets + 4 && $realtime - started < 30000.0) begin
+      wait_ns(100.0);
+    end
+    set_offset_ns = u_dac.set_start_ns - anchor_ns;
+    $display("NOTE reset sweep: the fourth set after the release starts %0.1f ns after it", set_offset_ns);
+    u_score.check(u_dac.set_starts >= anchor_sets + 4 && set_offset_ns > 15000.0 && set_offset_ns < 26000.0,
+                  "four sets after the release", $sformatf("%0d sets, fourth at %0.1f ns", u_dac.set_starts - anchor_sets,
+                                                           set_offset_ns));
+  endtask
+
+  // The receiver forgets its words before each reset, so that the next load must bring the
+  // whole set, and the frames since the last reset must be clean.
+  string last_reset;
+  int    dac_errors_seen;
+
+  // one letter a step: the set in transfer had started its first frame (s) or had been
+  // accepted (a) when the reset came, else a dash; a sweep must show both
+  string outcomes;
+
+  task automatic report_outcomes(input string name, input string mark);
+    bit marked;
+    bit dashed;
+    marked = 0;
+    dashed = 0;
+    for (int i = 0; i < outcomes.len(); i++) begin
+      marked = marked || outcomes[i] == mark[0];
+      dashed = dashed || outcomes[i] == "-";
+    end
+    $display("NOTE %s, cycles %0d to %0d: %s", name, SWEEP_FIRST, SWEEP_LAST, outcomes);
+    u_score.check(marked && dashed, {name, ": the sweep crosses the transfer"}, outcomes);
+    outcomes = "";
+  endtask
+
+  task automatic check_sets_since_reset(input int loads, input string name);
+    u_score.check(u_dac.loads - anchor_loads >= loads, {last_reset, ": sets after the reset"},
+                  $sformatf("%0d loads since the release, %0d expected by %s", u_dac.loads - anchor_loads, loads, name));
+    check_set(set_a, {last_reset, ": whole set after the reset"});
+    u_score.check(u_dac.errors() == dac_errors_seen, {last_reset, ": frames after the reset"},
+                  $sformatf("order breaks %0d, lane mismatches %0d, bad loads %0d, timing %0d, unknown %0d, data outside frames %0d",
+                            u_dac.index_order_breaks, u_dac.lane_mismatches, u_dac.load_errors, u_dac.timing_errors,
+                            u_dac.unknown_samples, u_dac.data_outside_frames));
+    dac_errors_seen = u_dac.errors();
+    for (int k = 0; k < 32; k++) begin
+      u_dac.input_word[k] = 16'h0;
+      u_dac.output_word[k] = 16'h0;
+    end
+  endtask
+
+  // Kinds 0 rst_n, 1 core soft reset, 2 dac soft reset, 3 both soft resets, 4 rst_n with both
+  // soft resets. The reset lands a number of core cycles from the write of the fourth set's index 0
+  // after a release, so that the sweep crosses the write, its pointer's synchronizer, the start of
+  // the first frame and the read pointer's way back.
+  task automatic reset_in_transfer(input int kind, input int cycles);
+    logic [63:0] data;
+    bit          seen;
+    real         event_ns;
+    string       name;
+    name = $sformatf("reset kind %0d at cycle %0d of the fifo transfer", kind, cycles);
+    restart_after_reset(name);
+    check_running(1'b1, {name, ": running before the reset"});
+    event_ns = core_phase_time(set_write_time(cycles) - 0.5 * core_period_ns);
+    fork
+      begin
+        wait_ns(set_write_time(SWEEP_FIRST) - 300.0 - $realtime);
+        check_sets_since_reset(3, name);
+        last_reset = name;
+        wait_ns(event_ns - $realtime);
+        outcomes = {outcomes, (u_dac.frame_start_ns > set_write_time(SWEEP_FIRST)) ? "s" : "-"};
+      end
+      case (kind)
+        0: reset_pulse(event_ns, name);
+        4: begin
+          fork
+            write_at(event_ns - real'(REQUEST_CYCLES) * core_period_ns, SOFT_RESET, 64'h3);
+            reset_pulse(event_ns, name);
+          join
+        end
+        default: begin
+          fork
+            write_at(event_ns - real'(REQUEST_CYCLES) * core_period_ns, SOFT_RESET, 64'(kind));
+            begin
+              // the dac soft reset holds the lanes idle over its 16 cycles, wherever they were
+              wait_ns(event_ns + real'(SOFT_RESET_CYCLES / 2) * core_period_ns - $realtime);
+              if (kind != 1) begin
+                u_score.check(dac_sync_n === 1'b1 && dac_ldac_n === 1'b1 && dac_data === 8'h00, {name, ": lanes idle"},
+                              $sformatf("sync_n %0d ldac_n %0d data 0x%02x", dac_sync_n, dac_ldac_n, dac_data));
+              end
+            end
+          join
+
+          // the host's first access after the soft reset is a memory read
+          expect_read(PROFILE + 16'd255, spare_profile, '1, {name, ": first memory read"});
+          read(STATUS, data);
+          u_score.check(!data[RUN_LIVE] && !data[CORE_RESET_ACTIVE] && data[DAC_READY] && !data[HOST_REFUSED] &&
+                        !data[FIFO_OVERFLOW], {name, ": status after the reset"}, $sformatf("STATUS 0x%08x", data[31:0]));
+          anchor_loads = u_dac.loads;
+          write(CONTROL, 64'h1);
+          wait_loads(1, 12000.0, seen);
+          check_sets_since_reset(1, "the first load after run");
+          last_reset = {name, ", then rst_n"};
+          anchor_reset(name);
+        end
+      endcase
+    join
+  endtask
+
+  // clk_dac stopped through rst_n keeps the dac domain in reset while the engine runs and the
+  // write side refuses every set. The clock returns at a cycle near the write of the fourth
+  // set's index 0, so that the read side's release reaches the write side just before or after it.
+  task automatic first_write_after_release(input int cycles);
+    logic [63:0] data;
+    bit          seen;
+    real         restart_ns;
+    int          frames_before;
+    string       name;
+    name = $sformatf("clk_dac back at cycle %0d of the first fifo write", cycles);
+    u_clocks.stop_dac();
+    wait_ns(40.0);
+    frames_before = u_dac.frames;
+    anchor_reset(name);
+    restart_after_reset(name);
+    check_running(1'b0, {name, ": dac held in reset"});
+    restart_ns = set_write_time(cycles) - real'(DAC_RELEASE_EDGES) * DAC_PERIOD_NS - 2.0 * core_period_ns;
+    wait_ns(restart_ns - $realtime);
+    u_score.check(u_dac.frames == frames_before && dac_sync_n === 1'b1 && dac_ldac_n === 1'b1 && dac_data === 8'h00,
+                  {name, ": no frame while clk_dac is stopped"}, $sformatf("%0d frames", u_dac.frames - frames_before));
+    u_clocks.restart_dac_now();
+    wait_loads(1, 9000.0, seen);
+    last_reset = name;
+    outcomes = {outcomes, (u_dac.set_start_ns < set_write_time(0) + 500.0) ? "a" : "-"};
+    check_sets_since_reset(1, "the first load after the restart");
+    read(STATUS, data);
+    u_score.check(data[RUN_LIVE] && data[DAC_READY] && !data[FIFO_OVERFLOW], {name, ": status after the release"},
+                  $sformatf("STATUS 0x%08x", data[31:0]));
+  endtask
+
+  // rst_n across the crossing of an SPI word: the write of a register whose reset value differs,
+  // and a read whose data phase follows the reset
+  task automatic reset_in_word(input int cycles);
+    logic [63:0] data;
+    real         access_ns;
+    string       name;
+    name = $sformatf("rst_n at cycle %0d of the spi word crossing", cycles);
+    access_ns = core_phase_time($realtime + 88.0 * BIT_NS + 200.0);
+    fork
+      write_at(access_ns, WINDOW_SLOTS, 64'd7);
+      reset_pulse(access_ns + real'(cycles) * core_period_ns, name);
+    join
+    expect_read(WINDOW_SLOTS, 64'd32, '1, {name, ": write before or during rst_n leaves the reset value"});
+    write(WINDOW_SLOTS, 64'd9);
+    expect_read(WINDOW_SLOTS, 64'd9, '1, {name, ": next write"});
+    access_ns = core_phase_time($realtime + 24.0 * BIT_NS + 200.0);
+    fork
+      read_at(access_ns, ID, data);
+      reset_pulse(access_ns + real'(cycles) * core_period_ns, name);
+    join
+    u_score.check(data == 64'h0, {name, ": read cut by rst_n returns zero"}, $sformatf("read 0x%016x", data));
+    expect_read(ID, {32'h0, 16'hCBC1, 8'(channels), 8'h01}, '1, {name, ": next read"});
+  endtask
+
+  // spi_cs_n falls while rst_n is low and the first SCK edge comes a few ns after the release
+  task automatic frame_at_release(input real edge_ns);
+    logic [63:0] data;
+    real         fall_ns;
+    real         setup;
+    fall_ns = core_phase_time($realtime + 100.0);
+    setup = u_spi.cs_setup_ns;
+    fork
+      reset_pulse(fall_ns, "frame at the release");
+      begin
+        wait_ns(fall_ns + 40.0 - $realtime);
+        u_spi.cs_setup_ns = RESET_LENGTH_NS - 40.0 + edge_ns - u_spi.half_period_ns;
+        read(ID, data);
+        u_spi.cs_setup_ns = setup;
+      end
+    join
+    u_score.check(data[31:0] == {16'hCBC1, 8'(channels), 8'h01}, "frame at the release",
+                  $sformatf("first edge %0.1f ns after rst_n rises: ID reads 0x%08x", edge_ns, data[31:0]));
+  endtask
+
+  // rst_n at each core cycle after a sample leaves the receiver: the count and the metric trace
+  // pointer after the reset equal the samples seen at the port since the release
+  task automatic reset_in_sample(input int cycles);
+    logic [63:0] data;
+    int          samples;
+    @(posedge adc_cs_n);
+    repeat (cycles) @(posedge clk_core);
+    port_counting = 0;
+    reset_pulse($realtime + 0.45 * core_period_ns, $sformatf("rst_n %0d core cycles after a sample", cycles));
+    port_samples = 0;
+    port_counting = 1;
+    read_between_samples(ADC_SAMPLE, data, samples);
+    u_score.check(int'(data[31:16]) == samples, "sample count after rst_n",
+                  $sformatf("reset %0d cycles after a sample: count %0d, %0d samples at the port", cycles, data[31:16],
+                            samples));
+    check_adc_sample("adc sample after rst_n");
+    port_counting = 0;
+  endtask
+
+  // A soft reset leaves the receiver alone: one at each core cycle after a sample loses no
+  // sample and counts none twice. Samples come every 32 adc_sck periods on core clock edges,
+  // so the write is planned four samples ahead.
+  localparam real SAMPLE_NS = 32.0 * real'(ADC_DIVIDER) * 7.142;
+  real last_sample_ns;
+
+  always @(posedge adc_cs_n) begin
+    last_sample_ns = $realtime;
+  end
+
+  task automatic soft_reset_in_sample(input int kind, input int cycles);
+    logic [63:0] data;
+    int          count;
+    int          samples;
+    real         access_ns;
+    string       name;
+    name = $sformatf("soft reset %0d at %0d core cycles after a sample", kind, cycles);
+    port_samples = 0;
+    port_counting = 1;
+    read_between_samples(ADC_SAMPLE, data, samples);
+    count = int'(data[31:16]) - samples;
+    access_ns = core_phase_time(last_sample_ns + 4.0 * SAMPLE_NS + real'(cycles - REQUEST_CYCLES) * core_period_ns -
+                                0.5 * core_period_ns);
+    write_at(access_ns, SOFT_RESET, 64'(kind));
+    read_between_samples(ADC_SAMPLE, data, samples);
+    u_score.check(int'(data[31:16]) - samples == count, {name, ": sample count"},
+                  $sformatf("count %0d, %0d samples at the port since count %0d", data[31:16], samples, count + samples));
+    check_adc_sample({name, ": sample"});
+    port_counting = 0;
+  endtask
+
+  task automatic test_reset_sweep();
+    u_score.watchdog_ns = 9.0e6;
+    load_cases();
+    power_up();
+    for (int k = 0; k < 32; k++) begin
+      set_a[k] = case_words[k];
+    end
+    preset_words(set_a, 1);
+    spare_profile = {random32(), random32()};
+    write(PROFILE + 16'd255, spare_profile);
+    u_dac.clear_counts();
+    u_dac.checking = 1;
+    set_errors = 0;
+    set_check = 0;
+
+    // the spi word crossing, and frames that start with the release
+    for (int cycles = -3; cycles <= 10; cycles++) begin
+      reset_in_word(cycles);
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      frame_at_release(1.0 + real'(offset) * 8.0);
+    end
+
+    // adc samples on their way into the core
+    for (int cycles = 0; cycles < 8; cycles++) begin
+      reset_in_sample(cycles);
+    end
+    for (int kind = 1; kind < 4; kind++) begin
+      for (int cycles = 0; cycles < 8; cycles++) begin
+        soft_reset_in_sample(kind, cycles);
+      end
+    end
+
+    // every reset kind at each cycle of a fifo transfer
+    u_clocks.dac_restart_at_once = 1;
+    dac_errors_seen = u_dac.errors();
+    measure_set_offset();
+    anchor_reset("calibration");
+    last_reset = "calibration";
+    outcomes = "";
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int cycles = SWEEP_FIRST; cycles <= SWEEP_LAST; cycles++) begin
+        reset_in_transfer(kind, cycles);
+      end
+      report_outcomes($sformatf("reset kind %0d over the fifo transfer", kind), "s");
+    end
+    restart_after_reset("after the sweep");
+    check_running(1'b1, "after the sweep: running");
+    wait_ns(set_write_time(SWEEP_FIRST) - 300.0 - $realtime);
+    check_sets_since_reset(3, "the end of the sweep");
+
+    // the first fifo write after the read side's release
+    for (int cycles = SWEEP_FIRST; cycles <= SWEEP_LAST; cycles++) begin
+      first_write_after_release(cycles);
+    end
+    report_outcomes("clk_dac restart over the first fifo write", "a");
+    check_dac_clean("dac frames over the reset sweep");
+    u_score.check(u_adc.protocol_errors == 0, "adc protocol over the reset sweep", $sformatf("%0d errors", u_adc.protocol_errors));
+  endtask
+
   // unbuilt channels are never locked and always send 0x8000, whatever their beats do
   function automatic void check_unbuilt_words(input string name);
     int wrong;
@@ -1834,6 +2260,7 @@ module cbc_chip_tb;
       "dac": test_dac();
       "adc": test_adc();
       "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
       "piston": test_piston();
       "spgd": test_spgd();
       default: u_score.check(0, "test", {"unknown test ", test_name});

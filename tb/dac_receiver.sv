@@ -30,6 +30,11 @@ module dac_receiver (
   real         last_load_ns;
   real         load_interval_ns;
 
+  // start of the last frame and of the last frame with index 0, at the fall of dac_sync_n
+  real         frame_start_ns;
+  real         set_start_ns;
+  int          set_starts;
+
   event load_done;
 
   initial begin
@@ -45,7 +50,14 @@ module dac_receiver (
     checking = 0;
     last_load_ns = 0.0;
     load_interval_ns = 0.0;
+    frame_start_ns = 0.0;
+    set_start_ns = 0.0;
+    set_starts = 0;
     clear_counts();
+  end
+
+  always @(negedge dac_sync_n) begin
+    frame_start_ns = $realtime;
   end
 
   // bits are taken in the middle of each clk_dac cycle, where a dac that samples on
@@ -109,6 +121,8 @@ module dac_receiver (
     end
     if (index == 2'd0) begin
       in_order = 1;
+      set_start_ns = frame_start_ns;
+      set_starts = set_starts + 1;
     end
     else if (index == last_index + 2'd1) begin
       in_order = in_order + 1;
