@@ -1754,22 +1754,73 @@ module cbc_chip_tb;
   task automatic soft_reset_in_sample(input int kind, input int cycles);
     logic [63:0] data;
     int          count;
+    int          pointer;
     int          samples;
+    int          after_reset;
     real         access_ns;
     string       name;
     name = $sformatf("soft reset %0d at %0d core cycles after a sample", kind, cycles);
     port_samples = 0;
     port_counting = 1;
+    read_between_samples(TRACE_POINTER, data, samples);
+    pointer = int'(data[7:0]) - samples;
     read_between_samples(ADC_SAMPLE, data, samples);
     count = int'(data[31:16]) - samples;
     access_ns = core_phase_time(last_sample_ns + 4.0 * SAMPLE_NS + real'(cycles - REQUEST_CYCLES) * core_period_ns -
                                 0.5 * core_period_ns);
     write_at(access_ns, SOFT_RESET, 64'(kind));
+
+    // the core soft reset clears the metric trace pointer, which then counts the samples after it
+    after_reset = port_samples;
     read_between_samples(ADC_SAMPLE, data, samples);
     u_score.check(int'(data[31:16]) - samples == count, {name, ": sample count"},
                   $sformatf("count %0d, %0d samples at the port since count %0d", data[31:16], samples, count + samples));
     check_adc_sample({name, ": sample"});
+    read_between_samples(TRACE_POINTER, data, samples);
+    if (kind == 2) begin
+      u_score.check(data[7:0] == 8'(pointer + samples), {name, ": metric trace pointer kept"},
+                    $sformatf("pointer %0d, %0d expected", data[7:0], 8'(pointer + samples)));
+    end
+    else begin
+      u_score.check(data[7:0] == 8'(samples - after_reset), {name, ": metric trace pointer cleared"},
+                    $sformatf("pointer %0d, %0d samples at the port since the reset", data[7:0], samples - after_reset));
+    end
     port_counting = 0;
+  endtask
+
+  // Every writable register holds a pattern while the engine runs, then a reset falls in the
+  // middle of a set. rst_n brings every register to its reset value, and the soft resets
+  // clear only the run bit.
+  task automatic registers_over_reset(input int kind);
+    logic [63:0] pattern [RW_COUNT];
+    logic [63:0] expected;
+    bit          seen;
+    string       name;
+    name = (kind == 0) ? "rst_n" : $sformatf("soft reset %0d", kind);
+    for (int r = 0; r < RW_COUNT; r++) begin
+      pattern[r] = {random32(), random32()};
+      if (RW_ADDRESS[r] == CONTROL) begin
+        // run on profile 0 without the search, so that the sets keep their words
+        pattern[r] = 64'h1;
+      end
+      write(RW_ADDRESS[r], pattern[r]);
+    end
+    wait_loads(1, 12000.0, seen);
+    u_score.check(seen, {name, ": sets with every register written"}, "no load");
+    wait_ns(real'(random_range(0, 2000)));
+    if (kind == 0) begin
+      reset_pulse(core_phase_time($realtime), {name, " over written registers"});
+    end
+    else begin
+      write(SOFT_RESET, 64'(kind));
+    end
+    for (int r = 0; r < RW_COUNT; r++) begin
+      expected = (kind == 0) ? RW_RESET[r] : (pattern[r] & RW_MASK[r] & ~64'(RW_ADDRESS[r] == CONTROL));
+      expect_read(RW_ADDRESS[r], expected, '1, $sformatf("%s: register 0x%04x", name, RW_ADDRESS[r]));
+    end
+    for (int r = 0; r < RW_COUNT; r++) begin
+      write(RW_ADDRESS[r], RW_RESET[r]);
+    end
   endtask
 
   task automatic test_reset_sweep();
@@ -1822,6 +1873,11 @@ module cbc_chip_tb;
     check_running(1'b1, "after the sweep: running");
     wait_ns(set_write_time(SWEEP_FIRST) - 300.0 - $realtime);
     check_sets_since_reset(3, "the end of the sweep");
+
+    // registers over each reset in traffic
+    for (int kind = 0; kind < 4; kind++) begin
+      registers_over_reset(kind);
+    end
 
     // the first fifo write after the read side's release
     for (int cycles = SWEEP_FIRST; cycles <= SWEEP_LAST; cycles++) begin
