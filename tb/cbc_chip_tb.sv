@@ -218,18 +218,21 @@ module cbc_chip_tb;
     test_mode = 0;
     scan_en = 0;
 
-    // From a random start the frame flag of the SPI front end is cleared only by a rise of
-    // spi_cs_n, and the gated ports only by a fall of rst_n, so both are shown in the first
-    // nanosecond, before the first clock edge.
-    u_clocks.rst_n = 1;
-    u_spi.spi_cs_n = 0;
+    // Before the first clock edge a random start shows in the ports whose flops have no gate,
+    // and in the gated ones whose domain reset starts high.
     wait_ns(0.5);
     $display("NOTE outputs at the start: dac_data 0x%02x dac_sync_n %b dac_ldac_n %b adc_cnv %b adc_cs_n %b irq %b spi_miso %b",
              dac_data, dac_sync_n, dac_ldac_n, adc_cnv, adc_cs_n, irq, spi_miso);
-    wait_ns(0.5);
+
+    // From a random start the frame flag of the SPI front end is cleared only by a rise of
+    // spi_cs_n, and flops without a clock in reset only by a fall of rst_n, so both come
+    // before the first clock edge.
+    u_clocks.rst_n = 1;
+    u_spi.spi_cs_n = 0;
+    wait_ns(0.25);
     u_clocks.rst_n = 0;
     u_spi.spi_cs_n = 1;
-    wait_ns(249.0);
+    wait_ns(249.25);
     if (test_name == "adc" || test_name == "resets") begin
       check_idle_in_reset("outputs idle in the power-up reset");
     end
@@ -1316,6 +1319,10 @@ module cbc_chip_tb;
     u_score.watchdog_ns = 4.0e6;
     load_cases();
     power_up();
+
+    // the receiver counts from the power-up reset, also from a random start
+    wait_ns(3000.0);
+    check_adc_sample("adc sample after the power-up reset");
     for (int k = 0; k < 32; k++) begin
       set_a[k] = case_words[k];
       set_b[k] = case_words[k];
@@ -1712,8 +1719,8 @@ module cbc_chip_tb;
     fork
       reset_pulse(fall_ns, "frame at the release");
       begin
-        wait_ns(fall_ns + 40.0 - $realtime);
-        u_spi.cs_setup_ns = RESET_LENGTH_NS - 40.0 + edge_ns - u_spi.half_period_ns;
+        wait_ns(fall_ns + RESET_LENGTH_NS / 2.0 - $realtime);
+        u_spi.cs_setup_ns = RESET_LENGTH_NS / 2.0 + edge_ns - u_spi.half_period_ns;
         read(ID, data);
         u_spi.cs_setup_ns = setup;
       end
