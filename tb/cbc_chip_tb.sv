@@ -1306,8 +1306,9 @@ module cbc_chip_tb;
                             dac_data, adc_cnv, adc_cs_n, irq, spi_miso));
   endfunction
 
-  // each reset alone and all together, at its minimum length, placed at a random
-  // point of the traffic and stepped over the cycles of the fifo transfer
+  // each reset alone and all together, at its minimum length, placed at a random point
+  // of a set that moves by a core and a dac period more in each iteration; test
+  // reset_sweep steps them cycle by cycle over the fifo transfer
   task automatic test_resets();
     logic [63:0]  data;
     logic [255:0] returned;
