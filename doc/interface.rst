@@ -766,12 +766,12 @@ Resets
    * - ``rst_n``
      - Every flop of the chip, including registers, the SPI front end and the held SPI word
      - 100 ns low
-     - Core 2 ``clk_core`` edges, dac 2 ``clk_dac`` edges, adc 2 ``adc_clk`` edges after the core's
+     - Core 3 ``clk_core`` edges, dac 2 ``clk_dac`` edges, adc 2 ``adc_clk`` edges after the core's
    * - Core soft reset (``SOFT_RESET[0]``)
      - Phasemeters, clusters, engine, CORDIC, multiplier, gradient search, trace writer, the DAC FIFO (both
        sides) and ``run``
      - 16 core cycles, made by hardware
-     - 2 core edges after the 16 cycles
+     - 3 core edges after the 16 cycles
    * - dac soft reset (``SOFT_RESET[1]``)
      - DAC lanes, the DAC FIFO (both sides) and ``run``
      - 16 core cycles, made by hardware
@@ -786,17 +786,17 @@ clock edge needed. The minimum length is set by the transfers between clocks. 10
 slowest clock that runs during reset (``adc_clk`` stops while the core domain is in reset), five edges, so a
 reset that arrives in the middle of a crossing (an SPI request toggle, a FIFO pointer in its synchronizer)
 holds both sides in reset together before either side restarts. After release the
-core domain runs within 2 ``clk_core`` edges, the ADC divider starts, and the adc domain leaves reset 2
-``adc_clk`` edges later. The dac domain leaves reset 2 ``clk_dac`` edges after ``rst_n`` rises. If
+core domain runs within 3 ``clk_core`` edges, two in its synchronizers and one in the reset stage of each
+unit, the ADC divider starts, and the adc domain leaves reset 2 ``adc_clk`` edges later. The dac domain leaves reset 2 ``clk_dac`` edges after ``rst_n`` rises. If
 ``clk_dac`` is stopped, the dac domain stays in reset and the FIFO refuses every write.
 
 A soft reset is started by writing 1 to its bit. ``cbc_regs`` then holds the reset for 16 core cycles
-(114 ns) whatever the host does, and releases it through the domain's synchronizer. Every flop that a soft
+(114 ns) whatever the host does, and releases it through the domain's synchronizer and reset stages. Every flop that a soft
 reset clears has an asynchronous reset, so the length is not set by pipeline depth. It is set by the clocks
 that the reset crosses: 16 core cycles span at least five ``clk_dac`` edges, so the dac domain's release
 synchronizer and the FIFO's read-side ready flag are seen in reset by both sides before either side starts
 again. Memory accesses are refused from the write of the bit until 7 core cycles after the 16, which is
-5 cycles after the datapath's release.
+4 cycles after the datapath's release.
 Registers, the SPI front end, the ADC receiver, test access and BIST are not affected by either soft reset.
 
 No port accepts a transfer while the logic behind it is in reset:

@@ -291,10 +291,133 @@ falling edge in 0.70 ns, so the high phase of every clock is about 0.55 ns longe
 pin. Only paths that use the falling edge see this, such as the lockup latches, and the static timing
 includes it because both edges are propagated.
 
-Each clock domain has its own reset, asserted asynchronously by ``rst_n`` and released through a synchronizer
-on the domain's clock. What each reset clears, its minimum length and the soft resets of the core datapath and
-the dac domain are given in the Interface document (section Resets). In test mode the synchronizers are
-bypassed, so ``rst_n`` drives every reset directly.
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously by ``rst_n`` and released through a two-flop
+synchronizer on the domain's clock in ``cbc_resets``. What each reset clears, its minimum length and the soft
+resets of the core datapath and the dac domain are given in the Interface document (section Resets).
+
+The core domain has three releases, each with its own synchronizer on the group 3 clock. The core reset
+follows ``rst_n`` alone. The datapath reset also follows the core soft reset, and the reset of the DAC FIFO's
+write side follows either soft reset. No synchronizer drives the reset pins of the domain's flops. Each
+release instead feeds one reset stage (``cbc_reset_stage``) per unit, and one per phasemeter, and each
+stage drives the reset pins of its own unit only. A stage is a single flop on its unit's clock. The
+synchronizer output clears it asynchronously and is also its data input, so the stage asserts with the
+synchronizer and releases on the next core edge after it. Every stage of a release takes it on the same
+edge, and the domain leaves reset as one, three ``clk_core`` edges after ``rst_n`` rises.
+
+.. list-table:: Reset stages of the core domain, with the flops each reset in record 015
+   :header-rows: 1
+   :widths: 16 34 20 12 18
+
+   * - Release
+     - Unit
+     - Stage
+     - Group
+     - Flops
+   * - datapath
+     - each built phasemeter, 24 stages
+     - ``u_reset`` in the channel
+     - c mod 4
+     - 116 each
+   * - datapath
+     - west and south clusters, their own registers
+     - ``g_reset.u_reset``
+     - 0 and 1
+     - 98 each
+   * - datapath
+     - ``cbc_loop_engine``
+     - ``u_engine_reset``
+     - 0
+     - 883
+   * - datapath
+     - ``cbc_multiplier``
+     - ``u_multiplier_reset``
+     - 2
+     - 137
+   * - datapath
+     - ``cbc_cordic``
+     - ``u_cordic_reset``
+     - 1
+     - 79
+   * - datapath
+     - ``cbc_spgd``, sweep position
+     - ``u_spgd_position_reset``
+     - 1
+     - 8
+   * - DAC FIFO write side
+     - ``cbc_dac_fifo``, write side
+     - ``u_fifo_write_reset``
+     - 2
+     - 554
+   * - core
+     - ``cbc_spgd``
+     - ``u_spgd_reset``
+     - 1
+     - 643
+   * - core
+     - ``cbc_regs``
+     - ``u_regs_reset``
+     - 3
+     - 362
+   * - core
+     - ``cbc_spi_slave``, core side
+     - ``u_spi_reset``
+     - 3
+     - 85
+   * - core
+     - ``cbc_trace``
+     - ``u_trace_reset``
+     - 2
+     - 66
+   * - core
+     - ``cbc_mbist``
+     - ``u_mbist_reset``
+     - 3
+     - 62
+   * - core
+     - ``cbc_adc_rx``, core side
+     - ``u_adc_reset``
+     - 3
+     - 19
+   * - core
+     - ``cbc_test_access``
+     - ``u_test_access_reset``
+     - 3
+     - 10
+   * - core
+     - ``cbc_clocks``, stagger counter and ADC divider
+     - ``u_clocks_reset``
+     - 3
+     - 5
+
+The stages split a load that one flop could not release in a cycle. In record 015 the datapath
+synchronizer drove the reset pins of 4,087 flops spread over 1,167 x 1,516 um. Its latest path ran through the
+test bypass and nine buffers, all but one of them ``sg13g2_buf_1`` or ``sg13g2_buf_2``, in 7.45 ns, and
+recovery failed by 1.87 ns at the slow corner.
+The budget of each stage's tree is the core period less the stage's clock-to-output time, the library
+recovery time and the setup uncertainty, 7.142 - 0.63 - 0.33 - 0.2 = 5.98 ns at the slow corner with
+balanced clocks. A stage now drives at most 883 flops, and a phasemeter's stage 116. A phasemeter is the
+unit of a cluster's stages because each cluster spans about 1 mm of the core, and one stage per cluster
+would have left trees of 1,490 flops over that distance. The engine, the gradient search and the register
+file keep one stage each, because each takes a single reset input.
+
+Two paths hold the stages of a release together, both within one core cycle. The synchronizer output reaches
+the data and clear pins of up to 30 stages across the core, and each stage reaches its unit. Both are timed as
+ordinary setup and recovery paths on ``clk_core``. A stage whose input path failed would release its unit a
+cycle after the others, so these paths carry no exception. Yosys merges flops that have the same clock,
+clear and data, which would put one flop back in front of several units, so each stage's flop carries the
+``keep`` attribute, which the merge honours. The stage takes its data from the synchronizer rather than from a
+tie cell, so that the scan stitch does not take it for a synchronizer's first stage, and it sits in its
+group's chains like any other flop.
+
+In test mode each stage is bypassed like the synchronizers. Its clear and its output both follow the
+domain's reset, which is ``rst_n`` in test mode, so ``rst_n`` drives every reset directly and no scan flop
+resets another.
+
+The dac and adc domains keep a single release. In record 015 the dac reset reached 205 flops within
+682 x 412 um on a 20 ns clock, the adc reset 39 flops within 117 x 49 um, and the FIFO's read side 12.
 
 Modes
 -----
