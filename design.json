@@ -15,6 +15,7 @@
     "rtl/cbc_phasemeter.sv",
     "rtl/cbc_pm_cluster.sv",
     "rtl/cbc_regs.sv",
+    "rtl/cbc_reset_stage.sv",
     "rtl/cbc_resets.sv",
     "rtl/cbc_spgd.sv",
     "rtl/cbc_spi_slave.sv",

@@ -50,6 +50,19 @@ module cbc_core #(
     logic         adc_reset_n;
     logic         spi_frame_reset_n;
     logic         spi_select_reset_n;
+    logic         engine_reset_n;
+    logic         cordic_reset_n;
+    logic         multiplier_reset_n;
+    logic         spgd_position_reset_n;
+    logic         fifo_write_stage_reset_n;
+    logic         spgd_reset_n;
+    logic         regs_reset_n;
+    logic         spi_reset_n;
+    logic         trace_reset_n;
+    logic         mbist_reset_n;
+    logic         adc_core_reset_n;
+    logic         test_access_reset_n;
+    logic         clocks_reset_n;
 
     // registers
     logic         run;
@@ -209,7 +222,7 @@ module cbc_core #(
         .clock_root           (clk_core),
         .dac_clock_in         (clk_dac),
         .spi_clock_in         (spi_sck),
-        .core_reset_n         (core_reset_n),
+        .core_reset_n         (clocks_reset_n),
         .test_mode            (test_mode),
         .scan_en              (scan_en),
         .trace_port_b_select  (port_b_select),
@@ -241,6 +254,102 @@ module cbc_core #(
         .spi_select_reset_n (spi_select_reset_n)
     );
 
+    // reset stages, one per unit on the unit's clock
+    // Every stage of a release leaves reset on the same edge, so each domain still starts as one.
+    // The phasemeters and clusters have theirs inside the clusters.
+    cbc_reset_stage u_engine_reset (
+        .clock          (group_clock[GROUP_ENGINE]),
+        .domain_reset_n (datapath_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (engine_reset_n)
+    );
+
+    cbc_reset_stage u_cordic_reset (
+        .clock          (group_clock[GROUP_CORDIC]),
+        .domain_reset_n (datapath_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (cordic_reset_n)
+    );
+
+    cbc_reset_stage u_multiplier_reset (
+        .clock          (group_clock[GROUP_MULTIPLIER]),
+        .domain_reset_n (datapath_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (multiplier_reset_n)
+    );
+
+    cbc_reset_stage u_spgd_position_reset (
+        .clock          (group_clock[GROUP_SPGD]),
+        .domain_reset_n (datapath_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (spgd_position_reset_n)
+    );
+
+    cbc_reset_stage u_fifo_write_reset (
+        .clock          (group_clock[GROUP_DAC_FIFO]),
+        .domain_reset_n (fifo_write_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (fifo_write_stage_reset_n)
+    );
+
+    cbc_reset_stage u_spgd_reset (
+        .clock          (group_clock[GROUP_SPGD]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (spgd_reset_n)
+    );
+
+    cbc_reset_stage u_regs_reset (
+        .clock          (group_clock[GROUP_CONTROL]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (regs_reset_n)
+    );
+
+    cbc_reset_stage u_spi_reset (
+        .clock          (group_clock[GROUP_CONTROL]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (spi_reset_n)
+    );
+
+    cbc_reset_stage u_trace_reset (
+        .clock          (group_clock[GROUP_TRACE]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (trace_reset_n)
+    );
+
+    cbc_reset_stage u_mbist_reset (
+        .clock          (group_clock[GROUP_CONTROL]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (mbist_reset_n)
+    );
+
+    cbc_reset_stage u_adc_reset (
+        .clock          (group_clock[GROUP_CONTROL]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (adc_core_reset_n)
+    );
+
+    cbc_reset_stage u_test_access_reset (
+        .clock          (group_clock[GROUP_CONTROL]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (test_access_reset_n)
+    );
+
+    // The stagger counter sits on the ungated root, but its stage is a scan flop and takes the
+    // group 3 clock. Its release is timed from that branch into the root.
+    cbc_reset_stage u_clocks_reset (
+        .clock          (group_clock[GROUP_CONTROL]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (clocks_reset_n)
+    );
+
     // phasemeter clusters, unbuilt channels tied off
     for (genvar c = 0; c < 32; c++) begin : g_beat
         if (c < CHANNELS) begin : g_built
@@ -255,19 +364,20 @@ module cbc_core #(
         .SIZE     (12),
         .CHANNELS (CHANNELS)
     ) u_cluster_west (
-        .clock           (group_clock[GROUP_WEST]),
-        .group_clock     (group_clock),
-        .reset_n         (datapath_reset_n),
-        .scan_en         (scan_en),
-        .beat            (beat_built[11:0]),
-        .sweep_position  (sweep_position),
-        .loop_run        (loop_run),
-        .window_code     (window_code),
-        .monitor_channel (monitor_channel),
-        .scatter         (scatter_west),
-        .gather          (gather_west),
-        .monitor_gather  (monitor_gather[0]),
-        .monitor_load    (monitor_load[0])
+        .clock            (group_clock[GROUP_WEST]),
+        .group_clock      (group_clock),
+        .datapath_reset_n (datapath_reset_n),
+        .test_mode        (test_mode),
+        .scan_en          (scan_en),
+        .beat             (beat_built[11:0]),
+        .sweep_position   (sweep_position),
+        .loop_run         (loop_run),
+        .window_code      (window_code),
+        .monitor_channel  (monitor_channel),
+        .scatter          (scatter_west),
+        .gather           (gather_west),
+        .monitor_gather   (monitor_gather[0]),
+        .monitor_load     (monitor_load[0])
     );
 
     cbc_pm_cluster #(
@@ -275,19 +385,20 @@ module cbc_core #(
         .SIZE     (12),
         .CHANNELS (CHANNELS)
     ) u_cluster_south (
-        .clock           (group_clock[GROUP_SOUTH]),
-        .group_clock     (group_clock),
-        .reset_n         (datapath_reset_n),
-        .scan_en         (scan_en),
-        .beat            (beat_built[23:12]),
-        .sweep_position  (sweep_position),
-        .loop_run        (loop_run),
-        .window_code     (window_code),
-        .monitor_channel (monitor_channel),
-        .scatter         (scatter_south),
-        .gather          (gather_south),
-        .monitor_gather  (monitor_gather[1]),
-        .monitor_load    (monitor_load[1])
+        .clock            (group_clock[GROUP_SOUTH]),
+        .group_clock      (group_clock),
+        .datapath_reset_n (datapath_reset_n),
+        .test_mode        (test_mode),
+        .scan_en          (scan_en),
+        .beat             (beat_built[23:12]),
+        .sweep_position   (sweep_position),
+        .loop_run         (loop_run),
+        .window_code      (window_code),
+        .monitor_channel  (monitor_channel),
+        .scatter          (scatter_south),
+        .gather           (gather_south),
+        .monitor_gather   (monitor_gather[1]),
+        .monitor_load     (monitor_load[1])
     );
 
     cbc_pm_cluster #(
@@ -295,19 +406,20 @@ module cbc_core #(
         .SIZE     (8),
         .CHANNELS (CHANNELS)
     ) u_cluster_north (
-        .clock           (group_clock[GROUP_NORTH]),
-        .group_clock     (group_clock),
-        .reset_n         (datapath_reset_n),
-        .scan_en         (scan_en),
-        .beat            (beat_built[31:24]),
-        .sweep_position  (sweep_position),
-        .loop_run        (loop_run),
-        .window_code     (window_code),
-        .monitor_channel (monitor_channel),
-        .scatter         (scatter_north),
-        .gather          (gather_north),
-        .monitor_gather  (monitor_gather[2]),
-        .monitor_load    (monitor_load[2])
+        .clock            (group_clock[GROUP_NORTH]),
+        .group_clock      (group_clock),
+        .datapath_reset_n (datapath_reset_n),
+        .test_mode        (test_mode),
+        .scan_en          (scan_en),
+        .beat             (beat_built[31:24]),
+        .sweep_position   (sweep_position),
+        .loop_run         (loop_run),
+        .window_code      (window_code),
+        .monitor_channel  (monitor_channel),
+        .scatter          (scatter_north),
+        .gather           (gather_north),
+        .monitor_gather   (monitor_gather[2]),
+        .monitor_load     (monitor_load[2])
     );
 
     // loop engine with its cordic and multiplier
@@ -315,7 +427,7 @@ module cbc_core #(
         .CHANNELS (CHANNELS)
     ) u_engine (
         .clock                 (group_clock[GROUP_ENGINE]),
-        .reset_n               (datapath_reset_n),
+        .reset_n               (engine_reset_n),
         .scan_en               (scan_en),
         .run                   (run),
         .window_slots          (window_slots),
@@ -376,7 +488,7 @@ module cbc_core #(
 
     cbc_cordic u_cordic (
         .clock   (group_clock[GROUP_CORDIC]),
-        .reset_n (datapath_reset_n),
+        .reset_n (cordic_reset_n),
         .start   (cordic_start),
         .x_in    (cordic_x),
         .y_in    (cordic_y),
@@ -385,7 +497,7 @@ module cbc_core #(
 
     cbc_multiplier u_multiplier (
         .clock     (group_clock[GROUP_MULTIPLIER]),
-        .reset_n   (datapath_reset_n),
+        .reset_n   (multiplier_reset_n),
         .operand_a (multiplier_a),
         .operand_b (multiplier_b),
         .product   (multiplier_product)
@@ -394,10 +506,10 @@ module cbc_core #(
     // gradient search
     cbc_spgd u_spgd (
         .clock                 (group_clock[GROUP_SPGD]),
-        .reset_n               (core_reset_n),
+        .reset_n               (spgd_reset_n),
         .soft_reset            (core_soft_reset),
         .scan_en               (scan_en),
-        .position_reset_n      (datapath_reset_n),
+        .position_reset_n      (spgd_position_reset_n),
         .run                   (run),
         .perturb_sign          (perturb_sign),
         .perturb_amplitude     (perturb_amplitude),
@@ -456,7 +568,7 @@ module cbc_core #(
     // traces
     cbc_trace u_trace_writer (
         .clock                   (group_clock[GROUP_TRACE]),
-        .reset_n                 (core_reset_n),
+        .reset_n                 (trace_reset_n),
         .soft_reset              (core_soft_reset),
         .scan_en                 (scan_en),
         .trace_freeze            (trace_freeze),
@@ -484,7 +596,7 @@ module cbc_core #(
     // memory bist
     cbc_mbist u_mbist (
         .clock                    (group_clock[GROUP_CONTROL]),
-        .reset_n                  (core_reset_n),
+        .reset_n                  (mbist_reset_n),
         .scan_en                  (scan_en),
         .bist_start               (bist_start),
         .bist_abort               (bist_abort),
@@ -516,7 +628,7 @@ module cbc_core #(
 
     cbc_test_access u_test_access (
         .clock         (group_clock[GROUP_CONTROL]),
-        .reset_n       (core_reset_n),
+        .reset_n       (test_access_reset_n),
         .access_write  (test_write),
         .write_data    (host_write_data),
         .read_data     (test_read_data),
@@ -546,7 +658,7 @@ module cbc_core #(
         .trace_metric_read_data (trace_metric_b_read_data),
         .trace_phase_read_data  (trace_phase_b_read_data),
         .clock                  (group_clock[GROUP_CONTROL]),
-        .reset_n                (core_reset_n),
+        .reset_n                (spi_reset_n),
         .host_request           (host_request),
         .host_write             (host_write),
         .host_address           (host_address),
@@ -558,7 +670,7 @@ module cbc_core #(
         .CHANNELS (CHANNELS)
     ) u_regs (
         .clock                 (group_clock[GROUP_CONTROL]),
-        .reset_n               (core_reset_n),
+        .reset_n               (regs_reset_n),
         .request               (host_request),
         .request_write         (host_write),
         .request_address       (host_address),
@@ -613,7 +725,7 @@ module cbc_core #(
     // dac path
     cbc_dac_fifo u_dac_fifo (
         .write_clock   (group_clock[GROUP_DAC_FIFO]),
-        .write_reset_n (fifo_write_reset_n),
+        .write_reset_n (fifo_write_stage_reset_n),
         .fifo_write    (fifo_write),
         .fifo_index    (fifo_index),
         .fifo_data     (fifo_data),
@@ -667,7 +779,7 @@ module cbc_core #(
         .adc_cnv      (adc_cnv),
         .adc_cs_n     (adc_cs_n),
         .clock        (group_clock[GROUP_CONTROL]),
-        .reset_n      (core_reset_n),
+        .reset_n      (adc_core_reset_n),
         .metric_valid (metric_valid),
         .metric       (metric)
     );

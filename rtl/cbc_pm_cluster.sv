@@ -5,7 +5,8 @@ module cbc_pm_cluster #(
 ) (
     input  logic            clock,
     input  logic [3:0]      group_clock,
-    input  logic            reset_n,
+    input  logic            datapath_reset_n,
+    input  logic            test_mode,
     input  logic            scan_en,
     input  logic [SIZE-1:0] beat,
     input  logic [7:0]      sweep_position,
@@ -20,6 +21,7 @@ module cbc_pm_cluster #(
 
     localparam int BUILT = (CHANNELS - FIRST) < 0 ? 0 : ((CHANNELS - FIRST) > SIZE ? SIZE : (CHANNELS - FIRST));
 
+    logic            cluster_reset_n;
     logic [7:0]      position;
     logic            run;
     logic [4:0]      window_length;
@@ -49,9 +51,21 @@ module cbc_pm_cluster #(
         return result;
     endfunction
 
+    // reset stage of the cluster's own registers, none where no channel is built
+    if (BUILT > 0) begin : g_reset
+        cbc_reset_stage u_reset (
+            .clock          (clock),
+            .domain_reset_n (datapath_reset_n),
+            .test_mode      (test_mode),
+            .reset_n        (cluster_reset_n)
+        );
+    end else begin : g_unbuilt_reset
+        assign cluster_reset_n = datapath_reset_n;
+    end
+
     // local copies of the engine's sequencing
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge cluster_reset_n) begin
+        if (!cluster_reset_n) begin
             position <= '0;
             run <= 1'b0;
             window_length <= '0;
@@ -66,8 +80,8 @@ module cbc_pm_cluster #(
     assign first_slot = position[7:3] + window_length + 5'd1;
     assign last_slot = position[7:3] + 5'd1;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge cluster_reset_n) begin
+        if (!cluster_reset_n) begin
             window_first <= '0;
             window_last <= '0;
         end else begin
@@ -78,12 +92,21 @@ module cbc_pm_cluster #(
         end
     end
 
-    // phasemeters
+    // phasemeters, each with its own reset stage
     for (genvar i = 0; i < SIZE; i++) begin : g_channel
         if (i < BUILT) begin : g_built
+            logic channel_reset_n;
+
+            cbc_reset_stage u_reset (
+                .clock          (group_clock[(FIRST + i) % 4]),
+                .domain_reset_n (datapath_reset_n),
+                .test_mode      (test_mode),
+                .reset_n        (channel_reset_n)
+            );
+
             cbc_phasemeter u_phasemeter (
                 .clock        (group_clock[(FIRST + i) % 4]),
-                .reset_n      (reset_n),
+                .reset_n      (channel_reset_n),
                 .scan_en      (scan_en),
                 .beat         (beat[i]),
                 .run          (run),
@@ -118,8 +141,8 @@ module cbc_pm_cluster #(
         .gated_clock (gather_clock)
     );
 
-    always_ff @(posedge gather_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge gather_clock or negedge cluster_reset_n) begin
+        if (!cluster_reset_n) begin
             gather <= '0;
         end else begin
             gather <= selected;
@@ -134,8 +157,8 @@ module cbc_pm_cluster #(
         .gated_clock (scatter_clock)
     );
 
-    always_ff @(posedge scatter_clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge scatter_clock or negedge cluster_reset_n) begin
+        if (!cluster_reset_n) begin
             scatter_channel <= '0;
             scatter_word <= '0;
         end else begin
@@ -144,8 +167,8 @@ module cbc_pm_cluster #(
         end
     end
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge cluster_reset_n) begin
+        if (!cluster_reset_n) begin
             scatter_valid <= 1'b0;
         end else begin
             scatter_valid <= scatter[29];
@@ -159,8 +182,8 @@ module cbc_pm_cluster #(
     end
 
     // loop monitor pulses
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always_ff @(posedge clock or negedge cluster_reset_n) begin
+        if (!cluster_reset_n) begin
             monitor_gather <= 1'b0;
             monitor_load <= 1'b0;
         end else begin
