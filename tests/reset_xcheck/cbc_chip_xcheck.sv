@@ -7,7 +7,7 @@ module cbc_chip_xcheck;
     localparam real DAC_HALF_PERIOD = 10.0;
     localparam real DAC_FIRST_EDGE = 5.0;
     localparam real RESET_LENGTH = 100.0;
-    localparam int  CORE_RELEASE_EDGES = 2;
+    localparam int  CORE_RELEASE_EDGES = 3;
     localparam int  DAC_RELEASE_EDGES = 2;
     localparam int  ADC_RELEASE_EDGES = 2;
     localparam int  ADC_DIVIDE = 8;
