@@ -89,13 +89,13 @@ reason = "the SPI front end is reset by rst_n directly, and the host runs no SCK
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously, released through one synchronizer per domain"
+reason = "asserted asynchronously at one synchronizer per domain, whose output the core domain's reset stages take again on each unit's clock"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode the synchronizers are bypassed and rst_n drives every reset directly"
+reason = "in test mode the synchronizers and the reset stages are bypassed and rst_n drives every reset directly"
 
 # The binary pointers' top bits equal the Gray codes' and synthesis shares those flops.
 [[crossing]]
