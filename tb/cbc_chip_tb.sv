@@ -1432,7 +1432,7 @@ module cbc_chip_tb;
   // these alone.
   localparam real RESET_LENGTH_NS = 100.0;
   localparam int  SOFT_RESET_CYCLES = 16;
-  localparam int  CORE_RELEASE_EDGES = 2;
+  localparam int  CORE_RELEASE_EDGES = 3;
   localparam int  ADC_RELEASE_EDGES = 2;
   localparam int  DAC_RELEASE_EDGES = 2;
   localparam int  ADC_DIVIDER = 8;
