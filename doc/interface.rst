@@ -275,7 +275,7 @@ Eight bit periods at 20 MHz are 400 ns, which leaves 178 ns. If an owner does no
 ``cbc_regs`` completes the access itself (see the status register), so the path is bounded at 279 ns in any
 case. A register read needs no owner reply and is ready 5 cycles after the request. Trace reads do not
 enter the core. The front end reads the trace macro's port B in the spi domain, with the address presented
-after bit 24 and the data registered by bit 26.
+after bit 24, taken by the port's pin registers at bit 25 and the data registered by bit 27.
 
 Register map
 ------------

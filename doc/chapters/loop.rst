@@ -405,41 +405,49 @@ Memory schedule
 ~~~~~~~~~~~~~~~
 
 Each single-port memory gives every requester a fixed cycle in the slot. The
-table lists the slot offset (``sweep_position`` mod 8) of the cycle in which a
-request is presented, and the channel it is for, with *m* the current slot. Read
-data is valid two cycles later.
+table lists the slot offset (``sweep_position`` mod 8) of the cycle in which an
+access is on the macro pins, and the channel it is for, with *m* the current
+slot. The engine presents each access to the wrapper's pin registers one cycle
+earlier, and read data are valid in the wrapper's register two cycles after the
+pin cycle, where they stay until the next read's data arrive.
 
 ====== ===================================== ===============================
 Offset ``u_loop_state``                      ``u_profile``
 ====== ===================================== ===============================
-0      engine reads word 2 of *m* - 3        engine reads setpoint of *m*
-1      idle                                  idle
-2      engine writes word 0 of *m* - 3       engine reads word of *m* - 2
-3      engine reads word 1 of *m* - 2        idle
-4      engine writes word 1 of *m* - 3       host
-5      engine writes word 2 of *m* - 3       idle
-6      host                                  setpoint write of *m* (SPGD)
-7      engine reads word 0 of *m* - 1        idle
+0      engine reads word 2 of *m* - 3        idle
+1      idle                                  engine reads setpoint of *m*
+2      engine reads word 1 of *m* - 2        engine reads word of *m* - 2
+3      engine writes word 0 of *m* - 3       idle
+4      engine writes word 1 of *m* - 3       idle
+5      engine writes word 2 of *m* - 3       host
+6      host                                  idle
+7      engine reads word 0 of *m* - 1        setpoint write of *m* (SPGD)
 ====== ===================================== ===============================
+
+Each read's data are taken in the cycle that the datapath needs them: word 0
+at offset 1, word 2 at offset 2, the setpoint at offset 3, the profile word at
+offset 4 and word 1 at offset 5. Word 1 is read at offset 2 and held through
+offset 5, because the engine's write of word 0 takes offset 3.
 
 The profile word is that of ``profile_select``. In a sweep with
 ``setpoint_update`` set, the engine reads the setpoint of the slot's channel at
-offset 0, adds ``setpoint_step`` as sampled at offset 5 and writes the sum back
-at offset 6 with the bit mask 0x000000000000FFFF. ``perturb_*`` are sampled at
+offset 1, adds ``setpoint_step`` as sampled at offset 5 and writes the sum back
+at offset 7 with the bit mask 0x000000000000FFFF. ``perturb_*`` are sampled at
 offset 4 of slot *k* + 2 for channel *k*.
 
 A host request waits for its memory's offset, and ``engine_host_done`` rises
-with the read data two cycles later, at most 10 cycles after the request. A
-host write to a word in the middle of an engine read-modify-write wins: the
-engine's write of that word is dropped, so the memory keeps the host's value.
-On ``u_loop_state`` this applies to words 0 and 1 of channel *m* - 2, which
-the engine has read and not yet written when the host writes at offset 6. On
-``u_profile`` it applies to the setpoint write of channel *m*, read at offset 0
-and written at offset 6 around the host's offset 4. A host write that lands before the
-engine's read is the value the engine reads and updates in that slot, and one
-that lands after the engine's write stays until the channel's next slot. While
-``run`` is set the engine rewrites words 0 to 2 of every built channel once per
-sweep, so a host write there acts as a preset for the next slot.
+with the read data two cycles after the host's pin cycle, at most 11 cycles
+after the request. A host write to a word in the middle of an engine
+read-modify-write wins: the engine's write of that word is dropped, so the
+memory keeps the host's value. On ``u_loop_state`` this applies to words 0 and
+1 of channel *m* - 2, which the engine has read and not yet written when the
+host writes at offset 6. On ``u_profile`` it applies to the setpoint write of
+channel *m*, read at offset 1 and written at offset 7 around the host's offset
+5. A host write that lands before the engine's read is the value the engine
+reads and updates in that slot, and one that lands after the engine's write
+stays until the channel's next slot. While ``run`` is set the engine rewrites
+words 0 to 2 of every built channel once per sweep, so a host write there acts
+as a preset for the next slot.
 
 Loop state
 ~~~~~~~~~~

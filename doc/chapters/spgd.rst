@@ -197,8 +197,8 @@ Engine interface timing
 The unit works two slots ahead of the engine. The gradient pass of an iteration begins at sweep position 240
 of its last sweep and lasts 256 cycles. In the slot that begins at position 8s it handles channel
 (s + 2) mod 32, so channel 0 is handled in slot 30 of the last minus sweep and channel 31 in slot 29 of the
-update sweep. ``setpoint_step`` for channel k is loaded at the end of cycle 8k+3 of the update sweep and holds
-from cycle 8k+4 to 8k+11, which covers the contracted window of 8k+4 to 8k+7.
+update sweep. ``setpoint_step`` for channel k is loaded at the end of cycle 8k+4 of the update sweep and holds
+from cycle 8k+5 to 8k+12, which covers the engine's sample at offset 5 of the channel's slot.
 
 .. list-table:: Handling of one channel, in cycles from the start of its processing slot
    :header-rows: 1
@@ -206,24 +206,27 @@ from cycle 8k+4 to 8k+11, which covers the contracted window of 8k+4 to 8k+7.
 
    * - Cycle
      - Step
-   * - 0
-     - Gradient written into bank n mod 4 (address and data on the macro pins)
    * - 1
-     - One word read from each of the four banks
+     - Gradient written into bank n mod 4 (address and data on the macro pins)
    * - 2
-     - Read data registered at the macro pins
+     - One word read from each of the four banks
    * - 3
-     - Words not valid set to zero, the four words compressed to two vectors, low 17 bits of the sum resolved
+     - Read data registered at the macro pins
    * - 4
+     - Words not valid set to zero, the four words compressed to two vectors, low 17 bits of the sum resolved
+   * - 5
      - High 17 bits of the sum resolved, the 34-bit sum registered as the multiplicand, with M
-   * - 5 to 12
+   * - 6 to 13
      - Radix-4 multiplication, two bits of M per cycle, in two lanes (multiplicand bits 16 to 0 and 33 to 17)
-   * - 13 and 14
+   * - 14 and 15
      - Lanes joined into the 51-bit product
-   * - 15
+   * - 16
      - Product shifted by e and tested for overflow
-   * - 19
-     - Limited step loaded into ``setpoint_step`` (cycle 8k+3 of channel k's slot)
+   * - 20
+     - Limited step loaded into ``setpoint_step`` (cycle 8k+4 of channel k's slot)
+
+The gain and G3 follow the same steps: the gain is loaded as the multiplicand at sweep position 229 of the last
+minus sweep and G3 is taken at position 238, before the pass begins at 240.
 
 The multiplier starts a new channel every 8 cycles, so one multiplier serves all 32 channels. No carry runs
 over more than 20 bits in one cycle. A 34-bit or 36-bit carry in one cycle does not close at the slow corner,
@@ -242,23 +245,28 @@ address is on the macro pins.
 
    * - Cycle
      - Access
-   * - 0
-     - Gradient pass only. Write of one word into bank n mod 4.
    * - 1
+     - Gradient pass only. Write of one word into bank n mod 4.
+   * - 2
      - Gradient pass only. Read of one word from each of the four banks.
-   * - 4
+   * - 5
      - Host access (one bank), whether the search runs or not.
-   * - 2, 3, 5, 6, 7
+   * - 0, 3, 4, 6, 7
      - None
+
+The unit decides on each access two cycles before it is on the macro pins: the gradient write at cycle 7 of
+the slot before, the reads at cycle 0 and the host access at cycle 3. Its own bank registers hold the access
+for the next cycle, and the wrappers' pin registers for the cycle after. The bank registers sit with the
+unit's logic and the pin registers at the macros, so the wire between them has a whole cycle.
 
 The host reaches bank j at addresses 0x1200 + 0x100 j to 0x12FF + 0x100 j, with the gradient in bits 31 to 0
 of the 64-bit data word. A read returns the upper 32 bits as zero. A request is served in the next host cycle.
-``spgd_host_done`` and the read data follow three cycles after the host cycle, at most 12 cycles after
+``spgd_host_done`` and the read data follow two cycles after the host's pin cycle, at most 12 cycles after
 ``host_request``.
 
 The unit never reads, modifies and writes a bank word, so there is nothing to merge. A host write and a
 gradient write of the same word take effect in the order of their cycles, and the later value stays. A
-gradient written at cycle 0 is read back in the average at cycle 1 of the same slot, so no host write can fall
+gradient written at cycle 1 is read back in the average at cycle 2 of the same slot, so no host write can fall
 between them. While BIST is active, and in its deselect cycles, a host write is dropped and a host read returns
 zero, with ``spgd_host_done`` at the usual time. While the core soft reset is asserted, a request is answered
 in the next cycle with zero data and has no effect.
