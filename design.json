@@ -11,6 +11,7 @@
     "rtl/cbc_dac_lanes.sv",
     "rtl/cbc_loop_engine.sv",
     "rtl/cbc_mbist.sv",
+    "rtl/cbc_mbist_collar.sv",
     "rtl/cbc_multiplier.sv",
     "rtl/cbc_phasemeter.sv",
     "rtl/cbc_pm_cluster.sv",

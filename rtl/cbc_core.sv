@@ -98,6 +98,7 @@ module cbc_core #(
     logic [7:0]   bist_done;
     logic [7:0]   bist_fail;
     logic [1:0]   port_b_select;
+    logic         bist_clear;
     logic [7:0]   bist_enable;
     logic [7:0]   bist_select;
     logic [1:0]   bist_enable_b;
@@ -105,8 +106,17 @@ module cbc_core #(
     logic         bist_write;
     logic         bist_read;
     logic [7:0]   bist_address;
-    logic [63:0]  bist_write_data;
-    logic [63:0]  bist_bit_mask;
+    logic         bist_data;
+    logic [7:0]   collar_fail;
+    logic [7:0]   collar_enable;
+    logic [7:0]   collar_select;
+    logic [7:0]   collar_write;
+    logic [7:0]   collar_read;
+    logic [7:0]   collar_address [8];
+    logic [63:0]  collar_write_data [8];
+    logic [1:0]   collar_enable_b;
+    logic [1:0]   collar_select_b;
+    logic [1:0]   trace_clock_select;
 
     // loop
     logic [31:0]  beat_built;
@@ -212,7 +222,7 @@ module cbc_core #(
         .core_reset_n         (core_reset_n),
         .test_mode            (test_mode),
         .scan_en              (scan_en),
-        .trace_port_b_select  (port_b_select),
+        .trace_port_b_select  (trace_clock_select),
         .group_clock          (group_clock),
         .adc_clock            (adc_clock),
         .adc_port_clock       (adc_port_clock),
@@ -493,6 +503,7 @@ module cbc_core #(
         .bist_done                (bist_done),
         .bist_fail                (bist_fail),
         .port_b_select            (port_b_select),
+        .bist_clear               (bist_clear),
         .bist_enable              (bist_enable),
         .bist_select              (bist_select),
         .bist_enable_b            (bist_enable_b),
@@ -500,18 +511,8 @@ module cbc_core #(
         .bist_write               (bist_write),
         .bist_read                (bist_read),
         .bist_address             (bist_address),
-        .bist_write_data          (bist_write_data),
-        .bist_bit_mask            (bist_bit_mask),
-        .loop_state_read_data     (loop_state_read_data),
-        .profile_read_data        (profile_read_data),
-        .grad_bank0_read_data     (grad_read_data[0]),
-        .grad_bank1_read_data     (grad_read_data[1]),
-        .grad_bank2_read_data     (grad_read_data[2]),
-        .grad_bank3_read_data     (grad_read_data[3]),
-        .trace_metric_a_read_data (trace_metric_a_read_data),
-        .trace_metric_b_read_data (trace_metric_b_read_data),
-        .trace_phase_a_read_data  (trace_phase_a_read_data),
-        .trace_phase_b_read_data  (trace_phase_b_read_data)
+        .bist_data                (bist_data),
+        .collar_fail              (collar_fail)
     );
 
     cbc_test_access u_test_access (
@@ -674,9 +675,39 @@ module cbc_core #(
 
     assign adc_sck = adc_port_clock;
 
-    // macros
+    // macros and their BIST collars, each collar on its macro's clock
+    cbc_mbist_collar #(
+        .WIDTH (64)
+    ) u_loop_state_collar (
+        .clock                (group_clock[GROUP_LOOP_MEMORY]),
+        .reset_n              (core_reset_n),
+        .command_clear        (bist_clear),
+        .command_enable       (bist_enable[0]),
+        .command_select       (bist_select[0]),
+        .command_enable_b     (1'b0),
+        .command_select_b     (1'b0),
+        .command_clock_select (1'b0),
+        .command_write        (bist_write),
+        .command_read         (bist_read),
+        .command_address      (bist_address),
+        .command_data         (bist_data),
+        .bist_enable          (collar_enable[0]),
+        .bist_select          (collar_select[0]),
+        .bist_write           (collar_write[0]),
+        .bist_read            (collar_read[0]),
+        .bist_address         (collar_address[0]),
+        .bist_write_data      (collar_write_data[0]),
+        .bist_enable_b        (),
+        .bist_select_b        (),
+        .port_b_select        (),
+        .read_data            (loop_state_read_data),
+        .read_data_b          (64'd0),
+        .fail                 (collar_fail[0])
+    );
+
     cbc_sram_1p64 u_loop_state (
         .clock           (group_clock[GROUP_LOOP_MEMORY]),
+        .reset_n         (core_reset_n),
         .select          (loop_state_select),
         .write           (loop_state_write),
         .read            (loop_state_read),
@@ -684,17 +715,46 @@ module cbc_core #(
         .write_data      (loop_state_write_data),
         .bit_mask        (loop_state_bit_mask),
         .read_data       (loop_state_read_data),
-        .bist_enable     (bist_enable[0]),
-        .bist_select     (bist_select[0]),
-        .bist_write      (bist_write),
-        .bist_read       (bist_read),
-        .bist_address    (bist_address),
-        .bist_write_data (bist_write_data),
-        .bist_bit_mask   (bist_bit_mask)
+        .bist_enable     (collar_enable[0]),
+        .bist_select     (collar_select[0]),
+        .bist_write      (collar_write[0]),
+        .bist_read       (collar_read[0]),
+        .bist_address    (collar_address[0]),
+        .bist_write_data (collar_write_data[0])
+    );
+
+    cbc_mbist_collar #(
+        .WIDTH (64)
+    ) u_profile_collar (
+        .clock                (group_clock[GROUP_LOOP_MEMORY]),
+        .reset_n              (core_reset_n),
+        .command_clear        (bist_clear),
+        .command_enable       (bist_enable[1]),
+        .command_select       (bist_select[1]),
+        .command_enable_b     (1'b0),
+        .command_select_b     (1'b0),
+        .command_clock_select (1'b0),
+        .command_write        (bist_write),
+        .command_read         (bist_read),
+        .command_address      (bist_address),
+        .command_data         (bist_data),
+        .bist_enable          (collar_enable[1]),
+        .bist_select          (collar_select[1]),
+        .bist_write           (collar_write[1]),
+        .bist_read            (collar_read[1]),
+        .bist_address         (collar_address[1]),
+        .bist_write_data      (collar_write_data[1]),
+        .bist_enable_b        (),
+        .bist_select_b        (),
+        .port_b_select        (),
+        .read_data            (profile_read_data),
+        .read_data_b          (64'd0),
+        .fail                 (collar_fail[1])
     );
 
     cbc_sram_1p64 u_profile (
         .clock           (group_clock[GROUP_LOOP_MEMORY]),
+        .reset_n         (core_reset_n),
         .select          (profile_select_macro),
         .write           (profile_write),
         .read            (profile_read),
@@ -702,17 +762,46 @@ module cbc_core #(
         .write_data      (profile_write_data),
         .bit_mask        (profile_bit_mask),
         .read_data       (profile_read_data),
-        .bist_enable     (bist_enable[1]),
-        .bist_select     (bist_select[1]),
-        .bist_write      (bist_write),
-        .bist_read       (bist_read),
-        .bist_address    (bist_address),
-        .bist_write_data (bist_write_data),
-        .bist_bit_mask   (bist_bit_mask)
+        .bist_enable     (collar_enable[1]),
+        .bist_select     (collar_select[1]),
+        .bist_write      (collar_write[1]),
+        .bist_read       (collar_read[1]),
+        .bist_address    (collar_address[1]),
+        .bist_write_data (collar_write_data[1])
+    );
+
+    cbc_mbist_collar #(
+        .WIDTH (32)
+    ) u_grad_bank0_collar (
+        .clock                (group_clock[GROUP_SPGD]),
+        .reset_n              (core_reset_n),
+        .command_clear        (bist_clear),
+        .command_enable       (bist_enable[2]),
+        .command_select       (bist_select[2]),
+        .command_enable_b     (1'b0),
+        .command_select_b     (1'b0),
+        .command_clock_select (1'b0),
+        .command_write        (bist_write),
+        .command_read         (bist_read),
+        .command_address      (bist_address),
+        .command_data         (bist_data),
+        .bist_enable          (collar_enable[2]),
+        .bist_select          (collar_select[2]),
+        .bist_write           (collar_write[2]),
+        .bist_read            (collar_read[2]),
+        .bist_address         (collar_address[2]),
+        .bist_write_data      (collar_write_data[2][31:0]),
+        .bist_enable_b        (),
+        .bist_select_b        (),
+        .port_b_select        (),
+        .read_data            (grad_read_data[0]),
+        .read_data_b          (32'd0),
+        .fail                 (collar_fail[2])
     );
 
     cbc_sram_1p32 u_grad_bank0 (
         .clock           (group_clock[GROUP_SPGD]),
+        .reset_n         (core_reset_n),
         .select          (grad_select[0]),
         .write           (grad_write[0]),
         .read            (grad_read[0]),
@@ -720,17 +809,46 @@ module cbc_core #(
         .write_data      (grad_write_data[0]),
         .bit_mask        (grad_bit_mask[0]),
         .read_data       (grad_read_data[0]),
-        .bist_enable     (bist_enable[2]),
-        .bist_select     (bist_select[2]),
-        .bist_write      (bist_write),
-        .bist_read       (bist_read),
-        .bist_address    (bist_address),
-        .bist_write_data (bist_write_data[31:0]),
-        .bist_bit_mask   (bist_bit_mask[31:0])
+        .bist_enable     (collar_enable[2]),
+        .bist_select     (collar_select[2]),
+        .bist_write      (collar_write[2]),
+        .bist_read       (collar_read[2]),
+        .bist_address    (collar_address[2]),
+        .bist_write_data (collar_write_data[2][31:0])
+    );
+
+    cbc_mbist_collar #(
+        .WIDTH (32)
+    ) u_grad_bank1_collar (
+        .clock                (group_clock[GROUP_SPGD]),
+        .reset_n              (core_reset_n),
+        .command_clear        (bist_clear),
+        .command_enable       (bist_enable[3]),
+        .command_select       (bist_select[3]),
+        .command_enable_b     (1'b0),
+        .command_select_b     (1'b0),
+        .command_clock_select (1'b0),
+        .command_write        (bist_write),
+        .command_read         (bist_read),
+        .command_address      (bist_address),
+        .command_data         (bist_data),
+        .bist_enable          (collar_enable[3]),
+        .bist_select          (collar_select[3]),
+        .bist_write           (collar_write[3]),
+        .bist_read            (collar_read[3]),
+        .bist_address         (collar_address[3]),
+        .bist_write_data      (collar_write_data[3][31:0]),
+        .bist_enable_b        (),
+        .bist_select_b        (),
+        .port_b_select        (),
+        .read_data            (grad_read_data[1]),
+        .read_data_b          (32'd0),
+        .fail                 (collar_fail[3])
     );
 
     cbc_sram_1p32 u_grad_bank1 (
         .clock           (group_clock[GROUP_SPGD]),
+        .reset_n         (core_reset_n),
         .select          (grad_select[1]),
         .write           (grad_write[1]),
         .read            (grad_read[1]),
@@ -738,17 +856,46 @@ module cbc_core #(
         .write_data      (grad_write_data[1]),
         .bit_mask        (grad_bit_mask[1]),
         .read_data       (grad_read_data[1]),
-        .bist_enable     (bist_enable[3]),
-        .bist_select     (bist_select[3]),
-        .bist_write      (bist_write),
-        .bist_read       (bist_read),
-        .bist_address    (bist_address),
-        .bist_write_data (bist_write_data[31:0]),
-        .bist_bit_mask   (bist_bit_mask[31:0])
+        .bist_enable     (collar_enable[3]),
+        .bist_select     (collar_select[3]),
+        .bist_write      (collar_write[3]),
+        .bist_read       (collar_read[3]),
+        .bist_address    (collar_address[3]),
+        .bist_write_data (collar_write_data[3][31:0])
+    );
+
+    cbc_mbist_collar #(
+        .WIDTH (32)
+    ) u_grad_bank2_collar (
+        .clock                (group_clock[GROUP_SPGD]),
+        .reset_n              (core_reset_n),
+        .command_clear        (bist_clear),
+        .command_enable       (bist_enable[4]),
+        .command_select       (bist_select[4]),
+        .command_enable_b     (1'b0),
+        .command_select_b     (1'b0),
+        .command_clock_select (1'b0),
+        .command_write        (bist_write),
+        .command_read         (bist_read),
+        .command_address      (bist_address),
+        .command_data         (bist_data),
+        .bist_enable          (collar_enable[4]),
+        .bist_select          (collar_select[4]),
+        .bist_write           (collar_write[4]),
+        .bist_read            (collar_read[4]),
+        .bist_address         (collar_address[4]),
+        .bist_write_data      (collar_write_data[4][31:0]),
+        .bist_enable_b        (),
+        .bist_select_b        (),
+        .port_b_select        (),
+        .read_data            (grad_read_data[2]),
+        .read_data_b          (32'd0),
+        .fail                 (collar_fail[4])
     );
 
     cbc_sram_1p32 u_grad_bank2 (
         .clock           (group_clock[GROUP_SPGD]),
+        .reset_n         (core_reset_n),
         .select          (grad_select[2]),
         .write           (grad_write[2]),
         .read            (grad_read[2]),
@@ -756,17 +903,46 @@ module cbc_core #(
         .write_data      (grad_write_data[2]),
         .bit_mask        (grad_bit_mask[2]),
         .read_data       (grad_read_data[2]),
-        .bist_enable     (bist_enable[4]),
-        .bist_select     (bist_select[4]),
-        .bist_write      (bist_write),
-        .bist_read       (bist_read),
-        .bist_address    (bist_address),
-        .bist_write_data (bist_write_data[31:0]),
-        .bist_bit_mask   (bist_bit_mask[31:0])
+        .bist_enable     (collar_enable[4]),
+        .bist_select     (collar_select[4]),
+        .bist_write      (collar_write[4]),
+        .bist_read       (collar_read[4]),
+        .bist_address    (collar_address[4]),
+        .bist_write_data (collar_write_data[4][31:0])
+    );
+
+    cbc_mbist_collar #(
+        .WIDTH (32)
+    ) u_grad_bank3_collar (
+        .clock                (group_clock[GROUP_SPGD]),
+        .reset_n              (core_reset_n),
+        .command_clear        (bist_clear),
+        .command_enable       (bist_enable[5]),
+        .command_select       (bist_select[5]),
+        .command_enable_b     (1'b0),
+        .command_select_b     (1'b0),
+        .command_clock_select (1'b0),
+        .command_write        (bist_write),
+        .command_read         (bist_read),
+        .command_address      (bist_address),
+        .command_data         (bist_data),
+        .bist_enable          (collar_enable[5]),
+        .bist_select          (collar_select[5]),
+        .bist_write           (collar_write[5]),
+        .bist_read            (collar_read[5]),
+        .bist_address         (collar_address[5]),
+        .bist_write_data      (collar_write_data[5][31:0]),
+        .bist_enable_b        (),
+        .bist_select_b        (),
+        .port_b_select        (),
+        .read_data            (grad_read_data[3]),
+        .read_data_b          (32'd0),
+        .fail                 (collar_fail[5])
     );
 
     cbc_sram_1p32 u_grad_bank3 (
         .clock           (group_clock[GROUP_SPGD]),
+        .reset_n         (core_reset_n),
         .select          (grad_select[3]),
         .write           (grad_write[3]),
         .read            (grad_read[3]),
@@ -774,18 +950,48 @@ module cbc_core #(
         .write_data      (grad_write_data[3]),
         .bit_mask        (grad_bit_mask[3]),
         .read_data       (grad_read_data[3]),
-        .bist_enable     (bist_enable[5]),
-        .bist_select     (bist_select[5]),
-        .bist_write      (bist_write),
-        .bist_read       (bist_read),
-        .bist_address    (bist_address),
-        .bist_write_data (bist_write_data[31:0]),
-        .bist_bit_mask   (bist_bit_mask[31:0])
+        .bist_enable     (collar_enable[5]),
+        .bist_select     (collar_select[5]),
+        .bist_write      (collar_write[5]),
+        .bist_read       (collar_read[5]),
+        .bist_address    (collar_address[5]),
+        .bist_write_data (collar_write_data[5][31:0])
     );
 
     // trace macros: port A written by the trace unit, port B read by the spi front end
+    cbc_mbist_collar #(
+        .WIDTH    (16),
+        .TWO_PORT (1'b1)
+    ) u_trace_metric_collar (
+        .clock                (group_clock[GROUP_TRACE]),
+        .reset_n              (core_reset_n),
+        .command_clear        (bist_clear),
+        .command_enable       (bist_enable[6]),
+        .command_select       (bist_select[6]),
+        .command_enable_b     (bist_enable_b[0]),
+        .command_select_b     (bist_select_b[0]),
+        .command_clock_select (port_b_select[0]),
+        .command_write        (bist_write),
+        .command_read         (bist_read),
+        .command_address      (bist_address),
+        .command_data         (bist_data),
+        .bist_enable          (collar_enable[6]),
+        .bist_select          (collar_select[6]),
+        .bist_write           (collar_write[6]),
+        .bist_read            (collar_read[6]),
+        .bist_address         (collar_address[6]),
+        .bist_write_data      (collar_write_data[6][15:0]),
+        .bist_enable_b        (collar_enable_b[0]),
+        .bist_select_b        (collar_select_b[0]),
+        .port_b_select        (trace_clock_select[0]),
+        .read_data            (trace_metric_a_read_data),
+        .read_data_b          (trace_metric_b_read_data),
+        .fail                 (collar_fail[6])
+    );
+
     cbc_sram_2p16 u_trace_metric (
         .a_clock           (group_clock[GROUP_TRACE]),
+        .reset_n           (core_reset_n),
         .a_select          (trace_metric_select),
         .a_write           (trace_metric_write),
         .a_read            (trace_metric_read),
@@ -793,13 +999,12 @@ module cbc_core #(
         .a_write_data      (trace_metric_write_data),
         .a_bit_mask        (trace_metric_bit_mask),
         .a_read_data       (trace_metric_a_read_data),
-        .a_bist_enable     (bist_enable[6]),
-        .a_bist_select     (bist_select[6]),
-        .a_bist_write      (bist_write),
-        .a_bist_read       (bist_read),
-        .a_bist_address    (bist_address),
-        .a_bist_write_data (bist_write_data[15:0]),
-        .a_bist_bit_mask   (bist_bit_mask[15:0]),
+        .a_bist_enable     (collar_enable[6]),
+        .a_bist_select     (collar_select[6]),
+        .a_bist_write      (collar_write[6]),
+        .a_bist_read       (collar_read[6]),
+        .a_bist_address    (collar_address[6]),
+        .a_bist_write_data (collar_write_data[6][15:0]),
         .b_clock           (trace_metric_b_clock),
         .b_select          (trace_metric_host_read),
         .b_write           (1'b0),
@@ -808,17 +1013,47 @@ module cbc_core #(
         .b_write_data      (16'd0),
         .b_bit_mask        (16'd0),
         .b_read_data       (trace_metric_b_read_data),
-        .b_bist_enable     (bist_enable_b[0]),
-        .b_bist_select     (bist_select_b[0]),
-        .b_bist_write      (bist_write),
-        .b_bist_read       (bist_read),
-        .b_bist_address    (bist_address),
-        .b_bist_write_data (bist_write_data[15:0]),
-        .b_bist_bit_mask   (bist_bit_mask[15:0])
+        .b_bist_enable     (collar_enable_b[0]),
+        .b_bist_select     (collar_select_b[0]),
+        .b_bist_write      (collar_write[6]),
+        .b_bist_read       (collar_read[6]),
+        .b_bist_address    (collar_address[6]),
+        .b_bist_write_data (collar_write_data[6][15:0])
+    );
+
+    cbc_mbist_collar #(
+        .WIDTH    (16),
+        .TWO_PORT (1'b1)
+    ) u_trace_phase_collar (
+        .clock                (group_clock[GROUP_TRACE]),
+        .reset_n              (core_reset_n),
+        .command_clear        (bist_clear),
+        .command_enable       (bist_enable[7]),
+        .command_select       (bist_select[7]),
+        .command_enable_b     (bist_enable_b[1]),
+        .command_select_b     (bist_select_b[1]),
+        .command_clock_select (port_b_select[1]),
+        .command_write        (bist_write),
+        .command_read         (bist_read),
+        .command_address      (bist_address),
+        .command_data         (bist_data),
+        .bist_enable          (collar_enable[7]),
+        .bist_select          (collar_select[7]),
+        .bist_write           (collar_write[7]),
+        .bist_read            (collar_read[7]),
+        .bist_address         (collar_address[7]),
+        .bist_write_data      (collar_write_data[7][15:0]),
+        .bist_enable_b        (collar_enable_b[1]),
+        .bist_select_b        (collar_select_b[1]),
+        .port_b_select        (trace_clock_select[1]),
+        .read_data            (trace_phase_a_read_data),
+        .read_data_b          (trace_phase_b_read_data),
+        .fail                 (collar_fail[7])
     );
 
     cbc_sram_2p16 u_trace_phase (
         .a_clock           (group_clock[GROUP_TRACE]),
+        .reset_n           (core_reset_n),
         .a_select          (trace_phase_select),
         .a_write           (trace_phase_write),
         .a_read            (trace_phase_read),
@@ -826,13 +1061,12 @@ module cbc_core #(
         .a_write_data      (trace_phase_write_data),
         .a_bit_mask        (trace_phase_bit_mask),
         .a_read_data       (trace_phase_a_read_data),
-        .a_bist_enable     (bist_enable[7]),
-        .a_bist_select     (bist_select[7]),
-        .a_bist_write      (bist_write),
-        .a_bist_read       (bist_read),
-        .a_bist_address    (bist_address),
-        .a_bist_write_data (bist_write_data[15:0]),
-        .a_bist_bit_mask   (bist_bit_mask[15:0]),
+        .a_bist_enable     (collar_enable[7]),
+        .a_bist_select     (collar_select[7]),
+        .a_bist_write      (collar_write[7]),
+        .a_bist_read       (collar_read[7]),
+        .a_bist_address    (collar_address[7]),
+        .a_bist_write_data (collar_write_data[7][15:0]),
         .b_clock           (trace_phase_b_clock),
         .b_select          (trace_phase_host_read),
         .b_write           (1'b0),
@@ -841,13 +1075,12 @@ module cbc_core #(
         .b_write_data      (16'd0),
         .b_bit_mask        (16'd0),
         .b_read_data       (trace_phase_b_read_data),
-        .b_bist_enable     (bist_enable_b[1]),
-        .b_bist_select     (bist_select_b[1]),
-        .b_bist_write      (bist_write),
-        .b_bist_read       (bist_read),
-        .b_bist_address    (bist_address),
-        .b_bist_write_data (bist_write_data[15:0]),
-        .b_bist_bit_mask   (bist_bit_mask[15:0])
+        .b_bist_enable     (collar_enable_b[1]),
+        .b_bist_select     (collar_select_b[1]),
+        .b_bist_write      (collar_write[7]),
+        .b_bist_read       (collar_read[7]),
+        .b_bist_address    (collar_address[7]),
+        .b_bist_write_data (collar_write_data[7][15:0])
     );
 
 endmodule

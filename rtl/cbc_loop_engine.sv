@@ -130,6 +130,7 @@ module cbc_loop_engine #(
     logic        host_is_write;
     logic [7:0]  host_word;
     logic        host_issued;
+    logic        host_replied;
     logic        host_from_profile;
     logic        cancel_word_0;
     logic        cancel_word_1;
@@ -343,7 +344,7 @@ module cbc_loop_engine #(
         end
     end
 
-    // stage 2: unwrap difference (cycle 11), piston integrator (cycle 19), setpoint read
+    // stage 2: unwrap difference (cycle 11), piston integrator (cycle 19)
     assign piston_sum = {{3{loop_state_read_data[63]}}, loop_state_read_data[63:32]}
                       + {multiplier_product[33], multiplier_product[33:0]};
 
@@ -351,15 +352,13 @@ module cbc_loop_engine #(
         if (!reset_n) begin
             phase_difference <= '0;
             piston_integrator_next <= '0;
-            setpoint_hold <= '0;
         end else begin
             phase_difference <= piston_phase - unwrapped_hold[15:0];
             piston_integrator_next <= saturate_35(piston_sum);
-            setpoint_hold <= profile_read_data[15:0];
         end
     end
 
-    // stage 3: unwrapped phase (cycle 12) and actuator word (cycle 20)
+    // stage 3: unwrapped phase (cycle 12), actuator word (cycle 20), setpoint read
     // The 23-bit sum is split at bit 16. The range test of the upper seven bits is prepared for both
     // carries out of the low half, and that carry selects one, so the saturation does not wait for the
     // whole carry chain. The offset 0x8000 inverts bit 15.
@@ -377,9 +376,11 @@ module cbc_loop_engine #(
         if (!reset_n) begin
             unwrapped_next <= '0;
             actuator <= 16'h8000;
+            setpoint_hold <= '0;
         end else begin
             unwrapped_next <= unwrapped_hold + {{8{phase_difference[15]}}, phase_difference};
             actuator <= valid_c ? actuator_value : 16'h8000;
+            setpoint_hold <= profile_read_data[15:0];
         end
     end
 
@@ -577,35 +578,40 @@ module cbc_loop_engine #(
         end
     end
 
-    // loop state port: one fixed offset per access
-    assign read_word_2 = at[0] && valid_c;
+    // loop state port
+    // Each access is presented to the wrapper's pin registers a cycle before it reaches the macro, so
+    // the offsets below are one less than those of the memory schedule.
+    assign read_word_1 = at[1] && valid_b && run_state;
     assign write_word_0 = at[2] && valid_c && !cancel_word_0;
-    assign read_word_1 = at[3] && valid_b;
-    assign write_word_1 = at[4] && valid_c && !cancel_word_1;
-    assign write_word_2 = at[5] && valid_c;
-    assign host_loop_grant = at[6] && host_pending && !host_profile;
-    assign read_word_0 = at[7] && valid_a;
+    assign write_word_1 = at[3] && valid_c && !cancel_word_1;
+    assign write_word_2 = at[4] && valid_c;
+    assign host_loop_grant = at[5] && host_pending && !host_profile;
+    assign read_word_0 = at[6] && valid_a && run_state;
+    assign read_word_2 = at[7] && valid_b && run_state;
 
     always_comb begin
         loop_state_address = {slot_back_3, 3'd2};
         loop_state_write_data = {piston_integrator_next, actuator, saturate_18(piston_error)};
+        if (at[1]) begin
+            loop_state_address = {slot_back_2, 3'd1};
+        end
         if (at[2]) begin
             loop_state_address = {slot_back_3, 3'd0};
             loop_state_write_data = {model_next, unwrapped_next, 16'd0};
         end
         if (at[3]) begin
-            loop_state_address = {slot_back_2, 3'd1};
-        end
-        if (at[4]) begin
             loop_state_address = {slot_back_3, 3'd1};
             loop_state_write_data = {dpll_integrator_next, word_new, lock_count_next};
         end
-        if (at[6]) begin
+        if (at[5]) begin
             loop_state_address = host_word;
             loop_state_write_data = host_write_data;
         end
-        if (at[7]) begin
+        if (at[6]) begin
             loop_state_address = {slot_back_1, 3'd0};
+        end
+        if (at[7]) begin
+            loop_state_address = {slot_back_2, 3'd2};
         end
     end
 
@@ -615,9 +621,9 @@ module cbc_loop_engine #(
     assign loop_state_read = loop_state_select && !loop_state_write;
     assign loop_state_bit_mask = '1;
 
-    // profile port
+    // profile port, also one cycle ahead of the macro
     assign setpoint_read = at[0] && run_state && setpoint_update && {1'b0, slot} < BUILT;
-    assign piston_read = at[2] && valid_b;
+    assign piston_read = at[1] && valid_b && run_state;
     assign host_profile_grant = at[4] && host_pending && host_profile;
     assign setpoint_write = at[6] && run_state && setpoint_pending && !cancel_setpoint;
 
@@ -625,7 +631,7 @@ module cbc_loop_engine #(
         profile_address = {profile_select, slot};
         profile_write_data = {48'd0, setpoint_sum};
         profile_bit_mask = 64'h0000_0000_0000_FFFF;
-        if (at[2]) begin
+        if (at[1]) begin
             profile_address = {profile_select, slot_back_2};
         end
         if (at[4]) begin
@@ -647,6 +653,7 @@ module cbc_loop_engine #(
             host_is_write <= 1'b0;
             host_word <= '0;
             host_issued <= 1'b0;
+            host_replied <= 1'b0;
             host_from_profile <= 1'b0;
             engine_host_done <= 1'b0;
             cancel_word_0 <= 1'b0;
@@ -666,7 +673,8 @@ module cbc_loop_engine #(
             if (host_loop_grant || host_profile_grant) begin
                 host_from_profile <= host_profile_grant;
             end
-            engine_host_done <= host_issued;
+            host_replied <= host_issued;
+            engine_host_done <= host_replied;
 
             // a host write between an engine read and its write of the same word wins
             if (host_loop_grant && host_is_write && host_word[7:3] == slot_back_2 && host_word[2:1] == 2'd0) begin
@@ -676,7 +684,7 @@ module cbc_loop_engine #(
                 if (at[2]) begin
                     cancel_word_0 <= 1'b0;
                 end
-                if (at[4]) begin
+                if (at[3]) begin
                     cancel_word_1 <= 1'b0;
                 end
             end

@@ -11,6 +11,7 @@ module cbc_mbist (
     output logic [7:0]  bist_fail,
     output logic [1:0]  port_b_select,
 
+    output logic        bist_clear,
     output logic [7:0]  bist_enable,
     output logic [7:0]  bist_select,
     output logic [1:0]  bist_enable_b,
@@ -18,19 +19,8 @@ module cbc_mbist (
     output logic        bist_write,
     output logic        bist_read,
     output logic [7:0]  bist_address,
-    output logic [63:0] bist_write_data,
-    output logic [63:0] bist_bit_mask,
-
-    input  logic [63:0] loop_state_read_data,
-    input  logic [63:0] profile_read_data,
-    input  logic [31:0] grad_bank0_read_data,
-    input  logic [31:0] grad_bank1_read_data,
-    input  logic [31:0] grad_bank2_read_data,
-    input  logic [31:0] grad_bank3_read_data,
-    input  logic [15:0] trace_metric_a_read_data,
-    input  logic [15:0] trace_metric_b_read_data,
-    input  logic [15:0] trace_phase_a_read_data,
-    input  logic [15:0] trace_phase_b_read_data
+    output logic        bist_data,
+    input  logic [7:0]  collar_fail
 );
 
     typedef enum logic [3:0] {
@@ -43,6 +33,7 @@ module cbc_mbist (
         SWITCH,
         EXIT_SWITCH,
         EXIT_ENABLE,
+        EXIT_HOLD,
         EXIT_LEAVE
     } state_t;
 
@@ -54,7 +45,7 @@ module cbc_mbist (
 
     state_t     state;
     logic [1:0] segment;
-    logic [1:0] drain_count;
+    logic [2:0] drain_count;
     logic       completed;
     logic [2:0] element;
     logic [7:0] step_address;
@@ -86,7 +77,9 @@ module cbc_mbist (
     logic issue;
     logic drain_done;
 
-    assign drain_done = (state == DRAIN) & (drain_count == 2'd2);
+    // The last read reaches a collar's compare five cycles after its issue, and its fail flag is back
+    // a cycle later.
+    assign drain_done = (state == DRAIN) & (drain_count == 3'd5);
     assign issue = ~bist_abort & ((state == SETTLE) | (state == MARCH) | (drain_done & (segment == SEGMENT_PORT_A)));
 
     always_ff @(posedge unit_clock or negedge reset_n) begin
@@ -120,7 +113,7 @@ module cbc_mbist (
         if (!reset_n) begin
             state <= IDLE;
             segment <= SEGMENT_BANKS;
-            drain_count <= 2'd0;
+            drain_count <= 3'd0;
             completed <= 1'b0;
             bist_active <= 1'b0;
             bist_enable <= 8'd0;
@@ -151,11 +144,11 @@ module cbc_mbist (
                 MARCH: begin
                     if (last_operation) begin
                         state <= DRAIN;
-                        drain_count <= 2'd0;
+                        drain_count <= 3'd0;
                     end
                 end
                 DRAIN: begin
-                    drain_count <= drain_count + 2'd1;
+                    drain_count <= drain_count + 3'd1;
                     if (drain_done) begin
                         case (segment)
                             SEGMENT_BANKS: begin
@@ -186,9 +179,12 @@ module cbc_mbist (
                     port_b_select <= 2'b00;
                 end
                 EXIT_ENABLE: begin
-                    state <= EXIT_LEAVE;
+                    state <= EXIT_HOLD;
                     bist_enable <= 8'd0;
                     bist_enable_b <= 2'd0;
+                end
+                EXIT_HOLD: begin
+                    state <= EXIT_LEAVE;
                 end
                 default: begin
                     state <= IDLE;
@@ -198,36 +194,40 @@ module cbc_mbist (
                     end
                 end
             endcase
-            if (bist_abort && state != IDLE && state != EXIT_SWITCH && state != EXIT_ENABLE && state != EXIT_LEAVE) begin
+            if (bist_abort && state != IDLE && state != EXIT_SWITCH && state != EXIT_ENABLE && state != EXIT_HOLD
+                && state != EXIT_LEAVE) begin
                 state <= EXIT_SWITCH;
                 completed <= 1'b0;
             end
         end
     end
 
-    // BIST pins, one operation per cycle
-    logic operation_select;
-    logic operation_data;
-
+    // clear of the collars' fail flags at a start
     always_ff @(posedge unit_clock or negedge reset_n) begin
         if (!reset_n) begin
-            operation_select <= 1'b0;
+            bist_clear <= 1'b0;
+        end else begin
+            bist_clear <= (state == IDLE) && bist_start && !run;
+        end
+    end
+
+    // operations for the collars, one per cycle
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
             bist_select <= 8'd0;
             bist_select_b <= 2'd0;
             bist_write <= 1'b0;
             bist_read <= 1'b0;
             bist_address <= 8'd0;
-            operation_data <= 1'b0;
+            bist_data <= 1'b0;
         end else if (issue) begin
-            operation_select <= 1'b1;
             bist_select <= (issue_segment == SEGMENT_BANKS) ? BANKS_MASK : ((issue_segment == SEGMENT_PORT_A) ? PORT_A_MASK : 8'd0);
             bist_select_b <= (issue_segment == SEGMENT_PORT_B) ? 2'b11 : 2'b00;
             bist_write <= ~operation_read;
             bist_read <= operation_read;
             bist_address <= operation_address;
-            operation_data <= operation_value;
+            bist_data <= operation_value;
         end else begin
-            operation_select <= 1'b0;
             bist_select <= 8'd0;
             bist_select_b <= 2'd0;
             bist_write <= 1'b0;
@@ -235,64 +235,13 @@ module cbc_mbist (
         end
     end
 
-    assign bist_write_data = {64{operation_data}};
-    assign bist_bit_mask = {64{1'b1}};
-
-    // read checks two cycles after the read is on the pins
-    logic       check_read [3];
-    logic       check_value [3];
-    logic [1:0] check_segment [3];
-
-    always_ff @(posedge unit_clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (int k = 0; k < 3; k++) begin
-                check_read[k] <= 1'b0;
-                check_value[k] <= 1'b0;
-                check_segment[k] <= 2'd0;
-            end
-        end else begin
-            check_read[0] <= issue & operation_read;
-            check_value[0] <= operation_value;
-            check_segment[0] <= issue_segment;
-            for (int k = 1; k < 3; k++) begin
-                check_read[k] <= check_read[k - 1];
-                check_value[k] <= check_value[k - 1];
-                check_segment[k] <= check_segment[k - 1];
-            end
-        end
-    end
-
-    logic        check_banks;
-    logic        check_port_a;
-    logic        check_port_b;
-    logic [63:0] expected;
-    logic [7:0]  mismatch;
-
-    assign check_banks = check_read[2] & (check_segment[2] == SEGMENT_BANKS);
-    assign check_port_a = check_read[2] & (check_segment[2] == SEGMENT_PORT_A);
-    assign check_port_b = check_read[2] & (check_segment[2] == SEGMENT_PORT_B);
-    assign expected = {64{check_value[2]}};
-
-    assign mismatch[0] = check_port_a & (loop_state_read_data != expected);
-    assign mismatch[1] = check_port_a & (profile_read_data != expected);
-    assign mismatch[2] = check_banks & (grad_bank0_read_data != expected[31:0]);
-    assign mismatch[3] = check_banks & (grad_bank1_read_data != expected[31:0]);
-    assign mismatch[4] = check_banks & (grad_bank2_read_data != expected[31:0]);
-    assign mismatch[5] = check_banks & (grad_bank3_read_data != expected[31:0]);
-    assign mismatch[6] = (check_port_a & (trace_metric_a_read_data != expected[15:0]))
-                       | (check_port_b & (trace_metric_b_read_data != expected[15:0]));
-    assign mismatch[7] = (check_port_a & (trace_phase_a_read_data != expected[15:0]))
-                       | (check_port_b & (trace_phase_b_read_data != expected[15:0]));
-
-    always_ff @(posedge unit_clock or negedge reset_n) begin
+    // Fail flags of the collars, one register stage back. On the ungated clock, so that a compare that
+    // ends after the run still reaches the flags.
+    always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             bist_fail <= 8'd0;
-        end else if (state == IDLE) begin
-            if (bist_start && !run) begin
-                bist_fail <= 8'd0;
-            end
         end else begin
-            bist_fail <= bist_fail | mismatch;
+            bist_fail <= collar_fail;
         end
     end
 

@@ -97,8 +97,8 @@ module cbc_spgd (
     assign slot = sweep_position[7:3];
     assign at_window_edge = sweep_position == 8'd223;
     assign at_close = sweep_position == 8'd224;
-    assign at_gain_load = sweep_position == 8'd228;
-    assign at_gain_result = sweep_position == 8'd237;
+    assign at_gain_load = sweep_position == 8'd229;
+    assign at_gain_result = sweep_position == 8'd238;
     assign at_pass_edge = sweep_position == 8'd239;
     assign at_sweep_end = sweep_position == 8'd255;
     assign in_lfsr_steps = sweep_position[7:5] == 3'd0;
@@ -478,7 +478,7 @@ module cbc_spgd (
     end
 
     // host read data, zero when the access was not made
-    // The wrapper holds the host's word from cycle 6 until the next read's data arrive at cycle 3, so
+    // The wrapper holds the host's word from cycle 7 until the next read's data arrive at cycle 4, so
     // it is passed on without a register of its own.
     logic        host_read_made;
     logic [31:0] host_bank_data;
@@ -502,7 +502,9 @@ module cbc_spgd (
 
     assign spgd_host_read_data = {32'd0, (spgd_host_done && host_read_made) ? host_bank_data : 32'd0};
 
-    // bank ports, gradient write at cycle 0, reads at 1, host at 4
+    // bank ports
+    // These registers feed the wrappers' pin registers, so the gradient write reaches the macros at
+    // cycle 1, the reads at 2 and the host at 5.
     logic [3:0]  bank_select;
     logic [3:0]  bank_write;
     logic [3:0]  bank_read;
@@ -590,7 +592,7 @@ module cbc_spgd (
     end
 
     // sum of the valid history words
-    // Cycle 3 compresses the four words and resolves the low 17 bits, cycle 4 the high 17 bits, so no carry
+    // Cycle 4 compresses the four words and resolves the low 17 bits, cycle 5 the high 17 bits, so no carry
     // runs over more than 17 bits in one cycle.
     logic [33:0] word [4];
     logic [33:0] first_sum;
@@ -622,13 +624,13 @@ module cbc_spgd (
             history_high_carry <= 17'd0;
             multiplicand <= 34'd0;
         end else begin
-            if (slot_cycle == 3'd3) begin
+            if (slot_cycle == 3'd4) begin
                 history_low <= low_sum[16:0];
                 history_carry <= low_sum[17];
                 history_high_sum <= second_sum[33:17];
                 history_high_carry <= second_carry[33:17];
             end
-            if (slot_cycle == 3'd4) begin
+            if (slot_cycle == 3'd5) begin
                 if (last_minus_sweep && at_gain_load) begin
                     multiplicand <= {18'd0, spgd_gain};
                 end else begin
@@ -638,7 +640,7 @@ module cbc_spgd (
         end
     end
 
-    // radix-4 multiplier, two bits of the multiplier word per cycle from cycle 5
+    // radix-4 multiplier, two bits of the multiplier word per cycle from cycle 6
     // The multiplicand is split into a low lane (bits 16 to 0, unsigned) and a high lane (bits 33 to 17,
     // signed), each with its own 20-bit adder, and the lanes are joined after the last step.
     logic [15:0] multiplier_word;
@@ -651,7 +653,7 @@ module cbc_spgd (
     logic [19:0] lane_partial [2];
 
     assign multiplier_word = (last_minus_sweep && !pass) ? THIRD : ((valid_next == 3'd3) ? gain_third : gain_used);
-    assign digit_index = slot_cycle + 3'd4;
+    assign digit_index = slot_cycle + 3'd3;
 
     // digit and first-step flag are registered one cycle ahead, away from the adders' paths
     always_ff @(posedge datapath_clock or negedge reset_n) begin
@@ -660,7 +662,7 @@ module cbc_spgd (
             first_step <= 1'b0;
         end else begin
             digit <= multiplier_word[{digit_index, 1'b0} +: 2];
-            first_step <= slot_cycle == 3'd4;
+            first_step <= slot_cycle == 3'd5;
         end
     end
 
@@ -701,7 +703,7 @@ module cbc_spgd (
         end
     end
 
-    // lanes joined over cycles 13 and 14, product = high lane x 2^17 + low lane
+    // lanes joined over cycles 14 and 15, product = high lane x 2^17 + low lane
     logic [16:0] join_bottom;
     logic [15:0] join_middle;
     logic        join_carry;
@@ -723,13 +725,13 @@ module cbc_spgd (
             product_middle <= 16'd0;
             product_bottom <= 17'd0;
         end else begin
-            if (slot_cycle == 3'd5) begin
+            if (slot_cycle == 3'd6) begin
                 join_bottom <= {lane_high[0][0], lane_low[0]};
                 join_middle <= join_middle_sum[15:0];
                 join_carry <= join_middle_sum[16];
                 join_top <= lane_high[1];
             end
-            if (slot_cycle == 3'd6) begin
+            if (slot_cycle == 3'd7) begin
                 product_top <= join_top + {17'd0, join_carry};
                 product_middle <= join_middle;
                 product_bottom <= join_bottom;
@@ -737,7 +739,7 @@ module cbc_spgd (
         end
     end
 
-    // scaling, overflow test and limit at cycle 15
+    // scaling, overflow test and limit at cycle 16
     logic [4:0]  exponent;
     logic [50:0] product;
     logic [50:0] scaled;
@@ -761,7 +763,7 @@ module cbc_spgd (
             scaled_low <= 16'd0;
             scaled_over <= 1'b0;
             scaled_negative <= 1'b0;
-        end else if (slot_cycle == 3'd7) begin
+        end else if (slot_cycle == 3'd0) begin
             scaled_low <= scaled[15:0];
             scaled_over <= (scaled[50:15] != '0) && (scaled[50:15] != '1);
             scaled_negative <= product[50];
@@ -771,7 +773,7 @@ module cbc_spgd (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             setpoint_step <= 16'd0;
-        end else if (update_sweep && slot_cycle == 3'd3) begin
+        end else if (update_sweep && slot_cycle == 3'd4) begin
             if (scaled_over) begin
                 setpoint_step <= scaled_negative ? 16'h8000 : 16'h7FFF;
             end else begin
