@@ -121,31 +121,48 @@ reason = "the completed SPI word, held from its toggle until the next complete w
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_regs.read_data", "u_core.u_trace_metric.b_read_data", "u_core.u_trace_phase.b_read_data"]
+from = ["u_core.u_regs.read_data"]
 to = ["u_core.u_spi.shift_register"]
 reason = "read data is held from the owner's reply, within 24 core cycles, until the dummy byte of the frame has passed"
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_mbist.bist_write", "u_core.u_mbist.bist_read", "u_core.u_mbist.bist_select_b", "u_core.u_mbist.operation_data",
-        "u_core.u_mbist.bist_address"]
-to = ["u_core.u_trace_metric.u_macro", "u_core.u_trace_phase.u_macro"]
+from = ["u_core.u_trace_metric.b_read_data", "u_core.u_trace_phase.b_read_data"]
+to = ["u_core.u_spi.shift_register"]
+modes = ["mbist"]
+reason = "port B's read data reach the SPI front end on the core clock only under memory test, when the host reads no trace"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_trace_metric_collar.bist_write", "u_core.u_trace_metric_collar.bist_read",
+        "u_core.u_trace_metric_collar.bist_address", "u_core.u_trace_metric_collar.data",
+        "u_core.u_trace_metric_collar.bist_select_b", "u_core.u_trace_metric.b_pin_bist_enable",
+        "u_core.u_trace_phase_collar.bist_write", "u_core.u_trace_phase_collar.bist_read",
+        "u_core.u_trace_phase_collar.bist_address", "u_core.u_trace_phase_collar.data",
+        "u_core.u_trace_phase_collar.bist_select_b", "u_core.u_trace_phase.b_pin_bist_enable"]
+to = ["u_core.u_trace_metric.b_pin_bist_select", "u_core.u_trace_metric.b_pin_bist_write",
+      "u_core.u_trace_metric.b_pin_bist_read", "u_core.u_trace_metric.b_pin_bist_address",
+      "u_core.u_trace_metric.b_pin_bist_write_data", "u_core.u_trace_metric.u_macro",
+      "u_core.u_trace_phase.b_pin_bist_select", "u_core.u_trace_phase.b_pin_bist_write",
+      "u_core.u_trace_phase.b_pin_bist_read", "u_core.u_trace_phase.b_pin_bist_address",
+      "u_core.u_trace_phase.b_pin_bist_write_data", "u_core.u_trace_phase.u_macro"]
 modes = ["func"]
-reason = "BIST is idle outside memory test, so its port B inputs hold still while port B runs on the SPI clock"
+reason = "BIST is idle outside memory test, so the collars' port B commands and the port B BIST enable hold still while port B runs on the SPI clock"
 
 [[crossing]]
 scheme = "static"
 from = ["u_core.u_trace_metric.b_read_data", "u_core.u_trace_phase.b_read_data"]
-to = ["u_core.u_mbist.bist_fail"]
+to = ["u_core.u_trace_metric_collar.fail", "u_core.u_trace_phase_collar.fail"]
 modes = ["func"]
-reason = "the BIST comparators sample port B only under memory test, when it runs on the core clock"
+reason = "the collars compare port B only under memory test, when it runs on the core clock"
 
 [[crossing]]
 scheme = "static"
 from = ["u_core.u_spi.trace_pending", "u_core.u_spi.frame_address"]
-to = ["u_core.u_trace_metric.u_macro", "u_core.u_trace_phase.u_macro"]
+to = ["u_core.u_trace_metric.b_pin_select", "u_core.u_trace_metric.b_pin_read", "u_core.u_trace_metric.b_pin_address",
+      "u_core.u_trace_phase.b_pin_select", "u_core.u_trace_phase.b_pin_read", "u_core.u_trace_phase.b_pin_address"]
 modes = ["mbist"]
-reason = "the host reads no trace during memory test, so the SPI side of port B holds still while it runs on the core clock"
+reason = "the host reads no trace during memory test, so the SPI side of port B holds still while its pin registers run on the core clock"
 
 # scan, swapped in by the flow and stitched after placement
 [[inserted]]
