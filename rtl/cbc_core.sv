@@ -107,6 +107,8 @@ module cbc_core #(
     logic         bist_read;
     logic [7:0]   bist_address;
     logic         bist_data;
+    logic         bist_compare;
+    logic         bist_expected;
     logic [7:0]   collar_fail;
     logic [7:0]   collar_enable;
     logic [7:0]   collar_select;
@@ -512,6 +514,8 @@ module cbc_core #(
         .bist_read                (bist_read),
         .bist_address             (bist_address),
         .bist_data                (bist_data),
+        .bist_compare             (bist_compare),
+        .bist_expected            (bist_expected),
         .collar_fail              (collar_fail)
     );
 
@@ -691,6 +695,8 @@ module cbc_core #(
         .command_read         (bist_read),
         .command_address      (bist_address),
         .command_data         (bist_data),
+        .command_compare      (bist_compare),
+        .command_expected     (bist_expected),
         .bist_enable          (collar_enable[0]),
         .bist_select          (collar_select[0]),
         .bist_write           (collar_write[0]),
@@ -738,6 +744,8 @@ module cbc_core #(
         .command_read         (bist_read),
         .command_address      (bist_address),
         .command_data         (bist_data),
+        .command_compare      (bist_compare),
+        .command_expected     (bist_expected),
         .bist_enable          (collar_enable[1]),
         .bist_select          (collar_select[1]),
         .bist_write           (collar_write[1]),
@@ -785,6 +793,8 @@ module cbc_core #(
         .command_read         (bist_read),
         .command_address      (bist_address),
         .command_data         (bist_data),
+        .command_compare      (bist_compare),
+        .command_expected     (bist_expected),
         .bist_enable          (collar_enable[2]),
         .bist_select          (collar_select[2]),
         .bist_write           (collar_write[2]),
@@ -832,6 +842,8 @@ module cbc_core #(
         .command_read         (bist_read),
         .command_address      (bist_address),
         .command_data         (bist_data),
+        .command_compare      (bist_compare),
+        .command_expected     (bist_expected),
         .bist_enable          (collar_enable[3]),
         .bist_select          (collar_select[3]),
         .bist_write           (collar_write[3]),
@@ -879,6 +891,8 @@ module cbc_core #(
         .command_read         (bist_read),
         .command_address      (bist_address),
         .command_data         (bist_data),
+        .command_compare      (bist_compare),
+        .command_expected     (bist_expected),
         .bist_enable          (collar_enable[4]),
         .bist_select          (collar_select[4]),
         .bist_write           (collar_write[4]),
@@ -926,6 +940,8 @@ module cbc_core #(
         .command_read         (bist_read),
         .command_address      (bist_address),
         .command_data         (bist_data),
+        .command_compare      (bist_compare),
+        .command_expected     (bist_expected),
         .bist_enable          (collar_enable[5]),
         .bist_select          (collar_select[5]),
         .bist_write           (collar_write[5]),
@@ -975,6 +991,8 @@ module cbc_core #(
         .command_read         (bist_read),
         .command_address      (bist_address),
         .command_data         (bist_data),
+        .command_compare      (bist_compare),
+        .command_expected     (bist_expected),
         .bist_enable          (collar_enable[6]),
         .bist_select          (collar_select[6]),
         .bist_write           (collar_write[6]),
@@ -1037,6 +1055,8 @@ module cbc_core #(
         .command_read         (bist_read),
         .command_address      (bist_address),
         .command_data         (bist_data),
+        .command_compare      (bist_compare),
+        .command_expected     (bist_expected),
         .bist_enable          (collar_enable[7]),
         .bist_select          (collar_select[7]),
         .bist_write           (collar_write[7]),

@@ -20,6 +20,8 @@ module cbc_mbist (
     output logic        bist_read,
     output logic [7:0]  bist_address,
     output logic        bist_data,
+    output logic        bist_compare,
+    output logic        bist_expected,
     input  logic [7:0]  collar_fail
 );
 
@@ -220,6 +222,8 @@ module cbc_mbist (
             bist_read <= 1'b0;
             bist_address <= 8'd0;
             bist_data <= 1'b0;
+            bist_compare <= 1'b0;
+            bist_expected <= 1'b0;
         end else if (issue) begin
             bist_select <= (issue_segment == SEGMENT_BANKS) ? BANKS_MASK : ((issue_segment == SEGMENT_PORT_A) ? PORT_A_MASK : 8'd0);
             bist_select_b <= (issue_segment == SEGMENT_PORT_B) ? 2'b11 : 2'b00;
@@ -227,11 +231,14 @@ module cbc_mbist (
             bist_read <= operation_read;
             bist_address <= operation_address;
             bist_data <= operation_value;
+            bist_compare <= operation_read;
+            bist_expected <= operation_value;
         end else begin
             bist_select <= 8'd0;
             bist_select_b <= 2'd0;
             bist_write <= 1'b0;
             bist_read <= 1'b0;
+            bist_compare <= 1'b0;
         end
     end
 

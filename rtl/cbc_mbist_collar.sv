@@ -15,6 +15,8 @@ module cbc_mbist_collar #(
     input  logic             command_read,
     input  logic [7:0]       command_address,
     input  logic             command_data,
+    input  logic             command_compare,
+    input  logic             command_expected,
 
     output logic             bist_enable,
     output logic             bist_select,
@@ -36,6 +38,8 @@ module cbc_mbist_collar #(
     logic       read;
     logic [7:0] address;
     logic       data;
+    logic       compare;
+    logic       expected_bit;
     logic [2:0] check;
     logic [2:0] expected;
     logic       mismatch;
@@ -52,12 +56,14 @@ module cbc_mbist_collar #(
             bist_select <= 1'b0;
             write <= 1'b0;
             read <= 1'b0;
+            compare <= 1'b0;
         end else begin
             clear <= command_clear;
             bist_enable <= command_enable;
             bist_select <= command_select;
             write <= command_write;
             read <= command_read;
+            compare <= command_select & command_compare;
         end
     end
 
@@ -65,6 +71,7 @@ module cbc_mbist_collar #(
     always_ff @(posedge clock) begin
         address <= command_address;
         data <= command_data;
+        expected_bit <= command_expected;
     end
 
     assign bist_write = write;
@@ -73,14 +80,16 @@ module cbc_mbist_collar #(
     assign bist_write_data = {WIDTH{data}};
 
     // A read leaves these registers for the wrapper's pin registers, reaches the macro a cycle later
-    // and its data are in the wrapper's read register two cycles after that.
+    // and its data are in the wrapper's read register two cycles after that. The compare enable and the
+    // expected bit have registers of their own, so that a stuck select, strobe or pattern register
+    // shows as a mismatch instead of hiding its own compare.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             check <= 3'd0;
             expected <= 3'd0;
         end else begin
-            check <= {check[1:0], bist_select & read};
-            expected <= {expected[1:0], data};
+            check <= {check[1:0], compare};
+            expected <= {expected[1:0], expected_bit};
         end
     end
 
@@ -89,6 +98,7 @@ module cbc_mbist_collar #(
     // port B of a two-port macro
     if (TWO_PORT) begin : g_port_b
         logic       clock_select;
+        logic       compare_b;
         logic [2:0] check_b;
 
         (* keep *)
@@ -96,11 +106,13 @@ module cbc_mbist_collar #(
             if (!reset_n) begin
                 bist_enable_b <= 1'b0;
                 bist_select_b <= 1'b0;
+                compare_b <= 1'b0;
                 clock_select <= 1'b0;
                 port_b_select <= 1'b0;
             end else begin
                 bist_enable_b <= command_enable_b;
                 bist_select_b <= command_select_b;
+                compare_b <= command_select_b & command_compare;
                 clock_select <= command_clock_select;
                 port_b_select <= clock_select;
             end
@@ -110,7 +122,7 @@ module cbc_mbist_collar #(
             if (!reset_n) begin
                 check_b <= 3'd0;
             end else begin
-                check_b <= {check_b[1:0], bist_select_b & read};
+                check_b <= {check_b[1:0], compare_b};
             end
         end
 

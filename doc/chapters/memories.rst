@@ -270,12 +270,15 @@ macro, in ``cbc_clocks``, feeds ``B_CLK`` and ``B_BIST_CLK``. Its select is the 
 macro's collar, 1 for the shift-group 2 clock and 0 for the SPI clock.
 
 ``cbc_mbist`` sequences the run and sends one command per cycle to all collars: the enables and selects of each
-port, the operation (write or read), the address, the background bit and a clear at the start. Each collar
+port, the operation (write or read), the address, the background bit of a write, the compare enable and
+expected bit of a read, and a clear at the start. Each collar
 registers the commands once and drives the wrapper's BIST inputs from those registers, and the wrapper's pin
 registers add a second stage. Every command, the clock multiplexer select included, therefore reaches the
 macro two cycles after ``cbc_mbist`` issues it, and the order of events at the pins is the order in which they
-were issued. The collar expands the background bit to the word and compares the macro's read data against it
-at the macro, so no path of one cycle runs between the controller and a macro.
+were issued. The collar expands the background bit to the word and compares the macro's read data against the
+expected bit at the macro, so no path of one cycle runs between the controller and a macro. The compare enable
+and the expected bit pass registers of their own, apart from the select, strobe and pattern registers that
+drive the macro, so that a stuck one of those shows as a mismatch instead of hiding its own compare.
 
 Every macro is deselected (``select`` and ``bist_select`` low on every port) for at least one cycle on each side
 of a change of its BIST enable, and a port's clock multiplexer switches only while that port's BIST enable is
@@ -377,7 +380,11 @@ and the loop state before it sets the run bit.
    * - ``bist_data``
      - 1
      - out
-     - Background bit of a write, and the expected bit of a read
+     - Background bit of a write
+   * - ``bist_compare``, ``bist_expected``
+     - 1
+     - out
+     - Compare enable and expected background bit of a read
    * - ``collar_fail``
      - 8
      - in
@@ -396,7 +403,7 @@ and the loop state before it sets the run bit.
      - in
      - The macro's group clock and the core reset
    * - ``command_clear``, ``command_enable``, ``command_select``, ``command_write``, ``command_read``,
-       ``command_address``, ``command_data``
+       ``command_address``, ``command_data``, ``command_compare``, ``command_expected``
      - 1 (address 8)
      - in
      - Commands of ``cbc_mbist`` for this macro, registered on entry
