@@ -28,11 +28,15 @@ module cbc_core #(
     localparam int GROUP_ENGINE = 0;
     localparam int GROUP_CORDIC = 1;
     localparam int GROUP_MULTIPLIER = 2;
-    localparam int GROUP_LOOP_MEMORY = 2;
+    localparam int GROUP_LOOP_STATE = 0;
+    localparam int GROUP_PROFILE = 3;
     localparam int GROUP_SPGD = 1;
     localparam int GROUP_TRACE = 2;
     localparam int GROUP_CONTROL = 3;
     localparam int GROUP_DAC_FIFO = 2;
+    // The macros' pin registers and collars hold about 1,100 flops, so the macros are spread over the
+    // groups to keep the groups' flop counts within 5%.
+    localparam int GROUP_GRADIENT_BANK [4] = '{1, 1, 1, 2};
 
     logic [3:0]   group_clock;
     logic         adc_clock;
@@ -683,7 +687,7 @@ module cbc_core #(
     cbc_mbist_collar #(
         .WIDTH (64)
     ) u_loop_state_collar (
-        .clock                (group_clock[GROUP_LOOP_MEMORY]),
+        .clock                (group_clock[GROUP_LOOP_STATE]),
         .reset_n              (core_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[0]),
@@ -712,7 +716,7 @@ module cbc_core #(
     );
 
     cbc_sram_1p64 u_loop_state (
-        .clock           (group_clock[GROUP_LOOP_MEMORY]),
+        .clock           (group_clock[GROUP_LOOP_STATE]),
         .reset_n         (core_reset_n),
         .select          (loop_state_select),
         .write           (loop_state_write),
@@ -732,7 +736,7 @@ module cbc_core #(
     cbc_mbist_collar #(
         .WIDTH (64)
     ) u_profile_collar (
-        .clock                (group_clock[GROUP_LOOP_MEMORY]),
+        .clock                (group_clock[GROUP_PROFILE]),
         .reset_n              (core_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[1]),
@@ -761,7 +765,7 @@ module cbc_core #(
     );
 
     cbc_sram_1p64 u_profile (
-        .clock           (group_clock[GROUP_LOOP_MEMORY]),
+        .clock           (group_clock[GROUP_PROFILE]),
         .reset_n         (core_reset_n),
         .select          (profile_select_macro),
         .write           (profile_write),
@@ -781,7 +785,7 @@ module cbc_core #(
     cbc_mbist_collar #(
         .WIDTH (32)
     ) u_grad_bank0_collar (
-        .clock                (group_clock[GROUP_SPGD]),
+        .clock                (group_clock[GROUP_GRADIENT_BANK[0]]),
         .reset_n              (core_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[2]),
@@ -810,7 +814,7 @@ module cbc_core #(
     );
 
     cbc_sram_1p32 u_grad_bank0 (
-        .clock           (group_clock[GROUP_SPGD]),
+        .clock           (group_clock[GROUP_GRADIENT_BANK[0]]),
         .reset_n         (core_reset_n),
         .select          (grad_select[0]),
         .write           (grad_write[0]),
@@ -830,7 +834,7 @@ module cbc_core #(
     cbc_mbist_collar #(
         .WIDTH (32)
     ) u_grad_bank1_collar (
-        .clock                (group_clock[GROUP_SPGD]),
+        .clock                (group_clock[GROUP_GRADIENT_BANK[1]]),
         .reset_n              (core_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[3]),
@@ -859,7 +863,7 @@ module cbc_core #(
     );
 
     cbc_sram_1p32 u_grad_bank1 (
-        .clock           (group_clock[GROUP_SPGD]),
+        .clock           (group_clock[GROUP_GRADIENT_BANK[1]]),
         .reset_n         (core_reset_n),
         .select          (grad_select[1]),
         .write           (grad_write[1]),
@@ -879,7 +883,7 @@ module cbc_core #(
     cbc_mbist_collar #(
         .WIDTH (32)
     ) u_grad_bank2_collar (
-        .clock                (group_clock[GROUP_SPGD]),
+        .clock                (group_clock[GROUP_GRADIENT_BANK[2]]),
         .reset_n              (core_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[4]),
@@ -908,7 +912,7 @@ module cbc_core #(
     );
 
     cbc_sram_1p32 u_grad_bank2 (
-        .clock           (group_clock[GROUP_SPGD]),
+        .clock           (group_clock[GROUP_GRADIENT_BANK[2]]),
         .reset_n         (core_reset_n),
         .select          (grad_select[2]),
         .write           (grad_write[2]),
@@ -928,7 +932,7 @@ module cbc_core #(
     cbc_mbist_collar #(
         .WIDTH (32)
     ) u_grad_bank3_collar (
-        .clock                (group_clock[GROUP_SPGD]),
+        .clock                (group_clock[GROUP_GRADIENT_BANK[3]]),
         .reset_n              (core_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[5]),
@@ -957,7 +961,7 @@ module cbc_core #(
     );
 
     cbc_sram_1p32 u_grad_bank3 (
-        .clock           (group_clock[GROUP_SPGD]),
+        .clock           (group_clock[GROUP_GRADIENT_BANK[3]]),
         .reset_n         (core_reset_n),
         .select          (grad_select[3]),
         .write           (grad_write[3]),

@@ -22,19 +22,25 @@ the collar of wrapper ``u_x`` is ``u_x_collar``.
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - ``cbc_sram_1p64``
      - 256 x 64
-     - 2
+     - 0
      - ``cbc_loop_engine``
    * - ``u_profile``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - ``cbc_sram_1p64``
      - 256 x 64
-     - 2
+     - 3
      - ``cbc_loop_engine``
-   * - ``u_grad_bank0`` to ``u_grad_bank3``
+   * - ``u_grad_bank0`` to ``u_grad_bank2``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - ``cbc_sram_1p32``
      - 256 x 32
      - 1
+     - ``cbc_spgd``
+   * - ``u_grad_bank3``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``cbc_sram_1p32``
+     - 256 x 32
+     - 2
      - ``cbc_spgd``
    * - ``u_trace_metric``
      - RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -49,7 +55,10 @@ the collar of wrapper ``u_x`` is ``u_x_collar``.
      - 2 (port A)
      - ``cbc_trace`` (A), ``cbc_spi_slave`` (B)
 
-Each collar runs on its macro's group clock and is reset by the core reset. The flag bit of each macro in
+Each collar runs on its macro's group clock and is reset by the core reset. The pin registers and collars
+hold about 1,100 flops, so the macros are spread over the shift groups to keep the groups within 5% of each
+other. In the synthesized netlist of ``make synth`` the groups hold 1,916, 1,950, 1,905 and 1,958 flops,
+counting the trace read ports with group 2 and the dac, spi and adc domains with group 3 as they shift. The flag bit of each macro in
 ``bist_done`` and ``bist_fail`` is its index in the order ``u_loop_state`` (0), ``u_profile`` (1),
 ``u_grad_bank0`` to ``u_grad_bank3`` (2 to 5), ``u_trace_metric`` (6) and ``u_trace_phase`` (7).
 
