@@ -36,7 +36,10 @@ module cbc_core #(
     localparam int GROUP_DAC_FIFO = 2;
     // The macros' pin registers and collars hold about 1,100 flops, so the macros are spread over the
     // groups to keep the groups' flop counts within 5%.
-    localparam int GROUP_GRADIENT_BANK [4] = '{1, 1, 1, 2};
+    localparam int GROUP_GRADIENT_BANK0 = 1;
+    localparam int GROUP_GRADIENT_BANK1 = 1;
+    localparam int GROUP_GRADIENT_BANK2 = 1;
+    localparam int GROUP_GRADIENT_BANK3 = 2;
 
     logic [3:0]   group_clock;
     logic         adc_clock;
@@ -785,7 +788,7 @@ module cbc_core #(
     cbc_mbist_collar #(
         .WIDTH (32)
     ) u_grad_bank0_collar (
-        .clock                (group_clock[GROUP_GRADIENT_BANK[0]]),
+        .clock                (group_clock[GROUP_GRADIENT_BANK0]),
         .reset_n              (core_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[2]),
@@ -814,7 +817,7 @@ module cbc_core #(
     );
 
     cbc_sram_1p32 u_grad_bank0 (
-        .clock           (group_clock[GROUP_GRADIENT_BANK[0]]),
+        .clock           (group_clock[GROUP_GRADIENT_BANK0]),
         .reset_n         (core_reset_n),
         .select          (grad_select[0]),
         .write           (grad_write[0]),
@@ -834,7 +837,7 @@ module cbc_core #(
     cbc_mbist_collar #(
         .WIDTH (32)
     ) u_grad_bank1_collar (
-        .clock                (group_clock[GROUP_GRADIENT_BANK[1]]),
+        .clock                (group_clock[GROUP_GRADIENT_BANK1]),
         .reset_n              (core_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[3]),
@@ -863,7 +866,7 @@ module cbc_core #(
     );
 
     cbc_sram_1p32 u_grad_bank1 (
-        .clock           (group_clock[GROUP_GRADIENT_BANK[1]]),
+        .clock           (group_clock[GROUP_GRADIENT_BANK1]),
         .reset_n         (core_reset_n),
         .select          (grad_select[1]),
         .write           (grad_write[1]),
@@ -883,7 +886,7 @@ module cbc_core #(
     cbc_mbist_collar #(
         .WIDTH (32)
     ) u_grad_bank2_collar (
-        .clock                (group_clock[GROUP_GRADIENT_BANK[2]]),
+        .clock                (group_clock[GROUP_GRADIENT_BANK2]),
         .reset_n              (core_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[4]),
@@ -912,7 +915,7 @@ module cbc_core #(
     );
 
     cbc_sram_1p32 u_grad_bank2 (
-        .clock           (group_clock[GROUP_GRADIENT_BANK[2]]),
+        .clock           (group_clock[GROUP_GRADIENT_BANK2]),
         .reset_n         (core_reset_n),
         .select          (grad_select[2]),
         .write           (grad_write[2]),
@@ -932,7 +935,7 @@ module cbc_core #(
     cbc_mbist_collar #(
         .WIDTH (32)
     ) u_grad_bank3_collar (
-        .clock                (group_clock[GROUP_GRADIENT_BANK[3]]),
+        .clock                (group_clock[GROUP_GRADIENT_BANK3]),
         .reset_n              (core_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[5]),
@@ -961,7 +964,7 @@ module cbc_core #(
     );
 
     cbc_sram_1p32 u_grad_bank3 (
-        .clock           (group_clock[GROUP_GRADIENT_BANK[3]]),
+        .clock           (group_clock[GROUP_GRADIENT_BANK3]),
         .reset_n         (core_reset_n),
         .select          (grad_select[3]),
         .write           (grad_write[3]),
