@@ -279,79 +279,95 @@ shows, and the chip's own runs there settle on *kp* = 256 with *ki* = 512.
 Acquisition
 ~~~~~~~~~~~
 
-The piston filter runs from the first slot after a start, while the DPLL is
-still pulling in. Over 30 sets of start phases and setpoints
-(``python3 -m model.cbc_loop starts``, as for the table above but with the beat
-at ``ref_freq`` 1193409 and seeds 1 to 30) the loops settle as follows, where
-a set fails when its worst error exceeds 0.03 turn:
+A channel's piston filter joins the loop only once the channel's DPLL has
+locked. The engine keeps one ``acquired`` flag per channel, which is clear
+while ``run`` is clear. Until the flag is set, the filter takes zero as its
+input instead of *e*, so *H* keeps its stored value and the actuator word is
+sat16(*H* >>> 16) + 0x8000. The engine still forms *e*, stores it in word 2
+and traces it. The slot after the channel's first locked slot of a start is
+its joining slot. In that slot the engine takes the stored *U* as zero, so
+*U'* = sext(*w*) and *U* restarts within half a turn of the piston phase, and
+the filter runs on the error of that *U'*. The flag is set at the end of the
+joining slot, and from then on the filter runs in every slot until ``run``
+falls, whether the channel stays locked or not.
+
+============== ============== ============ ============================
+Slot           *U* read as    Filter input ``acquired`` after the slot
+============== ============== ============ ============================
+Start          zero           zero         clear
+Before joining stored *U*     zero         clear
+Joining        zero           *e*          set
+After joining  stored *U*     *e*          set
+============== ============== ============ ============================
+
+The hold removes the following course, which the model and the bench showed
+with the filter running from the start. The first residual after a start
+compares the beat with an NCO held at zero, so it comes out near 0 or near
+half a turn whatever the beat's phase, and the piston phase starts up to half
+a turn wrong. While the DPLL pulls in, its residual changes by up to half a
+turn between windows, which the unwrap cannot tell from a change the other
+way. The filter moved the actuator by 0.4 to 0.7 turn per update in this
+phase, and *U* counted turns that the beat never made. The error then
+saturated at two turns, the integrator ran to the end of its range, and an
+actuator of ±4 turns could not remove the error. A saturated channel that
+locked later put its error into the common mean and moved every other
+channel with it. In the bench the same course left a channel that never
+locked, with its DPLL and its piston loop in a cycle of two sweeps.
+
+When the filter joins, the DPLL's residual has stayed within
+``lock_threshold`` for 16 sweeps and *U* lies within half a turn of the
+piston phase. With setpoints and offsets within ±8000 the first error is at
+most 0.62 turn. At *kp* = 256 and *ki* = 1024 the first update moves the
+actuator by *p* = 0.5 of it, 0.31 turn, and the integrator by *q* = 0.125 of
+it in each of the update's two rounds, 0.16 turn, so the beat moves by at most
+0.47 turn between two windows. This is less than the half turn that the unwrap
+follows. The flag does not drop with a later loss of lock. A hold that came
+back with every loss of lock would stop the filter and restart *U* each time a
+correction moved the beat by more than ``lock_threshold``.
+
+A stop clears every flag, so each restart acquires anew, while *H* keeps the
+value that the host preset or that the loop left. A host write of word 0 that
+the engine reads in the joining slot loses its *U*, because the engine takes
+*U* as zero there. In every other slot a host write of *U* is a preset for
+the next slot, as the memory schedule describes.
+
+Over 30 sets of start phases and setpoints (``python3 -m model.cbc_loop
+starts``, as for the gain table above but with the beat at ``ref_freq``
+1193409 and seeds 1 to 30) the loops settle as follows, where a set fails when
+its worst error exceeds 0.03 turn:
 
 ====== ====== ============ =========== =============
 *kp*   *ki*   Median, turn Worst, turn Failing seeds
 ====== ====== ============ =========== =============
-256    1024   0.0051       0.2774      5, 21
-256    512    0.0044       0.0053      none
-192    1024   0.0042       0.2608      29
-128    1024   0.0031       0.0037      none
-128    512    0.0024       0.0030      none
+256    1024   0.0053       0.0063      none
+256    512    0.0047       0.0054      none
+192    1024   0.0040       0.0045      none
+128    1024   0.0031       0.0038      none
+128    512    0.0025       0.0032      none
 64     1024   0.0024       0.0028      none
 ====== ====== ============ =========== =============
 
-The failing starts share one course. The first residual after a start compares
-the beat with an NCO held at zero, so it comes out near 0 or near half a turn
-whatever the beat's phase, and the piston phase starts up to half a turn wrong.
-While the DPLL's residual is still near half a turn, the filter moves the
-actuator by 0.4 to 0.7 turn per update. The beat's phase then changes by about
-half a turn between windows, which neither the DPLL nor the unwrap can tell from
-a change the other way, so *U* runs against the actuator and the loop's sign is
-reversed. The error saturates at two turns, where the integrator alone moves
-the actuator by *ki*/2048 turn per update, half a turn at *ki* = 1024, and the
-loop cannot climb back. In seed 5 channel 0 reaches the word 0x0000 at sweep 13
-and its integrator the end of its range at sweep 17, with *U* seven turns from
-the beat's phase. An actuator of ±4 turns cannot remove such an error, so its
-sign never changes and the integrator never unwinds. When the DPLL locks at
-sweep 44, the saturated error enters the common mean, and the common loop takes
-*C* above 2,000,000 (8 kHz) and moves every other actuator with it. In seed 21
-channel 0 ends at 0x0000 and channel 10 at 0xFFFF in the same way.
+With the filter running from the start, the same runs failed at seeds 5 and
+21 for *kp* = 256 with *ki* = 1024 and at seed 29 for *kp* = 192 with
+*ki* = 1024.
 
-A smaller *kp* or *ki* lowers the move per update, and with *ki* = 512 the
-saturated integrator moves the actuator by a quarter turn per update, half the
-limit. *kp* = 128 with *ki* = 512 settles from all 30 starts of the model. The
-runs cover first starts with the integrators at zero. They do not cover a
-restart, or integrators preset far from the actuator words that the DAC holds,
-where the first load steps the actuator by up to four turns while the DPLL
-pulls in.
+The bench's piston test (``test=piston``) covers a first start and a restart
+on the chip. It locks the channels from a first start, steps one setpoint,
+adds a common offset and then restarts the loops on a new ``ref_freq`` with
+the integrators kept. Its gains are kp 256 and ki 1024 unless ``+piston_kp``
+and ``+piston_ki`` give others. ``make piston-sweep`` runs it over seeds 1 to
+30 at three settings, and gave the following with the hold.
 
-The bench's piston test (``test=piston``) covers both on the chip. It locks
-the channels from a first start, steps one setpoint, adds a common offset and
-then restarts the loops on a new ``ref_freq`` with the integrators kept. Its
-gains are kp 256 and ki 1024 unless ``+piston_kp`` and ``+piston_ki`` give
-others. ``make piston-sweep`` runs it over seeds 1 to 30 at three settings, and
-gave the following on the frozen RTL.
+====== ====== ============== ==================
+*kp*   *ki*   Failing seeds  Restart, worst turn
+====== ====== ============== ==================
+256    1024   none           0.0051
+128    512    none           0.0039
+256    512    none           0.0084
+====== ====== ============== ==================
 
-====== ====== ================================================ ==================
-*kp*   *ki*   Failing seeds                                    Restart, worst turn
-====== ====== ================================================ ==================
-256    1024   2, 3, 5, 6, 8, 15, 16, 17, 18, 25, 26, 28, 29    0.4858
-128    512    2                                                0.0041
-256    512    none                                             0.0179
-====== ====== ================================================ ==================
-
-At kp 256 and ki 1024 every failing seed but seed 17 fails at the restart. A
-diagnostic copy of the bench found the lost channel as the model's first
-starts leave it, with its piston integrator at the end of its range and its
-actuator word at 0x0000 or 0xFFFF. At kp 128 and ki 512, channel 21 of seed 2
-never locks after the restart. Its frequency word swings every two or three
-sweeps between two values about a quarter turn per sweep apart, and it was
-still unlocked 150 sweeps after the restart, although its phase passes the
-test's tolerance at the moment of the check. Only kp 256 with ki 512 settled in
-every run, and it is the setting to use until the engine changes.
-
-The cure in the engine is to hold a channel's piston filter until its DPLL is
-locked: while the lock count is below 16, the integrator *H* and the actuator
-word keep their values and *U* restarts from *w*. The channel then joins the
-loop with its piston phase within half a turn of the beat's and the DPLL's
-residual below ``lock_threshold``. This hold is not in the RTL or in the
-model.
+Without the hold the sweep failed 13 seeds at kp 256 and ki 1024, all but
+one at the restart, and one seed at kp 128 and ki 512.
 
 Phase resolution
 ~~~~~~~~~~~~~~~~
