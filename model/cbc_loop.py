@@ -207,6 +207,8 @@ class ChannelState:
         self.piston_integrator = 0
         self.actuator = FIFO_SET
         self.error = 0
+        self.was_locked = False
+        self.acquired = False
         self.started = False
 
     def words(self):
@@ -253,6 +255,8 @@ class LoopEngine:
             state.word = 0
             state.unwrapped = 0
             state.lock_count = 0
+            state.was_locked = False
+            state.acquired = False
             state.started = True
         residual = cordic(in_phase, quadrature)
         word, state.dpll_integrator = dpll(residual, state.dpll_integrator, registers.dpll_kp,
@@ -260,11 +264,18 @@ class LoopEngine:
         state.lock_count = lock_update(state.lock_count, residual, registers.lock_threshold)
         locked = state.lock_count == LOCK_SWEEPS
         self.locked[channel] = locked
+        # the piston filter joins in the slot after the first lock of a start, and U restarts from w there
+        joining = state.was_locked and not state.acquired
         phase = piston_phase(state.model, residual, reference_phase)
+        if joining:
+            state.unwrapped = 0
         state.unwrapped = unwrap(state.unwrapped, phase)
         raw = raw_error(state.unwrapped, profile.setpoint, profile.offset)
         state.error = piston_error(raw, amplitude, minus, active)
-        state.actuator, state.piston_integrator = piston_pi(state.error, state.piston_integrator,
+        state.acquired = state.acquired or state.was_locked
+        state.was_locked = locked
+        filter_input = state.error if state.acquired else 0
+        state.actuator, state.piston_integrator = piston_pi(filter_input, state.piston_integrator,
                                                            profile.kp, profile.ki)
         if locked:
             self.total += raw
@@ -518,7 +529,7 @@ def start_table(seeds=30):
     from multiprocessing import Pool
     pairs = ((256, 1024), (256, 512), (192, 1024), (128, 1024), (128, 512), (64, 1024))
     cases = [(kp, ki, seed) for kp, ki in pairs for seed in range(1, seeds + 1)]
-    with Pool(4) as pool:
+    with Pool(2) as pool:
         worst = pool.map(start_case, cases)
     for index, (kp, ki) in enumerate(pairs):
         errors = worst[index * seeds:(index + 1) * seeds]
