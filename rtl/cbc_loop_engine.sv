@@ -123,6 +123,8 @@ module cbc_loop_engine #(
     logic [29:0] error_sum;
     logic [5:0]  locked_count;
     logic [24:0] error_mean;
+    logic [31:0] acquired;
+    logic        piston_enable;
 
     // host and gradient-search accesses
     logic        host_pending;
@@ -307,6 +309,11 @@ module cbc_loop_engine #(
     assign residual = cordic_angle;
 
     // multiplier issue: dpll at offsets 1 and 2, piston at 6 and 7
+    // A channel's filter sees zero error until the slot after its first lock of a start, so the
+    // integrator holds its stored value and the actuator word is its upper half. The lock flags
+    // are updated at the end of offset 6, when acquired takes the old locked_mask bit.
+    assign piston_enable = acquired[slot_back_2] || (at[6] && locked_mask[slot_back_2]);
+
     always_comb begin
         multiplier_a = {2'b00, dpll_kp};
         multiplier_b = {{2{residual[15]}}, residual};
@@ -315,17 +322,19 @@ module cbc_loop_engine #(
         end
         if (at[6]) begin
             multiplier_a = {2'b00, piston_kp};
-            multiplier_b = piston_error;
+            multiplier_b = piston_enable ? piston_error : 18'd0;
         end
         if (at[7]) begin
             multiplier_a = {2'b00, piston_ki};
-            multiplier_b = piston_error;
+            multiplier_b = piston_enable ? piston_error : 18'd0;
         end
     end
 
     // stage 1: piston phase (cycle 10) and new model (cycle 18)
     assign model_read = first_b ? 24'd0 : loop_state_read_data[63:40];
-    assign unwrapped_read = first_b ? 24'd0 : loop_state_read_data[39:16];
+    // unwrap restarts from w when the filter joins
+    assign unwrapped_read = first_b || (locked_mask[slot_back_2] && !acquired[slot_back_2]) ? 24'd0
+                          : loop_state_read_data[39:16];
 
     always_ff @(posedge stage_clock[1] or negedge reset_n) begin
         if (!reset_n) begin
@@ -528,6 +537,7 @@ module cbc_loop_engine #(
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             locked_mask <= '0;
+            acquired <= '0;
             error_sum <= '0;
             locked_count <= '0;
             error_mean <= '0;
@@ -535,6 +545,7 @@ module cbc_loop_engine #(
             common_frequency <= '0;
         end else if (!run_state) begin
             locked_mask <= '0;
+            acquired <= '0;
             error_sum <= '0;
             locked_count <= '0;
             error_mean <= '0;
@@ -543,6 +554,7 @@ module cbc_loop_engine #(
         end else begin
             if (at[6] && valid_b) begin
                 locked_mask[slot_back_2] <= locked_now;
+                acquired[slot_back_2] <= acquired[slot_back_2] || locked_mask[slot_back_2];
             end
             if (at[6] && valid_b && locked_now) begin
                 error_sum <= error_sum + {{5{raw_error[24]}}, raw_error};
