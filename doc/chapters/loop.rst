@@ -261,20 +261,22 @@ sweeps 160 to 199, in turns):
 *kp*   *ki*   *ki*   *ki*   *ki*   *ki*
        256    512    1024   2048   4096
 ====== ====== ====== ====== ====== ======
-64     0.0107 0.0012 0.0018 0.0027 0.1762
-128    0.0155 0.0016 0.0025 0.0035 0.4937
-256    0.0267 0.0030 0.0037 0.0092 0.4989
-320    0.0322 0.0043 0.0046 0.0123 0.4911
-384    0.0409 0.0077 0.5000 0.3865 0.4999
-448    0.0803 0.3972 0.2230 0.4891 0.4547
+64     0.0142 0.0014 0.0018 0.0025 0.2894
+128    0.0186 0.0017 0.0024 0.0033 0.3996
+256    0.0311 0.0042 0.0027 0.0055 0.4943
+320    0.0352 0.0049 0.0047 0.4329 0.3900
+384    0.0407 0.0104 0.0138 0.2565 0.4982
+448    0.0535 0.0264 0.0510 0.2731 0.3901
 ====== ====== ====== ====== ====== ======
 
-From this one set of start phases the loops settle for *kp* up to 320 with
-*ki* from 512 to 2048. They diverge for *ki* = 4096, for *kp* = 448 with *ki*
-of 512 or more, and for *kp* = 384 with *ki* of 1024 or more. A *ki* of 256 or
-less is stable but slow, and a start error of up to a turn has not yet settled
-after 200 sweeps. Other start phases narrow the range, as the next section
-shows, and the chip's own runs there settle on *kp* = 256 with *ki* = 512.
+The model holds each piston filter until its channel's first lock, as the next
+section describes. From this one set of start phases the loops settle for
+*kp* up to 384 with *ki* of 512 or 1024, and for *kp* up to 256 with *ki* =
+2048. They diverge for *ki* = 4096 and for *kp* of 320 or more with *ki* =
+2048, and *kp* = 448 ends at 0.026 turn with *ki* = 512 and above 0.05 turn
+with any other *ki*. A *ki* of 256 or less is stable but slow, and a start
+error of up to a turn has not yet settled after 200 sweeps. The next section
+gives the settling from other start phases and in the chip's own runs.
 
 Acquisition
 ~~~~~~~~~~~
