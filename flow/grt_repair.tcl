@@ -21,7 +21,10 @@ foreach round {1 2} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $repair_parasitics/global_route_$corner.spef
   }
+  # with test_mode free, as after placement (flow/place_repair.tcl)
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
+  set_case_analysis 0 [get_ports test_mode]
 
   # With two corners in one session the ADC clocks, generated from the core clock, get the slow
   # corner's latency at the fast corner too, which shows fast hold misses of up to 4 ns into

@@ -1,3 +1,12 @@
+# test_mode is held at 0 in the flow's constraints, so a net that only test mode drives, such as
+# rst_n's bypass into every reset stage, reads as a constant and the stock repair leaves it: after
+# placement a sg13g2_nand2_1 drove the 30 datapath stages with a 7.9 ns edge. Electrical repair
+# runs once more with test_mode free.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
+set_case_analysis 0 [get_ports test_mode]
+
 # The stock repair can string dozens of rebuffer cells on a side path and then fail on it.
 # Only where it ends short of the target are the chains of the smallest buffer taken out and
 # setup repaired again by sizing alone. Where it meets timing its buffers stay: taken out of a
