@@ -10,6 +10,7 @@ PLAN_CORE = 1560.0
 KEEP_OUT = 200.0
 BUS_GAP = 130.0
 COLUMN_EAST_ROOM = 30.0
+MACRO_SPACING = 10.0
 ROW = 3.78
 SITE = 0.48
 
@@ -47,22 +48,23 @@ MACRO_SIZE = {
     "RM_IHPSG13_2P_256x16_c2_bm_bist": (419.95, 136.97),
 }
 
-# The plan's macro table in plan coordinates. A macro in MX has its pins on top and sits
-# below the channel edge it names; one in R0 has its pins at the bottom and sits above it.
-# Shelf macros stand west of the bus gap, column macros 30 um inside the east edge, which leaves
-# the east pads' nets a vertical channel to the column's gaps. Back-to-back pairs stand 80 um
-# apart, since logic placed in a narrower gap had no vertical way out (runs/007).
+# Macros by region. The 256 x 64 pair forms the engine shelf around the engine band, the four
+# gradient banks a block of two rows over the shelf around the gradient channel, where the north
+# cluster would have stood, and the trace pair the east column around the trace channel, level
+# with the engine band. Every pair faces its channel: MX has its pins on top, R0 at the bottom.
 MACROS = [
-    ("u_profile", "RM_IHPSG13_1P_256x64_c2_bm_bist", "MX", "shelf", 679.0),
-    ("u_loop_state", "RM_IHPSG13_1P_256x64_c2_bm_bist", "R0", "shelf", 921.0),
-    ("u_grad_bank0", "RM_IHPSG13_1P_256x32_c2_bm_bist", "MX", "column", 159.0),
-    ("u_grad_bank1", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0", "column", 289.0),
-    ("u_grad_bank2", "RM_IHPSG13_1P_256x32_c2_bm_bist", "MX", "column", 607.0),
-    ("u_grad_bank3", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0", "column", 737.0),
-    ("u_trace_metric", "RM_IHPSG13_2P_256x16_c2_bm_bist", "MX", "column", 1073.0),
-    ("u_trace_phase", "RM_IHPSG13_2P_256x16_c2_bm_bist", "R0", "column", 1183.0),
+    ("u_profile", "RM_IHPSG13_1P_256x64_c2_bm_bist", "MX", "shelf"),
+    ("u_loop_state", "RM_IHPSG13_1P_256x64_c2_bm_bist", "R0", "shelf"),
+    ("u_grad_bank0", "RM_IHPSG13_1P_256x32_c2_bm_bist", "MX", "gradient west"),
+    ("u_grad_bank1", "RM_IHPSG13_1P_256x32_c2_bm_bist", "MX", "gradient east"),
+    ("u_grad_bank2", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0", "gradient west"),
+    ("u_grad_bank3", "RM_IHPSG13_1P_256x32_c2_bm_bist", "R0", "gradient east"),
+    ("u_trace_metric", "RM_IHPSG13_2P_256x16_c2_bm_bist", "MX", "column"),
+    ("u_trace_phase", "RM_IHPSG13_2P_256x16_c2_bm_bist", "R0", "column"),
 ]
-MACRO_SPACING = 10.0
+# engine band edges of the plan's 1,560 um core, which scale with the core
+ENGINE_BAND = (679.0, 921.0)
+TRACE_CHANNEL = 100.0
 
 
 def liberty_areas(path):
@@ -105,19 +107,38 @@ def overlap(a, b, gap=0.0):
 
 
 def macro_places(width, height):
-    """Macro places in core coordinates for a core of the given size, from the plan's table."""
+    """Macro places in core coordinates for a core of the given size."""
+    shelf_width, shelf_height = MACRO_SIZE["RM_IHPSG13_1P_256x64_c2_bm_bist"]
+    bank_width, bank_height = MACRO_SIZE["RM_IHPSG13_1P_256x32_c2_bm_bist"]
+    trace_width, trace_height = MACRO_SIZE["RM_IHPSG13_2P_256x16_c2_bm_bist"]
     scale = width / PLAN_CORE
-    # the east column ends under the keep-out, so it scales with the height left below it
-    column_scale = (height - KEEP_OUT) / (PLAN_CORE - KEEP_OUT)
-    column_width = max(MACRO_SIZE[m][0] for _, m, _, where, _ in MACROS if where == "column")
-    column_east = width - COLUMN_EAST_ROOM
-    shelf_east = column_east - column_width - BUS_GAP
+
+    # east column, then the bus channel, then the shelf
+    column_x = snap(width - COLUMN_EAST_ROOM - trace_width, SITE)
+    shelf_x = snap(column_x - BUS_GAP - shelf_width, SITE)
+    profile_y = snap(ENGINE_BAND[0] * scale - shelf_height, ROW)
+    loop_state_y = snap_up(ENGINE_BAND[1] * scale, ROW)
+    band_centre = (profile_y + shelf_height + loop_state_y) / 2
+
+    # The banks' short edges carry no pins, so the two banks of a row stand one spacing apart,
+    # and the south row one spacing over the shelf.
+    bank_x = {"gradient west": shelf_x, "gradient east": snap_up(shelf_x + bank_width + MACRO_SPACING, SITE)}
+    south_row_y = snap_up(loop_state_y + shelf_height + MACRO_SPACING, ROW)
+    north_row_y = snap(height - bank_height, ROW)
+
     places = []
-    for name, master, orient, where, edge in MACROS:
+    for name, master, orient, where in MACROS:
         mw, mh = MACRO_SIZE[master]
-        x = snap(shelf_east - mw, SITE) if where == "shelf" else snap(column_east - mw, SITE)
-        factor = scale if where == "shelf" else column_scale
-        y = snap(edge * factor - mh, ROW) if orient == "MX" else snap_up(edge * factor, ROW)
+        if where == "shelf":
+            x, y = shelf_x, profile_y if orient == "MX" else loop_state_y
+        elif where == "column":
+            x = column_x
+            if orient == "MX":
+                y = snap(band_centre - TRACE_CHANNEL / 2 - trace_height, ROW)
+            else:
+                y = snap_up(band_centre + TRACE_CHANNEL / 2, ROW)
+        else:
+            x, y = bank_x[where], south_row_y if orient == "MX" else north_row_y
         places.append((name, master, orient, x, y, (x, y, x + mw, y + mh)))
     return places
 
@@ -169,11 +190,11 @@ def main():
             scan += count * (areas[SCAN_TWIN[cell]] - areas[cell])
             flops += count
     macros = 0.0
-    for name, master, _, _, _ in MACROS:
+    for name, master, _, _ in MACROS:
         width, height = MACRO_SIZE[master]
         macros += width * height
     used = {m: 0 for m in MACRO_SIZE}
-    for _, master, _, _, _ in MACROS:
+    for _, master, _, _ in MACROS:
         used[master] += 1
     for master, count in used.items():
         if counts.get(master, 0) != count:
