@@ -23,6 +23,10 @@ ROW_HALO = 10.0
 MACRO_STRAP_WIDTH = 5.0
 MACRO_STRAPS_PER_NET = 2
 
+# Room in front of a macro's pins, to the next macro, the keep-out or the core's edge, in um. The
+# pin registers of every macro pin stand there.
+PIN_CHANNEL = 60.0
+
 # Run inside 'openroad -python': the facts that the checks below need, in um.
 EXTRACT = r'''
 import json, os
@@ -173,6 +177,10 @@ def check(facts, settings):
         want = [core[0] + box[0], core[1] + box[1], core[0] + box[2], core[1] + box[3]]
         if any(abs(a - b) > TOLERANCE for a, b in zip(macro["box"], want)):
             failures.append("macro %s at %s, the plan has %s" % (name, macro["box"], want))
+    for name, macro in macros.items():
+        room = pin_room(macro, [m["box"] for m in facts["macros"] if m is not macro] + [keep], core)
+        if room < PIN_CHANNEL:
+            failures.append("macro %s has %.1f um of room in front of its pins, the plan needs %.0f" % (name, room, PIN_CHANNEL))
     if len(facts["macros"]) != len(floorplan.MACROS):
         failures.append("%d macros, the plan has %d" % (len(facts["macros"]), len(floorplan.MACROS)))
 
@@ -183,6 +191,21 @@ def check(facts, settings):
         if settings.get(key) not in SIGNAL_LAYERS:
             failures.append("%s is %s" % (key, settings.get(key)))
     return failures
+
+
+def pin_room(macro, obstacles, core):
+    """Distance from the pin edge of a macro, south in R0 and north in MX, to the nearest obstacle
+    in front of it."""
+    box = macro["box"]
+    ahead = []
+    for other in obstacles:
+        if other[0] < box[2] and box[0] < other[2]:
+            if macro["orient"] == "MX" and other[1] >= box[3]:
+                ahead.append(other[1] - box[3])
+            elif macro["orient"] != "MX" and other[3] <= box[1]:
+                ahead.append(box[1] - other[3])
+    ahead.append(core[3] - box[3] if macro["orient"] == "MX" else box[1] - core[1])
+    return min(ahead)
 
 
 def check_grid(facts, macros):
@@ -224,18 +247,23 @@ def check_grid(facts, macros):
             if apart != {STRAP_APART[layer]}:
                 failures.append("%s VDD straps lie %s from VSS, the plan has %.0f um" % (layer, sorted(apart), STRAP_APART[layer]))
 
-    # one strap of each net over the rows of the bus channel between the engine shelf and the east
-    # column, which stop 10 um short of the macros
+    # one strap of each net over the rows of the bus channel between the engine shelf and the
+    # trace pair east of it, which stop 10 um short of the macros
     shelf = [m["box"] for name, m in macros.items() if name in ("u_profile", "u_loop_state")]
-    column = [m["box"] for name, m in macros.items() if name not in ("u_profile", "u_loop_state")]
-    if shelf and column:
-        west = max(b[2] for b in shelf) + ROW_HALO
-        east = min(b[0] for b in column) - ROW_HALO
-        for net in ("VDD", "VSS"):
-            inside = [s for s in grid if s[0] == net and s[1] == "TopMetal1" and s[5] - s[3] > s[4] - s[2]
-                      and west < s[2] and s[4] < east]
-            if not inside:
-                failures.append("no TopMetal1 %s strap over the bus channel's rows from x %.1f to %.1f" % (net, west, east))
+    if shelf:
+        west = max(b[2] for b in shelf)
+        column = [m["box"] for name, m in macros.items() if name not in ("u_profile", "u_loop_state")
+                  and m["box"][0] >= west and m["box"][1] < max(b[3] for b in shelf) and m["box"][3] > min(b[1] for b in shelf)]
+        if not column:
+            failures.append("no macro east of the engine shelf closes the bus channel")
+        else:
+            west += ROW_HALO
+            east = min(b[0] for b in column) - ROW_HALO
+            for net in ("VDD", "VSS"):
+                inside = [s for s in grid if s[0] == net and s[1] == "TopMetal1" and s[5] - s[3] > s[4] - s[2]
+                          and west < s[2] and s[4] < east]
+                if not inside:
+                    failures.append("no TopMetal1 %s strap over the bus channel's rows from x %.1f to %.1f" % (net, west, east))
 
     # Metal5 over each macro, across its Metal4 supply pins
     for name, macro in macros.items():
