@@ -11,6 +11,8 @@ KEEP_OUT = 200.0
 BUS_GAP = 130.0
 COLUMN_EAST_ROOM = 30.0
 MACRO_SPACING = 10.0
+# the flow's MACRO_PLACE_HALO
+MACRO_HALO = 10.0
 ROW = 3.78
 SITE = 0.48
 
@@ -62,9 +64,13 @@ MACROS = [
     ("u_trace_metric", "RM_IHPSG13_2P_256x16_c2_bm_bist", "MX", "column"),
     ("u_trace_phase", "RM_IHPSG13_2P_256x16_c2_bm_bist", "R0", "column"),
 ]
-# engine band edges of the plan's 1,560 um core, which scale with the core
-ENGINE_BAND = (679.0, 921.0)
-TRACE_CHANNEL = 100.0
+# The engine band's south edge stays at the plan's 679 um of a 1,560 um core and scales with the
+# core, which keeps the clock root 36 um south of the profile SRAM. The gradient and trace channels
+# hold their logic and the pin registers of their macros' functional pins at the placement
+# density, and the engine band takes the height that is left.
+ENGINE_BAND_SOUTH = 679.0
+GRADIENT_CHANNEL = 220.0
+TRACE_CHANNEL = 130.0
 
 
 def liberty_areas(path):
@@ -116,15 +122,14 @@ def macro_places(width, height):
     # east column, then the bus channel, then the shelf
     column_x = snap(width - COLUMN_EAST_ROOM - trace_width, SITE)
     shelf_x = snap(column_x - BUS_GAP - shelf_width, SITE)
-    profile_y = snap(ENGINE_BAND[0] * scale - shelf_height, ROW)
-    loop_state_y = snap_up(ENGINE_BAND[1] * scale, ROW)
-    band_centre = (profile_y + shelf_height + loop_state_y) / 2
-
-    # The banks' short edges carry no pins, so the two banks of a row stand one spacing apart,
-    # and the south row one spacing over the shelf.
-    bank_x = {"gradient west": shelf_x, "gradient east": snap_up(shelf_x + bank_width + MACRO_SPACING, SITE)}
-    south_row_y = snap_up(loop_state_y + shelf_height + MACRO_SPACING, ROW)
+    # The banks' short edges and the loop state SRAM's north edge carry no pins, so these stand
+    # two halos apart, with no rows between them.
+    bank_x = {"gradient west": shelf_x, "gradient east": snap_up(shelf_x + bank_width + 2 * MACRO_HALO, SITE)}
     north_row_y = snap(height - bank_height, ROW)
+    south_row_y = snap(north_row_y - GRADIENT_CHANNEL - bank_height, ROW)
+    loop_state_y = snap(south_row_y - 2 * MACRO_HALO - shelf_height, ROW)
+    profile_y = snap(ENGINE_BAND_SOUTH * scale - shelf_height, ROW)
+    band_centre = (profile_y + shelf_height + loop_state_y) / 2
 
     places = []
     for name, master, orient, where in MACROS:
