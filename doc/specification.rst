@@ -577,25 +577,45 @@ core area less the 200 x 200 um keep-out. The macro area from the kit's LEF size
      -
      - 0.499
 
-With the estimate of 0.70 mm2 of cells (scan flops included), the core area is
-(0.70 + 0.50) / 0.5 + 0.04 = 2.44 mm2 and the side is 1,562 um. The floorplan below uses 1,560 um, which puts
-utilization at 50.1%. The flow's floorplan script computes the side again from the cell area of the first
-synthesis with every flop counted as its scan twin, and that run's record gives the measured figure, which
-replaces this one. The regions below are drawn for 1,560 um and scale with the measured side.
+The flow's floorplan script sizes the core from the synthesized netlist. It counts the cells without the
+synthesis buffers, which the flow removes, and every flop as its scan twin. On the netlist of record 015 it
+counts 588,985 um2 of cells, 96,628 um2 of scan growth on 6,657 flops and 499,356 um2 of macros, so the core
+area is 1,184,969 / 0.5 + 40,000 = 2,409,938 um2 and its side 1,552.4 um. Rounded up to twenty sites across
+and two rows up, the core is 1,555.20 um wide and 1,557.36 um high, at 49.7% by this count. Placed, with the
+cells that placement adds, record 015 reads 51.9%. The floorplan check holds the placed figure between 45%
+and 56%.
 
 The die adds the pad ring on each side: 40 um from the core to the pads for the core power ring, 180 um of
 pad, 70 um of bond pad and 70 um to the die edge for the seal ring. The die side is
-1,560 + 2 x (40 + 180 + 70 + 70) = 2,280 um. A margin of 35 um, which would give 2,270 um, is too narrow for
-the power ring derived under Power grid.
+1,557.36 + 2 x (40 + 180 + 70 + 70) = 2,277.4 um, rounded up to 2,278 um, or 5.19 mm2. The specification's
+goal is a die of at most 2,280 um square (5,198,400 um2). A margin of 35 um would be too narrow for the power
+ring derived under Power grid.
 
 Regions
 -------
 
+The regions follow the data flow of the built design, whose 24 channels form the west and south clusters.
 Coordinates are in um from the core's south-west corner. Every macro's pins lie on one long edge (the south
 edge in R0), so each macro is placed unrotated (R0) or mirrored about the x axis (MX) with its pins facing a
-logic channel. Its Metal4 supply pins then run north to south.
+logic channel, and its Metal4 supply pins run north to south. Each channel is sized for its logic and a
+register at every functional pin of its macros.
 
-.. list-table:: Regions of a 1,560 um core
+The beat pads hold the two clusters to the west and south edges, and the engine shelf stands between them,
+where both gather buses meet. The north cluster is not built, so the strip north of the shelf, a third of
+the core, takes the four gradient banks in two rows around one gradient channel. The gradient search reads
+one word from each bank in the same cycle, and all four banks' pins now face that channel. The trace pair
+forms the east column, with its trace channel level with the engine band across the bus channel, so that the
+engine's phase error reaches the trace writer straight out of the band's east mouth.
+
+The host logic stands where these paths meet, north-east of the shelf. The SPI pads lie above it, the
+gradient channel's east mouth opens onto it, and the bus channel's north end and the trace pair lie south of
+it. Every host access to a macro passes through ``cbc_regs`` to the macro's owner. The engine owns loop state
+and the profiles, and the band's east mouth ends 130 um from the region's south-west corner. The gradient
+search owns the banks, and its channel's east mouth opens onto the region. The SPI front end reads the
+traces' port B from the trace channel, about 140 um south of the region. The south-east corner is left to the DAC FIFO and lanes beside the ``dac_data`` pads, and the ADC
+receiver stands beside its pads south of the keep-out.
+
+.. list-table:: Regions of the 1,555.20 x 1,557.36 um core
    :header-rows: 1
    :widths: 24 16 16 44
 
@@ -604,45 +624,93 @@ logic channel. Its Metal4 supply pins then run north to south.
      - y
      - Contents
    * - Keep-out
-     - 1,360 to 1,560
-     - 1,360 to 1,560
+     - 1,355.2 to 1,555.2
+     - 1,357.4 to 1,557.4
      - The analog group's process monitor and temperature sensor. No rows, a placement blockage and routing
        blockages on Metal1 to Metal5.
    * - Engine shelf
-     - 195.4 to 979.8
-     - 559 to 1,041
-     - ``u_profile`` (MX) at y 559.4 to 678.2, engine, CORDIC and multiplier 678 to 922, ``u_loop_state``
-       (R0) at 922.3 to 1,041.1
+     - 190.1 to 974.6
+     - 555.7 to 1,075.1
+     - ``u_profile`` (MX) at y 555.66 to 674.44, the engine band from 674.44 to 956.34 with the engine, CORDIC,
+       multiplier and the pin registers of both macros, ``u_loop_state`` (R0) at 956.34 to 1,075.12
+   * - Gradient block
+     - 190.1 to 1,043.5
+     - 1,096.2 to 1,555.2
+     - ``u_grad_bank0`` and ``u_grad_bank1`` (MX) in the south row at y 1,096.20 to 1,214.98, the gradient
+       channel from 1,214.98 to 1,436.40 with the gradient search and the banks' pin registers,
+       ``u_grad_bank2`` and ``u_grad_bank3`` (R0) in the north row at 1,436.40 to 1,555.18
    * - East column
-     - 1,109.8 to 1,529.8
-     - 38 to 1,320
-     - Three facing pairs: ``u_grad_bank0`` (MX) and ``u_grad_bank1`` (R0) around gradient channel A
-       (y 157 to 291), ``u_grad_bank2`` (MX) and ``u_grad_bank3`` (R0) around gradient channel B (606 to
-       737), ``u_trace_metric`` (MX) and ``u_trace_phase`` (R0) around the trace channel (1,071 to 1,183).
-       The gradient search logic sits in channels A and B, the trace writer in the trace channel. Pairs
-       that stand back to back are 81 um apart, and the column ends 30 um inside the core's east edge.
+     - 1,105.0 to 1,524.9
+     - 612.4 to 1,017.7
+     - ``u_trace_metric`` (MX) at y 612.36 to 749.33, the trace channel from 749.33 to 880.74 with the trace
+       writer and the pin registers, ``u_trace_phase`` (R0) at 880.74 to 1,017.71
    * - West cluster, channels 0 to 11
-     - 0 to 195
-     - 0 to 1,040
+     - 0 to 190
+     - 0 to 1,557
      - Beside the west beat pads
    * - South cluster, channels 12 to 23
-     - 195 to 1,110
-     - 0 to 540
+     - 190 to 1,105
+     - 0 to 555
      - Beside the south beat pads, on both sides of the clock trunk
-   * - North cluster, channels 24 to 31
-     - 0 to 1,110
-     - 1,040 to 1,560
-     - Beside the north beat pads
+   * - DAC FIFO and lanes
+     - 1,105 to 1,555
+     - 0 to 612
+     - Beside the ``dac_data`` pads, reached from the engine through the bus channel. The beats of channels
+       18 to 23 cross it from their pads.
    * - SPI, registers, test access, BIST control
-     - 1,110 to 1,360
-     - 1,320 to 1,560
-     - Under the SPI pads, beside the trace pair
-   * - DAC FIFO and lanes, ADC receiver
-     - 979.8 to 1,560
-     - channels of the east column
-     - Beside the east pads
+     - 1,044 to 1,355
+     - 1,018 to 1,557
+     - Under the SPI pads, at the gradient channel's east mouth and the bus channel's north end
+   * - ADC receiver
+     - 1,355 to 1,555
+     - 1,018 to 1,357
+     - Beside the ADC pads, south of the keep-out
 
-.. list-table:: Macro fit, 1,560 um core
+The main sizes follow from the LEF sizes from east to west and from north to south. The column's east line
+lies 30 um inside the core's east edge, which gives the east pads a vertical channel of their own, so the
+trace pair starts at x 1,104.96, the site below 1,555.20 - 30 - 419.95. The bus channel takes 130 um, and
+the shelf starts at 190.08, which leaves the west cluster a strip of 190 um. The north row of banks stands
+against the core's north edge, on the last row that holds a bank. The two banks of a row stand two macro
+halos (20 um) apart, since their short edges carry no pins, and loop state stands two halos below the
+south row, since its north edge carries none either. The profile's pin edge stays at the plan's 679 um, scaled to the core, which keeps the clock
+root at y 519 about 36 um south of the shelf.
+
+The channels are sized at the placement density of 60% from the cell area that record 015's placement gave
+each unit, with one ``sg13g2_sdfrbp_1`` of 68.95 um2 at each functional pin of a macro (address, data in,
+bit mask, data out and the three enables). A 256 x 32 macro has 107 such pins, a 256 x 16 two-port macro
+118 and a 256 x 64 macro 203. About a sixth of the cell area could not be given to a unit, so these are
+lower bounds.
+
+.. list-table:: Logic channels
+   :header-rows: 1
+   :widths: 18 34 16 16 16
+
+   * - Channel
+     - Logic
+     - Cells and pin registers (um2)
+     - Needed at 60%, with 20 um of halos (um)
+     - Height (um)
+   * - Gradient channel, 843.36 um wide
+     - Gradient search, bank wrappers
+     - 72,200 and 29,500
+     - 221
+     - 221.42
+   * - Trace channel, 419.95 um wide
+     - Trace writer, trace wrappers
+     - 11,300 and 16,300
+     - 130
+     - 131.41
+   * - Engine band, 784.48 um wide
+     - Engine, CORDIC, multiplier, shelf wrappers
+     - 114,100 and 28,000
+     - 322
+     - 281.90
+
+The engine band takes the height that the gradient block leaves, and its rows hold its logic at 69%, above
+the placement density. It can only grow south, which would take the profile SRAM over the clock root.
+The trace channel is centred on the band, at y 815.0.
+
+.. list-table:: Macro fit, 1,555.20 x 1,557.36 um core
    :header-rows: 1
    :widths: 20 10 30 40
 
@@ -652,68 +720,70 @@ logic channel. Its Metal4 supply pins then run north to south.
      - Fit
    * - ``u_profile``
      - MX
-     - 195.36 to 979.84, 559.44 to 678.22
-     - Ends 130 um west of the column, which is the bus channel
+     - 190.08 to 974.56, 555.66 to 674.44
+     - Pins north onto the engine band, 130.4 um west of the trace pair
    * - ``u_loop_state``
      - R0
-     - 195.36 to 979.84, 922.32 to 1,041.10
-     - As ``u_profile``
+     - 190.08 to 974.56, 956.34 to 1,075.12
+     - Pins south onto the engine band, 21.1 um below ``u_grad_bank0``
    * - ``u_grad_bank0``
      - MX
-     - 1,113.12 to 1,529.76, 37.80 to 156.58
-     - Flush with the column's east line, 30 um inside the core
+     - 190.08 to 606.72, 1,096.20 to 1,214.98
+     - Pins north onto the gradient channel
    * - ``u_grad_bank1``
-     - R0
-     - 1,113.12 to 1,529.76, 291.06 to 409.84
-     - 77.8 um to ``u_grad_bank2``
-   * - ``u_grad_bank2``
      - MX
-     - 1,113.12 to 1,529.76, 487.62 to 606.40
-     -
+     - 626.88 to 1,043.52, 1,096.20 to 1,214.98
+     - As ``u_grad_bank0``, 20.2 um east of it
+   * - ``u_grad_bank2``
+     - R0
+     - 190.08 to 606.72, 1,436.40 to 1,555.18
+     - Pins south onto the gradient channel, 2.2 um inside the core's north edge
    * - ``u_grad_bank3``
      - R0
-     - 1,113.12 to 1,529.76, 737.10 to 855.88
-     - 77.8 um to ``u_trace_metric``
+     - 626.88 to 1,043.52, 1,436.40 to 1,555.18
+     - As ``u_grad_bank2``, 311.7 um west of the keep-out
    * - ``u_trace_metric``
      - MX
-     - 1,109.76 to 1,529.71, 933.66 to 1,070.63
-     - The widest column macro, which sets the column's west line
+     - 1,104.96 to 1,524.91, 612.36 to 749.33
+     - Pins north onto the trace channel, 30.3 um inside the core's east edge
    * - ``u_trace_phase``
      - R0
-     - 1,109.76 to 1,529.71, 1,183.14 to 1,320.11
-     - Ends 40 um south of the keep-out
+     - 1,104.96 to 1,524.91, 880.74 to 1,017.71
+     - Pins south onto the trace channel, 339.7 um south of the keep-out
 
 Every macro fits its region. The two 256 x 64 macros are 784.48 um wide, more than half the core, which is
-why they form a centre shelf and the other six macros an east column of facing pairs.
+why they form a centre shelf. The floorplan check requires at least 60 um of rows in front of every macro's
+pins, to the next macro, the keep-out or the core's edge.
 
 Bus channels
 ------------
 
-Each cluster sends one 28-bit gather bus to the engine and receives one 30-bit scatter bus, so only three
-buses of each kind cross the core, 174 wires in all. The engine's logic band (y 678 to 922) is closed to the
+Each cluster sends one 28-bit gather bus to the engine and receives one 30-bit scatter bus, so the two built
+clusters bring two buses of each kind across the core, 116 wires in all. The engine band is closed to the
 north and south by the two 256 x 64 macros, which span the shelf's whole width and block Metal1 to Metal4, so
-no wire crosses them north to south. The band has two mouths. The west mouth at x 195 is 244 um tall and
-opens onto the west cluster. The east mouth at x 980 opens into the bus channel, the 130 um gap between the
-shelf and the east column, which is kept free of macros. The south cluster's buses run north through the
-channel from y 540 and the north cluster's would run south through it from y 1,040, 58 wires each. In the
-channel they use the vertical layers Metal2 and Metal4, which have about 270 tracks each across its width,
-less the TopMetal1 pair's via stacks. The engine's connections to the gradient search in channel B of the
-east column (setpoint steps and perturbation signs), to the DAC FIFO and to the host request bus cross the
-channel east to west on Metal3 and Metal5 over the band's 244 um height.
+no wire crosses them north to south. The band has two mouths. The west mouth at x 190 is 282 um tall and
+opens onto the west cluster. The east mouth at x 975 opens into the bus channel, the 130 um gap between the
+shelf and the trace pair, which is kept free of macros. The south cluster's buses run north through the
+channel from y 555, the DAC FIFO's words leave through its south end, and the gradient search and the host
+logic enter it from its north end. In the channel these use the vertical layers Metal2 and Metal4, which
+have about 270 tracks each across its width, less the TopMetal1 pair's via stacks. The engine's path to the
+trace writer crosses the channel east to west on Metal3 and Metal5. The placer is held to 30% density in the
+channel from 60 um south of the shelf to 60 um north of it.
 
 The first floorplan had a 65.5 um channel, the column flush with the core's east edge and 40 um between the
 back-to-back pairs. Its global route ended with an overflow of 7,067, on the vertical layers in the channel
 and in the narrow gaps, whose placed logic had no vertical way out, and on the horizontal layers at the east
 pads (run record 007). The channel was widened to 130 um, the gaps to 78 um, and the column was moved 30 um
-inside the core so that the east pads' nets have a vertical channel of their own. The shelf moved west by
-95 um for this, which the west cluster's 195 um strip allows. Global route of the placed design then ended
-with no overflow (run record 008).
+inside the core so that the east pads' nets have a vertical channel of their own. Global route of the placed
+design then ended with no overflow (run record 008). Until record 015 the gradient banks stood in the east
+column with the trace pair, and the strip north of the shelf held no macro and, with the north cluster
+unbuilt, little logic.
 
-The east pads enter through the column's channels and gaps. Metal5 runs east to west and is free over the
-macros apart from their supply straps, so a pad net that meets a macro crosses it on Metal5. Four pads face
-the keep-out (``rst_n`` and ``irq`` on the north edge, ``adc_cs_n`` and ``adc_sdo`` on the east edge). Their
-nets run in the 40 um margin between core and pads to the nearest edge of the keep-out before they enter the
-core.
+The east pads enter south and north of the trace pair and through the trace channel. Metal5 runs east to
+west and is free over the macros apart from their supply straps, so a pad net that meets a macro crosses it
+on Metal5. Four pads face the keep-out (``rst_n`` and ``irq`` on the north edge, ``adc_cs_n`` and
+``adc_sdo`` on the east edge). Their nets run in the 40 um margin between core and pads to the nearest edge
+of the keep-out before they enter the core.
 
 Pad ring
 --------
