@@ -607,13 +607,14 @@ one word from each bank in the same cycle, and all four banks' pins now face tha
 forms the east column, with its trace channel level with the engine band across the bus channel, so that the
 engine's phase error reaches the trace writer straight out of the band's east mouth.
 
-The host logic stands where these paths meet, north-east of the shelf. The SPI pads lie above it, the
-gradient channel's east mouth opens onto it, and the bus channel's north end and the trace pair lie south of
+The host logic stands where these paths meet, north-east of the shelf around the bus channel's north end.
+The SPI pads lie above it, the gradient channel's east mouth opens onto it, and the trace pair lies south of
 it. Every host access to a macro passes through ``cbc_regs`` to the macro's owner. The engine owns loop state
-and the profiles, and the band's east mouth ends 130 um from the region's south-west corner. The gradient
-search owns the banks, and its channel's east mouth opens onto the region. The SPI front end reads the
-traces' port B from the trace channel, about 140 um south of the region. The south-east corner is left to the DAC FIFO and lanes beside the ``dac_data`` pads, and the ADC
-receiver stands beside its pads south of the keep-out.
+and the profiles, and the band's east mouth opens into the bus channel 62 um south of the region. The
+gradient search owns the banks, and its channel's east mouth opens onto the region. The SPI front end reads
+the traces' port B from the trace channel, about 140 um south of the region. The south-east corner is left
+to the DAC FIFO and lanes beside the ``dac_data`` pads, and the ADC receiver stands beside its pads south of
+the keep-out.
 
 .. list-table:: Regions of the 1,555.20 x 1,557.36 um core
    :header-rows: 1
@@ -658,9 +659,9 @@ receiver stands beside its pads south of the keep-out.
      - Beside the ``dac_data`` pads, reached from the engine through the bus channel. The beats of channels
        18 to 23 cross it from their pads.
    * - SPI, registers, test access, BIST control
-     - 1,044 to 1,355
+     - 975 to 1,355
      - 1,018 to 1,557
-     - Under the SPI pads, at the gradient channel's east mouth and the bus channel's north end
+     - Around the bus channel's north end, east of the gradient block and under the SPI pads
    * - ADC receiver
      - 1,355 to 1,555
      - 1,018 to 1,357
