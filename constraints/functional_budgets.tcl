@@ -60,3 +60,15 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
 # no hold check on the held read data
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]
+
+# A lockup latch between two clock domains feeds only the scan data input of the next chain's flop,
+# which passes data only while scan_en is high, in test mode, where both domains run on the group 3
+# clock at the 25 ns test period. Outside test mode the timer still checks that input against the
+# unrelated functional clocks (-3.34 ns from an adc_clk latch into an SPI register at placement), so
+# the hop is bounded by the test period instead.
+set domain_lockups [get_pins -quiet scan_lockup_domain_*/Q]
+if {[llength $domain_lockups]} {
+  set_max_delay 25.0 -ignore_clock_latency -through $domain_lockups
+  # no hold check between the unrelated clocks on that hop
+  set_false_path -hold -through $domain_lockups
+}
