@@ -495,8 +495,8 @@ Scan enable in capture
 test enable of every functional clock gate. A capture pattern lowers ``scan_en`` after the last shift edge and
 raises it after the capture edge. The setup check leaves the scan enable tree 25 - 10 - 0.2 = 14.8 ns less the
 clock insertion at the flop, which is ample. The hold check is the harder one. ``scan_en`` may change at the
-pad as early as the clock edge (minimum delay 0 ns), and the clock reaches the flops about 1.9 ns after the
-pad (see Clock insertion), so the scan enable tree to each flop must be slower than the clock tree to that
+pad as early as the clock edge (minimum delay 0 ns), and the clock reaches the flops up to about 3.5 ns after
+the pad at the slow corner (see Clock insertion), so the scan enable tree to each flop must be slower than the clock tree to that
 flop. The repair adds delay at the root of the scan enable tree, where one buffer serves every flop, and not
 at its leaves. The capture-mode timing run reports these paths at both corners.
 
@@ -545,9 +545,10 @@ double width and double spacing on Metal4 and Metal5, and global route keeps eve
 no register to those two layers. The estimate below reads the delay and
 transition tables of ``sg13g2_stdcell_slow_1p08V_125C.lib`` (``sg13g2_buf_16``, ``sg13g2_buf_8``,
 ``sg13g2_buf_4``, ``sg13g2_slgcp_1`` and the input capacitance of ``sg13g2_sdfrbp_1``) and the ``p2c`` arc of
-``sg13g2_IOPadIn`` in ``sg13g2_io_slow_1p08V_3p0V_125C.lib``, for the rising edge. The wire is the flow's
+``sg13g2_IOPadIn`` in ``sg13g2_io_slow_1p08V_3p0V_125C.lib``, for the rising edge. The wire is the platform's
 Metal4 figure of 0.63 ohm/um at minimum width, halved at double width to 0.32 ohm/um, with 0.20 fF/um
-assumed at double spacing. A 1 mm stage then costs 0.25 ns (0.20 ns in the buffer and 0.04 ns of wire),
+assumed at double spacing. The fit to record 015's extraction (see Parasitic estimate) later gave 0.44 ohm/um
+at minimum width, so the wire's share below is if anything high. A 1 mm stage then costs 0.25 ns (0.20 ns in the buffer and 0.04 ns of wire),
 and its transition stays at 0.13 ns. The stock tree's wire model of 2.5 ohm/um would cost 0.5 ns/mm with the
 same buffers at their best spacing and 0.7 to 1.2 ns/mm with the small buffers that the tree builder uses.
 
@@ -570,17 +571,17 @@ same buffers at their best spacing and 0.7 to 1.2 ns/mm with the small buffers t
    * - Branches, a half and a quadrant ``sg13g2_buf_16`` stage of up to 0.92 mm each
      - in the trunk line
      - 0.46
-   * - Functional gate ``sg13g2_slgcp_1`` into ``sg13g2_buf_8`` loads
-     - in the group gate line
-     - 0.22
-   * - Four local levels at a fanout of 8 (three ``sg13g2_buf_8``, one ``sg13g2_buf_4`` into 8 flops)
-     - 1.0
-     - 0.65
+   * - Three local levels of ``sg13g2_buf_8`` at a fanout of 8
+     - 1.0 with the leaf
+     - 0.49
+   * - Leaf gate ``sg13g2_slgcp_1`` into 8 flops (a free register's leaf ``sg13g2_buf_4`` takes 0.16)
+     - in the local line
+     - 0.29
    * - Total
      - 2.5
-     - 1.84
+     - 1.75
 
-With the 5% late derate the derived figure is 1.93 ns, which leaves 1.57 ns to the limit for detours around
+With the 5% late derate the derived figure is 1.84 ns, which leaves 1.66 ns to the limit for detours around
 the macros and for the coupling that extraction adds. The budget of 2.5 ns is kept. The falling
 edge arrives about 0.5 ns later, because of the pad. The project's insertion and skew script measures both
 figures on the routed design with extracted parasitics in func, shift, capture and mbist, from the first

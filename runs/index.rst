@@ -153,3 +153,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 900,559
+   * - ``016-estimate-leaf-gates-floorplan`` (trials on record 015's netlist, new floorplan, platform figures)
+     - global route
+     - -2.053
+     - -48.1
+     -
+     - 0
+     -
+     - 738,787 (placed)
