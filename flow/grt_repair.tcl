@@ -9,7 +9,10 @@ set repair_parasitics $::env(OBJECTS_DIR)/grt_repair
 file mkdir $repair_parasitics
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
-foreach round {1 2} {
+# A third round repairs only the electrical limits, on the route that the second one left: in the
+# first run with the pin registers (record 017) a sg13g2_o21ai_1 drove 0.26 pF of rerouted wire with a
+# 3.8 ns edge after the second round, 2.9 ns of the worst path.
+foreach round {1 2 3} {
   estimate_parasitics -global_routing -spef_file $repair_parasitics/global_route.spef
   set cells {}
   foreach inst [$block getInsts] {
@@ -36,7 +39,7 @@ foreach round {1 2} {
   # -3.90 to -6.36 ns, on a path through a new chain of 30 sg13g2_buf_1 (record 016).
   if {$round == 1} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
-  } else {
+  } elseif {$round == 2} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap" -verbose
   }
   repair_timing -hold -hold_margin 0.05 -verbose
