@@ -100,22 +100,65 @@ proc report_electrical {state} {
   }
 }
 
+# worst recovery or removal slack of a corner
+proc worst_async {corner delay} {
+  # path ends are freed by the next timing update, so the slack is read at once
+  foreach path_end [find_timing_paths -to [all_registers -async_pins] -path_delay $delay \
+                      -sort_by_slack -scenes $corner] {
+    return [format "%.3f ns" [sta::time_sta_ui [$path_end slack]]]
+  }
+  return none
+}
+
+# With two corners in one session the ADC clocks, generated from the core clock, get the slow
+# corner's latency at the fast corner too, which shows fast hold misses of up to 4.3 ns into them
+# that sign-off, a corner at a time, does not have (record 015's sign-off read +0.17 ns into
+# adc_clk and +0.79 ns at the adc_sck outputs). scan_en carries an input delay of 0 against the
+# core clock here, and its hold to the scan enables, up to 0.42 ns short in this view, is judged
+# by sign-off in capture mode on the test clock. Both are left out of the hold repair and of the
+# hold figure that the stage judges itself by, and only there.
+# The constraint commands read their caller's command as a list, which a braced argument
+# followed by a bracket breaks, hence the variable.
+proc hold_scope {action} {
+  set clocks [get_clocks {adc_clk adc_sck}]
+  set port [get_ports scan_en]
+  if {$action eq "set"} {
+    set_false_path -hold -to $clocks
+    set_false_path -hold -from $port
+  } else {
+    unset_path_exceptions -hold -to $clocks
+    unset_path_exceptions -hold -from $port
+  }
+}
+
 proc report_slack {state} {
   foreach corner $::env(CORNERS) {
-    # path ends are freed by the next timing update, so the slack is read at once
-    set recovery none
-    foreach path_end [find_timing_paths -to [all_registers -async_pins] -path_delay max \
-                        -sort_by_slack -scenes $corner] {
-      set recovery [format "%.3f ns" [sta::time_sta_ui [$path_end slack]]]
-      break
-    }
     set scene [sta::find_scene $corner]
-    puts [format "eco slack: %s %s setup %.3f ns, hold %.3f ns, recovery %s" $state $corner \
+    puts [format "eco slack: %s %s setup %.3f ns, hold %.3f ns, recovery %s, removal %s" $state $corner \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] $recovery]
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [worst_async $corner max] [worst_async $corner min]]
   }
   puts [format "eco slack: %s endpoints missing setup %d, hold %d" $state \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  hold_scope set
+  puts [format "eco slack: %s fast hold %.3f ns without the ADC clocks and scan_en, endpoints missing hold %d" \
+    $state [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
+    [sta::endpoint_violation_count min]]
+  hold_scope unset
+}
+
+# worst paths on the present parasitics, setup at the slow corner and hold at the fast one
+proc report_paths {state} {
+  set report $::env(REPORTS_DIR)/${::stage}_paths_$state.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} \
+    -digits 3 > $report
+  report_checks -path_delay max -scenes slow -to [all_registers -async_pins] -fields {slew cap fanout} \
+    -digits 3 >> $report
+  hold_scope set
+  report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} \
+    -digits 3 >> $report
+  hold_scope unset
 }
 
 proc antenna_nets {state} {
@@ -129,14 +172,85 @@ proc antenna_nets {state} {
   return $names
 }
 
+# Nets named in the detailed router's log where it stopped: those of a pin without an access
+# point (DRT-1231) and those that failed its connectivity check (DRT-0206).
+proc nets_stopped_on {log} {
+  set block [ord::get_db_block]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {Pin (\S+)/[^/\s]+ does not have access point} $text] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach pattern {{checkConnectivity break, net (\S+)} {(\S+) \d+ pins? not visited}} {
+    foreach {line name} [regexp -all -inline -line $pattern $text] {
+      if {[$block findNet $name] ne "NULL"} {
+        dict set nets $name 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# The router can stop on nets that the pass did not touch. Their wires are destroyed too, and
+# the route runs again, twice at most.
 proc route_detail {} {
   set report $::env(REPORTS_DIR)/${::stage}_drc.rpt
-  file delete $report
-  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set log $::env(REPORTS_DIR)/${::stage}_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $report
+    set command [list detailed_route -output_drc $report \
+                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+    if {![catch {tee -file $log $command} message]} break
+    if {$attempt > 2 || ![regexp {DRT-(1231|0206)} $message]} {
+      error $message
+    }
+    set stopped [nets_stopped_on $log]
+    if {![llength $stopped]} {
+      error "eco: detailed route stopped on $message, and its log names no net"
+    }
+    foreach name $stopped {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: detailed route stopped on $message, routing [llength $stopped] nets again [lsort $stopped]"
+  }
   set file [open $report]
   set markers [regexp -all -line {^violation type:} [read $file]]
   close $file
   return $markers
+}
+
+# how far a net's guides reach beyond the box of its pins, in microns
+proc guide_detour {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  set guides [lmap guide [$net getGuides] {$guide getBox}]
+  if {![llength $pins] || ![llength $guides]} {
+    return 0
+  }
+  set reach 0
+  foreach {side pick} {xMin min yMin min xMax max yMax max} {
+    set pin [tcl::mathfunc::$pick {*}[lmap box $pins {$box $side}]]
+    set guide [tcl::mathfunc::$pick {*}[lmap box $guides {$box $side}]]
+    set reach [expr {max($reach, $pick eq "min" ? $pin - $guide : $guide - $pin)}]
+  }
+  return [expr {$reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 proc cell_and_place {inst} {
@@ -216,6 +330,7 @@ set_propagated_clock [all_clocks]
 read_parasitics before
 report_electrical before
 report_slack before
+report_paths before
 set antennas_before [antenna_nets before]
 
 # The resizer estimates the nets that it changes from placement, and takes the extraction
@@ -266,12 +381,25 @@ foreach {name pin} [concat {*}[nets_still_over $before]] {
 }
 puts "eco: $buffered nets over their limit on the extraction buffered at their driver pin"
 
-# Timing is repaired at global route (flow/grt_repair.tcl), not here. Repaired here on record
-# 011's route, setup and hold together rerouted 3,390 nets, and hold alone added 708 buffers and
-# rerouted 2,359. Detailed routing then stopped at about 1,600 and 850 markers, most of them
-# Metal4 shorts. On record 012's route a repair of both here rerouted 1,911 nets and left six
-# Metal4 shorts on one net that the incremental route took across an SRAM.
-report_slack repaired
+report_slack electrical
+
+# Every pass repairs the electrical limits first. Those that ECO_REPAIR names then repair setup
+# at the slow corner and hold at the fast one. Unbounded here on record 011's route, setup and
+# hold together rerouted 3,390 nets and hold alone 2,359, and detailed routing stopped at about
+# 1,600 and 850 markers, most of them Metal4 shorts. So setup is mended by sizing before
+# buffering, with no pin swap, cloning or buffer removal, on the worst fifth of the failing
+# endpoints.
+if {"setup" in $::env(ECO_REPAIR)} {
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,buffer" -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -repair_tns 20 -verbose
+  report_slack setup
+}
+if {"hold" in $::env(ECO_REPAIR)} {
+  hold_scope set
+  repair_timing -hold -hold_margin 0.05 -verbose
+  hold_scope unset
+  report_slack hold
+}
 
 # Cells that kept their place and master are locked, so that only new and resized cells move.
 set locked {}
@@ -284,6 +412,31 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Where a larger cell has no room beside it, the legalizer moves it, by up to 100 um on record
+# 015's route. Its nets then run through the crowded area around the engine, where the
+# incremental route took some 900 um around the core. A resized cell moved more than 20 um gets
+# its old cell and place back, and keeps its wires.
+set restored 0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} continue
+  lassign [dict get $cells $name] master x y orient
+  if {$master eq [[$inst getMaster] getName]} continue
+  lassign [$inst getLocation] now_x now_y
+  if {abs($now_x - $x) + abs($now_y - $y) <= 20 * $dbu} continue
+  $inst swapMaster [$db findMaster $master]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+  incr restored
+}
+puts "eco: $restored resized cells moved more than 20 um given back their cell and place"
+if {$restored} {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -319,6 +472,17 @@ puts "eco: $added cells added, $resized resized, [llength $touched] nets routed 
 # incremental global and detailed route
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/${::stage}_congestion.rpt
+
+# Rerouted nets whose guides reach far beyond their pins. The incremental route is congested
+# around the engine and the register file, and in the first trial on record 015's route it took
+# 53 nets more than 300 um beyond their pins, with up to 0.5 pF of wire.
+set detours {}
+foreach name $touched {
+  if {[guide_detour [$block findNet $name]] > 200} {
+    lappend detours $name
+  }
+}
+puts "eco: [llength $detours] rerouted nets with guides more than 200 um beyond their pins [lsort $detours]"
 
 # guides of the rerouted nets that lie wholly within a macro
 set macros {}
@@ -370,6 +534,7 @@ extract_corners after
 read_parasitics after
 report_electrical after
 report_slack after
+report_paths after
 
 if {$failed} {
   puts "eco: FAIL, $markers router markers, antenna nets from [llength $antennas_before] to [llength $antennas]"
