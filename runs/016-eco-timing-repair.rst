@@ -1,9 +1,9 @@
 Setup and hold repair in the ECO stage
 ======================================
 
-Record 015 signed off at -3.79 ns of setup and -1.87 ns of recovery at the slow corner, and at
+Record 015's sign-off read -3.79 ns of setup and -1.87 ns of recovery at the slow corner, and
 -0.31 ns of hold at the fast corner, into the profile SRAM's write enable. Its ECO stage repaired
-only the electrical limits on the extracted routed database, so no repair ever saw setup or hold on
+only the electrical limits on the extracted routed database, so no repair saw setup or hold on
 extracted parasitics. This record adds a third ECO pass that repairs the electrical limits, then setup
 at the slow corner, then hold at the fast corner, and routes the changed nets again. It reports four
 trials of that pass on record 015's result. The RTL is unchanged (frozen at e5f9db2), and no sign-off
@@ -62,8 +62,8 @@ nets, guides of its own over the box of its pins, grown by two global-route cell
 It also legalized within 40 um first, which failed (DPL-0036) and fell back to the unbounded placer.
 The detailed router fell from 15,560 to 3,234 markers in five rounds, and the trial was stopped. The
 third trial gave such guides only beyond 200 um, 115 nets, grown by three cells, and the router stood
-at 3,239 markers after three rounds, and was stopped as well. The crowded area has no room for those
-nets near their pins.
+at 3,239 markers after three rounds, and was stopped as well. In that crowded area the detailed
+router found no room for those nets near their pins.
 
 The fourth trial keeps the global route's guides and instead gives every resized cell that the
 legalizer moved more than 20 um its old cell and place back, so that its wires stay. That put back 78
