@@ -34,7 +34,7 @@ $(ECO_SECOND_ODB): $(ECO_FIRST_ODB) flow/eco.tcl
 
 # Setup and hold on the second pass's extraction. On record 015's result this pass took setup at
 # the slow corner from -3.79 to -3.28 ns, recovery from -1.87 to -0.75 ns and hold at the fast corner
-# from -0.31 to +0.02 ns, and rerouted 989 nets (record 016).
+# from -0.31 to +0.02 ns, and rerouted 989 nets (record 017).
 $(ECO_TIMING_ODB): $(ECO_SECOND_ODB) flow/eco.tcl
 	$(call eco_pass,5_4_eco_2.odb,5_4_eco_3,setup hold)
 

@@ -10,7 +10,7 @@ file mkdir $repair_parasitics
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 # A third round repairs only the electrical limits, on the route that the second one left: in the
-# first run with the pin registers (record 017) a sg13g2_o21ai_1 drove 0.26 pF of rerouted wire with a
+# first run with the pin registers (record 018) a sg13g2_o21ai_1 drove 0.26 pF of rerouted wire with a
 # 3.8 ns edge after the second round, 2.9 ns of the worst path.
 foreach round {1 2 3} {
   estimate_parasitics -global_routing -spef_file $repair_parasitics/global_route.spef

@@ -8,7 +8,7 @@ extraction, the engine's stage gates drove up to 112 registers through three buf
 floorplan left the unbuilt north cluster's quarter of the core almost empty. The port budgets counted
 from the registers' mean clock arrival, which sign-off's sdc check does not take for pads. This record
 covers the changes made for them and the trials that judged them, all on record 015's netlist or
-placement and none routed. The routed run with them and the new RTL is record 017.
+placement and none routed. The routed run with them and the new RTL is record 018.
 
 Port budgets at the pins
 ------------------------
@@ -142,7 +142,7 @@ What failed or went unchecked
 -----------------------------
 
 None of these trials was routed, and they ran on record 015's netlist, without the pin registers, reset
-stages and piston hold that record 017 carries. The fitted estimate was judged against the route it was
+stages and piston hold that record 018 carries. The fitted estimate was judged against the route it was
 fitted to. Trial A's repair figures include the BIST comparator path that the collars remove. The trim was
 run on trial A's database in a session of its own, not inside the global route stage. The new floorplan
-and the leaf gates were not tried together before record 017.
+and the leaf gates were not tried together before record 018.
