@@ -161,3 +161,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      -
      - 738,787 (placed)
+   * - ``017-eco-timing-repair`` (third ECO pass on record 015's result, its own extraction, no sign-off)
+     - ECO stage
+     - -3.284
+     - not read
+     - 0.016
+     -
+     - 0
+     - not read
