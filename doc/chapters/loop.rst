@@ -165,8 +165,8 @@ The reference *R* advances by (``ref_freq`` << 11) + *C* in every slot, which is
 the value before the advance. A frequency shifter that is off from its
 programmed value would make every piston phase ramp together and drive every
 actuator to its end. The engine therefore corrects *R* and *C* once per sweep
-from the mean error of the locked channels, so the piston filters see only
-differences between channels.
+from the mean error of the locked channels whose piston filters run, so the
+piston filters see only differences between channels.
 
 A channel's lock count rises by one, up to 16, in every sweep in which
 \|\ *d*\ \| ≤ ``lock_threshold`` and returns to 0 otherwise. The channel is
@@ -175,8 +175,10 @@ sampled at 140 MHz leaves a residual noise of several hundred (2^-16 turn). The
 model's self-test sees up to 731 in its last sweep at a 10.37 MHz beat and sets
 the threshold to 0x1000.
 
-For the locked channels of a round (channels 0 to 31 in order), the engine adds *r* into a sum
-*S* and counts them in *N*. After channel 31, if *N* > 0, the mean is
+For the channels of a round (channels 0 to 31 in order) that are locked and whose piston filter
+runs, the engine adds *r* into a sum *S* and counts them in *N*. A channel counts from its joining
+slot on (section Acquisition), with the *r* of its restarted *U*. Its first locked slot does not
+count, because the *U* of that slot is the one that the joining slot discards. After channel 31, if *N* > 0, the mean is
 *m* = *S* >>> ceil(log2 *N*), and
 
     *R* ← *R* - *m*·2^14 (modulo 2^32),  *C* ← sat24(*C* - *m*·2^5).
@@ -287,20 +289,32 @@ while ``run`` is clear. Until the flag is set, the filter takes zero as its
 input instead of *e*, so *H* keeps its stored value and the actuator word is
 sat16(*H* >>> 16) + 0x8000. The engine still forms *e*, stores it in word 2
 and traces it. The slot after the channel's first locked slot of a start is
-its joining slot. In that slot the engine takes the stored *U* as zero, so
-*U'* = sext(*w*) and *U* restarts within half a turn of the piston phase, and
-the filter runs on the error of that *U'*. The flag is set at the end of the
-joining slot, and from then on the filter runs in every slot until ``run``
-falls, whether the channel stays locked or not.
+its joining slot. In that slot the engine ignores the stored *U* and restarts
+it on the branch of *w* nearest the channel's target *T* = setpoint + offset,
+
+    *U'* = *T* + sext(*w* - *T*),
+
+with the difference taken as a signed 16-bit value. The filter then runs on
+the error of that *U'*, *r* = -sext(*w* - *T*), which lies within half a turn.
+The flag is set at the end of the joining slot, and from then on the filter
+runs in every slot until ``run`` falls, whether the channel stays locked or not.
 
 ============== ============== ============ ============================
-Slot           *U* read as    Filter input ``acquired`` after the slot
+Slot           *U* unwrapped  Filter input ``acquired`` after the slot
+               from
 ============== ============== ============ ============================
 Start          zero           zero         clear
 Before joining stored *U*     zero         clear
-Joining        zero           *e*          set
+Joining        *T*            *e*          set
 After joining  stored *U*     *e*          set
 ============== ============== ============ ============================
+
+The engine forms *U'* without reading the profile earlier than in other slots.
+It unwraps against zero as in a start, which gives sext(*w*), and forms
+*T* - sext(*w*) in the adder of *r*. The low 16 bits of that sum are those of
+*r*. The bits above them are replaced by the sign of the low half, taken as
+negative only when the half is above 0x8000, and the whole turns that this
+removes from the sum are added to bits 23 to 16 of the *U* written back.
 
 The hold removes the following course, which the model and the bench showed
 with the filter running from the start. The first residual after a start
@@ -317,41 +331,57 @@ channel with it. In the bench the same course left a channel that never
 locked, with its DPLL and its piston loop in a cycle of two sweeps.
 
 When the filter joins, the DPLL's residual has stayed within
-``lock_threshold`` for 16 sweeps and *U* lies within half a turn of the
-piston phase. With setpoints and offsets within ±8000 the first error is at
-most 0.62 turn. At *kp* = 256 and *ki* = 1024 the first update moves the
-actuator by *p* = 0.5 of it, 0.31 turn, and the integrator by *q* = 0.125 of
-it in each of the update's two rounds, 0.16 turn, so the beat moves by at most
-0.47 turn between two windows. This is less than the half turn that the unwrap
-follows. The flag does not drop with a later loss of lock. A hold that came
+``lock_threshold`` for 16 sweeps, and the first error is at most half a turn
+whatever the setpoint and offset. At *kp* = 256 and *ki* = 1024 the first
+update moves the actuator by *p* = 0.5 of it, 0.25 turn, and the integrator by
+*q* = 0.125 of it in each of the update's two rounds, 0.125 turn, so the beat
+moves by at most 0.375 turn between two windows. This leaves 0.125 turn below
+the half turn that the unwrap follows. The margin holds for *p* + 2\ *q* < 1,
+that is for *kp*/512 + *ki*/4096 < 1, which every pair of the table below
+meets.
+
+A restart from sext(*w*) alone, without the target's branch, leaves *U*
+within half a turn of zero instead of the target. With setpoints and offsets
+of ±8000 the target lies 0.244 turn from zero, so the first error reaches
+0.744 turn and the first update at *kp* = 256 and *ki* = 1024 moves the beat by
+0.558 turn, past the half turn. The model then failed seeds 3, 10, 11, 17, 18
+and 24 of 1 to 30 with odd channels at setpoint and offset +8000 and even
+channels at -8000.
+
+The flag does not drop with a later loss of lock. A hold that came
 back with every loss of lock would stop the filter and restart *U* each time a
 correction moved the beat by more than ``lock_threshold``.
 
 A stop clears every flag, so each restart acquires anew, while *H* keeps the
 value that the host preset or that the loop left. A host write of word 0 that
-the engine reads in the joining slot loses its *U*, because the engine takes
-*U* as zero there. In every other slot a host write of *U* is a preset for
+the engine reads in the joining slot loses its *U*, because the engine ignores
+the stored *U* there. In every other slot a host write of *U* is a preset for
 the next slot, as the memory schedule describes.
 
-Over 30 sets of start phases and setpoints (``python3 -m model.cbc_loop
-starts``, as for the gain table above but with the beat at ``ref_freq``
-1193409 and seeds 1 to 30) the loops settle as follows, where a set fails when
-its worst error exceeds 0.03 turn:
+Over 30 sets of start phases (``python3 -m model.cbc_loop starts``, as for
+the gain table above but with the beat at ``ref_freq`` 1193409 and seeds 1 to
+30) the loops settle as follows, where a set fails when its worst error
+against the targets exceeds 0.03 turn. Each pair runs once with random
+setpoints and zero offsets and once with setpoints and offsets at the
+extremes, +8000 on odd channels and -8000 on even ones:
 
-====== ====== ============ =========== =============
-*kp*   *ki*   Median, turn Worst, turn Failing seeds
-====== ====== ============ =========== =============
-256    1024   0.0053       0.0063      none
-256    512    0.0047       0.0054      none
-192    1024   0.0040       0.0045      none
-128    1024   0.0031       0.0038      none
-128    512    0.0025       0.0032      none
-64     1024   0.0024       0.0028      none
-====== ====== ============ =========== =============
+====== ====== ============ =========== ============ =========== =============
+*kp*   *ki*   Random,      Random,     Extremes,    Extremes,   Failing seeds
+              median, turn worst, turn median, turn worst, turn
+====== ====== ============ =========== ============ =========== =============
+256    1024   0.0051       0.0064      0.0052       0.0065      none
+256    512    0.0045       0.0056      0.0046       0.0059      none
+192    1024   0.0040       0.0046      0.0041       0.0052      none
+128    1024   0.0030       0.0038      0.0030       0.0037      none
+128    512    0.0025       0.0031      0.0024       0.0031      none
+64     1024   0.0023       0.0029      0.0023       0.0028      none
+====== ====== ============ =========== ============ =========== =============
 
-With the filter running from the start, the same runs failed at seeds 5 and
-21 for *kp* = 256 with *ki* = 1024 and at seed 29 for *kp* = 192 with
-*ki* = 1024.
+With the filter running from the start, the random starts failed at seeds 5
+and 21 for *kp* = 256 with *ki* = 1024 and at seed 29 for *kp* = 192 with
+*ki* = 1024. The model's self-test runs the extremes at *kp* = 256 and
+*ki* = 1024 from the six seeds that failed with the restart from sext(*w*)
+alone.
 
 The bench's piston test (``test=piston``) covers a first start and a restart
 on the chip. It locks the channels from a first start, steps one setpoint,
