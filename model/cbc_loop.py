@@ -137,8 +137,12 @@ def unwrap(unwrapped, phase):
     return signed(unwrapped + signed(phase - unwrapped, 16), 24)
 
 
+def target(setpoint, offset):
+    return signed(setpoint, 16) + signed(offset, 16)
+
+
 def raw_error(unwrapped, setpoint, offset):
-    return signed(setpoint, 16) + signed(offset, 16) - unwrapped
+    return target(setpoint, offset) - unwrapped
 
 
 def piston_error(raw, amplitude=0, minus=False, active=False):
@@ -264,11 +268,12 @@ class LoopEngine:
         state.lock_count = lock_update(state.lock_count, residual, registers.lock_threshold)
         locked = state.lock_count == LOCK_SWEEPS
         self.locked[channel] = locked
-        # the piston filter joins in the slot after the first lock of a start, and U restarts from w there
+        # the piston filter joins in the slot after the first lock of a start
+        # U restarts there on the branch of w nearest the target, so the first error is within half a turn.
         joining = state.was_locked and not state.acquired
         phase = piston_phase(state.model, residual, reference_phase)
         if joining:
-            state.unwrapped = 0
+            state.unwrapped = target(profile.setpoint, profile.offset)
         state.unwrapped = unwrap(state.unwrapped, phase)
         raw = raw_error(state.unwrapped, profile.setpoint, profile.offset)
         state.error = piston_error(raw, amplitude, minus, active)
@@ -277,7 +282,8 @@ class LoopEngine:
         filter_input = state.error if state.acquired else 0
         state.actuator, state.piston_integrator = piston_pi(filter_input, state.piston_integrator,
                                                            profile.kp, profile.ki)
-        if locked:
+        # the common mean takes only channels whose filter runs
+        if locked and state.acquired:
             self.total += raw
             self.count += 1
         previous_word = state.word
@@ -481,11 +487,13 @@ def phase_resolution(ref_freq, length=SWEEP_CYCLES):
     return float(max(np.max(np.diff(phases)), 1 - phases[-1] + phases[0]))
 
 
-def piston_case(kp, ki, ref_freq, sweeps=200, channels=24, seed=1, dpll_kp=0x8000, dpll_ki=0x1000):
-    """Worst phase error between built channels against their setpoints, in turns, over the last 40 sweeps.
+def piston_case(kp, ki, ref_freq, sweeps=200, channels=24, seed=1, dpll_kp=0x8000, dpll_ki=0x1000,
+                extremes=False):
+    """Worst phase error between built channels against their targets, in turns, over the last 40 sweeps.
 
     Beats at the programmed frequency, random start phases and setpoints, the actuator
-    moving the beat's phase by 2^-13 turn per step through the chip's DAC path.
+    moving the beat's phase by 2^-13 turn per step through the chip's DAC path. With
+    `extremes` the setpoints and offsets are all +8000 on odd channels and -8000 on even ones.
     """
     registers = Registers(ref_freq, dpll_kp, dpll_ki, lock_threshold=0x2000)
     rng = np.random.default_rng(seed)
@@ -495,7 +503,11 @@ def piston_case(kp, ki, ref_freq, sweeps=200, channels=24, seed=1, dpll_kp=0x800
     def beat_phase(k, cycles):
         return start[k] + frequency * cycles
 
-    profiles = [Profile(setpoint=int(rng.integers(-8000, 8000)), kp=kp, ki=ki) for _ in range(SLOTS)]
+    if extremes:
+        profiles = [Profile(setpoint=8000 if k % 2 else -8000, offset=8000 if k % 2 else -8000, kp=kp, ki=ki)
+                    for k in range(SLOTS)]
+    else:
+        profiles = [Profile(setpoint=int(rng.integers(-8000, 8000)), kp=kp, ki=ki) for _ in range(SLOTS)]
     simulation = LoopSimulation(registers, beat_phase, profiles, channels=channels)
     worst = 0.0
     for sweep in range(sweeps):
@@ -504,7 +516,7 @@ def piston_case(kp, ki, ref_freq, sweeps=200, channels=24, seed=1, dpll_kp=0x800
             continue
         now = np.array([SWEEP_CYCLES * simulation.sweep])
         optical = [start[k] + simulation.actuator_gain * (int(simulation.actuator(k, now)[0]) - FIFO_SET)
-                   - signed(profiles[k].setpoint, 16) / 65536 for k in range(channels)]
+                   - target(profiles[k].setpoint, profiles[k].offset) / 65536 for k in range(channels)]
         for k in range(1, channels):
             error = optical[k] - optical[0]
             worst = max(worst, abs(error - math.floor(error + 0.5)))
@@ -520,22 +532,27 @@ def gain_table(ref_freq=1193633):
 
 
 def start_case(gains):
-    kp, ki, seed = gains
-    return piston_case(kp, ki, 1193409, seed=seed)
+    kp, ki, seed, extremes = gains
+    return piston_case(kp, ki, 1193409, seed=seed, extremes=extremes)
 
 
 def start_table(seeds=30):
-    """Piston settling from 30 random starts for a few gain pairs, at the bench's beat word."""
+    """Piston settling from 30 random starts for a few gain pairs, at the bench's beat word.
+
+    Each pair runs with random setpoints and again with setpoints and offsets at the extremes.
+    """
     from multiprocessing import Pool
     pairs = ((256, 1024), (256, 512), (192, 1024), (128, 1024), (128, 512), (64, 1024))
-    cases = [(kp, ki, seed) for kp, ki in pairs for seed in range(1, seeds + 1)]
+    cases = [(kp, ki, seed, extremes) for extremes in (False, True) for kp, ki in pairs
+             for seed in range(1, seeds + 1)]
     with Pool(2) as pool:
         worst = pool.map(start_case, cases)
-    for index, (kp, ki) in enumerate(pairs):
+    for index, (kp, ki, _, extremes) in enumerate(cases[::seeds]):
         errors = worst[index * seeds:(index + 1) * seeds]
         failing = [seed + 1 for seed, error in enumerate(errors) if error > 0.03]
-        print(f"kp {kp:3d} ki {ki:4d}: median {sorted(errors)[seeds // 2]:.4f} worst {max(errors):.4f} turn, "
-              f"seeds above 0.03 turn {failing}", flush=True)
+        profiles = "setpoints and offsets +/-8000" if extremes else "random setpoints"
+        print(f"kp {kp:3d} ki {ki:4d}, {profiles}: median {sorted(errors)[seeds // 2]:.4f} "
+              f"worst {max(errors):.4f} turn, seeds above 0.03 turn {failing}", flush=True)
 
 
 def self_test():
@@ -592,6 +609,14 @@ def self_test():
     worst = piston_case(512, 256, fine)
     print(f"piston kp 512 ki 256: worst error {worst:.4f} turn")
     assert worst > 0.1, "the piston loop settled with kp at its stability limit"
+    checks += 1
+
+    # setpoints and offsets at +/-8000, from the starts whose first update once passed half a turn
+    seeds = (3, 10, 11, 17, 18, 24)
+    errors = [piston_case(256, 1024, 1193409, seed=seed, extremes=True) for seed in seeds]
+    print(f"piston kp 256 ki 1024, setpoints and offsets +/-8000, seeds {seeds}: "
+          f"worst error {max(errors):.4f} turn")
+    assert max(errors) < 0.03, errors
     checks += 1
     print(f"SELF-TEST PASS ({checks} checks)")
 
