@@ -125,6 +125,10 @@ module cbc_loop_engine #(
     logic [24:0] error_mean;
     logic [31:0] acquired;
     logic        piston_enable;
+    logic        joining;
+    logic [24:0] target_error;
+    logic        join_negative;
+    logic [7:0]  unwrapped_turns;
 
     // host and gradient-search accesses
     logic        host_pending;
@@ -314,6 +318,7 @@ module cbc_loop_engine #(
     // integrator holds its stored value and the actuator word is its upper half. The lock flags
     // are updated at the end of offset 6, when acquired takes the old locked_mask bit.
     assign piston_enable = acquired[slot_back_2] || (at[6] && locked_mask[slot_back_2]);
+    assign joining = locked_mask[slot_back_2] && !acquired[slot_back_2];
 
     always_comb begin
         multiplier_a = {2'b00, dpll_kp};
@@ -333,9 +338,8 @@ module cbc_loop_engine #(
 
     // stage 1: piston phase (cycle 10) and new model (cycle 18)
     assign model_read = first_b ? 24'd0 : loop_state_read_data[63:40];
-    // unwrap restarts from w when the filter joins
-    assign unwrapped_read = first_b || (locked_mask[slot_back_2] && !acquired[slot_back_2]) ? 24'd0
-                          : loop_state_read_data[39:16];
+    // unwrap restarts from w when the filter joins, and stage 4 moves it to the target's branch
+    assign unwrapped_read = first_b || joining ? 24'd0 : loop_state_read_data[39:16];
 
     always_ff @(posedge stage_clock[1] or negedge reset_n) begin
         if (!reset_n) begin
@@ -417,18 +421,31 @@ module cbc_loop_engine #(
     end
 
     // stage 4: frequency base, raw piston error, piston gains, perturbation (cycle 13)
+    // In the joining slot U is sext(w) here. The restart on the branch nearest the target keeps the
+    // low half of the error and replaces its upper bits by its sign, which lies in (-0.5, +0.5] turn,
+    // and the same whole turns move U.
+    assign target_error = {{9{profile_read_data[15]}}, profile_read_data[15:0]}
+                        + {{9{profile_read_data[31]}}, profile_read_data[31:16]}
+                        - {unwrapped_next[23], unwrapped_next};
+    assign join_negative = target_error[15] && |target_error[14:0];
+
     always_ff @(posedge stage_clock[4] or negedge reset_n) begin
         if (!reset_n) begin
             frequency_base <= '0;
             raw_error <= '0;
+            unwrapped_turns <= '0;
             piston_kp <= '0;
             piston_ki <= '0;
             perturbation <= '0;
         end else begin
             frequency_base <= {ref_freq, 8'd128} + {{4{multiplier_product[35]}}, multiplier_product[35:8]};
-            raw_error <= {{9{profile_read_data[15]}}, profile_read_data[15:0]}
-                       + {{9{profile_read_data[31]}}, profile_read_data[31:16]}
-                       - {unwrapped_next[23], unwrapped_next};
+            if (joining) begin
+                raw_error <= {{9{join_negative}}, target_error[15:0]};
+                unwrapped_turns <= unwrapped_next[23:16] + target_error[23:16] + {7'd0, join_negative};
+            end else begin
+                raw_error <= target_error;
+                unwrapped_turns <= unwrapped_next[23:16];
+            end
             piston_kp <= profile_read_data[47:32];
             piston_ki <= profile_read_data[63:48];
             if (!perturb_active) begin
@@ -557,7 +574,8 @@ module cbc_loop_engine #(
                 locked_mask[slot_back_2] <= locked_now;
                 acquired[slot_back_2] <= acquired[slot_back_2] || locked_mask[slot_back_2];
             end
-            if (at[6] && valid_b && locked_now) begin
+            // the common mean takes only channels whose filter runs
+            if (at[6] && valid_b && locked_now && piston_enable) begin
                 error_sum <= error_sum + {{5{raw_error[24]}}, raw_error};
                 locked_count <= locked_count + 6'd1;
             end
@@ -609,7 +627,7 @@ module cbc_loop_engine #(
         end
         if (at[2]) begin
             loop_state_address = {slot_back_3, 3'd0};
-            loop_state_write_data = {model_next, unwrapped_next, 16'd0};
+            loop_state_write_data = {model_next, unwrapped_turns, unwrapped_next[15:0], 16'd0};
         end
         if (at[3]) begin
             loop_state_address = {slot_back_3, 3'd1};
