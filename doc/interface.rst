@@ -791,13 +791,47 @@ unit, the ADC divider starts, and the adc domain leaves reset 2 ``adc_clk`` edge
 ``clk_dac`` is stopped, the dac domain stays in reset and the FIFO refuses every write.
 
 A soft reset is started by writing 1 to its bit. ``cbc_regs`` then holds the reset for 16 core cycles
-(114 ns) whatever the host does, and releases it through the domain's synchronizer and reset stages. Every flop that a soft
-reset clears has an asynchronous reset, so the length is not set by pipeline depth. It is set by the clocks
-that the reset crosses: 16 core cycles span at least five ``clk_dac`` edges, so the dac domain's release
+(114 ns) whatever the host does, and releases it through the domain's synchronizer and reset stages. The
+phasemeters, clusters, engine, CORDIC, multiplier, the gradient search's sweep counter, the DAC FIFO and the
+DAC lanes are cleared asynchronously through the datapath, FIFO and dac releases. The gradient search and the
+trace writer run on the core reset instead. They take the core soft reset as a synchronous input, clear
+their iteration state, pointers and pending host requests at the first edge after it rises and stay idle
+while it is high. No soft-reset clear therefore depends on pipeline depth. The length is set by the clocks
+that the reset crosses. 16 core cycles span at least five ``clk_dac`` edges, so the dac domain's release
 synchronizer and the FIFO's read-side ready flag are seen in reset by both sides before either side starts
 again. Memory accesses are refused from the write of the bit until 7 core cycles after the 16, which is
 4 cycles after the datapath's release.
 Registers, the SPI front end, the ADC receiver, test access and BIST are not affected by either soft reset.
+
+A core soft reset stops the memory accesses in flight at the edge that sets it, edge *E* in the table
+below. The asynchronous clear of the engine spreads over its flops after *E*, and a partly cleared slot
+counter would address another channel's word, so the engine's selects and write strobes of ``u_loop_state``
+and ``u_profile`` are gated by the soft-reset register itself from *E* on. The gradient search and the trace
+writer take the same register as their enable. An access counts as in flight from the cycle in which its
+owner presents it to the wrapper until the macro performs it a cycle later.
+
+.. list-table:: Memory accesses at a core soft reset
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Outcome
+   * - Presented by its owner before *E*
+     - Completed. The wrapper's pin registers take it at *E*, and the macro performs it at the next edge.
+       The pin registers are on the core reset, which a soft reset leaves alone.
+   * - Gradient bank access whose port registers in ``cbc_spgd`` load at *E*
+     - Completed. It was decided in the cycle before *E* and reaches the pins at the next edge.
+   * - Any access of the engine or the gradient search from *E* to the release
+     - Dropped. The rest of every slot in progress is lost, so a channel can keep some loop-state words of
+       its previous slot and some of the slot that was cut off, and a setpoint update can be missing. The
+       next start uses zero for *M*, *F*, *U* and the lock count (Phase loops chapter, section Start and
+       stop), and the integrators keep whichever value was written last.
+   * - Host access
+     - None is in flight. The core finishes an access within 0.29 us, and the ``SOFT_RESET`` write, like any
+       request, completes at least 24 bit periods (1.2 us) after the previous one (section Frames). Memory
+       accesses are refused from the write on.
+   * - Trace write
+     - A sample taken before *E* is written. From *E* no sample is taken and the pointers return to 0.
 
 No port accepts a transfer while the logic behind it is in reset:
 

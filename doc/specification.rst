@@ -400,6 +400,36 @@ edge, and the domain leaves reset as one, three ``clk_core`` edges after ``rst_n
      - ``u_clocks_reset``
      - 3
      - 5
+   * - core
+     - ``u_loop_state`` and its collar
+     - ``u_loop_state_reset``
+     - 0
+     - 20
+   * - core
+     - ``u_profile`` and its collar
+     - ``u_profile_reset``
+     - 3
+     - 20
+   * - core
+     - ``u_grad_bank0`` to ``u_grad_bank2``, each with its collar
+     - ``u_grad_bank0_reset`` to ``u_grad_bank2_reset``
+     - 1
+     - 20 each
+   * - core
+     - ``u_grad_bank3`` and its collar
+     - ``u_grad_bank3_reset``
+     - 2
+     - 20
+   * - core
+     - ``u_trace_metric`` and ``u_trace_phase``, each with its collar
+     - ``u_trace_metric_reset``, ``u_trace_phase_reset``
+     - 2
+     - 29 each
+
+The macros' pin registers and BIST collars came after record 015, so their counts are those of the RTL. A
+wrapper and its collar share one stage on the macro's group clock. The reset flops of a single-port wrapper
+are its seven select, strobe and enable registers, and a collar has 13 more. A two-port trace wrapper adds
+port B's BIST enable, and its collar eight registers of port B, 29 in all. The eight stages reset 178 flops.
 
 The stages split a load that one flop could not release in a cycle. In record 015 the datapath
 synchronizer drove the reset pins of 4,087 flops spread over 1,167 x 1,516 um. Its latest path ran through the
@@ -413,13 +443,25 @@ would have left trees of 1,490 flops over that distance. The engine, the gradien
 file keep one stage each, because each takes a single reset input.
 
 Two paths hold the stages of a release together, both within one core cycle. The synchronizer output reaches
-the data and clear pins of up to 30 stages across the core, and each stage reaches its unit. Both are timed as
-ordinary setup and recovery paths on ``clk_core``. A stage whose input path failed would release its unit a
+the data and clear pins of the release's stages across the core, and each stage reaches its unit. At 24
+built channels the datapath release drives 30 stages (24 phasemeters, two clusters, the engine, CORDIC,
+multiplier and the gradient search's sweep counter). At 32 channels eight more phasemeters and the north
+cluster's registers bring it to 39. The core release drives 16 stages, eight of units and eight of macros.
+Both paths are timed as ordinary setup and recovery paths on ``clk_core``. A stage whose input path failed would release its unit a
 cycle after the others, so these paths carry no exception. Yosys merges flops that have the same clock,
 clear and data, which would put one flop back in front of several units, so each stage's flop carries the
 ``keep`` attribute, which the merge honours. The stage takes its data from the synchronizer rather than from a
 tie cell, so that the scan stitch does not take it for a synchronizer's first stage, and it sits in its
 group's chains like any other flop.
+
+A core soft reset asserts the datapath release while the engine is in the middle of its slots. The clear
+spreads over the engine's 883 flops within the reset tree's delay, and during that time a partly cleared slot
+counter could address another channel's word in ``u_loop_state`` or ``u_profile``. The engine's memory
+selects and write strobes are therefore gated by the soft-reset register of ``cbc_regs`` from the edge that
+sets it, an ordinary synchronous path within one core cycle, and stay gated until the soft reset falls. By
+then the engine holds its reset values, which make no access, until its stage releases it three edges
+later. The gradient search and the trace writer take the same register as a synchronous enable. The
+Interface document (section Resets) lists which accesses in flight complete and which are dropped.
 
 In test mode each stage is bypassed like the synchronizers. Its clear and its output both follow the
 domain's reset, which is ``rst_n`` in test mode, so ``rst_n`` drives every reset directly and no scan flop

@@ -55,7 +55,9 @@ the collar of wrapper ``u_x`` is ``u_x_collar``.
      - 2 (port A)
      - ``cbc_trace`` (A), ``cbc_spi_slave`` (B)
 
-Each collar runs on its macro's group clock and is reset by the core reset. The pin registers and collars
+Each collar runs on its macro's group clock. The collar and its wrapper are reset by the core release through
+a reset stage of their own on that clock, ``u_x_reset`` for wrapper ``u_x`` (specification, section Resets),
+so that no synchronizer drives their flops directly. The pin registers and collars
 hold about 1,100 flops, so the macros are spread over the shift groups to keep the groups within 5% of each
 other. In the synthesized netlist of ``make synth`` the groups hold 1,916, 1,950, 1,905 and 1,958 flops,
 counting the trace read ports with group 2 and the dac, spi and adc domains with group 3 as they shift. The flag bit of each macro in
@@ -159,7 +161,8 @@ register would otherwise be merged. Pins whose input is a constant (the bit mask
 gradient banks and trace port A, the low 16 bits of the bit mask of ``u_profile``, the port A read strobe of the trace macros, and the write strobe, data and
 bit mask of trace port B) end up tied by synthesis, since a register of a constant is removed.
 
-The registers of selects, enables and strobes are cleared by ``reset_n`` (the core reset). The address and
+The registers of selects, enables and strobes are cleared by ``reset_n``, the core reset from the macro's
+reset stage. The address and
 data registers and the read data register have no reset, because the macro acts on them only with a select.
 
 On the two-port macros, the port B registers run on ``b_clock``, which is the SPI clock in function and the
@@ -410,7 +413,7 @@ and the loop state before it sets the run bit.
    * - ``clock``, ``reset_n``
      - 1
      - in
-     - The macro's group clock and the core reset
+     - The macro's group clock and the core reset from the macro's reset stage
    * - ``command_clear``, ``command_enable``, ``command_select``, ``command_write``, ``command_read``,
        ``command_address``, ``command_data``, ``command_compare``, ``command_expected``
      - 1 (address 8)

@@ -79,7 +79,8 @@ history banks are not cleared, because the valid count already keeps their old w
 In the cycle after the search is seen inactive, ``perturb_active`` and ``setpoint_update`` are low and the
 unit makes no further bank access except for the host. An update sweep in progress is cut off, so the
 channels whose slots had not yet come keep their setpoints. A core soft reset has the same effect and also
-clears the status values.
+clears the status values. A bank access whose port registers loaded at the edge that sets the soft reset
+still reaches its macro, and no later one is made.
 
 Iterations
 ~~~~~~~~~~
