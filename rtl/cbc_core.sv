@@ -447,6 +447,7 @@ module cbc_core #(
     ) u_engine (
         .clock                 (group_clock[GROUP_ENGINE]),
         .reset_n               (engine_reset_n),
+        .soft_reset            (core_soft_reset),
         .scan_en               (scan_en),
         .run                   (run),
         .window_slots          (window_slots),

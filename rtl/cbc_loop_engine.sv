@@ -3,6 +3,7 @@ module cbc_loop_engine #(
 ) (
     input  logic         clock,
     input  logic         reset_n,
+    input  logic         soft_reset,
     input  logic         scan_en,
     input  logic         run,
     input  logic [5:0]   window_slots,
@@ -645,9 +646,13 @@ module cbc_loop_engine #(
         end
     end
 
-    assign loop_state_select = read_word_0 || read_word_1 || read_word_2 || write_word_0
-                             || write_word_1 || write_word_2 || host_loop_grant;
-    assign loop_state_write = write_word_0 || write_word_1 || write_word_2 || (host_loop_grant && host_is_write);
+    // The core soft reset clears this unit asynchronously, and while the clear spreads the slot counter
+    // and the strobes can address another channel's word. The soft reset's own register gates the
+    // strobes from the edge that sets it, so no access is presented until the unit is clean again.
+    assign loop_state_select = !soft_reset && (read_word_0 || read_word_1 || read_word_2 || write_word_0
+                                               || write_word_1 || write_word_2 || host_loop_grant);
+    assign loop_state_write = !soft_reset && (write_word_0 || write_word_1 || write_word_2
+                                              || (host_loop_grant && host_is_write));
     assign loop_state_read = loop_state_select && !loop_state_write;
     assign loop_state_bit_mask = '1;
 
@@ -671,8 +676,9 @@ module cbc_loop_engine #(
         end
     end
 
-    assign profile_memory_select = setpoint_read || piston_read || host_profile_grant || setpoint_write;
-    assign profile_write = setpoint_write || (host_profile_grant && host_is_write);
+    // gated by the soft reset as above
+    assign profile_memory_select = !soft_reset && (setpoint_read || piston_read || host_profile_grant || setpoint_write);
+    assign profile_write = !soft_reset && (setpoint_write || (host_profile_grant && host_is_write));
     assign profile_read = profile_memory_select && !profile_write;
 
     // host requests and the host-wins rule
