@@ -70,6 +70,11 @@ module cbc_core #(
     logic         adc_core_reset_n;
     logic         test_access_reset_n;
     logic         clocks_reset_n;
+    logic         loop_state_reset_n;
+    logic         profile_reset_n;
+    logic [3:0]   grad_bank_reset_n;
+    logic         trace_metric_reset_n;
+    logic         trace_phase_reset_n;
 
     // registers
     logic         run;
@@ -367,6 +372,63 @@ module cbc_core #(
         .domain_reset_n (core_reset_n),
         .test_mode      (test_mode),
         .reset_n        (clocks_reset_n)
+    );
+
+    // one stage per macro wrapper and its collar, on the macro's clock
+    cbc_reset_stage u_loop_state_reset (
+        .clock          (group_clock[GROUP_LOOP_STATE]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (loop_state_reset_n)
+    );
+
+    cbc_reset_stage u_profile_reset (
+        .clock          (group_clock[GROUP_PROFILE]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (profile_reset_n)
+    );
+
+    cbc_reset_stage u_grad_bank0_reset (
+        .clock          (group_clock[GROUP_GRADIENT_BANK0]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (grad_bank_reset_n[0])
+    );
+
+    cbc_reset_stage u_grad_bank1_reset (
+        .clock          (group_clock[GROUP_GRADIENT_BANK1]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (grad_bank_reset_n[1])
+    );
+
+    cbc_reset_stage u_grad_bank2_reset (
+        .clock          (group_clock[GROUP_GRADIENT_BANK2]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (grad_bank_reset_n[2])
+    );
+
+    cbc_reset_stage u_grad_bank3_reset (
+        .clock          (group_clock[GROUP_GRADIENT_BANK3]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (grad_bank_reset_n[3])
+    );
+
+    cbc_reset_stage u_trace_metric_reset (
+        .clock          (group_clock[GROUP_TRACE]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (trace_metric_reset_n)
+    );
+
+    cbc_reset_stage u_trace_phase_reset (
+        .clock          (group_clock[GROUP_TRACE]),
+        .domain_reset_n (core_reset_n),
+        .test_mode      (test_mode),
+        .reset_n        (trace_phase_reset_n)
     );
 
     // phasemeter clusters, unbuilt channels tied off
@@ -804,7 +866,7 @@ module cbc_core #(
         .WIDTH (64)
     ) u_loop_state_collar (
         .clock                (group_clock[GROUP_LOOP_STATE]),
-        .reset_n              (core_reset_n),
+        .reset_n              (loop_state_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[0]),
         .command_select       (bist_select[0]),
@@ -833,7 +895,7 @@ module cbc_core #(
 
     cbc_sram_1p64 u_loop_state (
         .clock           (group_clock[GROUP_LOOP_STATE]),
-        .reset_n         (core_reset_n),
+        .reset_n         (loop_state_reset_n),
         .select          (loop_state_select),
         .write           (loop_state_write),
         .read            (loop_state_read),
@@ -853,7 +915,7 @@ module cbc_core #(
         .WIDTH (64)
     ) u_profile_collar (
         .clock                (group_clock[GROUP_PROFILE]),
-        .reset_n              (core_reset_n),
+        .reset_n              (profile_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[1]),
         .command_select       (bist_select[1]),
@@ -882,7 +944,7 @@ module cbc_core #(
 
     cbc_sram_1p64 u_profile (
         .clock           (group_clock[GROUP_PROFILE]),
-        .reset_n         (core_reset_n),
+        .reset_n         (profile_reset_n),
         .select          (profile_select_macro),
         .write           (profile_write),
         .read            (profile_read),
@@ -902,7 +964,7 @@ module cbc_core #(
         .WIDTH (32)
     ) u_grad_bank0_collar (
         .clock                (group_clock[GROUP_GRADIENT_BANK0]),
-        .reset_n              (core_reset_n),
+        .reset_n              (grad_bank_reset_n[0]),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[2]),
         .command_select       (bist_select[2]),
@@ -931,7 +993,7 @@ module cbc_core #(
 
     cbc_sram_1p32 u_grad_bank0 (
         .clock           (group_clock[GROUP_GRADIENT_BANK0]),
-        .reset_n         (core_reset_n),
+        .reset_n         (grad_bank_reset_n[0]),
         .select          (grad_select[0]),
         .write           (grad_write[0]),
         .read            (grad_read[0]),
@@ -951,7 +1013,7 @@ module cbc_core #(
         .WIDTH (32)
     ) u_grad_bank1_collar (
         .clock                (group_clock[GROUP_GRADIENT_BANK1]),
-        .reset_n              (core_reset_n),
+        .reset_n              (grad_bank_reset_n[1]),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[3]),
         .command_select       (bist_select[3]),
@@ -980,7 +1042,7 @@ module cbc_core #(
 
     cbc_sram_1p32 u_grad_bank1 (
         .clock           (group_clock[GROUP_GRADIENT_BANK1]),
-        .reset_n         (core_reset_n),
+        .reset_n         (grad_bank_reset_n[1]),
         .select          (grad_select[1]),
         .write           (grad_write[1]),
         .read            (grad_read[1]),
@@ -1000,7 +1062,7 @@ module cbc_core #(
         .WIDTH (32)
     ) u_grad_bank2_collar (
         .clock                (group_clock[GROUP_GRADIENT_BANK2]),
-        .reset_n              (core_reset_n),
+        .reset_n              (grad_bank_reset_n[2]),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[4]),
         .command_select       (bist_select[4]),
@@ -1029,7 +1091,7 @@ module cbc_core #(
 
     cbc_sram_1p32 u_grad_bank2 (
         .clock           (group_clock[GROUP_GRADIENT_BANK2]),
-        .reset_n         (core_reset_n),
+        .reset_n         (grad_bank_reset_n[2]),
         .select          (grad_select[2]),
         .write           (grad_write[2]),
         .read            (grad_read[2]),
@@ -1049,7 +1111,7 @@ module cbc_core #(
         .WIDTH (32)
     ) u_grad_bank3_collar (
         .clock                (group_clock[GROUP_GRADIENT_BANK3]),
-        .reset_n              (core_reset_n),
+        .reset_n              (grad_bank_reset_n[3]),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[5]),
         .command_select       (bist_select[5]),
@@ -1078,7 +1140,7 @@ module cbc_core #(
 
     cbc_sram_1p32 u_grad_bank3 (
         .clock           (group_clock[GROUP_GRADIENT_BANK3]),
-        .reset_n         (core_reset_n),
+        .reset_n         (grad_bank_reset_n[3]),
         .select          (grad_select[3]),
         .write           (grad_write[3]),
         .read            (grad_read[3]),
@@ -1100,7 +1162,7 @@ module cbc_core #(
         .TWO_PORT (1'b1)
     ) u_trace_metric_collar (
         .clock                (group_clock[GROUP_TRACE]),
-        .reset_n              (core_reset_n),
+        .reset_n              (trace_metric_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[6]),
         .command_select       (bist_select[6]),
@@ -1129,7 +1191,7 @@ module cbc_core #(
 
     cbc_sram_2p16 u_trace_metric (
         .a_clock           (group_clock[GROUP_TRACE]),
-        .reset_n           (core_reset_n),
+        .reset_n           (trace_metric_reset_n),
         .a_select          (trace_metric_select),
         .a_write           (trace_metric_write),
         .a_read            (trace_metric_read),
@@ -1164,7 +1226,7 @@ module cbc_core #(
         .TWO_PORT (1'b1)
     ) u_trace_phase_collar (
         .clock                (group_clock[GROUP_TRACE]),
-        .reset_n              (core_reset_n),
+        .reset_n              (trace_phase_reset_n),
         .command_clear        (bist_clear),
         .command_enable       (bist_enable[7]),
         .command_select       (bist_select[7]),
@@ -1193,7 +1255,7 @@ module cbc_core #(
 
     cbc_sram_2p16 u_trace_phase (
         .a_clock           (group_clock[GROUP_TRACE]),
-        .reset_n           (core_reset_n),
+        .reset_n           (trace_phase_reset_n),
         .a_select          (trace_phase_select),
         .a_write           (trace_phase_write),
         .a_read            (trace_phase_read),
