@@ -548,10 +548,11 @@ Trace port B clock
 The trace macros' port B is read on the SPI clock in function and is tested by BIST on the core clock. The
 kit's Liberty times read data only from ``B_CLK``, so ``B_CLK`` and ``B_BIST_CLK`` both take the output of one
 clock multiplexer per trace macro (``u_trace_metric_mux`` and ``u_trace_phase_mux`` in ``cbc_clocks``). The
-select comes from the BIST controller, is 0 (SPI clock) in function and 1 (group 2 clock) during BIST, and
-changes only while that port is deselected with its BIST enable high, so a short pulse at the switch
-accesses nothing. The mbist SDC holds the selects at 1 and the BIST enables at 1, so the 5.1 ns port B read
-into the BIST comparator is timed at 140 MHz. The func SDC holds the selects at 0.
+select is the ``port_b_select`` output of the macro's own collar, which registers the BIST controller's
+command twice so that the switch reaches the clock with the macro's other BIST pins. It is 0 (SPI clock) in
+function and 1 (group 2 clock) during BIST, and changes only while that port is deselected with its BIST
+enable high, so a short pulse at the switch accesses nothing. The mbist SDC holds the selects at 1 and the
+BIST enables at 1, so the 5.1 ns port B read into the BIST comparator is timed at 140 MHz. The func SDC holds the selects at 0.
 
 In test mode each select is forced to 1 (the select is ORed with ``test_mode``). The select registers are scan
 flops, so without the force a shift would switch the port B clock between the group 3 and the group 2 clock

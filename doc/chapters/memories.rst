@@ -295,7 +295,9 @@ drive the macro, so that a stuck one of those shows as a mismatch instead of hid
 Every macro is deselected (``select`` and ``bist_select`` low on every port) for at least one cycle on each side
 of a change of its BIST enable, and a port's clock multiplexer switches only while that port's BIST enable is
 high and its BIST select is low, so a short clock pulse at the switch accesses nothing. Aborts follow the same
-rules. The run proceeds as follows, in cycles of the core clock at the macro pins.
+rules. The run proceeds as follows, in cycles of the core clock at the outputs of ``cbc_mbist``. Each event
+of the table reaches the macro pins two cycles later, through the collar's command register and the
+wrapper's pin register.
 
 .. list-table:: BIST sequence
    :header-rows: 1

@@ -9,8 +9,10 @@ difference corrected by the channel's sign. The estimate is written into the gra
 estimates of the channel are averaged, and the engine adds the gain times the average to the channel's
 setpoint in ``u_profile``.
 
-The unit runs on the shift-group 2 clock with the four gradient banks. It follows the loop engine's
-``sweep_position`` and never keeps a count of its own, so its iterations stay aligned to the engine's sweeps.
+The unit runs on the shift-group 1 clock, as do the gradient banks ``u_grad_bank0`` to ``u_grad_bank2``.
+``u_grad_bank3`` runs on the group 2 clock, which keeps the groups' flop counts close (Memories chapter).
+The unit keeps its own copy of the engine's ``sweep_position``, which counts every core cycle from the same
+datapath release as the engine's, so its iterations stay aligned to the engine's sweeps.
 Unbuilt channels are processed like built ones, and the engine ignores their perturbations and steps.
 
 Registers
@@ -134,7 +136,9 @@ The ADC receiver delivers the metric as 16-bit unsigned samples, each with a one
 phase has one window. It opens at sweep position 224 of the phase's sweep S-1 and closes at sweep position 224
 of the phase's last sweep, so a sample counts when its ``metric_valid`` falls in a cycle from the first of
 these up to the cycle before the second. The windows are placed 32 cycles ahead of the sweep boundaries, which
-gives the unit the time to form the difference before the first gradient is written at position 240.
+gives the unit the time to form the difference before the first gradient write of the pass. That write is
+decided at position 239 and is on the macro pins at 241, cycle 1 of the pass's first slot (section Engine
+interface timing).
 
 The first 2^m samples in the window are summed and the rest are ignored. At the close the phase's metric is
 J = floor(W / 2^m), where W is the 19-bit sum. If a window holds fewer than 2^m samples, the iteration is
