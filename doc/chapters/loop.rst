@@ -263,21 +263,24 @@ sweeps 160 to 199, in turns):
 *kp*   *ki*   *ki*   *ki*   *ki*   *ki*
        256    512    1024   2048   4096
 ====== ====== ====== ====== ====== ======
-64     0.0142 0.0014 0.0018 0.0025 0.2894
-128    0.0186 0.0017 0.0024 0.0033 0.3996
-256    0.0311 0.0042 0.0027 0.0055 0.4943
-320    0.0352 0.0049 0.0047 0.4329 0.3900
-384    0.0407 0.0104 0.0138 0.2565 0.4982
-448    0.0535 0.0264 0.0510 0.2731 0.3901
+64     0.0152 0.0014 0.0023 0.0026 0.3447
+128    0.0211 0.0020 0.0024 0.0030 0.4855
+256    0.0292 0.0036 0.0050 0.4980 0.3900
+320    0.0354 0.0072 0.0081 0.4978 0.4998
+384    0.0437 0.0071 0.0176 0.0667 0.3901
+448    0.0554 0.0220 0.4968 0.3902 0.3902
 ====== ====== ====== ====== ====== ======
 
-The model holds each piston filter until its channel's first lock, as the next
-section describes. From this one set of start phases the loops settle for
-*kp* up to 384 with *ki* of 512 or 1024, and for *kp* up to 256 with *ki* =
-2048. They diverge for *ki* = 4096 and for *kp* of 320 or more with *ki* =
-2048, and *kp* = 448 ends at 0.026 turn with *ki* = 512 and above 0.05 turn
-with any other *ki*. A *ki* of 256 or less is stable but slow, and a start
-error of up to a turn has not yet settled after 200 sweeps. The next section
+The model holds each piston filter until its channel's first lock and
+restarts *U* on the target's branch, as the next section describes. From this
+one set of start phases the loops settle within 0.03 turn for *ki* = 512 with
+*kp* up to 448, for *ki* = 1024 with *kp* up to 384 and for *ki* = 2048 with
+*kp* up to 128. Besides *ki* = 4096, the pairs that fail have
+*kp*/512 + *ki*/4096 of 1 or more, so that the first update after a channel
+joins can move its beat by half a turn. Of the pairs at exactly 1, *kp* = 384
+with *ki* = 1024 and *kp* = 448 with *ki* = 512 still settle. A *ki* of 256 or
+less is stable but slow, and a start error of up to a turn has not yet
+settled after 200 sweeps. The next section
 gives the settling from other start phases and in the chip's own runs.
 
 Acquisition
@@ -344,9 +347,10 @@ A restart from sext(*w*) alone, without the target's branch, leaves *U*
 within half a turn of zero instead of the target. With setpoints and offsets
 of ±8000 the target lies 0.244 turn from zero, so the first error reaches
 0.744 turn and the first update at *kp* = 256 and *ki* = 1024 moves the beat by
-0.558 turn, past the half turn. The model then failed seeds 3, 10, 11, 17, 18
-and 24 of 1 to 30 with odd channels at setpoint and offset +8000 and even
-channels at -8000.
+0.558 turn, past the half turn. With that restart, and with the common mean
+taken from every locked channel, the model failed seeds 3, 10, 11, 17, 18 and
+24 of 1 to 30 with odd channels at setpoint and offset +8000 and even channels
+at -8000, the worst at 0.41 turn.
 
 The flag does not drop with a later loss of lock. A hold that came
 back with every loss of lock would stop the filter and restart *U* each time a
@@ -387,15 +391,18 @@ The bench's piston test (``test=piston``) covers a first start and a restart
 on the chip. It locks the channels from a first start, steps one setpoint,
 adds a common offset and then restarts the loops on a new ``ref_freq`` with
 the integrators kept. Its gains are kp 256 and ki 1024 unless ``+piston_kp``
-and ``+piston_ki`` give others. ``make piston-sweep`` runs it over seeds 1 to
-30 at three settings, and gave the following with the hold.
+and ``+piston_ki`` give others. Its setpoints are random within ±8000 and its
+offsets zero, and it takes no setting for other profiles, so the extremes run
+in the model only. ``make piston-sweep`` runs the test over seeds 1 to 30 at
+three settings, and gave the following with the hold and the restart on the
+target's branch.
 
 ====== ====== ============== ==================
 *kp*   *ki*   Failing seeds  Restart, worst turn
 ====== ====== ============== ==================
-256    1024   none           0.0051
-128    512    none           0.0039
-256    512    none           0.0084
+256    1024   none           0.0047
+128    512    none           0.0031
+256    512    none           0.0055
 ====== ====== ============== ==================
 
 Without the hold the sweep failed 13 seeds at kp 256 and ki 1024, all but
