@@ -455,7 +455,7 @@ tie cell, so that the scan stitch does not take it for a synchronizer's first st
 group's chains like any other flop.
 
 A core soft reset asserts the datapath release while the engine is in the middle of its slots. The clear
-spreads over the engine's 883 flops within the reset tree's delay, and during that time a partly cleared slot
+spreads over the engine's flops (883 in record 015) within the reset tree's delay, and during that time a partly cleared slot
 counter could address another channel's word in ``u_loop_state`` or ``u_profile``. The engine's memory
 selects and write strobes are therefore gated by the soft-reset register of ``cbc_regs`` from the edge that
 sets it, an ordinary synchronous path within one core cycle, and stay gated until the soft reset falls. By
