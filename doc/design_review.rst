@@ -245,3 +245,137 @@ case held for the plan, and each has a rule in the specification or the Interfac
        after indices 0 to 3 have been sent in order (Interface, DAC lanes).
      - Bench run ``dac``: ``clk_dac`` stopped for several sets and restarted, and a dac soft reset in
        mid-set, with every load checked to come from one set. Passes on the RTL.
+
+Review of the architecture change after record 015
+==================================================
+
+The registers at every SRAM pin with a BIST collar per macro, the reset stage per unit and per
+phasemeter, the piston filter's hold until lock, the leaf clock gates and the pin budgets changed the
+architecture after the freeze. The change was reviewed from the requirements and the specification alone
+by working cases through it. The findings below are those that could be shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 28 26
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C1
+     - high
+     - With setpoints and offsets at +8000 and -8000, the first piston error after a channel joins reaches
+       0.744 turn, since the integrator restarts from the wrapped phase alone, and at kp 256 and ki 1024 the
+       first update moves the beat 0.558 turn, past the half turn that the unwrap follows. The model failed
+       6 of 30 starts.
+     - The integrator restarts on the branch nearest the target, the setpoint plus the offset plus the
+       wrapped difference (Phase loops chapter, Acquisition).
+     - The model's self-test and ``starts`` run the extremes and settle every start. The bench's open-loop
+       check in run ``spgd`` compares the engine bit for bit with the model and passes on the RTL. The bench's
+       piston sweep does not yet set the extremes.
+   * - C2
+     - high
+     - A core soft reset clears the engine's flops asynchronously while the accesses of the current slots
+       are on the macro pins. A slot counter that clears before the strobes do writes one channel's word
+       into another channel's (channel 15's data into channel 31's word 2 in a simulation of the engine
+       with one counter bit forced).
+     - The engine's selects and write strobes to the loop-state and profile macros are gated by the soft
+       reset register, and the Interface tables which accesses a soft reset completes or drops.
+     - The forced-clear simulation of the engine passes with the gate and fails without it. It is not part
+       of the bench, whose zero-delay reset cannot clear flops one at a time. Open for the bench.
+   * - C3
+     - medium
+     - The first locked slot entered the common mean with the integrator value that the joining slot then
+       discards, and the common correction reached 5.6 kHz with every beat on the reference.
+     - The mean counts only channels whose piston filter runs (Phase loops chapter, Common reference). The
+       peak still comes from the joining slot's own error (5.3 kHz over 30 starts, median 2.0 kHz against
+       3.4 kHz before), which the chapter keeps in the mean.
+     - The bench's open-loop check in run ``spgd`` and the model's self-test pass on the RTL.
+   * - C4
+     - medium
+     - The 178 flops of the SRAM wrappers and collars were reset straight from the core synchronizer,
+       against the rule that every unit leaves reset through its own stage.
+     - One reset stage per wrapper and collar pair, on the macro's group clock, in the stage table.
+     - Bench and four-state reset simulation pass on the RTL. A mutant that sticks one of these stages'
+       test-mode bypass survived the bench, and a check for it is being written.
+   * - C5
+     - medium
+     - Each SRAM pin register drives its macro pin a few tens of microns away, and the macros' hold times
+       (1.05 ns on data and 0.97 ns on address at the slow corner) exceed a flop's clock-to-output, so every
+       data, mask and address pin needs delay, about 1,700 delay cells and 3% of the cell area by the
+       Liberty figures.
+     - The repair adds it, counted against the 8% hold-buffer limit, in the channels in front of the pins.
+     - Record 018: the hold-buffer area and sign-off's hold at both corners.
+   * - C6
+     - medium
+     - Insertion and skew were not derived again for the leaf gates, and the balance's and the estimate's
+       errors were not set against the 0.6 ns skew limit.
+     - The insertion table is derived for the leaf gates (1.75 ns), and the estimate's error after a common
+       offset is within 0.1 ns for 94% of the registers (record 016).
+     - The insertion and skew script on record 018.
+   * - C7
+     - low
+     - Text: the BIST sequence table counted the controller's outputs but said the pins, the gradient
+       search's clock group and the trace port B select source were out of date, the first gradient's
+       position was off by one, the stage count held only at 24 channels, and the Interface said that every
+       soft reset clears asynchronously.
+     - Corrected in the memories, gradient search and phase loops chapters, the Interface and the
+       specification.
+     - Read against the RTL.
+
+Reset cases added to the bench
+==============================
+
+The requirements ask for each reset alone, in mid-traffic, with an access in the first cycle after it
+ends, at its minimum length, alone and together, from a random start and in each cycle of a transfer
+between clocks. The bench's run ``reset_sweep`` places them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 28 26
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R13
+     - medium
+     - A reset that lands while a DAC set's index 0 is written, or while its pointer crosses either way,
+       leaves the lanes replaying a stale entry or sending part of a set after the release.
+     - The FIFO is one reset unit, and the write side waits for the read side's release and an index 0.
+     - Run ``reset_sweep``: rst_n for 100 ns, each soft reset, both soft resets, and rst_n with both, at
+       each core cycle from 8 before to 16 after the write, with every later load a whole set and no
+       overflow. Passes on the RTL.
+   * - R14
+     - medium
+     - With clk_dac held through rst_n, the read side's release reaches the write side in the cycle of an
+       index 0, and a set is taken in part.
+     - Entries are refused until the read side has left reset and an index 0 arrives.
+     - Run ``reset_sweep``: clk_dac restarted at each of 25 core cycles around the write, with no frame while
+       it is held and the first load a whole set. Passes on the RTL.
+   * - R15
+     - medium
+     - rst_n during an SPI word's crossing leaves a request toggle set on one side, and a request with a
+       stale or cleared word follows the release.
+     - rst_n clears the held word and its toggle and holds both sides for 100 ns.
+     - Run ``reset_sweep``: rst_n at each core cycle around bit 88 of a write and bit 24 of a read, the first
+       frame at the release, and a first SCK edge 1 to 25 ns after it. Passes on the RTL.
+   * - R16
+     - medium
+     - A reset while an ADC sample enters the core counts it twice or loses it, and a soft reset moves the
+       registers or the trace pointer.
+     - The receiver is reset by rst_n alone, and the soft resets clear only run and the trace pointers.
+     - Run ``reset_sweep``: rst_n and each soft reset at 8 cycles after a sample, and every writable register
+       across each reset. Passes on the RTL.
+   * - R17
+     - medium
+     - From a random start (Verilator's random initial state), the adc domain's reset net can start low and
+       never fall, and adc_clk does not run in reset, so the receiver's flops keep their random values and
+       the first ADC sample after the power-up reset is wrong. In silicon the clear is level-sensitive and
+       the flops clear. The same simulator effect made 14 of 20 RTL random starts fail the bench's ID read,
+       which Verilator's initial-edge option removed.
+     - None in the design. The bench's run ``resets`` from a random start uses seed 3, which passes.
+     - Seeds 5 and 9 of run ``resets`` from a random start fail, run by hand outside sign-off, whose bench
+       takes no simulator option for initial edges. Open.
