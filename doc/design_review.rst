@@ -289,8 +289,8 @@ by working cases through it. The findings below are those that could be shown wi
      - The first locked slot entered the common mean with the integrator value that the joining slot then
        discards, and the common correction reached 5.6 kHz with every beat on the reference.
      - The mean counts only channels whose piston filter runs (Phase loops chapter, Common reference). The
-       peak still comes from the joining slot's own error (5.3 kHz over 30 starts, median 2.0 kHz against
-       3.4 kHz before), which the chapter keeps in the mean.
+       peak still comes from the joining slot's own error (5.3 kHz over 30 starts, median 1.9 kHz against
+       3.1 kHz before), which the chapter keeps in the mean.
      - The bench's open-loop check in run ``spgd`` and the model's self-test pass on the RTL.
    * - C4
      - medium
