@@ -96,10 +96,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # incremental route ran single-threaded for over 15 minutes without an end.
 export SKIP_ANTENNA_REPAIR = 1
 # Detailed routing ends after 24 rounds at most. A route still far from clean by then is judged
-# from its markers rather than run longer. Antennas are repaired after it, two rounds at most,
-# each followed by another detailed route.
+# from its markers rather than run longer. Its antennas are repaired in the ECO stage, which routes
+# the repaired nets again with congestion allowed. The route stage's own repair stopped record 018's
+# first route on GRT-0183 (heap underflow in 3D maze routing) on a trunk net under the double-width
+# rule, after it had turned off the rule on two others to relieve congestion.
 export DETAILED_ROUTE_END_ITERATION = 24
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_post.tcl
