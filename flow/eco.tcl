@@ -314,7 +314,7 @@ proc nets_still_over {unchanged} {
 # reads the first one's result, whose fill cells it removes.
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 remove_fillers
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 if {[info exists ::env(ECO_EXTRACT)]} {
   extract_corners before
