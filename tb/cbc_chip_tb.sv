@@ -372,14 +372,14 @@ module cbc_chip_tb;
     power = total / real'(loads);
   endtask
 
-  // largest phase error of the built channels against their setpoints, in turns,
-  // measured between channels so that the common phase drops out
-  function automatic real worst_relative_error(input int setpoints[32]);
+  // largest phase error of the built channels against their targets (setpoint plus
+  // offset), in turns, measured between channels so that the common phase drops out
+  function automatic real worst_relative_error(input int targets[32]);
     real worst;
     real error;
     worst = 0.0;
     for (int k = 1; k < channels; k++) begin
-      error = u_beats.relative_phase(k, 0) - real'(setpoints[k] - setpoints[0]) / 65536.0;
+      error = u_beats.relative_phase(k, 0) - real'(targets[k] - targets[0]) / 65536.0;
       error = error - $floor(error + 0.5);
       if (error < 0.0) begin
         error = -error;
@@ -398,10 +398,10 @@ module cbc_chip_tb;
   localparam int RESTART_WORD = TEN_MHZ_WORD + 91942;
 
   // profiles, integrators and dpll for a closed loop on profile 0
-  task automatic set_up_loop(input int setpoints[32], input int piston_kp, input int piston_ki);
+  task automatic set_up_loop(input int setpoints[32], input int offsets[32], input int piston_kp, input int piston_ki);
     program_loop(TEN_MHZ_WORD, 16'h8000, 16'h1000, 16'h2000);
     for (int k = 0; k < 32; k++) begin
-      write(PROFILE + 16'(k), profile_word(piston_kp, piston_ki, 0, setpoints[k]));
+      write(PROFILE + 16'(k), profile_word(piston_kp, piston_ki, offsets[k], setpoints[k]));
       preset_channel(k, 32'h0, 32'h0);
     end
   endtask
@@ -422,7 +422,7 @@ module cbc_chip_tb;
     for (int k = 0; k < 32; k++) begin
       setpoints[k] = 0;
     end
-    set_up_loop(setpoints, 256, 1024);
+    set_up_loop(setpoints, setpoints, 256, 1024);
     spgd_gain = 1024;
     phase_sweeps = 6;
     write(SPGD_GAIN, 64'(spgd_gain));
@@ -1240,6 +1240,7 @@ module cbc_chip_tb;
     check_adc_sample("adc sample after reset");
     u_score.check(u_adc.protocol_errors == 0, "adc protocol", $sformatf("%0d errors", u_adc.protocol_errors));
     test_mode_reset();
+    trace_write_at_reset();
   endtask
 
   // samples delivered since a reset, one for each rise of adc_cs_n at the port
@@ -1296,6 +1297,93 @@ module cbc_chip_tb;
                               offset, data[7:0], samples));
       port_counting = 0;
     end
+  endtask
+
+  // A trace write whose pin registers are loaded when rst_n falls with the clock stopped is
+  // cleared with them, in test mode as in func, since rst_n clears every flop with no clock
+  // edge and in test mode drives each reset directly. The clock stops a number of core cycles
+  // after the rise of adc_cs_n that ends the target sample, rst_n is pulsed either in test mode
+  // or just before it, and the clock restarts in test mode as in a scan reset pattern. The
+  // target word must read the same after both. The sweep starts before the sample reaches the
+  // core (four cycles after cycle 30) and ends when its write is long done.
+  localparam int TRACE_TARGET = 4;
+  localparam int TRACE_LAST_OFFSET = 10;
+
+  // every following conversion takes one code
+  task automatic hold_metric(input logic [15:0] code);
+    metric_pattern = 1;
+    metric_run = 1;
+    metric_high = code;
+    metric_low = code;
+    u_adc.input_code = code;
+  endtask
+
+  task automatic trace_write_at_reset();
+    localparam logic [15:0] FORMER = 16'h5A5A;
+    localparam logic [15:0] LATEST = 16'hA5A5;
+    logic [63:0]  word;
+    logic [255:0] returned;
+    logic [15:0]  outcome [2];
+    for (int offset = 0; offset <= TRACE_LAST_OFFSET; offset++) begin
+      for (int in_test = 0; in_test < 2; in_test++) begin
+        // target word holds the former code
+        hold_metric(FORMER);
+        @(negedge clk_core);
+        u_clocks.rst_n = 0;
+        wait_ns(100.0);
+        u_clocks.rst_n = 1;
+        repeat (TRACE_TARGET + 1) @(posedge adc_cs_n);
+        repeat (TRACE_LAST_OFFSET) @(posedge clk_core);
+
+        // the target sample takes the latest code
+        @(negedge clk_core);
+        u_clocks.rst_n = 0;
+        wait_ns(100.0);
+        u_clocks.rst_n = 1;
+        repeat (TRACE_TARGET) @(posedge adc_cs_n);
+        hold_metric(LATEST);
+        @(posedge adc_cs_n);
+        repeat (offset) @(posedge clk_core);
+        u_clocks.stop_core();
+        hold_metric(FORMER);
+        wait_ns(40.0);
+
+        // reset with the clock stopped, then the test clock
+        if (in_test) begin
+          test_mode = 1;
+        end
+        u_clocks.rst_n = 0;
+        wait_ns(100.0);
+        u_clocks.rst_n = 1;
+        test_mode = 1;
+        u_clocks.set_core_period(25.0);
+        wait_ns(40.0);
+        u_clocks.start_core();
+        repeat (8) @(posedge clk_core);
+        @(negedge clk_core);
+        u_clocks.set_core_period(core_period_ns);
+        test_mode = 0;
+
+        // The trace port B clock multiplexer switches back to spi_sck on that clock's own edges,
+        // so a short frame with no access comes first.
+        u_spi.frame({160'h0, 8'h03, TRACE_METRIC, 8'h00, 64'h0}, 96, returned, 8);
+        read(TRACE_METRIC + 16'(TRACE_TARGET), word);
+        outcome[in_test] = word[15:0];
+      end
+      u_score.check(outcome[1] == outcome[0] && (outcome[0] == FORMER || outcome[0] == LATEST),
+                    "trace write at rst_n in test mode",
+                    $sformatf("clock stopped %0d cycles after the sample: word reads 0x%04x after a func reset, 0x%04x after a test-mode reset",
+                              offset, outcome[0], outcome[1]));
+      if (offset == 0) begin
+        u_score.check(outcome[0] == FORMER, "trace write not yet made",
+                      $sformatf("word reads 0x%04x with the clock stopped at the sample's end", outcome[0]));
+      end
+      if (offset == TRACE_LAST_OFFSET) begin
+        u_score.check(outcome[0] == LATEST, "trace write made",
+                      $sformatf("word reads 0x%04x with the clock stopped %0d cycles after the sample", outcome[0], offset));
+      end
+    end
+    metric_pattern = 0;
   endtask
 
   // outputs while a reset holds the chip
@@ -1912,6 +2000,9 @@ module cbc_chip_tb;
   // closed loops: a phase step on one beat, a common frequency offset, a restart
   task automatic test_piston();
     int          setpoints[32];
+    int          offsets[32];
+    int          targets[32];
+    string       profiles;
     logic [31:0] locked_mask;
     logic [63:0] data;
     logic [15:0] held_word [32];
@@ -1923,8 +2014,24 @@ module cbc_chip_tb;
     int          piston_ki;
     u_score.watchdog_ns = 8.0e6;
     power_up();
+
+    // Random setpoints with zero offsets, or with +piston_profiles=extremes the extremes of the
+    // Acquisition section, +8000 on odd channels and -8000 on even ones for both.
+    if (!$value$plusargs("piston_profiles=%s", profiles)) begin
+      profiles = "random";
+    end
+    u_score.check(profiles == "random" || profiles == "extremes", "piston profiles",
+                  $sformatf("+piston_profiles=%s is neither random nor extremes", profiles));
     for (int k = 0; k < 32; k++) begin
-      setpoints[k] = random_range(-8000, 8000);
+      if (profiles == "extremes") begin
+        setpoints[k] = (k % 2 == 1) ? 8000 : -8000;
+        offsets[k] = setpoints[k];
+      end
+      else begin
+        setpoints[k] = random_range(-8000, 8000);
+        offsets[k] = 0;
+      end
+      targets[k] = setpoints[k] + offsets[k];
     end
 
     // piston gains, for trying other settings from the command line
@@ -1934,8 +2041,8 @@ module cbc_chip_tb;
     if (!$value$plusargs("piston_ki=%d", piston_ki)) begin
       piston_ki = 1024;
     end
-    $display("NOTE piston kp %0d, ki %0d", piston_kp, piston_ki);
-    set_up_loop(setpoints, piston_kp, piston_ki);
+    $display("NOTE piston kp %0d, ki %0d, %s profiles", piston_kp, piston_ki, profiles);
+    set_up_loop(setpoints, offsets, piston_kp, piston_ki);
     start_beats(TEN_MHZ_WORD);
     u_dac.clear_counts();
     u_dac.checking = 1;
@@ -1943,7 +2050,7 @@ module cbc_chip_tb;
     wait_locked(120, locked_mask);
     u_score.check(locked_mask == built_mask(), "dpll lock", $sformatf("LOCKED 0x%08x", locked_mask));
     wait_sweeps(80);
-    worst = worst_relative_error(setpoints);
+    worst = worst_relative_error(targets);
     $display("NOTE locked at %0.1f us, worst phase error %0.4f turn", $realtime / 1000.0, worst);
     u_score.check(worst < 0.03, "piston phases at their setpoints", $sformatf("worst error %0.4f turn", worst));
     check_unbuilt_words("unbuilt channels send the zero word in closed loop");
@@ -1953,7 +2060,7 @@ module cbc_chip_tb;
     step_turns = 0.2;
     u_beats.disturbance[stepped] = u_beats.disturbance[stepped] + step_turns;
     wait_sweeps(80);
-    worst = worst_relative_error(setpoints);
+    worst = worst_relative_error(targets);
     $display("NOTE step of %0.2f turn on channel %0d: worst error %0.4f turn after 80 sweeps", step_turns, stepped, worst);
     u_score.check(worst < 0.03, "piston cancels a phase step", $sformatf("worst error %0.4f turn", worst));
 
@@ -1979,7 +2086,7 @@ module cbc_chip_tb;
     u_score.check(worst < 0.02, "no actuator ramp under a common offset", $sformatf("actuator moved %0.4f turn", worst));
     read(LOCKED, data);
     u_score.check(data[31:0] == built_mask(), "lock under a common offset", $sformatf("LOCKED 0x%08x", data[31:0]));
-    worst = worst_relative_error(setpoints);
+    worst = worst_relative_error(targets);
     u_score.check(worst < 0.03, "piston phases under a common offset", $sformatf("worst error %0.4f turn", worst));
 
     // stop, new frequency word, restart: the loops return to their setpoints
@@ -1994,7 +2101,7 @@ module cbc_chip_tb;
     wait_locked(120, locked_mask);
     u_score.check(locked_mask == built_mask(), "lock after restart", $sformatf("LOCKED 0x%08x", locked_mask));
     wait_sweeps(80);
-    worst = worst_relative_error(setpoints);
+    worst = worst_relative_error(targets);
     $display("NOTE after restart: worst phase error %0.4f turn", worst);
     u_score.check(worst < 0.03, "piston phases back at their setpoints after restart", $sformatf("worst error %0.4f turn", worst));
     check_unbuilt_words("unbuilt channels send the zero word after restart");
