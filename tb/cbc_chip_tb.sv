@@ -640,6 +640,24 @@ module cbc_chip_tb;
     wait_cycles(4);
     u_score.check(irq == 1'b0, "irq cleared", "irq stays high after the status is cleared");
 
+    // A frame to another device clocks spi_sck while spi_cs_n is high, which starts no access.
+    // Had it repeated the last request, the bist start, that start would be refused.
+    write(IRQ_MASK, 64'(1) << BIST_REFUSED);
+    write(TEST_INSTRUCTION, 64'h1);
+    for (int edges = 1; edges <= 3; edges++) begin
+      u_spi.clock_deselected(edges);
+      wait_cycles(8);
+    end
+    u_score.check(irq == 1'b0, "no access from spi_sck while deselected", "irq raised by a refused bist start");
+    read(STATUS, data);
+    u_score.check(!data[BIST_REFUSED] && data[BIST_BUSY], "no access from spi_sck while deselected",
+                  $sformatf("STATUS 0x%08x", data[31:0]));
+    write(TEST_INSTRUCTION, 64'h2);
+    wait_status(BIST_BUSY, 1'b0, 10000.0, seen);
+    u_score.check(seen, "bist abort after deselected clocks", "bist still busy after abort");
+    write(STATUS, 64'h7F);
+    write(IRQ_MASK, 64'h0);
+
     // memories work again after bist
     write(PROFILE + 16'd37, 64'h0123_4567_89AB_CDEF);
     write(GRADIENT_BANK + 16'h0305, 64'hFFFF_FFFF_8765_4321);

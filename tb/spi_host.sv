@@ -73,6 +73,20 @@ module spi_host (
     busy = 0;
   endtask
 
+  // spi_sck edges with spi_cs_n high, as a frame to another device on the bus gives
+  task automatic clock_deselected(input int edges);
+    while (busy) #(1.0);
+    busy = 1;
+    for (int i = 0; i < edges; i++) begin
+      #(half_period_ns);
+      spi_sck = 1;
+      #(half_period_ns);
+      spi_sck = 0;
+    end
+    #(cs_idle_ns);
+    busy = 0;
+  endtask
+
   // word frames: command, 16-bit address, a dummy byte on reads, 64 data bits
   task automatic write_word(input logic [15:0] address, input logic [63:0] data, input real hold_ns = -1.0);
     logic [255:0] returned;
