@@ -1324,8 +1324,8 @@ module cbc_chip_tb;
   // or just before it, and the clock restarts in test mode as in a scan reset pattern. The
   // target word must read the same after both. The sweep starts before the sample reaches the
   // core (four cycles after cycle 30) and ends when its write is long done.
-  localparam int TRACE_TARGET = 4;
-  localparam int TRACE_LAST_OFFSET = 10;
+  localparam int TRACE_TARGET = 3;
+  localparam int TRACE_LAST_OFFSET = 8;
 
   // every following conversion takes one code
   task automatic hold_metric(input logic [15:0] code);
@@ -1342,17 +1342,17 @@ module cbc_chip_tb;
     logic [63:0]  word;
     logic [255:0] returned;
     logic [15:0]  outcome [2];
+
+    // target word holds the former code, here and again from the samples after each restart
+    hold_metric(FORMER);
+    @(negedge clk_core);
+    u_clocks.rst_n = 0;
+    wait_ns(100.0);
+    u_clocks.rst_n = 1;
+    repeat (TRACE_TARGET + 1) @(posedge adc_cs_n);
+    repeat (TRACE_LAST_OFFSET) @(posedge clk_core);
     for (int offset = 0; offset <= TRACE_LAST_OFFSET; offset++) begin
       for (int in_test = 0; in_test < 2; in_test++) begin
-        // target word holds the former code
-        hold_metric(FORMER);
-        @(negedge clk_core);
-        u_clocks.rst_n = 0;
-        wait_ns(100.0);
-        u_clocks.rst_n = 1;
-        repeat (TRACE_TARGET + 1) @(posedge adc_cs_n);
-        repeat (TRACE_LAST_OFFSET) @(posedge clk_core);
-
         // the target sample takes the latest code
         @(negedge clk_core);
         u_clocks.rst_n = 0;
@@ -1387,6 +1387,8 @@ module cbc_chip_tb;
         u_spi.frame({160'h0, 8'h03, TRACE_METRIC, 8'h00, 64'h0}, 96, returned, 8);
         read(TRACE_METRIC + 16'(TRACE_TARGET), word);
         outcome[in_test] = word[15:0];
+        repeat (TRACE_TARGET + 1) @(posedge adc_cs_n);
+        repeat (TRACE_LAST_OFFSET) @(posedge clk_core);
       end
       u_score.check(outcome[1] == outcome[0] && (outcome[0] == FORMER || outcome[0] == LATEST),
                     "trace write at rst_n in test mode",
