@@ -379,3 +379,22 @@ between clocks. The bench's run ``reset_sweep`` places them.
      - None in the design. The bench's run ``resets`` from a random start uses seed 3, which passes.
      - Seeds 5 and 9 of run ``resets`` from a random start fail, run by hand outside sign-off, whose bench
        takes no simulator option for initial edges. Open.
+   * - R18
+     - medium
+     - rst_n in test mode with the clock stopped while a trace write sits in the pin registers. If the trace
+       stage were not bypassed in test mode, the write would survive and land at the first test edge.
+     - Every reset stage is bypassed in test mode (Clocks and modes, Resets).
+     - Run ``adc``: a test-mode reset against a functional one over 0 to 8 cycles after a sample. Passes on
+       the RTL and fails with the mutant that sticks the trace stage's bypass.
+   * - R19
+     - low
+     - After leaving test mode without a reset, the first trace read returned 0x0000 instead of the stored
+       word in every case tried.
+     - Open, cause not found.
+     - Run ``adc`` places a frame with no access before the read. No test shows the bare case.
+   * - R20
+     - medium
+     - With the extreme profiles of the Phase loops chapter, seed 29's start phases leave channel 15
+       unlocked in the first start, and zero profiles with the same phases fail alike.
+     - Open.
+     - ``make piston-sweep``, extremes row, fails at seed 29.
