@@ -392,18 +392,25 @@ on the chip. It locks the channels from a first start, steps one setpoint,
 adds a common offset and then restarts the loops on a new ``ref_freq`` with
 the integrators kept. Its gains are kp 256 and ki 1024 unless ``+piston_kp``
 and ``+piston_ki`` give others. Its setpoints are random within ±8000 and its
-offsets zero, and it takes no setting for other profiles, so the extremes run
-in the model only. ``make piston-sweep`` runs the test over seeds 1 to 30 at
-three settings, and gave the following with the hold and the restart on the
-target's branch.
+offsets zero, unless ``+piston_profiles=extremes`` sets every odd channel's
+setpoint and offset to +8000 and every even channel's to -8000. ``make
+piston-sweep`` runs the test over seeds 1 to 30 at three settings with random
+setpoints and at kp 256 and ki 1024 with the extremes, and gave the following
+with the hold and the restart on the target's branch.
 
-====== ====== ============== ==================
-*kp*   *ki*   Failing seeds  Restart, worst turn
-====== ====== ============== ==================
-256    1024   none           0.0047
-128    512    none           0.0031
-256    512    none           0.0055
-====== ====== ============== ==================
+====== ====== ========= ============== ==================
+*kp*   *ki*   Profiles  Failing seeds  Restart, worst turn
+====== ====== ========= ============== ==================
+256    1024   random    none           0.0047
+128    512    random    none           0.0031
+256    512    random    none           0.0055
+256    1024   extremes  29             0.0049
+====== ====== ========= ============== ==================
+
+At seed 29 with the extremes channel 15 does not lock in the first start and
+settles after the restart. The same start phases with zero setpoints and
+offsets fail alike, so the phases and not the profiles set it. The cause was
+not traced.
 
 Without the hold the sweep failed 13 seeds at kp 256 and ki 1024, all but
 one at the restart, and one seed at kp 128 and ki 512.
