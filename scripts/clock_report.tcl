@@ -46,6 +46,17 @@ dict for {pin corners} $latencies {
   dict for {name seconds} $corners { lappend times [expr {$seconds * 1e9}] }
   incr latches [clock_sinks::is_latch $pin]
 }
+# the lockup latches' own edge, apart from the figures
+if {$latches} {
+  set falling {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $core_clock] {
+    if {[clock_sinks::is_latch $pin]} {
+      dict for {name seconds} $corners { lappend falling [expr {$seconds * 1e9}] }
+    }
+  }
+  puts [format "clock report: %s %s %d lockup latches, latest falling edge %.3f ns" $mode $corner \
+    $latches [tcl::mathfunc::max {*}$falling]]
+}
 set insertion [tcl::mathfunc::max {*}$times]
 set skew [expr {$insertion - [tcl::mathfunc::min {*}$times]}]
 set verdict [expr {$insertion <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
