@@ -169,3 +169,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      -
      - 0
      - not read
+   * - ``018-pin-registers-reset-stages-routed`` (extracted, sign-off's timing checks on ECO pass 1)
+     - routed, first ECO pass
+     - -1.054
+     - -39.1
+     - -0.169
+     - 0
+     - 0
+     - 997,485
