@@ -125,7 +125,10 @@ Findings on the plan
        the trunk and the group trees' upper levels from ``sg13g2_buf_16`` stages, and its 13 long nets
        are routed on Metal4 and Metal5 under the double-width rule, which global route kept on every net.
        The script then reads 3.95 ns of insertion and 1.04 ns of skew at the slow corner in func mode, and
-       4.20 ns and 1.53 ns on the test clock. The fix is in place, and the limits are still missed. Open.
+       4.20 ns and 1.53 ns on the test clock. With leaf clock gates, the balance's trim and the fitted
+       estimate, record 018's first ECO pass reads 2.77 ns and 0.42 ns in func mode at the slow corner
+       and 1.37 ns and 0.33 ns at the fast one, which meet the limits, and 3.43 ns and 1.08 ns in mbist and
+       3.76 ns and 1.42 ns on the test clock at the slow corner, which do not. Open in mbist and test mode.
    * - R10
      - medium
      - Output pads into the 5 pF board load exceed their Liberty limit (2.10 pF for ``sg13g2_IOPadOut16mA``
