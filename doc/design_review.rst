@@ -53,7 +53,9 @@ Findings on the plan
        Setup from ``scan_en`` to the group gates' test pins passes with 1.84 ns at the slow corner. Hold in
        capture missed by up to 1.09 ns there. On record 015's routed design it misses by up to 0.31 ns at
        the fast corner, from the engine's host write flag into the profile SRAM's write enable, as in
-       func mode. The misses stand in ``signoff/pending``, so this finding is not yet shown closed.
+       func mode. The misses stand in ``signoff/pending``, so this finding is not yet shown closed. On
+       record 018's first ECO pass, capture setup from ``scan_en`` passes with 4.60 ns at the slow corner,
+       and capture hold misses only at the test inputs timed at their pins (beat, up to 2.47 ns).
    * - R4
      - high
      - BIST tested the trace macros' port B on the core clock while ``B_CLK`` stayed on ``spi_sck``. The
@@ -67,7 +69,9 @@ Findings on the plan
        final netlist from four starts each (records 010, 013 and 014). In record 015 the four ``mbist`` runs
        passed on both netlists, and the final netlist's ``workload`` run failed at one start (listed in
        ``signoff/pending``). Sign-off timing ran in mbist mode, and its misses stand in ``signoff/pending``
-       with the other routed-timing misses.
+       with the other routed-timing misses. On record 018's first ECO pass mbist setup misses only on the
+       engine's piston path, as in func mode, and hold misses by 0.50 ns at the slow corner from the
+       trace phase collar into port B's pin registers.
    * - R5
      - high
      - BIST was started or aborted while the loop ran. The engine read March patterns as gains and
