@@ -136,18 +136,18 @@ reason = "port B's read data reach the SPI front end on the core clock only unde
 scheme = "static"
 from = ["u_core.u_trace_metric_collar.bist_write", "u_core.u_trace_metric_collar.bist_read",
         "u_core.u_trace_metric_collar.bist_address", "u_core.u_trace_metric_collar.data",
-        "u_core.u_trace_metric_collar.bist_select_b", "u_core.u_trace_metric.b_pin_bist_enable",
+        "u_core.u_trace_metric_collar.bist_select_b",
         "u_core.u_trace_phase_collar.bist_write", "u_core.u_trace_phase_collar.bist_read",
         "u_core.u_trace_phase_collar.bist_address", "u_core.u_trace_phase_collar.data",
-        "u_core.u_trace_phase_collar.bist_select_b", "u_core.u_trace_phase.b_pin_bist_enable"]
+        "u_core.u_trace_phase_collar.bist_select_b"]
 to = ["u_core.u_trace_metric.b_pin_bist_select", "u_core.u_trace_metric.b_pin_bist_write",
       "u_core.u_trace_metric.b_pin_bist_read", "u_core.u_trace_metric.b_pin_bist_address",
-      "u_core.u_trace_metric.b_pin_bist_write_data", "u_core.u_trace_metric.u_macro",
+      "u_core.u_trace_metric.b_pin_bist_write_data",
       "u_core.u_trace_phase.b_pin_bist_select", "u_core.u_trace_phase.b_pin_bist_write",
       "u_core.u_trace_phase.b_pin_bist_read", "u_core.u_trace_phase.b_pin_bist_address",
-      "u_core.u_trace_phase.b_pin_bist_write_data", "u_core.u_trace_phase.u_macro"]
+      "u_core.u_trace_phase.b_pin_bist_write_data"]
 modes = ["func"]
-reason = "BIST is idle outside memory test, so the collars' port B commands and the port B BIST enable hold still while port B runs on the SPI clock"
+reason = "BIST is idle outside memory test, so the collars' port B commands hold still while port B's pin registers run on the SPI clock"
 
 [[crossing]]
 scheme = "static"
