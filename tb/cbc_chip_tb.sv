@@ -1259,6 +1259,7 @@ module cbc_chip_tb;
     u_score.check(u_adc.protocol_errors == 0, "adc protocol", $sformatf("%0d errors", u_adc.protocol_errors));
     test_mode_reset();
     trace_write_at_reset();
+    trace_read_after_test_mode();
   endtask
 
   // samples delivered since a reset, one for each rise of adc_cs_n at the port
@@ -1403,6 +1404,39 @@ module cbc_chip_tb;
                       $sformatf("word reads 0x%04x with the clock stopped %0d cycles after the sample", outcome[0], offset));
       end
     end
+    metric_pattern = 0;
+  endtask
+
+  // Test mode without a reset and back, with the trace frozen on a known word, and the
+  // first read frame starting as test_mode falls, with no frame before it.
+  localparam logic [15:0] TRACE_STORED = 16'h3C96;
+
+  task automatic trace_read_after_test_mode();
+    logic [63:0] data;
+    logic [63:0] word;
+    logic [15:0] address;
+
+    // two samples of one code, then the freeze
+    hold_metric(TRACE_STORED);
+    repeat (2) @(posedge adc_cs_n);
+    wait_ns(200.0);
+    write(TRACE_CONTROL, 64'h1);
+    read(TRACE_POINTER, data);
+    address = TRACE_METRIC + 16'(8'(data[7:0] - 8'd1));
+    expect_read(address, 64'(TRACE_STORED), '1, "trace word before test mode");
+
+    // eight test clocks, then the read
+    @(negedge clk_core);
+    test_mode = 1;
+    u_clocks.set_core_period(25.0);
+    repeat (8) @(posedge clk_core);
+    @(negedge clk_core);
+    u_clocks.set_core_period(core_period_ns);
+    test_mode = 0;
+    read(address, word);
+    u_score.check(word == 64'(TRACE_STORED), "first trace read after test mode",
+                  $sformatf("address 0x%04x reads 0x%04x, stored 0x%04x", address, word[15:0], TRACE_STORED));
+    write(TRACE_CONTROL, 64'h0);
     metric_pattern = 0;
   endtask
 
