@@ -394,11 +394,22 @@ between clocks. The bench's run ``reset_sweep`` places them.
      - Run ``adc``: a test-mode reset against a functional one over 0 to 8 cycles after a sample. Passes on
        the RTL and fails with the mutant that sticks the trace stage's bypass.
    * - R19
-     - low
+     - medium
      - After leaving test mode without a reset, the first trace read returned 0x0000 instead of the stored
-       word in every case tried.
-     - Open, cause not found.
-     - Run ``adc`` places a frame with no access before the read. No test shows the bare case.
+       word in every case tried. The cause is the SPI front end, not the trace macro. In test mode its frame
+       logic runs on the group 3 clock and only ``rst_n`` clears it, so eight test clocks leave its bit count
+       at 8. A frame whose ``spi_cs_n`` falls with ``test_mode`` is never cleared and continues that count
+       with a zero command, so it is ignored and MISO stays low. A register read fails alike. In a
+       simulation outside the bench, with a write command and an address on ``spi_mosi`` during the test
+       clocks, the first frame after test mode, a read of ``ID``, wrote ``REF_FREQ``.
+     - No RTL change. The bypass keeps ``rst_n`` the only reset in test mode, and the frame logic clears once
+       ``spi_cs_n`` has been high with ``test_mode`` low. The Interface (SPI front end and resets), the Test
+       chapter (Leaving test mode) and the integration notes now require 50 ns of ``spi_cs_n`` high after
+       ``test_mode`` falls, as between frames.
+     - Run ``adc``: a read frame at the fall of ``test_mode`` is ignored and returns zero, and a read after
+       50 ns of ``spi_cs_n`` high returns the stored word. Passes on the RTL. The first check fails with the
+       SPI clock multiplexer held on ``spi_sck`` and with the SPI clears taken from ``spi_cs_n`` in test
+       mode, two edits made by hand outside sign-off's mutant draw.
    * - R20
      - medium
      - With the extreme profiles of the Phase loops chapter, seed 29's start phases leave channel 15

@@ -777,8 +777,9 @@ Resets
      - 16 core cycles, made by hardware
      - 2 ``clk_dac`` edges after the 16 cycles
    * - ``spi_cs_n`` high
-     - The SPI frame logic (bit counter, shift register, command and address)
-     - 50 ns high
+     - The SPI frame logic (bit counter, shift register, command and address), only while ``test_mode`` is
+       low
+     - 50 ns high, also after ``test_mode`` falls
      - At the fall of ``spi_cs_n``
 
 ``rst_n`` is asserted asynchronously, so every flop is cleared within the pad and reset tree delay, with no
@@ -869,6 +870,18 @@ periods later, when the core domain has long left reset.
 When ``spi_sck`` stops in the middle of a frame, the front end keeps its state and continues with the next
 edge. A frame that ends before its access bit makes no access.
 
+In test mode the front end runs on the shift-group 3 clock, and ``rst_n`` alone clears the frame logic and
+the frame flag, so that they shift and capture whatever ``spi_cs_n`` does. With ``scan_en`` low each
+test-clock edge counts as a bit and shifts ``spi_mosi`` in, from the rise of ``test_mode`` or of ``rst_n``
+in test mode, and the count stops at bit 96. The clear by a high ``spi_cs_n`` acts again only when
+``test_mode`` is low. After ``test_mode`` falls the frame logic therefore holds what the test clock left in
+it, pattern data after a scan load, until ``spi_cs_n`` has been high for 50 ns. A frame whose ``spi_cs_n``
+falls earlier, or is already low, continues from that state. Its command and address are bits that the test
+clock shifted in, so it can be ignored, read another location or write one. When ``test_mode`` rises with
+``spi_cs_n`` high and eight or more test-clock edges follow with ``scan_en`` and ``spi_mosi`` low, the
+command is zero and the frame is ignored as a whole: it makes no access and MISO stays low, so a read
+returns zero.
+
 Test access
 -----------
 
@@ -880,4 +893,6 @@ enable, aborts included, and ``bist_busy`` covers these cycles. ``bist_done`` in
 SPI reads of the trace addresses return undefined data.
 
 In scan shift and capture (``test_mode`` high) the reset synchronizers are bypassed and ``rst_n`` drives
-every reset directly. Chain k shifts in from ``beat[k]`` and out on ``dac_data[k]``.
+every reset directly. Chain k shifts in from ``beat[k]`` and out on ``dac_data[k]``. The clear of the SPI
+frame logic by ``spi_cs_n`` is bypassed as well, so the first frame after ``test_mode`` falls must follow
+50 ns of ``spi_cs_n`` high (section SPI front end and resets).

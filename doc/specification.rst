@@ -779,6 +779,22 @@ With the estimate of 8,000 flops and the typical figures of Power grid, q is 0.0
 edge would draw 448 pC and a staggered edge draws 112 pC. Spread over the 0.6 ns skew window, that is about
 0.75 A against 0.19 A. The average power of a staggered shift at 40 MHz with random fill is 6.8 mW.
 
+Leaving test mode
+-----------------
+
+In test mode every reset follows ``rst_n`` directly, so that no scan flop resets another. For the SPI front
+end this bypasses its clear by ``spi_cs_n`` as well (``cbc_resets``), and its frame logic then runs on the
+group 3 clock like any other flop. With ``scan_en`` low the logic takes each test-clock edge for a frame bit.
+When ``test_mode`` falls, the clear by a high ``spi_cs_n`` returns, but only a ``spi_cs_n`` that is high
+after the fall clears what the test clock left. The rule is the one between frames, 50 ns of ``spi_cs_n``
+high, counted from the fall of ``test_mode``. A frame that starts earlier continues the test clock's count
+and can be ignored, read another location or write one (Interface, section SPI front end and resets). A
+clear on the fall of ``test_mode`` itself would need a pulse made from a mode pin, and a clear by
+``spi_cs_n`` in test mode would hold the frame logic in reset through every shift with ``spi_cs_n`` high, so
+the design keeps the bypass and the rule. The effect lies in the frame logic alone, so register reads are
+affected as trace reads are, and the trace macros' port B, its clock multiplexer and pin registers play no
+part in it.
+
 Memory BIST and test access
 ---------------------------
 

@@ -1341,7 +1341,6 @@ module cbc_chip_tb;
     localparam logic [15:0] FORMER = 16'h5A5A;
     localparam logic [15:0] LATEST = 16'hA5A5;
     logic [63:0]  word;
-    logic [255:0] returned;
     logic [15:0]  outcome [2];
 
     // target word holds the former code, here and again from the samples after each restart
@@ -1383,9 +1382,8 @@ module cbc_chip_tb;
         u_clocks.set_core_period(core_period_ns);
         test_mode = 0;
 
-        // The trace port B clock multiplexer switches back to spi_sck on that clock's own edges,
-        // so a short frame with no access comes first.
-        u_spi.frame({160'h0, 8'h03, TRACE_METRIC, 8'h00, 64'h0}, 96, returned, 8);
+        // spi_cs_n high after test_mode falls clears the frame logic that the test clock ran
+        wait_ns(50.0);
         read(TRACE_METRIC + 16'(TRACE_TARGET), word);
         outcome[in_test] = word[15:0];
         repeat (TRACE_TARGET + 1) @(posedge adc_cs_n);
@@ -1407,9 +1405,23 @@ module cbc_chip_tb;
     metric_pattern = 0;
   endtask
 
-  // Test mode without a reset and back, with the trace frozen on a known word, and the
-  // first read frame starting as test_mode falls, with no frame before it.
+  // Test mode without a reset and back, with the trace frozen on a known word. The test clock
+  // runs the SPI frame logic, and only spi_cs_n high after test_mode falls clears it again
+  // (Interface, SPI front end and resets). A read frame that starts as test_mode falls continues
+  // the count, with a zero command after eight test clocks with spi_mosi low, so it is ignored
+  // and returns zero. A read after 50 ns of spi_cs_n high returns the stored word.
   localparam logic [15:0] TRACE_STORED = 16'h3C96;
+
+  // eight test clocks with scan_en low, then test_mode falls at a low clock
+  task automatic test_clocks();
+    @(negedge clk_core);
+    test_mode = 1;
+    u_clocks.set_core_period(25.0);
+    repeat (8) @(posedge clk_core);
+    @(negedge clk_core);
+    u_clocks.set_core_period(core_period_ns);
+    test_mode = 0;
+  endtask
 
   task automatic trace_read_after_test_mode();
     logic [63:0] data;
@@ -1425,14 +1437,15 @@ module cbc_chip_tb;
     address = TRACE_METRIC + 16'(8'(data[7:0] - 8'd1));
     expect_read(address, 64'(TRACE_STORED), '1, "trace word before test mode");
 
-    // eight test clocks, then the read
-    @(negedge clk_core);
-    test_mode = 1;
-    u_clocks.set_core_period(25.0);
-    repeat (8) @(posedge clk_core);
-    @(negedge clk_core);
-    u_clocks.set_core_period(core_period_ns);
-    test_mode = 0;
+    // read frame at the fall of test_mode
+    test_clocks();
+    read(address, word);
+    u_score.check(word == 64'h0, "frame at the fall of test_mode ignored",
+                  $sformatf("address 0x%04x reads 0x%04x, stored 0x%04x", address, word[15:0], TRACE_STORED));
+
+    // read frame after the deselect time
+    test_clocks();
+    wait_ns(50.0);
     read(address, word);
     u_score.check(word == 64'(TRACE_STORED), "first trace read after test mode",
                   $sformatf("address 0x%04x reads 0x%04x, stored 0x%04x", address, word[15:0], TRACE_STORED));
