@@ -77,7 +77,15 @@ foreach group {0 1 2 3} {
   }
   set net [[$gate findITerm GCLK] getNet]
   set quadrants {}
+  set early 0
   foreach iterm [clock_trunk::loads $net] {
+    # The test-mode inputs of the domain multiplexers stay on the group's root net. Below the
+    # multiplexer the domain's own tree adds its insertion, so a tap at the leaves would put the
+    # SPI, DAC, ADC and trace port B registers a whole tree late on the test clock.
+    if {[string match "u_core.u_clocks.u_*_mux.u_cell" [[$iterm getInst] getName]]} {
+      incr early
+      continue
+    }
     lassign [clock_trunk::centre [list $iterm]] x y
     set side [expr {$x < $centre_x ? "west" : "east"}]
     set level [expr {$y < $centre_y ? "south" : "north"}]
@@ -100,8 +108,8 @@ foreach group {0 1 2 3} {
   set inst [clock_trunk::buffer $net [clock_trunk::loads $net] clock_group${group}_root [$box xMax] [$box yMin]]
   lappend clock_trunk::skipped [clock_trunk::output $inst]
   lappend clock_trunk::long [clock_trunk::output $inst]
-  puts [format "clock trunk: group %d %s" $group \
-    [join [lmap {quadrant iterms} $quadrants {string cat $quadrant " " [llength $iterms]}] ", "]]
+  puts [format "clock trunk: group %d %s, %d multiplexer inputs on the root net" $group \
+    [join [lmap {quadrant iterms} $quadrants {string cat $quadrant " " [llength $iterms]}] ", "] $early]
 }
 
 # The long nets take twice the width and spacing on Metal4 and Metal5, where global route keeps

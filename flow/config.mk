@@ -90,7 +90,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # The stock repair after global route is skipped: its incremental route alone ran single-threaded
 # for over 30 minutes. The balance hook repairs setup and hold after the tree is balanced, on
 # global-route parasitics read back from a file (flow/grt_repair.tcl), and the ECO stage after
-# routing repairs only the electrical limits on the extraction.
+# routing repairs again on the extraction (flow/eco.mk).
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antennas are repaired after detailed routing only. Repaired at global route, the diodes' own
 # incremental route ran single-threaded for over 15 minutes without an end.
@@ -102,6 +102,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # rule, after it had turned off the rule on two others to relieve congestion.
 export DETAILED_ROUTE_END_ITERATION = 24
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Hold and removal at the test inputs, on the shift constraints, before detailed routing.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_post.tcl

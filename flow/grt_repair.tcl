@@ -1,29 +1,15 @@
-# Setup, recovery and hold repair on global-route parasitics, after the clock balance. Timing a
-# changed net on global routing makes the resizer reroute it at once, one net at a time, which
-# ran for over half an hour here. So every net's parasitics are written to a file and read back,
-# and the resizer estimates only the nets that it changes from placement, under an incremental
-# route that takes them all at the end. Placement reads those nets short of their route, so a
-# second round repairs again on the new route: in a trial, one round left -0.88 ns by its own
-# count and -1.96 ns once the changed nets were routed.
-set repair_parasitics $::env(OBJECTS_DIR)/grt_repair
-file mkdir $repair_parasitics
+# Setup, recovery and hold repair on global-route parasitics, after the clock balance.
+# Placement reads the changed nets short of their route, so a second round repairs again on the
+# new route: in a trial, one round left -0.88 ns by its own count and -1.96 ns once the changed
+# nets were routed.
+source $::env(FLOW_DIR)/incremental.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 # A third round repairs only the electrical limits, on the route that the second one left: in the
 # first run with the pin registers (record 018) a sg13g2_o21ai_1 drove 0.26 pF of rerouted wire with a
 # 3.8 ns edge after the second round, 2.9 ns of the worst path.
 foreach round {1 2 3} {
-  estimate_parasitics -global_routing -spef_file $repair_parasitics/global_route.spef
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
-  }
-
-  global_route -start_incremental
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $repair_parasitics/global_route_$corner.spef
-  }
+  incremental::start $::env(OBJECTS_DIR)/grt_repair
   # with test_mode free, as after placement (flow/place_repair.tcl)
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
@@ -45,25 +31,7 @@ foreach round {1 2 3} {
   repair_timing -hold -hold_margin 0.05 -verbose
   unset_path_exceptions -hold -to [get_clocks {adc_clk adc_sck}]
 
-  # Cells that kept their place and master are locked, so that only new and resized cells move.
-  set locked {}
-  set added 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} {
-      incr added
-    } elseif {[$inst getPlacementStatus] eq "PLACED"
-              && [dict get $cells $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  set added [incremental::finish]
   puts [format "timing repair: round %d, %d cells added, setup %.3f ns, hold %.3f ns, %d setup and %d hold endpoints missing" \
     $round $added [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]

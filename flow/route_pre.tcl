@@ -1,9 +1,10 @@
-# Hold at the test inputs other than rst_n, repaired on the shift mode's constraints before detailed routing. Every
+# Hold at the test inputs, repaired on the shift mode's constraints before detailed routing. Every
 # pad budget counts from the clock at its pin and the inputs' minimum delay is 0 ns, so in shift and
 # capture, where the group clocks sample beat, spi_cs_n, spi_mosi, adc_sdo and rst_n, each input path
 # must be slower than the clock tree to its registers. The flow's own constraints time these inputs on
 # the functional clocks or not at all. Nothing after this hook times the design, so the shift
 # constraints are read over the flow's.
+source $::env(FLOW_DIR)/incremental.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/shift.sdc
 set_propagated_clock [all_clocks]
@@ -25,49 +26,52 @@ proc test_hold_report {state} {
     puts "test hold: $state $corner worst at the inputs $worst"
   }
 }
+
+proc reset_removal {} {
+  set least ""
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -from [get_ports rst_n] -path_delay min -group_path_count 1 -corner $corner] {
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$least eq "" || $slack < $least} {
+        set least $slack
+      }
+    }
+  }
+  return $least
+}
 test_hold_report before
 
-# rst_n reaches every reset pin in test mode through the reset stages' bypass, and a repair at those
-# pins would slow the functional release as well, so the repair leaves it out.
-set block [ord::get_db_block]
-
-set repair_parasitics $::env(OBJECTS_DIR)/test_hold
-file mkdir $repair_parasitics
-estimate_parasitics -global_routing -spef_file $repair_parasitics/global_route.spef
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
-}
-global_route -start_incremental
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $repair_parasitics/global_route_$corner.spef
-}
+incremental::start $::env(OBJECTS_DIR)/test_hold
 set_dont_use $::env(DONT_USE_CELLS)
+
+# rst_n reaches every reset pin in test mode through the bypasses in the resets block and the
+# reset stages. A repair at those pins would also slow the functional release from the stages, so
+# rst_n is delayed once, by a chain of delay cells at the pad's core-side pin, until its removal
+# checks pass. In func mode rst_n only asserts and feeds the synchronizers, whose bound of one core
+# cycle leaves room for the chain.
+set block [ord::get_db_block]
+set pad_pin [[$block findInst u_pad_rst_n] findITerm p2c]
+lassign [$pad_pin getAvgXY] found pin_x pin_y
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set delays 0
+set removal [reset_removal]
+while {$removal < 0.1 && $delays < 12} {
+  set net [$pad_pin getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] } else continue
+  }]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [$net getName] -load_pins $loads \
+    -location [list [expr {$pin_x / $units}] [expr {$pin_y / $units}]] \
+    -buffer_name reset_test_delay_$delays -net_name reset_test_delay_${delays}_net
+  incr delays
+  set removal [reset_removal]
+}
+puts [format "test hold: %d delay cells on rst_n, removal %.3f ns" $delays $removal]
 
 set_false_path -hold -from [get_ports rst_n]
 repair_timing -hold -hold_margin 0.1 -verbose
 unset_path_exceptions -hold -from [get_ports rst_n]
 
-# Cells that kept their place and master are locked, so that only new cells move.
-set locked {}
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name]} {
-    incr added
-  } elseif {[$inst getPlacementStatus] eq "PLACED"
-            && [dict get $cells $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-global_route -end_incremental
-estimate_parasitics -global_routing
+set added [incremental::finish]
 puts "test hold: $added cells added"
 test_hold_report after
