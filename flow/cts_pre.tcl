@@ -1,11 +1,15 @@
 source $::env(FLOW_DIR)/clock_gates.tcl
 
-# shift-group gates and stagger counter at the root, where the plan puts them: a third of the
-# way up the core on its centre line, south of the engine shelf
+# shift-group gates and stagger counter at the root, where the plan puts them: on the core's
+# centre line, 36 um south of the engine shelf
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set profile [$block findInst u_core.u_profile.u_macro]
+if {$profile eq "NULL"} {
+  error "clock root: no profile SRAM"
+}
 set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set root_y [expr {[$core yMin] + ([$core yMax] - [$core yMin]) / 3}]
+set root_y [expr {[[$profile getBBox] yMin] - round(36.0 * [$block getDbUnitsPerMicron])}]
 set root_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_core\.u_clocks\.(g_group\\?\[\d\\?\]\.u_gate\.u_cell$|stagger\\?\[\d\\?\]\$_\S+$)} [$inst getName]]} {

@@ -6,7 +6,6 @@ import re
 import sys
 
 UTILIZATION = 0.50
-PLAN_CORE = 1560.0
 KEEP_OUT = 200.0
 BUS_GAP = 130.0
 COLUMN_EAST_ROOM = 30.0
@@ -64,11 +63,13 @@ MACROS = [
     ("u_trace_metric", "RM_IHPSG13_2P_256x16_c2_bm_bist", "MX", "column"),
     ("u_trace_phase", "RM_IHPSG13_2P_256x16_c2_bm_bist", "R0", "column"),
 ]
-# The engine band's south edge stays at the plan's 679 um of a 1,560 um core and scales with the
-# core, which keeps the clock root 36 um south of the profile SRAM. The gradient and trace channels
-# hold their logic and the pin registers of their macros' functional pins at the placement
-# density, and the engine band takes the height that is left.
-ENGINE_BAND_SOUTH = 679.0
+# The engine band takes 380 um, above the 322 um that its logic needs at the placement density, and
+# the profile SRAM stands below it. With the band at the plan's 679 um (282 um high), record 018's
+# placement put a quarter of the engine's flops, the CORDIC and the multiplier south of the profile
+# SRAM, and every net between them and the band went round the SRAM's west end, about 1 mm of wire.
+# The gradient and trace channels hold their logic and the pin registers of their macros' functional
+# pins at the placement density.
+ENGINE_BAND = 380.0
 GRADIENT_CHANNEL = 220.0
 TRACE_CHANNEL = 130.0
 
@@ -117,7 +118,6 @@ def macro_places(width, height):
     shelf_width, shelf_height = MACRO_SIZE["RM_IHPSG13_1P_256x64_c2_bm_bist"]
     bank_width, bank_height = MACRO_SIZE["RM_IHPSG13_1P_256x32_c2_bm_bist"]
     trace_width, trace_height = MACRO_SIZE["RM_IHPSG13_2P_256x16_c2_bm_bist"]
-    scale = width / PLAN_CORE
 
     # east column, then the bus channel, then the shelf
     column_x = snap(width - COLUMN_EAST_ROOM - trace_width, SITE)
@@ -128,7 +128,7 @@ def macro_places(width, height):
     north_row_y = snap(height - bank_height, ROW)
     south_row_y = snap(north_row_y - GRADIENT_CHANNEL - bank_height, ROW)
     loop_state_y = snap(south_row_y - 2 * MACRO_HALO - shelf_height, ROW)
-    profile_y = snap(ENGINE_BAND_SOUTH * scale - shelf_height, ROW)
+    profile_y = snap(loop_state_y - ENGINE_BAND - shelf_height, ROW)
     band_centre = (profile_y + shelf_height + loop_state_y) / 2
 
     places = []
