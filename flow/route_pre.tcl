@@ -7,6 +7,11 @@
 source $::env(FLOW_DIR)/incremental.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/shift.sdc
+# The flow's constraints stay loaded, and their exceptions on beat and rst_n, which are
+# asynchronous in func mode, are taken off. Their bounds of one core cycle against the shift
+# mode's input delay of 10 ns would leave every path from them short of setup, and the hold
+# repair leaves such paths alone. Sign-off judges the functional bounds with the added delay.
+unset_path_exceptions -from [get_ports {beat[*] rst_n}]
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -global_routing
@@ -27,15 +32,20 @@ proc test_hold_report {state} {
   }
 }
 
-proc reset_removal {} {
+# worst slack from rst_n, removal or the functional bound
+proc reset_slack {delay} {
   set least ""
   foreach corner $::env(CORNERS) {
-    foreach path [find_timing_paths -from [get_ports rst_n] -path_delay min -group_path_count 1 -corner $corner] {
+    foreach path [find_timing_paths -from [get_ports rst_n] -path_delay $delay -group_path_count 1 \
+                    -corner $corner] {
       set slack [sta::time_sta_ui [$path slack]]
       if {$least eq "" || $slack < $least} {
         set least $slack
       }
     }
+  }
+  if {$least eq ""} {
+    error "test hold: no $delay path from rst_n"
   }
   return $least
 }
@@ -48,13 +58,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # reset stages. A repair at those pins would also slow the functional release from the stages, so
 # rst_n is delayed once, by a chain of delay cells at the pad's core-side pin, until its removal
 # checks pass. In func mode rst_n only asserts and feeds the synchronizers, whose bound of one core
-# cycle leaves room for the chain.
+# cycle leaves room for the chain. Twelve cells are the most it takes.
 set block [ord::get_db_block]
 set pad_pin [[$block findInst u_pad_rst_n] findITerm p2c]
 lassign [$pad_pin getAvgXY] found pin_x pin_y
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set delays 0
-set removal [reset_removal]
+set removal [reset_slack min]
 while {$removal < 0.1 && $delays < 12} {
   set net [$pad_pin getNet]
   set loads [lmap iterm [$net getITerms] {
@@ -64,9 +74,10 @@ while {$removal < 0.1 && $delays < 12} {
     -location [list [expr {$pin_x / $units}] [expr {$pin_y / $units}]] \
     -buffer_name reset_test_delay_$delays -net_name reset_test_delay_${delays}_net
   incr delays
-  set removal [reset_removal]
+  set removal [reset_slack min]
 }
-puts [format "test hold: %d delay cells on rst_n, removal %.3f ns" $delays $removal]
+puts [format "test hold: %d delay cells on rst_n, removal %.3f ns, setup from rst_n %.3f ns" $delays $removal \
+  [reset_slack max]]
 
 set_false_path -hold -from [get_ports rst_n]
 repair_timing -hold -hold_margin 0.1 -verbose
