@@ -29,12 +29,13 @@ mutants:
 
 # Everything from a clean checkout to the sealed and filled GDS, every sign-off check with the
 # full-lock workload, power and IR for the scan-shift and BIST workloads, then the project's own
-# checks of the final netlist and layout.
+# checks of the final netlist and layout. The workload run writes its figures to runs/signoff.csv,
+# which a release commits.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = build/signoff/cbc_chip-workload/parasitics
 signoff: fill
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/cbc_chip-workload
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/cbc_chip-workload
 	signoff run $(CONFIG) -D workload=shift -D power_mode=shift --only power,ir -j $(SIGNOFF_THREADS) \
 		--out build/signoff/cbc_chip-shift
 	signoff run $(CONFIG) -D workload=mbist -D power_mode=mbist --only power,ir -j $(SIGNOFF_THREADS) \
