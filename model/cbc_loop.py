@@ -118,6 +118,23 @@ def dpll(residual, integrator, kp, ki, ref_freq):
     return word, integrator
 
 
+def residual_far(residual):
+    """Beyond 3/8 turn: the top three bits of the 16-bit residual are 011 or 100."""
+    return residual >= 0x6000 or residual < -0x6000
+
+
+def residual_unwrap(residual, side):
+    """Residual for the DPLL and the side to store, from the side stored in the previous slot.
+
+    `side` is 0, or +1 or -1 when the previous residual as used lay beyond 3/8 turn on that side.
+    A far residual on the other side is taken one turn further, on the previous side.
+    """
+    far = residual_far(residual)
+    if far and side and (residual < 0) != (side < 0):
+        residual += side << 16
+    return residual, (-1 if residual < 0 else 1) if far else 0
+
+
 def lock_update(count, residual, threshold):
     return min(count + 1, LOCK_SWEEPS) if abs(residual) <= threshold else 0
 
@@ -208,6 +225,7 @@ class ChannelState:
         self.dpll_integrator = 0
         self.word = 0
         self.lock_count = 0
+        self.side = 0
         self.piston_integrator = 0
         self.actuator = FIFO_SET
         self.error = 0
@@ -218,7 +236,7 @@ class ChannelState:
     def words(self):
         """Loop-state words 0 to 2 as the engine writes them."""
         return [
-            (self.model << 40) | (wrap(self.unwrapped, 24) << 16),
+            (self.model << 40) | (wrap(self.unwrapped, 24) << 16) | (2 if self.side else 0) | (self.side < 0),
             (wrap(self.dpll_integrator, 32) << 32) | (self.word << 8) | self.lock_count,
             (wrap(self.piston_integrator, 32) << 32) | (self.actuator << 16)
             | wrap(saturate(self.error, 16), 16),
@@ -259,11 +277,13 @@ class LoopEngine:
             state.word = 0
             state.unwrapped = 0
             state.lock_count = 0
+            state.side = 0
             state.was_locked = False
             state.acquired = False
             state.started = True
         residual = cordic(in_phase, quadrature)
-        word, state.dpll_integrator = dpll(residual, state.dpll_integrator, registers.dpll_kp,
+        used, state.side = residual_unwrap(residual, state.side)
+        word, state.dpll_integrator = dpll(used, state.dpll_integrator, registers.dpll_kp,
                                            registers.dpll_ki, registers.ref_freq)
         state.lock_count = lock_update(state.lock_count, residual, registers.lock_threshold)
         locked = state.lock_count == LOCK_SWEEPS
@@ -523,6 +543,28 @@ def piston_case(kp, ki, ref_freq, sweeps=200, channels=24, seed=1, dpll_kp=0x800
     return worst
 
 
+def dpll_start(start, ref_freq=1193409, dpll_kp=0x8000, dpll_ki=0x1000, sweeps=60, channel=15):
+    """Sweep of the first lock of one channel from a start, or None; the beat is at ref_freq with
+    phase `start` in turns at cycle 0, and the piston filter is held, so the beat does not move."""
+    registers = Registers(ref_freq, dpll_kp, dpll_ki, lock_threshold=0x2000)
+    engine = LoopEngine(registers)
+    meter = Phasemeter()
+    length = SLOT_CYCLES * window_length(registers.window_slots)
+    for sweep in range(sweeps):
+        close = SWEEP_CYCLES * sweep + SLOT_CYCLES * channel
+        cycles = np.arange(close - length, close, dtype=np.int64)
+        beat = (np.cos(2 * np.pi * (start + ref_freq / (1 << 24) * cycles)) >= 0).astype(np.int64)
+        if sweep == 0:
+            in_phase, quadrature = correlate(beat, np.zeros(length, dtype=np.int64))
+        else:
+            (in_phase, quadrature), _ = meter.window(beat, length)
+        record = engine.slot(channel, in_phase, quadrature, Profile())
+        meter.next_word = record["word"]
+        if record["locked"]:
+            return sweep
+    return None
+
+
 def gain_table(ref_freq=1193633):
     """Piston settling over a grid of gains, printed as worst error in turns."""
     gains = (0, 128, 256, 384, 512, 1024, 2048, 4096)
@@ -584,6 +626,13 @@ def self_test():
           f"worst piston error {max(abs(r['error']) for r in records)} LSB, "
           f"common frequency {common_hz:.1f} Hz, {len(failures)} failures")
     assert not failures, failures
+    checks += 1
+
+    # Channel 15's start in the bench's piston run at seed 29. Without the unwrap across the half
+    # turn its residual alternates near +0.48 and -0.48 turn in every sweep and never locks.
+    first = dpll_start(0.31343)
+    print(f"dpll start at 0.31343 turn: locked at sweep {first}")
+    assert first is not None and first < 40, first
     checks += 1
 
     simulation, records, settle = run_case(offset_hz=1.5e6, sweeps=300)

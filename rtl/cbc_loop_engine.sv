@@ -93,6 +93,8 @@ module cbc_loop_engine #(
     // datapath registers
     logic [27:0] gather;
     logic [15:0] residual;
+    logic        residual_unwrap_hold;
+    logic [1:0]  residual_side;
     logic [15:0] piston_phase;
     logic [23:0] model_hold;
     logic [23:0] unwrapped_hold;
@@ -155,6 +157,10 @@ module cbc_loop_engine #(
     logic [16:0] residual_magnitude;
     logic        in_band;
     logic        locked_now;
+    logic [1:0]  residual_side_read;
+    logic        residual_far;
+    logic        residual_unwrap;
+    logic        residual_flip;
     logic [25:0] error_perturbed;
     logic [32:0] dpll_sum;
     logic [34:0] piston_sum;
@@ -314,6 +320,15 @@ module cbc_loop_engine #(
     assign cordic_y = gather[13:0];
     assign residual = cordic_angle;
 
+    // dpll residual unwrapped across the half turn
+    // A far residual on the other side of the half turn from the previous slot's far residual is
+    // taken one turn further, so that the loop cannot rest in a cycle of two sweeps across the half
+    // turn. Adding a turn to the sign-extended residual only inverts its two extension bits.
+    assign residual_side_read = first_b ? 2'b00 : loop_state_read_data[1:0];
+    assign residual_far = residual[15] != residual[14] && residual[14] == residual[13];
+    assign residual_unwrap = residual_side_read[1] && residual_far && residual[15] != residual_side_read[0];
+    assign residual_flip = at[1] ? residual_unwrap : residual_unwrap_hold;
+
     // multiplier issue: dpll at offsets 1 and 2, piston at 6 and 7
     // A channel's filter sees zero error until the slot after its first lock of a start, so the
     // integrator holds its stored value and the actuator word is its upper half. The lock flags
@@ -323,7 +338,7 @@ module cbc_loop_engine #(
 
     always_comb begin
         multiplier_a = {2'b00, dpll_kp};
-        multiplier_b = {{2{residual[15]}}, residual};
+        multiplier_b = {{2{residual[15] ^ residual_flip}}, residual};
         if (at[2]) begin
             multiplier_a = {2'b00, dpll_ki};
         end
@@ -349,12 +364,14 @@ module cbc_loop_engine #(
             unwrapped_hold <= '0;
             model_next <= '0;
             piston_term <= '0;
+            residual_unwrap_hold <= 1'b0;
         end else begin
             piston_phase <= model_read[23:8] + residual - reference_phase[31:16];
             model_hold <= model_read;
             unwrapped_hold <= unwrapped_read;
             model_next <= model_hold + model_term + {word_new[15:0], 8'd0};
             piston_term <= multiplier_product[33:12];
+            residual_unwrap_hold <= residual_unwrap;
         end
     end
 
@@ -391,10 +408,12 @@ module cbc_loop_engine #(
             unwrapped_next <= '0;
             actuator <= 16'h8000;
             setpoint_hold <= '0;
+            residual_side <= '0;
         end else begin
             unwrapped_next <= unwrapped_hold + {{8{phase_difference[15]}}, phase_difference};
             actuator <= valid_c ? actuator_value : 16'h8000;
             setpoint_hold <= profile_read_data[15:0];
+            residual_side <= {residual_far, residual_far && (residual[15] ^ residual_unwrap_hold)};
         end
     end
 
@@ -628,7 +647,7 @@ module cbc_loop_engine #(
         end
         if (at[2]) begin
             loop_state_address = {slot_back_3, 3'd0};
-            loop_state_write_data = {model_next, unwrapped_turns, unwrapped_next[15:0], 16'd0};
+            loop_state_write_data = {model_next, unwrapped_turns, unwrapped_next[15:0], 14'd0, residual_side};
         end
         if (at[3]) begin
             loop_state_address = {slot_back_3, 3'd1};

@@ -779,7 +779,8 @@ module cbc_chip_tb;
 
   // Loop state, three words. The dpll and piston gains are zero and the reference
   // word is small, so the engine keeps both integrators, keeps F at the reference
-  // word and advances the phase model M by exactly 256 F per sweep.
+  // word and advances the phase model M by exactly 256 F per sweep. Bits 1:0 of word 0
+  // take the side of the slot's residual, which the check leaves out.
   localparam int MERGE_REFERENCE = 3;
 
   task automatic loop_state_merge();
@@ -817,9 +818,9 @@ module cbc_chip_tb;
         case (word)
           0: begin
             turns = random_range(-100, 100);
-            host = {24'(random32()), 8'(turns), 16'(random32()), 16'(random32() | 1)};
+            host = {24'(random32()), 8'(turns), 16'(random32()), 16'(random32() | 4)};
             updated = {host[63:40] + 24'(256 * MERGE_REFERENCE), 40'h0};
-            mask = 64'hFFFFFF00_0000FFFF;
+            mask = 64'hFFFFFF00_0000FFFC;
           end
           1: begin
             host = {random32(), 24'(random32()), 8'(random_range(0, 14))};
