@@ -31,7 +31,7 @@ Findings on the plan
        reference phase, unwrapped over turns.
      - Bench run ``piston``: with the DPLL closed, a step of one beat's phase must be cancelled by that
        channel's actuator word. The reference model's self-test checks the piston phase. The run passes on the
-       RTL. The same run fails from some random starts (see the Phase loops chapter), which is listed open.
+       RTL. ``make piston-sweep`` runs it from 30 starts at four settings, and every start settles (R20).
    * - R2
      - high
      - A reset of one side of the DAC FIFO broke its pointer pair. A dac soft reset with the write pointer at
@@ -279,8 +279,8 @@ by working cases through it. The findings below are those that could be shown wi
      - The integrator restarts on the branch nearest the target, the setpoint plus the offset plus the
        wrapped difference (Phase loops chapter, Acquisition).
      - The model's self-test and ``starts`` run the extremes and settle every start. The bench's open-loop
-       check in run ``spgd`` compares the engine bit for bit with the model and passes on the RTL. The bench's
-       piston sweep does not yet set the extremes.
+       check in run ``spgd`` compares the engine bit for bit with the model and passes on the RTL. ``make
+       piston-sweep`` sets the extremes at kp 256 and ki 1024 and settles all 30 seeds (R20).
    * - C2
      - high
      - A core soft reset clears the engine's flops asynchronously while the accesses of the current slots
@@ -402,6 +402,16 @@ between clocks. The bench's run ``reset_sweep`` places them.
    * - R20
      - medium
      - With the extreme profiles of the Phase loops chapter, seed 29's start phases leave channel 15
-       unlocked in the first start, and zero profiles with the same phases fail alike.
-     - Open.
-     - ``make piston-sweep``, extremes row, fails at seed 29.
+       unlocked in the first start (``LOCKED`` 0x00ff7fff), and zero profiles with the same phases fail
+       alike. Its DPLL hangs at the half turn, its residual alternating near +0.48 and -0.48 turn. A
+       residual that alternates in sign moves the phase averaged over the sweep-long window in its own
+       direction, so the wrap holds the loop there (Phase loops chapter, Acquisition). The model does
+       the same from the same start phase, and 17 of 100,000 start phases enter the cycle at the
+       bench's DPLL gains.
+     - The DPLL takes a residual beyond 3/8 turn that follows one beyond 3/8 turn of the other sign
+       one turn further, on the side of the first. Bits 1:0 of loop-state word 0 keep the side (Phase
+       loops chapter, DPLL).
+     - ``make piston-sweep`` passes all four rows, seed 29 of the extremes included, and failed that
+       seed without the unwrap. The model's self-test locks channel 15's start phase, which it
+       does not without the unwrap, and every one of 100,000 start phases locks within 50 sweeps.
+       Run ``spgd``'s bit-exact open-loop check takes six unwraps and passes on the RTL.

@@ -115,14 +115,25 @@ DPLL
 ~~~~
 
 With *kp* = ``dpll_kp`` and *ki* = ``dpll_ki`` (unsigned), the engine forms the
-products *kp*·*d* and *ki*·*d*. The integrator *G* (32 bits, 2^-32 turn per
-cycle) becomes *G'* = sat32(*G* + ((*ki*·*d*) >>> 8)). The new word is
+products *kp*·*d'* and *ki*·*d'*. The integrator *G* (32 bits, 2^-32 turn per
+cycle) becomes *G'* = sat32(*G* + ((*ki*·*d'*) >>> 8)). The new word is
 
-    *F'* = ((``ref_freq`` << 8) + ((*kp*·*d*) >>> 8) + 128 + *G'*)[31:8]
+    *F'* = ((``ref_freq`` << 8) + ((*kp*·*d'*) >>> 8) + 128 + *G'*)[31:8]
 
 taken modulo 2^32 before the bit selection. Here >>> is an arithmetic shift
 that rounds towards minus infinity and satn saturates to *n* bits. With
 *kp* = 0x4000 and *ki* = 0x0400 the loop has a double pole at 0.875 per sweep.
+
+The DPLL's input *d'* is the residual unwrapped across the half turn. A
+residual is far when its top three bits are 011 or 100, that is when it lies
+at or above 0x6000 or below -0x6000 (beyond 3/8 turn). When a far residual
+follows a far residual of the other sign in the channel's previous slot, *d'*
+is *d* plus one turn on the side of the previous one (*d* + 2^16 after a
+positive one, *d* - 2^16 after a negative one, an 18-bit value). Otherwise
+*d'* = *d*. Bits 1:0 of loop-state word 0 keep the side for the next slot: bit
+1 is set when *d* is far and bit 0 when *d'* is then negative. A start reads
+them as zero. The lock count and the piston phase take *d* itself. Section
+Acquisition gives the reason for the unwrap.
 
 NCO phase model
 ~~~~~~~~~~~~~~~
@@ -263,12 +274,12 @@ sweeps 160 to 199, in turns):
 *kp*   *ki*   *ki*   *ki*   *ki*   *ki*
        256    512    1024   2048   4096
 ====== ====== ====== ====== ====== ======
-64     0.0152 0.0014 0.0023 0.0026 0.3447
-128    0.0211 0.0020 0.0024 0.0030 0.4855
-256    0.0292 0.0036 0.0050 0.4980 0.3900
-320    0.0354 0.0072 0.0081 0.4978 0.4998
+64     0.0152 0.0014 0.0023 0.0026 0.2995
+128    0.0211 0.0020 0.0024 0.0030 0.4915
+256    0.0292 0.0036 0.0050 0.4980 0.4991
+320    0.0354 0.0072 0.0081 0.4978 0.4984
 384    0.0437 0.0071 0.0176 0.0667 0.3901
-448    0.0554 0.0220 0.4968 0.3902 0.3902
+448    0.0554 0.0220 0.4943 0.4897 0.3902
 ====== ====== ====== ====== ====== ======
 
 The model holds each piston filter until its channel's first lock and
@@ -373,12 +384,12 @@ extremes, +8000 on odd channels and -8000 on even ones:
 *kp*   *ki*   Random,      Random,     Extremes,    Extremes,   Failing seeds
               median, turn worst, turn median, turn worst, turn
 ====== ====== ============ =========== ============ =========== =============
-256    1024   0.0051       0.0064      0.0052       0.0065      none
-256    512    0.0045       0.0056      0.0046       0.0059      none
-192    1024   0.0040       0.0046      0.0041       0.0052      none
-128    1024   0.0030       0.0038      0.0030       0.0037      none
-128    512    0.0025       0.0031      0.0024       0.0031      none
-64     1024   0.0023       0.0029      0.0023       0.0028      none
+256    1024   0.0052       0.0064      0.0051       0.0063      none
+256    512    0.0046       0.0056      0.0046       0.0059      none
+192    1024   0.0039       0.0046      0.0041       0.0052      none
+128    1024   0.0030       0.0035      0.0030       0.0037      none
+128    512    0.0025       0.0029      0.0025       0.0031      none
+64     1024   0.0024       0.0029      0.0023       0.0028      none
 ====== ====== ============ =========== ============ =========== =============
 
 With the filter running from the start, the random starts failed at seeds 5
@@ -395,22 +406,64 @@ and ``+piston_ki`` give others. Its setpoints are random within ±8000 and its
 offsets zero, unless ``+piston_profiles=extremes`` sets every odd channel's
 setpoint and offset to +8000 and every even channel's to -8000. ``make
 piston-sweep`` runs the test over seeds 1 to 30 at three settings with random
-setpoints and at kp 256 and ki 1024 with the extremes, and gave the following
-with the hold and the restart on the target's branch.
+setpoints and at kp 256 and ki 1024 with the extremes. With the hold, the
+restart on the target's branch and the DPLL's unwrap across the half turn it
+gave the following, and without the unwrap it gave the last column.
 
-====== ====== ========= ============== ==================
-*kp*   *ki*   Profiles  Failing seeds  Restart, worst turn
-====== ====== ========= ============== ==================
-256    1024   random    none           0.0047
-128    512    random    none           0.0031
-256    512    random    none           0.0055
-256    1024   extremes  29             0.0049
-====== ====== ========= ============== ==================
+====== ====== ========= ============= =========== ===========================
+*kp*   *ki*   Profiles  Failing seeds Restart,    Without the unwrap
+                                      worst turn
+====== ====== ========= ============= =========== ===========================
+256    1024   random    none          0.0041      none, 0.0047
+128    512    random    none          0.0038      none, 0.0031
+256    512    random    none          0.0080      none, 0.0055
+256    1024   extremes  none          0.0056      seed 29, 0.0049
+====== ====== ========= ============= =========== ===========================
 
-At seed 29 with the extremes channel 15 does not lock in the first start and
-settles after the restart. The same start phases with zero setpoints and
-offsets fail alike, so the phases and not the profiles set it. The cause was
-not traced.
+At seed 29 with the extremes and without the unwrap, channel 15 did not lock
+in the first start (``LOCKED`` 0x00ff7fff) and settled after the restart. Its
+DPLL had hung at the half turn of its residual. The profiles play no part in
+this, because the piston filter is held until lock and the actuator word stays
+at sat16(*H* >>> 16) + 0x8000.
+
+The hang follows from the DPLL's answer to a residual that alternates in sign
+from sweep to sweep. A window spans the whole sweep, and the word that a slot
+loads acts for only 231 cycles before the next close, so the window's average
+sees part of the word's ramp before the next word, of the other sign, takes it
+back. Counting the 25 and the 231 cycles that the two words take of a window,
+the beat's phase less the NCO's, averaged over a window, then moves from one
+window to the next by 44.1 (*kp* + *ki*/2)/2^24 of such a residual, in the
+residual's own direction, where a steady residual moves it the other way. Near
+the half turn the wrap turns a small offset *x* of that average into a
+residual of ±(1/2 - \|\ *x*\ \|) turn with the sign opposite to *x*, and the
+step, 22.1 (*kp* + *ki*/2)/2^24 turn, carries *x* to the other side. The pair
+holds itself when the step equals 2\|\ *x*\ \|. At the bench's *kp* = 0x8000 and
+*ki* = 0x1000, \|\ *x*\ \| is 0.023 turn, so the residual stays near ±0.48 turn
+(31,000 to 31,500 in 2^-16 turn on the chip), the frequency word swings by
+about 0x4000 either side of ``ref_freq``, and the lock count stays at zero. In
+the model the cycle outlasts a step of the beat of -0.024 to +0.036 turn. At
+the bench's gains 17 of 100,000 start phases spread evenly over a turn enter
+it, in two intervals of about 0.0001 turn near 0.3134 and 0.3175 turn at cycle
+0 of the start's first sweep. Channel 15's phase at seed 29, 0.3134 turn, lies
+in the first. From it the model without the unwrap (``dpll_start``) gave the
+chip's residuals bit for bit (31805, -32679, 29811, -32619 and on) for the 280
+sweeps until the bench moved the beat. The step turns against the residual for
+a window shorter than about 206 cycles. In the model the cycle broke at 26
+slots and held at 28, but a shorter window resolves the piston phase less
+finely.
+
+The unwrap removes the cycle. It takes the second residual of a far pair of
+opposite signs one turn further, on the side of the first, so the DPLL keeps
+moving the NCO the same way and the next residual falls below 3/8 turn. Such a
+pair means that the phase moved less than a quarter turn across the half turn
+or more than three quarters of a turn through zero, and the unwrap takes the
+first reading. For every pair of gains the cycle's residual lies beyond 0.435
+turn, so the far limit of 3/8 turn catches it. From channel 15's phase the
+residuals become 31805, -32679 (taken as 32857), 14719 and -1981, and the
+channel locks at sweep 22, which the model's self-test checks. With the unwrap
+every one of the 100,000 start phases locks within 50 sweeps, and the gain and
+start tables above changed only in their failing cells and by up to 0.0003
+turn.
 
 Without the hold the sweep failed 13 seeds at kp 256 and ki 1024, all but
 one at the restart, and one seed at kp 128 and ki 512.
@@ -517,11 +570,11 @@ Loop state
 ``u_loop_state`` holds three words per channel at address 8\ *k* + *w*. Words
 3 to 7 are not used by the engine.
 
-==== =============== =========================== ===================
-Word Bits 63:40      Bits 39:16                  Bits 15:0
-==== =============== =========================== ===================
-0    *M*             *U*                         zero
-==== =============== =========================== ===================
+==== =============== =========================== =========== =========
+Word Bits 63:40      Bits 39:16                  Bits 15:2   Bits 1:0
+==== =============== =========================== =========== =========
+0    *M*             *U*                         zero        side
+==== =============== =========================== =========== =========
 
 ==== ============================ =============== ===================
 Word Bits 63:32                   Bits 31:8       Bits 7:0
