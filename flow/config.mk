@@ -67,7 +67,6 @@ export SKIP_REPORT_METRICS = 1
 export MAX_WIRE_LENGTH_UM = 1000
 export PRE_RESIZE_TCL = $(FLOW_DIR)/place_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_connect.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree
 # Liberty's fanout limit of 8 binds the leaves. The repair after the tree runs in the post

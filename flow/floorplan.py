@@ -6,6 +6,8 @@ import re
 import sys
 
 UTILIZATION = 0.50
+# the specification's goal for the die's side
+DIE_SIDE = 2280.0
 KEEP_OUT = 200.0
 BUS_GAP = 130.0
 COLUMN_EAST_ROOM = 30.0
@@ -205,14 +207,18 @@ def main():
         if counts.get(master, 0) != count:
             sys.exit("floorplan: the netlist has %d of %s, the plan %d" % (counts.get(master, 0), master, count))
 
-    # 50% utilization, counted as cells with their scan growth plus macros over the core less the keep-out
+    # 50% utilization, counted as cells with their scan growth plus macros over the core less the
+    # keep-out, in a core no larger than the die's goal leaves inside the pad ring. The pin
+    # registers and collars of record 018 took the 50% core to 1,603 um and the die to 2,324 um, so
+    # the goal now sets the core, and utilization rises to 53% by this count.
+    margin = SEAL_OFFSET + BONDPAD + PAD_LENGTH + RING_ROOM
     if args.core:
         side = args.core
     else:
         side = math.sqrt((logic + scan + macros) / UTILIZATION + KEEP_OUT * KEEP_OUT)
-    width = snap_up(side, 2 * SITE * 10)
-    height = snap_up(side, 2 * ROW)
-    margin = SEAL_OFFSET + BONDPAD + PAD_LENGTH + RING_ROOM
+    largest = DIE_SIDE - 2 * margin
+    width = min(snap_up(side, 2 * SITE * 10), snap(largest, 2 * SITE * 10))
+    height = min(snap_up(side, 2 * ROW), snap(largest, 2 * ROW))
     die = snap_up(max(width, height) + 2 * margin, 1.0)
     x0 = snap_up((die - width) / 2, SITE)
     y0 = snap_up((die - height) / 2, ROW)

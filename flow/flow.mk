@@ -19,10 +19,12 @@ floorplan: synth
 	python3 flow/floorplan.py --stat $(FLOW_REPORTS)/synth_stat.txt --out $(FLOW_WORK)/floorplan
 	$(ORFS) floorplan
 
-# Global placement, the stock repair of slew, capacitance and fanout, legal placement and
-# one round of setup repair, so that timing is read with the high-fanout nets buffered.
+# Global placement, the stock repair of slew, capacitance and fanout, and legal placement. The
+# platform's setup repair after placement is left out: it writes a database of its own, which the
+# tree stage does not read, since that stage starts from the legal placement.
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 place: floorplan
-	$(ORFS) place place_repair_timing
+	$(ORFS) place
 	$(MAKE) -f flow/flow.mk check-place
 
 # Clock tree with the repair after it, global route with the core clock balanced after it,
@@ -59,10 +61,10 @@ include flow/eco.mk
 CHECK_LOG ?= 3_9_check_place
 check-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=$(CHECK_LOG) \
-		CHECK_ODB=3_6_place_repair_timing.odb CHECK_CASE=$(CHECK_CASE) > /dev/null
+		CHECK_ODB=3_place.odb CHECK_CASE=$(CHECK_CASE) > /dev/null
 	! grep -E '^\[(WARNING|ERROR) STA|^CHECK FAIL' $(FLOW_LOGS)/$(CHECK_LOG).log
 	grep '^check:' $(FLOW_LOGS)/$(CHECK_LOG).log
-	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_6_place_repair_timing.odb --config flow/config.mk --floorplan $(FLOW_WORK)/floorplan
+	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk --floorplan $(FLOW_WORK)/floorplan
 
 # Both checks must fail on their bad inputs, each fault with its own line.
 check-cases:
@@ -73,16 +75,16 @@ check-cases:
 	grep -q 'CHECK FAIL .* has no supply net' $(FLOW_LOGS)/3_9_check_case.log
 	! python3 scripts/check_floorplan.py --facts tests/cases/floorplan_faults.json > $(FLOW_LOGS)/3_9_floorplan_case.log
 	grep -c '^FAIL' $(FLOW_LOGS)/3_9_floorplan_case.log
-	! HOLD_CASE=$(CURDIR)/tests/cases/hold_area_fault.tcl HOLD_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb \
+	! HOLD_CASE=$(CURDIR)/tests/cases/hold_area_fault.tcl HOLD_ODB=$(PLACED_ODB) \
 		openroad -no_init -exit scripts/hold_area.tcl > $(FLOW_LOGS)/3_9_hold_area_case.log 2>&1
 	grep 'hold area: FAIL' $(FLOW_LOGS)/3_9_hold_area_case.log
 
 flow-image:
-	IMAGE_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb IMAGE_PNG=$(FLOW_WORK)/cbc_chip_placed.png \
+	IMAGE_ODB=$(PLACED_ODB) IMAGE_PNG=$(FLOW_WORK)/cbc_chip_placed.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 
 ci-flow: place check-cases flow-image
-	signoff run signoff/cbc_chip.toml --early $(FLOW_RESULTS)/3_6_place_repair_timing.odb --out $(FLOW_WORK)/early
+	signoff run signoff/cbc_chip.toml --early $(PLACED_ODB) --out $(FLOW_WORK)/early
 	$(MAKE) -f flow/flow.mk report-modes
 
 # Slack of the placed design in each sign-off mode, one session a mode, each stopped after 10 minutes.

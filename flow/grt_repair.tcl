@@ -10,7 +10,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 3.8 ns edge after the second round, 2.9 ns of the worst path.
 foreach round {1 2 3} {
   incremental::start $::env(OBJECTS_DIR)/grt_repair
-  # with test_mode free, as after placement (flow/place_repair.tcl)
+  # test_mode is held at 0 in the flow's constraints, so a net that only test mode drives, such as
+  # rst_n's bypass into every reset stage, reads as a constant. Placed, a sg13g2_nand2_1 drove the 30
+  # datapath stages with a 7.9 ns edge. The electrical repair therefore runs with test_mode free.
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
   set_case_analysis 0 [get_ports test_mode]

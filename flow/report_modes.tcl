@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
+read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(LAYER_PARASITICS_FILE)
 
 # one sign-off mode, both corners, placement parasitics and ideal clocks
