@@ -29,18 +29,20 @@ mutants:
 
 # Everything from a clean checkout to the sealed and filled GDS, every sign-off check with the
 # full-lock workload, power and IR for the scan-shift and BIST workloads, then the project's own
-# checks of the final netlist and layout. The workload run writes its figures to runs/signoff.csv,
+# checks of the final netlist and layout, each run even where another has failed. The workload run writes its figures to runs/signoff.csv,
 # which a release commits.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = build/signoff/cbc_chip-workload/parasitics
 signoff: fill
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/cbc_chip-workload
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/cbc_chip-workload || status=1; \
 	signoff run $(CONFIG) -D workload=shift -D power_mode=shift --only power,ir -j $(SIGNOFF_THREADS) \
-		--out build/signoff/cbc_chip-shift
+		--out build/signoff/cbc_chip-shift || status=1; \
 	signoff run $(CONFIG) -D workload=mbist -D power_mode=mbist --only power,ir -j $(SIGNOFF_THREADS) \
-		--out build/signoff/cbc_chip-mbist
-	$(MAKE) -k final-checks
+		--out build/signoff/cbc_chip-mbist || status=1; \
+	$(MAKE) -k final-checks || status=1; \
+	exit $$status
 
 # Each own check runs even where another has failed.
 final-checks: scan-check scan-sim scan-sim-fault clock-report hold-area signal-layers final-xcheck
