@@ -426,3 +426,55 @@ between clocks. The bench's run ``reset_sweep`` places them.
        seed without the unwrap. The model's self-test locks channel 15's start phase, which it
        does not without the unwrap, and every one of 100,000 start phases locks within 50 sweeps.
        Run ``spgd``'s bit-exact open-loop check takes six unwraps and passes on the RTL.
+
+Findings of the closure runs
+============================
+
+The runs after record 018 found these faults in the floorplan, the clock structure and the flow, each
+shown on a placed or routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 28 26
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - F1
+     - high
+     - The engine band of 282 to 305 um holds the engine's logic at 69% or more, and the placer puts the
+       rest south of the profile SRAM, which no wire crosses north to south. On commit 9b2a2a9's
+       placement 251 of the engine's 941 flops, the CORDIC and the multiplier stood there, and a setup path
+       at global route ran three times round the SRAM's west end, through a ``sg13g2_xor2_1`` driving
+       0.205 pF with a 2.6 ns edge (-1.79 ns).
+     - The engine band is 380 um high, and the clock root moves with the shelf (Floorplan, Regions).
+     - Record 019: worst setup at global route and the placement of the engine's flops.
+   * - F2
+     - medium
+     - The clock multiplexers' test-mode inputs were loads of the group trees at the leaf level, and the
+       SPI, DAC and ADC trees below them added their own insertion. Record 018 read the SPI registers
+       at 3.76 ns on ``clk_test`` against a mean of 2.65 ns (port skew 1.12 ns), and the clock report
+       failed in shift, capture and mbist.
+     - The multiplexers' test-mode inputs hang on each group's root net (Clocks and modes, Clock
+       insertion).
+     - Record 019: sign-off's clocks check and the clock report in every mode.
+   * - F3
+     - medium
+     - Timed at their pins with a minimum delay of 0 ns, the test inputs missed hold by up to 2.47 ns and
+       ``rst_n`` removal by up to 2.85 ns in shift (record 018), since no flow step timed them on the test
+       constraints.
+     - A hold repair on the shift constraints before detailed routing, with a delay chain at the ``rst_n``
+       pad (Test, Test inputs).
+     - Record 019: sign-off's hold and removal in shift and capture.
+   * - F4
+     - medium
+     - The pin registers and collars took the core sized for 50% to 1,603 um and the die to 2,324 um,
+       past the goal of 2,280 um. The placement check read the database of the platform's post-placement
+       repair, which the tree stage never reads, and counted its 1,231 hold buffers placed before the
+       tree.
+     - The core is the largest that the die's goal allows (1,555.20 x 1,557.36 um, die 2,278 um), and the
+       placement check, the early sign-off and the mode reports read the legal placement that the tree
+       stage starts from. The unread repair step is gone.
+     - Record 019: the floorplan check's placed utilization (55.5%) and sign-off's die area.

@@ -563,8 +563,8 @@ Clock insertion
 ---------------
 
 The ``clk_core`` pad is at the middle of the south edge (core x about 780 um). Its trunk runs north to the
-four shift-group gates at about (780, 520) um, just south of the engine shelf, and each group's tree covers
-the whole core. The farthest register is about 2.4 mm from the pad (0.56 mm of trunk and 1.84 mm to the
+four shift-group gates at about (780, 421) um, just south of the engine shelf, and each group's tree covers
+the whole core. The farthest register is about 2.4 mm from the pad (0.46 mm of trunk and 1.92 mm to the
 north-west or north-east corner). The limits are 3.5 ns of insertion from the pad and 0.6 ns of skew, in
 each mode.
 
@@ -575,7 +575,11 @@ four group gates and the stagger counter. Each group gate drives a ``sg13g2_buf_
 a west and an east buffer, and each of those drives the buffers of its two quadrants. The core's centre
 lines divide the quadrants, and each quadrant buffer stands at the centre of the group gate's loads in its
 quadrant. The west and east buffers stand midway between their quadrant buffers. The tree builder then
-builds 16 trees, one from each quadrant buffer down, and leaves the levels above alone.
+builds 16 trees, one from each quadrant buffer down, and leaves the levels above alone. The test-mode
+inputs of the clock multiplexers (the ADC, DAC and SPI multiplexers on group 3, the two trace port B
+multiplexers on group 2) stay on the group's root net. Below each multiplexer the domain's own tree adds
+its insertion, so a tap at the leaves, as until record 018, put those registers a whole tree late on the
+test clock (1.12 ns of port skew on ``clk_test`` in record 018).
 
 Before the trunk is built, every functional clock gate is cloned into leaf gates of at most eight registers
 each, each placed at the centre of its registers (``flow/clock_gates.tcl``). A leaf gate takes the place of
@@ -605,7 +609,7 @@ same buffers at their best spacing and 0.7 to 1.2 ns/mm with the small buffers t
    * - Input pad, ``pad`` to ``p2c`` into a ``sg13g2_buf_16``
      - 0.15
      - 0.13
-   * - Trunk, 0.56 mm to the group gates
+   * - Trunk, 0.46 mm to the group gates
      - 0.6 with the branches
      - 0.17
    * - Group gate ``sg13g2_slgcp_1`` into a ``sg13g2_buf_16``
@@ -629,7 +633,8 @@ the macros and for the coupling that extraction adds. The budget of 2.5 ns is ke
 edge arrives about 0.5 ns later, because of the pad. The project's insertion and skew script measures both
 figures on the routed design with extracted parasitics in func, shift, capture and mbist, from the first
 clock tree on, and its run record replaces this estimate. The dac, spi and adc trees are small and local, and
-in test mode they hang off group 3 and are balanced to the group trees.
+in test mode they hang off group 3's root net, so that their own insertion brings them level with the
+group trees.
 
 On the routed design of record 010 the script read 5.38 ns of insertion and 4.70 ns of skew at the slow
 corner, with the tree builder's tree. The flow therefore balances the tree after global route
@@ -779,6 +784,24 @@ With the estimate of 8,000 flops and the typical figures of Power grid, q is 0.0
 edge would draw 448 pC and a staggered edge draws 112 pC. Spread over the 0.6 ns skew window, that is about
 0.75 A against 0.19 A. The average power of a staggered shift at 40 MHz with random fill is 6.8 mW.
 
+Test inputs
+-----------
+
+In shift and capture the specification times every pad at 40 MHz against the clock at its pin, with a
+minimum input delay of 0 ns. The group clocks reach their registers 2.4 to 3.1 ns after the pad at the slow
+corner, so each path from ``beat``, ``spi_cs_n``, ``spi_mosi``, ``adc_sdo`` and ``rst_n`` must take longer
+than the tree to its registers, or hold fails. The flow's own constraints time these inputs on the
+functional clocks, where ``beat`` and ``rst_n`` are asynchronous and carry no hold check, so the flow
+repairs their hold once more on the shift constraints before detailed routing (``flow/route_pre.tcl``).
+
+``rst_n`` reaches every reset pin in test mode through the bypasses of the resets block and the reset
+stages. Hold buffers at those pins would slow the functional release from the stages as well, so the
+repair delays ``rst_n`` once, with a chain of ``sg13g2_dlygate4sd3_1`` at its pad, until its removal checks
+pass at both corners. In func mode ``rst_n`` only asserts the resets and clears the synchronizers, whose
+bound of one core cycle from the pad leaves room for the chain. The other inputs get hold buffers. On
+record 019's global route the chain took seven cells, and 414 cells in all took the inputs' worst hold from
+-2.77 ns to +0.45 ns at the slow corner and to +0.09 ns at the fast one.
+
 Leaving test mode
 -----------------
 
@@ -849,11 +872,16 @@ core area less the 200 x 200 um keep-out. The macro area from the kit's LEF size
 
 The flow's floorplan script sizes the core from the synthesized netlist. It counts the cells without the
 synthesis buffers, which the flow removes, and every flop as its scan twin. On the netlist of record 015 it
-counts 588,985 um2 of cells, 96,628 um2 of scan growth on 6,657 flops and 499,356 um2 of macros, so the core
-area is 1,184,969 / 0.5 + 40,000 = 2,409,938 um2 and its side 1,552.4 um. Rounded up to twenty sites across
-and two rows up, the core is 1,555.20 um wide and 1,557.36 um high, at 49.7% by this count. Placed, with the
-cells that placement adds, record 015 reads 51.9%. The floorplan check holds the placed figure between 45%
-and 56%.
+counted 588,985 um2 of cells, 96,628 um2 of scan growth on 6,657 flops and 499,356 um2 of macros, so the core
+area was 1,184,969 / 0.5 + 40,000 = 2,409,938 um2 and its side 1,552.4 um. Rounded up to twenty sites across
+and two rows up, the core is 1,555.20 um wide and 1,557.36 um high, at 49.7% by this count.
+
+The pin registers and BIST collars added 1,164 flops. On the netlist of record 019 the script counts
+650,366 um2 of cells, 113,523 um2 of scan growth on 7,821 flops and the same macros, and 50% would take
+a core of 1,601 um and a die of 2,324 um, past the die's goal below. The script therefore takes the
+largest core that the goal leaves inside the pad ring, 2,280 - 2 x 360 = 1,560 um, rounded down to the
+same 1,555.20 x 1,557.36 um, at 53.0% by this count. The floorplan check reads the legal placement, which
+the clock tree stage starts from, and holds its figure between 45% and 56%.
 
 The die adds the pad ring on each side: 40 um from the core to the pads for the core power ring, 180 um of
 pad, 70 um of bond pad and 70 um to the die edge for the seal ring. The die side is
@@ -876,6 +904,14 @@ the core, takes the four gradient banks in two rows around one gradient channel.
 one word from each bank in the same cycle, and all four banks' pins now face that channel. The trace pair
 forms the east column, with its trace channel level with the engine band across the bus channel, so that the
 engine's phase error reaches the trace writer straight out of the band's east mouth.
+
+The engine band is 380 um high, above the 322 um that its logic needs at the placement density (see
+Logic channels below), and the profile SRAM stands below it. With a band of 282 um, as the plan drew it,
+record 018's and commit 9b2a2a9's placements put a quarter of the engine's flops, the CORDIC and the
+multiplier south of the profile SRAM. The SRAM blocks Metal1 to Metal4 and Metal5 runs east to west, so
+every net between those cells and the band went round the SRAM's west end, up to 1 mm of wire and 0.26 pF
+on a single-size driver (record 019). The south cluster gives up the height, and the clock root moves
+with the shelf, 36 um south of the profile SRAM.
 
 The host logic stands where these paths meet, north-east of the shelf around the bus channel's north end.
 The SPI pads lie above it, the gradient channel's east mouth opens onto it, and the trace pair lies south of
@@ -901,8 +937,8 @@ the keep-out.
        blockages on Metal1 to Metal5.
    * - Engine shelf
      - 190.1 to 974.6
-     - 555.7 to 1,075.1
-     - ``u_profile`` (MX) at y 555.66 to 674.44, the engine band from 674.44 to 956.34 with the engine, CORDIC,
+     - 457.4 to 1,075.1
+     - ``u_profile`` (MX) at y 457.38 to 576.16, the engine band from 576.16 to 956.34 with the engine, CORDIC,
        multiplier and the pin registers of both macros, ``u_loop_state`` (R0) at 956.34 to 1,075.12
    * - Gradient block
      - 190.1 to 1,043.5
@@ -912,29 +948,29 @@ the keep-out.
        ``u_grad_bank2`` and ``u_grad_bank3`` (R0) in the north row at 1,436.40 to 1,555.18
    * - East column
      - 1,105.0 to 1,524.9
-     - 612.4 to 1,017.7
-     - ``u_trace_metric`` (MX) at y 612.36 to 749.33, the trace channel from 749.33 to 880.74 with the trace
-       writer and the pin registers, ``u_trace_phase`` (R0) at 880.74 to 1,017.71
+     - 563.2 to 968.6
+     - ``u_trace_metric`` (MX) at y 563.22 to 700.19, the trace channel from 700.19 to 831.60 with the trace
+       writer and the pin registers, ``u_trace_phase`` (R0) at 831.60 to 968.57
    * - West cluster, channels 0 to 11
      - 0 to 190
      - 0 to 1,557
      - Beside the west beat pads
    * - South cluster, channels 12 to 23
      - 190 to 1,105
-     - 0 to 555
+     - 0 to 457
      - Beside the south beat pads, on both sides of the clock trunk
    * - DAC FIFO and lanes
      - 1,105 to 1,555
-     - 0 to 612
+     - 0 to 563
      - Beside the ``dac_data`` pads, reached from the engine through the bus channel. The beats of channels
        18 to 23 cross it from their pads.
    * - SPI, registers, test access, BIST control
      - 975 to 1,355
-     - 1,018 to 1,557
+     - 969 to 1,557
      - Around the bus channel's north end, east of the gradient block and under the SPI pads
    * - ADC receiver
      - 1,355 to 1,555
-     - 1,018 to 1,357
+     - 969 to 1,357
      - Beside the ADC pads, south of the keep-out
 
 The main sizes follow from the LEF sizes from east to west and from north to south. The column's east line
@@ -943,8 +979,8 @@ trace pair starts at x 1,104.96, the site below 1,555.20 - 30 - 419.95. The bus 
 the shelf starts at 190.08, which leaves the west cluster a strip of 190 um. The north row of banks stands
 against the core's north edge, on the last row that holds a bank. The two banks of a row stand two macro
 halos (20 um) apart, since their short edges carry no pins, and loop state stands two halos below the
-south row, since its north edge carries none either. The profile's pin edge stays at the plan's 679 um, scaled to the core, which keeps the clock
-root at y 519 about 36 um south of the shelf.
+south row, since its north edge carries none either. The engine band's 380 um then place the profile
+SRAM's south edge at y 457.38, and the clock root stands 36 um below it, at y 421.4.
 
 The channels are sized at the placement density of 60% from the cell area that record 015's placement gave
 each unit, with one ``sg13g2_sdfrbp_1`` of 68.95 um2 at each functional pin of a macro (address, data in,
@@ -975,11 +1011,9 @@ lower bounds.
      - Engine, CORDIC, multiplier, shelf wrappers
      - 114,100 and 28,000
      - 322
-     - 281.90
+     - 380.18
 
-The engine band takes the height that the gradient block leaves, and its rows hold its logic at 69%, above
-the placement density. It can only grow south, which would take the profile SRAM over the clock root.
-The trace channel is centred on the band, at y 815.0.
+The engine band's rows hold its logic at 51%. The trace channel is centred on the band, at y 765.9.
 
 .. list-table:: Macro fit, 1,555.20 x 1,557.36 um core
    :header-rows: 1
@@ -991,7 +1025,7 @@ The trace channel is centred on the band, at y 815.0.
      - Fit
    * - ``u_profile``
      - MX
-     - 190.08 to 974.56, 555.66 to 674.44
+     - 190.08 to 974.56, 457.38 to 576.16
      - Pins north onto the engine band, 130.4 um west of the trace pair
    * - ``u_loop_state``
      - R0
@@ -1015,12 +1049,12 @@ The trace channel is centred on the band, at y 815.0.
      - As ``u_grad_bank2``, 311.7 um west of the keep-out
    * - ``u_trace_metric``
      - MX
-     - 1,104.96 to 1,524.91, 612.36 to 749.33
+     - 1,104.96 to 1,524.91, 563.22 to 700.19
      - Pins north onto the trace channel, 30.3 um inside the core's east edge
    * - ``u_trace_phase``
      - R0
-     - 1,104.96 to 1,524.91, 880.74 to 1,017.71
-     - Pins south onto the trace channel, 339.7 um south of the keep-out
+     - 1,104.96 to 1,524.91, 831.60 to 968.57
+     - Pins south onto the trace channel, 388.8 um south of the keep-out
 
 Every macro fits its region. The two 256 x 64 macros are 784.48 um wide, more than half the core, which is
 why they form a centre shelf. The floorplan check requires at least 60 um of rows in front of every macro's
@@ -1032,10 +1066,10 @@ Bus channels
 Each cluster sends one 28-bit gather bus to the engine and receives one 30-bit scatter bus, so the two built
 clusters bring two buses of each kind across the core, 116 wires in all. The engine band is closed to the
 north and south by the two 256 x 64 macros, which span the shelf's whole width and block Metal1 to Metal4, so
-no wire crosses them north to south. The band has two mouths. The west mouth at x 190 is 282 um tall and
+no wire crosses them north to south. The band has two mouths. The west mouth at x 190 is 380 um tall and
 opens onto the west cluster. The east mouth at x 975 opens into the bus channel, the 130 um gap between the
 shelf and the trace pair, which is kept free of macros. The south cluster's buses run north through the
-channel from y 555, the DAC FIFO's words leave through its south end, and the gradient search and the host
+channel from y 457, the DAC FIFO's words leave through its south end, and the gradient search and the host
 logic enter it from its north end. In the channel these use the vertical layers Metal2 and Metal4, which
 have about 270 tracks each across its width, less the TopMetal1 pair's via stacks. The engine's path to the
 trace writer crosses the channel east to west on Metal3 and Metal5. The placer is held to 30% density in the
