@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF_THREADS ?= 8
 CONFIG = signoff/cbc_chip.toml
 
-.PHONY: ci check-model cases bench mutants signoff final-checks final-xcheck clock-report hold-area signal-layers piston-sweep clean
+.PHONY: ci check-model cases bench mutants signoff final-checks final-xcheck clock-report hold-area signal-layers piston-sweep model-misses clean
 
 include flow/flow.mk
 include tests/reset_xcheck/xcheck.mk
@@ -83,6 +83,10 @@ signal-layers:
 # the piston test at the bench's gains and at two lower settings (Phase loops chapter, Acquisition)
 piston-sweep:
 	scripts/piston_sweep.sh build/piston $(SIGNOFF_THREADS)
+
+# the model's cases that still fail, the open findings of the design review
+model-misses:
+	$(PYTHON) -m model.cbc_loop misses
 
 # The hand-off views of a signed-off build, then their checks and failing cases, each run even
 # where another has failed (flow/handoff.mk).

@@ -478,3 +478,93 @@ shown on a placed or routed database.
        placement check, the early sign-off and the mode reports read the legal placement that the tree
        stage starts from. The unread repair step is gone.
      - Record 019: the floorplan check's placed utilization (55.5%) and sign-off's die area.
+
+Review of the DPLL's unwrap across the half turn
+================================================
+
+The unwrap of R20 changed the loop engine after record 018. It was reviewed from the requirements, the
+plan and the specification by working cases through the reference model and the bench. Comparisons
+"without the unwrap" replace the model's ``residual_unwrap`` by one that returns the residual unchanged,
+by hand, outside the repository, and so do the surveys of start phases, steps and noise below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 28 26
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C8
+     - high
+     - A beat phase step of 0.48 turn on channel 1 at sweep 120, after it has joined, with 24 built
+       channels, the start phases and setpoints of seed 3, piston kp 256 and ki 1024 and the bench's DPLL
+       gains. The DPLL loses lock, the piston filter keeps running on its pull-in course, and the actuator
+       runs to the end of its range. Without the unwrap the channel's DPLL then stays in a cycle of four
+       sweeps across the half turn (residuals near -0.18, -0.49, +0.42 and +0.24 turn), out of the common
+       mean, and the other 23 channels stay within 0.004 turn of each other. With the
+       unwrap it relocks near sweep 170 with its error saturated, that error enters the common mean, *C*
+       reaches 1,991,840 (8.1 kHz) by sweep 200, and after 1,500 sweeps the other channels are 0.067 turn
+       apart with the actuators of channels 5, 13 and 17 at an end. Over steps of 0.40 to 0.60 turn at
+       four cycle offsets and seeds 1 to 3, 4 of 108 cases ended unlocked or more than 0.03 turn apart,
+       with and without the unwrap, all at steps of 0.48 to 0.54 turn. A burst of phase noise of 0.35 to
+       0.5 turn rms per cycle for 60 sweeps left 7 of 15 cases failing with the unwrap and 6 without, and
+       in two of them the unwrap left one more turn on the actuator (2.000 against 1.005 turns, 3.9
+       against 1.0 turns).
+     - Open. The cause is the hold, which does not return after a loss of lock, and the unwrap lets such
+       a channel back into the common mean. Either a loss of lock that lasts sends the channel through
+       the joining slot again, or the common mean leaves out a channel whose error is saturated.
+     - ``make model-misses`` (``python3 -m model.cbc_loop misses``) runs this step and fails: channel 1
+       0.173 turn from the others, the others within 0.067 turn, four actuators at an end. A step of
+       0.40 turn passes the same check. Listed in ``signoff/pending``.
+   * - C9
+     - medium
+     - At DPLL kp 0x8000 and ki 0x4000, a stable pair (poles of magnitude 0.71 when the window's
+       averaging is left out), the DPLL can rest in a
+       cycle of three sweeps across the half turn with residuals near +0.33, +0.07 and -0.40 turn. Only
+       one of the three is far, so the unwrap never acts. At ``ref_freq`` 1193409, 79 of 4,000 start
+       phases hang with the unwrap and 58 without. Start phase 0.346125 turn locks at sweep 28 without
+       the unwrap and not within 150 sweeps with it. At kp 0xFFFF and ki 0x4000, 179 of 4,000 hang
+       either way, and at ``ref_freq`` 1198373 about 286 of 4,000 hang at ki 0x4000 with kp 0x8000 or
+       0xFFFF. The specification gives no range for ``DPLL_KP`` and ``DPLL_KI``, and the chapter's
+       statement that the cycle's residual lies beyond 0.435 turn for every pair of gains holds for the
+       cycle of two sweeps only.
+     - Open. The specification should give the DPLL gains for which every start was shown to lock, or
+       the rule should also catch the cycle of three sweeps. With the unwrap every one of 4,000 start
+       phases locked within 150 sweeps at both words for kp 0x2000 to 0xFFFF with ki 0x400 to 0x2000,
+       where without it kp 0x4000 with ki 0x4000 hung at 567 and 857 of 4,000, and kp 0x8000 with ki
+       0x400 at 94 and 282.
+     - ``make model-misses`` runs start phase 0.346125 turn at these gains and fails. The survey of
+       start phases is not in the repository.
+   * - C10
+     - low
+     - Text. A host write of word 0 while ``run`` is set gives the next slot its side from bits 1:0, so a
+       preset with bits 1:0 at 2 or 3 takes the next far residual of the other sign one turn further.
+       The Phase loops chapter names the field but not this, nor that zero is the neutral value. The
+       Interface's table of memory accesses at a core soft reset says that the next start uses zero for
+       *M*, *F*, *U* and the lock count and leaves out the side, which the engine also takes as zero.
+     - Open, text only.
+     - Read against the RTL. Bench run ``spgd`` now writes word 0 of every built channel with a stale *M*,
+       *U* and side (2 on even channels, 3 on odd ones) before the open-loop start, and its words must
+       still equal the model's. It passes on the RTL, and it fails (55 of 72 words) with the start's
+       clear taken off ``residual_side_read``, an edit made by hand outside sign-off's mutant draw.
+
+The other cases held. The first slot of a start reads the side as zero through ``first_b``, as it
+reads *M* and *U*, and a soft reset, a stop and a restart all clear ``started``, so the next slot of
+every channel is a start. The joining slot restarts *U* and leaves the side alone, which belongs to the
+DPLL only. An unbuilt channel's slot loads the side registers but makes no read or write. The lock
+count takes *d*, and the piston phase takes *d* modulo one turn, where *d* and *d'* agree. A host read of
+word 0 returns the side in bits 1:0, and the Interface's memory map refers to the chapter's layout.
+BIST covers those bits as it covers every bit of the macro, and ``run`` is clear after it, so the next
+slot is a start. With the bench's DPLL gains, the 100,000 start phases of R20 locked within 50 sweeps,
+and 20,000 evenly spread phases of this review locked within 23 sweeps with the unwrap, where 3 hung
+without it. Common frequency steps of every beat by 2, 10, 30, -30 and 60 kHz fired no unwrap and gave
+the same result with and without it.
+
+The new logic adds five gate levels on bits 17:16 of the multiplier's second operand. The far test of
+bits 15:13 takes two (an exclusive-or and an AND), the comparison with the stored side and the start's
+clear a third, the choice between the slot's own result and its held copy a fourth, and the exclusive-or
+with bit 15 a fifth. The path starts at the CORDIC's angle register and the loop-state wrapper's
+read-data register and ends at the multiplier's operand register, ahead of its Booth rows. The other
+16 bits of the operand are unchanged. The flow was not run for this review.

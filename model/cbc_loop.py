@@ -565,6 +565,64 @@ def dpll_start(start, ref_freq=1193409, dpll_kp=0x8000, dpll_ki=0x1000, sweeps=6
     return None
 
 
+def step_case(turns, channel=1, seed=3, at=120, sweeps=1500, channels=24, kp=256, ki=1024):
+    """A beat phase step of `turns` on one locked and acquired channel at cycle 0 of sweep `at`.
+
+    Returns the step channel's error and the worst error between the other built channels, in
+    turns, at the end, and the channels whose actuator words stand at an end of their range.
+    """
+    registers = Registers(1193409, 0x8000, 0x1000, lock_threshold=0x2000)
+    rng = np.random.default_rng(seed)
+    start = rng.random(SLOTS)
+    frequency = registers.ref_freq / (1 << 24)
+    step_cycle = SWEEP_CYCLES * at
+
+    def beat_phase(k, cycles):
+        phase = start[k] + frequency * cycles
+        return phase + turns * (cycles >= step_cycle) if k == channel else phase
+
+    profiles = [Profile(setpoint=int(rng.integers(-8000, 8000)), kp=kp, ki=ki) for _ in range(SLOTS)]
+    simulation = LoopSimulation(registers, beat_phase, profiles, channels=channels)
+    for _ in range(sweeps):
+        simulation.run_sweep()
+    now = np.array([SWEEP_CYCLES * simulation.sweep])
+    optical = [float(beat_phase(k, now)[0]) + simulation.actuator_gain * (int(simulation.actuator(k, now)[0]) - FIFO_SET)
+               - target(profiles[k].setpoint, profiles[k].offset) / 65536 for k in range(channels)]
+
+    def apart(first, second):
+        error = optical[first] - optical[second]
+        return abs(error - math.floor(error + 0.5))
+
+    others = [k for k in range(channels) if k != channel]
+    worst = max(apart(k, j) for k in others for j in others)
+    stepped = max(apart(channel, k) for k in others)
+    ends = [k for k in range(channels) if simulation.engine.state[k].actuator in (0, 0xFFFF)]
+    return stepped, worst, ends
+
+
+def misses():
+    """Cases that fail today, kept as the design review's open findings."""
+    failures = 0
+
+    # A half-turn step of an acquired channel's beat: the piston filter runs through the loss of
+    # lock and its integrator runs to the end, the DPLL relocks with the unwrap, and the saturated
+    # error enters the common mean.
+    stepped, worst, ends = step_case(0.48)
+    print(f"beat step 0.48 turn on channel 1 at sweep 120, seed 3: channel 1 {stepped:.3f} turn off, "
+          f"others within {worst:.3f} turn, actuators at an end {ends}")
+    if stepped > 0.03 or worst > 0.03 or ends:
+        failures += 1
+
+    # DPLL ki 0x4000: a cycle of three sweeps across the half turn with one far residual, which
+    # the unwrap does not catch; this start locks without the unwrap.
+    first = dpll_start(0.346125, dpll_kp=0x8000, dpll_ki=0x4000, sweeps=150)
+    print(f"dpll start at 0.346125 turn, kp 0x8000 ki 0x4000: locked at sweep {first}")
+    if first is None:
+        failures += 1
+    print(f"MISSES {failures} of 2 cases fail")
+    return failures
+
+
 def gain_table(ref_freq=1193633):
     """Piston settling over a grid of gains, printed as worst error in turns."""
     gains = (0, 128, 256, 384, 512, 1024, 2048, 4096)
@@ -675,5 +733,7 @@ if __name__ == "__main__":
         gain_table()
     elif sys.argv[1:] == ["starts"]:
         start_table()
+    elif sys.argv[1:] == ["misses"]:
+        sys.exit(1 if misses() else 0)
     else:
         self_test()
