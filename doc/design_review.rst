@@ -446,7 +446,8 @@ shown on a placed or routed database.
      - high
      - The engine band of 282 to 305 um holds the engine's logic at 69% or more, and the placer puts the
        rest south of the profile SRAM, which no wire crosses north to south. On commit 9b2a2a9's
-       placement 251 of the engine's 941 flops, the CORDIC and the multiplier stood there, and a setup path
+       placement 210 of the engine's 940 flops, 65 of the CORDIC's 79 and 113 of the multiplier's 138 stood
+       there, and a setup path
        at global route ran three times round the SRAM's west end, through a ``sg13g2_xor2_1`` driving
        0.205 pF with a 2.6 ns edge (-1.79 ns).
      - The engine band is 380 um high, and the clock root moves with the shelf (Floorplan, Regions).

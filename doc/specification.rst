@@ -906,12 +906,14 @@ forms the east column, with its trace channel level with the engine band across 
 engine's phase error reaches the trace writer straight out of the band's east mouth.
 
 The engine band is 380 um high, above the 322 um that its logic needs at the placement density (see
-Logic channels below), and the profile SRAM stands below it. With a band of 282 um, as the plan drew it,
-record 018's and commit 9b2a2a9's placements put a quarter of the engine's flops, the CORDIC and the
-multiplier south of the profile SRAM. The SRAM blocks Metal1 to Metal4 and Metal5 runs east to west, so
-every net between those cells and the band went round the SRAM's west end, up to 1 mm of wire and 0.26 pF
-on a single-size driver (record 019). The south cluster gives up the height, and the clock root moves
-with the shelf, 36 um south of the profile SRAM.
+Logic channels below), and the profile SRAM stands below it. With the band's south edge at the plan's
+679 um, scaled to the 1,603 um core of commit 9b2a2a9 (a band of 305 um), that commit's placement put
+210 of the engine's 940 flops, 65 of the CORDIC's 79 and 113 of the multiplier's 138 south of the profile
+SRAM. The SRAM blocks Metal1 to Metal4 and Metal5 runs east to west, so every net between those cells and
+the band went round the SRAM's west end, up to 1 mm of wire and 0.26 pF on a single-size driver (record
+019). The south cluster gives up the height, and the clock root moves with the shelf, 36 um south of the
+profile SRAM. Record 019's placement still leaves 142 of the engine's flops and 43 of the CORDIC's south of
+the SRAM.
 
 The host logic stands where these paths meet, north-east of the shelf around the bus channel's north end.
 The SPI pads lie above it, the gradient channel's east mouth opens onto it, and the trace pair lies south of
