@@ -386,11 +386,12 @@ report_slack electrical
 # Every pass repairs the electrical limits first. Those that ECO_REPAIR names then repair setup
 # at the slow corner and hold at the fast one. Unbounded here on record 011's route, setup and
 # hold together rerouted 3,390 nets and hold alone 2,359, and detailed routing stopped at about
-# 1,600 and 850 markers, most of them Metal4 shorts. So setup is mended by sizing before
-# buffering, with no pin swap, cloning or buffer removal, on the worst fifth of the failing
-# endpoints.
+# 1,600 and 850 markers, most of them Metal4 shorts. So setup is mended by sizing alone, with no
+# pin swap, cloning or buffer removal, on the worst fifth of the failing endpoints. Buffering after
+# the sizing stopped the third pass of record 019's release run with RSZ-0074, when the rebuffer
+# found a global route to only one of a net's two pins.
 if {"setup" in $::env(ECO_REPAIR)} {
-  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,buffer" -skip_pin_swap \
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup" -skip_pin_swap \
     -skip_gate_cloning -skip_buffer_removal -repair_tns 20 -verbose
   report_slack setup
 }
