@@ -72,6 +72,51 @@ check had read the database of the platform's setup repair after placement, whic
 read, with 1,231 hold buffers placed before the tree. On the legal placement that the tree stage reads,
 utilization is 55.5%.
 
+ECO stage
+---------
+
+The release run's third ECO pass stopped in its setup repair. The resizer's rebuffering found a global
+route to only one of a net's two pins:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_66727_/Y' and net '_28389_' at grid (1256400, 1090800): found route to 1 pins, expected 2
+
+Commit c22c306 leaves buffering out of the ECO stage's setup repair, which now sizes alone. The third pass
+ran again with that script, from the second pass's database, on a copy of the release run's tree at 4
+threads (the first two passes repair no setup, so they are the same under either script), and the rest of
+``make signoff`` ran on that copy. Sizing took the functional bound from ``rst_n`` from -1.68 ns to met,
+and the setup misses from 155 endpoints to 25.
+
+.. code-block:: text
+
+   eco slack: before slow setup -1.682 ns, hold 0.107 ns, recovery -1.682 ns, removal 0.281 ns
+   eco slack: setup slow setup -1.042 ns, hold -0.164 ns, recovery 0.110 ns, removal -0.164 ns
+   eco slack: after slow setup -1.251 ns, hold 0.254 ns, recovery 0.046 ns, removal 0.327 ns
+   eco slack: after fast hold 0.043 ns without the ADC clocks and scan_en, endpoints missing hold 0
+   eco electrical: after slew 0 pins over, worst 0 ns at none (limit 0 ns), and 15 pad pins
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -1.2508 ns (at least 0), u_core.u_multiplier.multiplier[1]$_DFF_PN0_/Q to u_core.u_multiplier.partial_sum[8]$_DFF_PN0_/D; 25 of 17031 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.23166 ns (at least 0), beat[11] to ...u_phasemeter.u_beat_sync.stage_0$_DFF_PN0_/D; 16 of 16992 endpoints miss
+   fail port_skew/shift/slow_1p08V_125C/clk_test: 0.77271 ns (at most 0.75), u_core.u_adc_rx.shift_register[10]$_DFFE_PN0P_/CLK at 1.998, mean 2.77
+   fail slew/func/typ_1p20V_25C: 259 ps (at most 150), u_core.u_regs.ref_freq[8]$_DFFE_PN0P_/CLK; 5 of 7925 pins over
+   fail rule/M3Fil.h: 2 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+   PASS  electrical, sdc, lvs, power, ir, equiv, crossings, antenna, bench, coverage
+
+The 25 setup endpoints are all the multiplier's partial sums and carries, from its operand registers
+through 18 levels of small cells on nets of 40 to 130 fF. Recovery and removal pass in every mode, hold
+passes in func and mbist at both corners, and the test inputs' hold misses by 0.23 ns at the fast corner
+on the ``beat`` inputs into their synchronizers, which the repair before detailed routing had left 0.09 ns
+long on its estimate. The test clock's registers now arrive early rather than late: the ADC receiver's
+at 2.00 ns against a mean of 2.77 ns, where record 018 read the SPI registers 1.12 ns late. Metal3 falls
+short of its density in two windows over the macros, since the fill step's Metal3 pass was not changed
+for the smaller core.
+
 Figures
 -------
 

@@ -177,3 +177,19 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 997,485
+   * - ``019-engine-band-test-taps-release-run`` (sign-off of the release run, hold in shift)
+     - routed, filled, signed off
+     - -1.251
+     - -14.9
+     - -0.232
+     - 0
+     - 0
+     - 1,012,520
+   * - ``020-release-1.0``
+     - release of record 019
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,0 +1,38 @@
+Release 1.0
+===========
+
+Release 1.0 is the commit that carries this record. Its figures come from record 019's release run, and
+the commits between e1a52da and it change the ECO stage's setup repair (c22c306), the documents, the
+records, ``signoff/pending`` and ``runs/signoff.csv``, which that run wrote. The run was not one clean
+clone at one thread count: ``make signoff`` from a clean clone of commit e1a52da at 8 threads stopped in the
+third ECO pass, which ran again with commit c22c306's script at 4 threads on a copy of the tree, and the
+rest of ``make signoff`` and ``make handoff`` ran on that copy at 6 threads.
+
+Verdict
+-------
+
+VERDICT_LINES
+
+Exit criteria
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Criterion
+     - State
+   * - The final-netlist scan simulation loads and unloads every chain with the four groups staggered
+     - SCAN_STATE
+   * - Memory BIST passes on the final netlist
+     - BIST_STATE
+   * - The same GDS passes sign-off in every mode
+     - Not met. Setup, the test inputs' hold, the test clock's port skew and clock slew, and Metal3 density
+       stay open (``signoff/pending``).
+
+Open items
+----------
+
+Every open item stands in ``signoff/pending`` with its figure and cause. The design review lists C8 and C9
+(the DPLL after a half-turn step on a locked channel, and a three-sweep cycle at other DPLL gains) as open,
+with ``make model-misses`` failing on both.
