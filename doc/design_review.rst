@@ -460,7 +460,8 @@ shown on a placed or routed database.
        failed in shift, capture and mbist.
      - The multiplexers' test-mode inputs hang on each group's root net (Clocks and modes, Clock
        insertion).
-     - Record 019: sign-off's clocks check and the clock report in every mode.
+     - Record 019: the port skew fell to 0.77 ns, with those registers now up to 0.8 ns early, and the
+       clock report still fails on skew in shift, capture and mbist. Open.
    * - F3
      - medium
      - Timed at their pins with a minimum delay of 0 ns, the test inputs missed hold by up to 2.47 ns and

@@ -646,10 +646,13 @@ tree builder's own upper levels the script read 4.31 ns of insertion and 1.42 ns
 with the scripted trunk and branches 3.95 ns and 1.04 ns at the slow corner in func mode (record 015).
 With the leaf gates, the trim and the fitted estimate it reads 2.77 ns and 0.42 ns at the slow corner and
 1.37 ns and 0.33 ns at the fast one in func mode, on record 018's first ECO pass. In mbist the trace
-macros' port B, on the core clock through their multiplexers, takes the slow figures to 3.43 ns and
+macros' port B, on the core clock through their multiplexers, took the slow figures to 3.43 ns and
 1.08 ns, and in shift and capture the SPI, DAC and ADC domains, which test mode puts on the group 3 clock
-through the clock multiplexers, take them to 3.76 ns and 1.42 ns. The balance aims only the core clock's
-registers in func mode, which leaves those branches out of it.
+through the clock multiplexers, took them to 3.76 ns and 1.42 ns. The balance aims only the core clock's
+registers in func mode, which leaves those branches out of it. With the multiplexers' test inputs on the
+group root nets, record 019 reads 3.12 ns and 0.56 ns at the slow corner in func mode, and those
+registers now arrive early: 3.21 ns and 1.40 ns in shift and capture and 3.12 ns and 1.31 ns in mbist, the
+ADC receiver's registers at 2.00 ns against a mean of 2.77 ns.
 
 The balance reads the clock on global-route parasitics, and those follow the extraction only as far as the
 estimate does (see Parasitic estimate). With the platform's wire figures the estimate read each register's

@@ -149,3 +149,68 @@ Trials A and B ran from commit 9b2a2a9's synthesis and placement (trial B from i
 and were judged at global route. The release run has the DPLL's unwrap, whose five gate levels sit ahead of
 the multiplier's operand register, and the smaller core, and its worst path at global route runs inside
 the multiplier.
+
+.. list-table:: Sign-off and the project's checks, record 018's first ECO pass against the release run
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Record 018, ECO pass 1
+     - Record 019
+   * - Setup, func, slow (endpoints)
+     - -1.05 ns (63)
+     - -1.25 ns (25)
+   * - Recovery and removal, every mode
+     - removal -2.85 ns in shift
+     - met
+   * - Hold, func, fast
+     - -0.17 ns (22)
+     - met
+   * - Hold at the test inputs, shift and capture
+     - -2.47 ns (slow)
+     - -0.23 ns (fast, 16 endpoints)
+   * - Slew and capacitance pins
+     - 9 and 4
+     - 0 and 0
+   * - Port skew on ``clk_test``
+     - 1.12 ns, SPI registers late
+     - 0.77 ns, ADC receiver early
+   * - Clock report, func, slow (insertion and skew)
+     - 2.77 and 0.42 ns
+     - 3.12 and 0.56 ns, passes
+   * - Clock report, shift and capture, slow
+     - 3.76 and 1.42 ns
+     - 3.21 and 1.40 ns, fails
+   * - Clock report, mbist, slow
+     - 3.43 and 1.08 ns
+     - 3.12 and 1.31 ns, fails
+   * - Hold buffers, share of the cell area
+     - 2.63%
+     - 3.40%
+   * - Die
+     - 2,324 um (record 018's netlist at 50%)
+     - 2,278 um, goal met
+   * - Power, full lock, and worst static drop
+     - not run
+     - 106.5 mW, 0.70% on VDD
+   * - Gatesim, both netlists, seeds 1 to 3 and ones
+     - not run
+     - passes
+   * - DRC and LVS
+     - not run
+     - LVS clean, DRC clean but for M3Fil.h in two windows
+
+What failed or went unchecked
+-----------------------------
+
+The third ECO pass stopped on RSZ-0074 in the clean clone, and the run went on from a copy of its tree at
+other thread counts, so it is not one clean clone at one pinned thread count. The scan check fails on 476
+chain hops between leaf clones of one clock gate, which it takes for separate clock branches; the scan
+simulation of the final netlist passes on every chain. The test-mode taps overshot: the SPI, DAC, ADC and
+trace port B registers now arrive up to 0.8 ns early on the test clock, so the clock report's skew in shift,
+capture and mbist still fails, and a tap between the root and the leaves is the next step. The ``rst_n``
+chain was sized on the shift constraints alone and broke the functional bound until the third ECO pass's
+sizing mended it. Metal3 density was not analysed beyond the two windows' positions. The sign-off
+verdict was SIGNOFF FAIL, on M3Fil.h and on the electrical and gatesim rows of ``signoff/pending``, under
+which nothing failed any longer.
+
