@@ -23,9 +23,12 @@ Exit criteria
    * - Criterion
      - State
    * - The final-netlist scan simulation loads and unloads every chain with the four groups staggered
-     - SCAN_STATE
+     - Met. ``make scan-sim`` passes on all eight chains, each with the lag of its group, and fails on its
+       reset fault. The chain check's lockup rule fails on 476 hops between leaf clock gate clones
+       (``signoff/pending``).
    * - Memory BIST passes on the final netlist
-     - BIST_STATE
+     - Met. Sign-off's gatesim runs ``test=mbist`` on the final netlist from three random power-up states
+       and from all ones, and it passes.
    * - The same GDS passes sign-off in every mode
      - Not met. Setup, the test inputs' hold, the test clock's port skew and clock slew, and Metal3 density
        stay open (``signoff/pending``).
