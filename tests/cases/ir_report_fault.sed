@@ -1,3 +1,3 @@
-# Bad input for the IR maps: the full-lock report with its worst VDD drop raised by half a
-# millivolt, which the voltage file must contradict.
-s/7\.45 mV at clkbuf_1_1_0_clock_group0_north_west/7.95 mV at clkbuf_1_1_0_clock_group0_north_west/
+# Bad input for the IR maps: the full-lock report with a 9 put before its worst VDD drop, which the
+# voltage file must contradict whatever the run's figure.
+/"name": "drop\/VDD"/,/"text"/ s/, \([0-9.]*\) mV at/, 9\1 mV at/
