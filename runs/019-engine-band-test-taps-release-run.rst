@@ -200,6 +200,15 @@ the multiplier.
      - not run
      - LVS clean, DRC clean but for M3Fil.h in two windows
 
+Hand-off
+--------
+
+``make handoff`` wrote every view, loaded each in OpenROAD, matched the abstract's pins with both netlists
+and the three Liberty models, and found the pinout equal to ``doc/pinout.rst``. Its IR step drew the six
+maps and then failed on its own failing case, whose input still named record 015's worst drop and so left
+record 019's report unchanged. Commit fafc335 makes that input independent of the figure, and the IR step
+then passed on the same build.
+
 What failed or went unchecked
 -----------------------------
 

@@ -2,7 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 is the commit that carries this record. Its figures come from record 019's release run, and
-the commits between e1a52da and it change the ECO stage's setup repair (c22c306), the documents, the
+the commits between e1a52da and it change the ECO stage's setup repair (c22c306), the IR maps' failing
+case (fafc335), the model's failing cases of the design review (``make model-misses``), the documents, the
 records, ``signoff/pending`` and ``runs/signoff.csv``, which that run wrote. The run was not one clean
 clone at one thread count: ``make signoff`` from a clean clone of commit e1a52da at 8 threads stopped in the
 third ECO pass, which ran again with commit c22c306's script at 4 threads on a copy of the tree, and the
