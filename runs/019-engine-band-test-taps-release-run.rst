@@ -1,8 +1,10 @@
 Engine band, test-mode clock taps and test-input hold: the release run
 =====================================================================
 
-This record holds the release run, a clean clone of commit e1a52da built with ``make signoff
-FLOW_THREADS=8 SIGNOFF_THREADS=8`` and then ``make handoff``, and the trials that led to its changes. The
+This record holds the release run and the trials that led to its changes. The release run is a clean
+clone of commit e1a52da built with ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` up to the ECO stage,
+whose third pass stopped (see ECO stage below), and finished on a copy of its tree with ``make signoff``
+and ``make handoff`` at 6 threads. The
 changes against record 018 are the engine band of 380 um (design review F1), the clock multiplexers'
 test-mode inputs on the group root nets (F2), the test inputs' hold repair before detailed routing (F3),
 the core held to the die's goal with the unused post-placement step removed (F4), the DPLL's unwrap across
