@@ -12,7 +12,23 @@ rest of ``make signoff`` and ``make handoff`` ran on that copy at 6 threads.
 Verdict
 -------
 
-VERDICT_LINES
+The release run's sign-off, ``make signoff``'s workload configuration, ended as below. The electrical and
+gatesim rows of ``signoff/pending`` that it names no longer failed and are now removed, and the Metal3
+density item is listed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL cbc_chip-workload (not signed off): 22 passed; failed: gatesim, drc, electrical; open: routing, slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``signoff run --release`` on the same tree, with its ``--out`` apart, read every check against the release
+bars, where nothing may be open:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cbc_chip-workload (not signed off): 23 passed; failed: gatesim, routing, drc, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Both ran in a copy outside the project's checkout, where the lock check has no locked files to compare, so
+it reads not applicable there.
 
 Exit criteria
 -------------
