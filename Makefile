@@ -2,20 +2,40 @@ PYTHON ?= python3
 SIGNOFF_THREADS ?= 8
 CONFIG = signoff/cbc_chip.toml
 
-.PHONY: ci check-model cases bench mutants signoff final-checks final-xcheck clock-report hold-area signal-layers piston-sweep model-misses clean
+.PHONY: ci check-model multiplier multiplier-fault cases bench mutants signoff final-checks final-xcheck clock-report hold-area signal-layers piston-sweep model-misses clean
 
 include flow/flow.mk
 include tests/reset_xcheck/xcheck.mk
 include tests/scan_shift/scan.mk
 include flow/handoff.mk
 
-ci: check-model xcheck xcheck-fault bench mutants scan-faults ci-flow
+ci: check-model multiplier multiplier-fault xcheck xcheck-fault bench mutants scan-faults ci-flow
 
 # reference model self-tests
 check-model:
 	$(PYTHON) -m model.cbc_loop
 	$(PYTHON) -m model.cbc_spgd
 	$(PYTHON) -m model.cbc_dac
+
+# the multiplier against the signed product, and the same bench on a copy that has lost the
+# Booth digit -2
+MULTIPLIER_WORK = build/multiplier
+MULTIPLIER_BENCH = iverilog -g2012 -s cbc_multiplier_tb tb/cbc_multiplier_tb.sv
+multiplier:
+	mkdir -p $(MULTIPLIER_WORK)
+	$(MULTIPLIER_BENCH) -o $(MULTIPLIER_WORK)/design.vvp rtl/cbc_multiplier.sv
+	vvp -n $(MULTIPLIER_WORK)/design.vvp > $(MULTIPLIER_WORK)/design.log
+	cat $(MULTIPLIER_WORK)/design.log
+	grep -q '^multiplier: PASS' $(MULTIPLIER_WORK)/design.log
+
+multiplier-fault:
+	mkdir -p $(MULTIPLIER_WORK)
+	sed -f tests/cases/multiplier_digit_fault.sed rtl/cbc_multiplier.sv > $(MULTIPLIER_WORK)/fault.sv
+	! cmp -s rtl/cbc_multiplier.sv $(MULTIPLIER_WORK)/fault.sv
+	$(MULTIPLIER_BENCH) -o $(MULTIPLIER_WORK)/fault.vvp $(MULTIPLIER_WORK)/fault.sv
+	vvp -n $(MULTIPLIER_WORK)/fault.vvp > $(MULTIPLIER_WORK)/fault.log
+	cat $(MULTIPLIER_WORK)/fault.log
+	grep -q '^multiplier: FAIL' $(MULTIPLIER_WORK)/fault.log
 
 # expected data for the bench, generated from the model
 cases:

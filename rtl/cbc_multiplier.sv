@@ -6,8 +6,24 @@ module cbc_multiplier (
     output logic [35:0] product
 );
 
+    // The second operand is registered as its decoded Booth digits, and the first operand and the
+    // digits twice, each copy serving half of the rows or of the row bits. A digit select drove 20
+    // row bits through three buffers and a multiplicand bit 18, which left the stage 1.25 ns short
+    // at the slow corner. Synthesis merges equal registers whatever their attributes, so each second
+    // copy holds the inverted value. The second digit copy resets to ones, which is zero digits.
+    localparam int DIGITS = 9;
+
     logic [17:0] multiplicand;
-    logic [17:0] multiplier;
+    logic [17:0] multiplicand_inverted;
+    logic [DIGITS-1:0] digit_one;
+    logic [DIGITS-1:0] digit_two;
+    logic [DIGITS-1:0] digit_negative;
+    logic [DIGITS-1:0] digit_one_inverted;
+    logic [DIGITS-1:0] digit_two_inverted;
+    logic [DIGITS-1:0] digit_negative_inverted;
+    logic [DIGITS-1:0] next_one;
+    logic [DIGITS-1:0] next_two;
+    logic [DIGITS-1:0] next_negative;
     logic [35:0] partial_sum;
     logic [35:0] partial_carry;
 
@@ -28,30 +44,47 @@ module cbc_multiplier (
         return {sum, carry[34:0], 1'b0};
     endfunction
 
-    // radix-4 booth rows with the sign extension folded into one constant
+    // radix-4 booth digits of the second operand
     always_comb begin
         logic [18:0] padded;
+        logic [2:0]  digit;
+        padded = {operand_b, 1'b0};
+        for (int i = 0; i < DIGITS; i++) begin
+            digit = padded[2*i +: 3];
+            next_one[i] = digit[0] ^ digit[1];
+            next_two[i] = (digit == 3'b011) || (digit == 3'b100);
+            next_negative[i] = digit[2] && !(digit[1] && digit[0]);
+        end
+    end
+
+    // booth rows with the sign extension folded into one constant
+    always_comb begin
+        logic [17:0] source;
         logic [19:0] extended;
         logic [19:0] selected;
-        logic [2:0]  digit;
+        logic        one;
+        logic        two;
         logic        negative;
-        padded = {multiplier, 1'b0};
-        extended = {{2{multiplicand[17]}}, multiplicand};
         negate_row = 36'haaab00000;
-        for (int i = 0; i < 9; i++) begin
-            digit = padded[2*i +: 3];
-            negative = digit[2];
-            case (digit)
-                3'b001, 3'b010, 3'b101, 3'b110: selected = extended;
-                3'b011, 3'b100: selected = {extended[18:0], 1'b0};
-                default: selected = '0;
-            endcase
-            if (digit == 3'b111 || digit == 3'b000) begin
-                negative = 1'b0;
+        for (int i = 0; i < DIGITS; i++) begin
+            source = (i < 5) ? multiplicand : ~multiplicand_inverted;
+            extended = {{2{source[17]}}, source};
+            for (int bit_index = 0; bit_index < 20; bit_index++) begin
+                if (bit_index < 10) begin
+                    one = digit_one[i];
+                    two = digit_two[i];
+                    negative = digit_negative[i];
+                end else begin
+                    one = !digit_one_inverted[i];
+                    two = !digit_two_inverted[i];
+                    negative = !digit_negative_inverted[i];
+                end
+                selected[bit_index] = (one && extended[bit_index])
+                    || (two && (bit_index > 0) && extended[(bit_index > 0) ? bit_index - 1 : 0]);
+                selected[bit_index] = selected[bit_index] ^ negative;
             end
-            selected = selected ^ {20{negative}};
             rows[i] = 36'({!selected[19], selected}) << (2 * i);
-            negate_row[2*i] = negative;
+            negate_row[2*i] = digit_negative[i];
         end
         rows[9] = negate_row;
     end
@@ -76,13 +109,25 @@ module cbc_multiplier (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             multiplicand <= '0;
-            multiplier <= '0;
+            multiplicand_inverted <= '0;
+            digit_one <= '0;
+            digit_two <= '0;
+            digit_negative <= '0;
+            digit_one_inverted <= '1;
+            digit_two_inverted <= '1;
+            digit_negative_inverted <= '1;
             partial_sum <= '0;
             partial_carry <= '0;
             product <= '0;
         end else begin
             multiplicand <= operand_a;
-            multiplier <= operand_b;
+            multiplicand_inverted <= ~operand_a;
+            digit_one <= next_one;
+            digit_two <= next_two;
+            digit_negative <= next_negative;
+            digit_one_inverted <= ~next_one;
+            digit_two_inverted <= ~next_two;
+            digit_negative_inverted <= ~next_negative;
             partial_sum <= level_5[0];
             partial_carry <= level_5[1];
             product <= partial_sum + partial_carry;
