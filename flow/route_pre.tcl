@@ -13,6 +13,10 @@ read_sdc $::env(CONSTRAINTS_DIR)/shift.sdc
 # repair leaves such paths alone. Sign-off judges the functional bounds with the added delay.
 unset_path_exceptions -from [get_ports {beat[*] rst_n}]
 set_propagated_clock [all_clocks]
+# Routed, the clock at the beat synchronizers came 0.32 ns later at the fast corner than this
+# estimate had it (record 019, 0.086 ns here and -0.232 ns at sign-off), so the beat inputs are
+# repaired to 0.35 ns more hold than their budget asks.
+set_input_delay -clock clk_test -min -0.35 [get_ports {beat[*]}]
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -global_routing
 
