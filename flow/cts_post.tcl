@@ -79,6 +79,74 @@ foreach gate [$block getInsts] {
 puts "clock gates: $moved root buffers moved next to their gate"
 detailed_placement
 
+# Test-mode taps of the domain multiplexers one level down, on the nearest quadrant buffer of
+# their group. On the group root the SPI, DAC, ADC and trace port B registers arrived 0.77 ns
+# before the test clock's mean at the slow corner (record 019), and at the leaves a whole tree late.
+set moved 0
+foreach mux [$block getInsts] {
+  if {![string match "u_core.u_clocks.u_*_mux.u_cell" [$mux getName]]} continue
+  set input [$mux findITerm A1]
+  set net [$input getNet]
+  if {$net eq "NULL" || ![regexp {^clock_group(\d)_root_net} [$net getName] -> group]} continue
+  lassign [$mux getLocation] mux_x mux_y
+  set nearest NULL
+  set least 0
+  foreach buffer [$block getInsts] {
+    if {![regexp "^clock_group${group}_(north|south)_(west|east)\\d+$" [$buffer getName]]} continue
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+    if {$nearest eq "NULL" || $distance < $least} {
+      set nearest $buffer
+      set least $distance
+    }
+  }
+  if {$nearest eq "NULL"} {
+    error "clock taps: no quadrant buffer of group $group for [$mux getName]"
+  }
+  $input disconnect
+  $input connect [[$nearest findITerm X] getNet]
+  puts "clock taps: [$mux getName] on [$nearest getName]"
+  incr moved
+}
+if {$moved != 5} {
+  error "clock taps: $moved multiplexers moved, 5 expected"
+}
+
+# Far registers on a buffer of their own. Where a leaf's registers straddle a macro, the leaf
+# buffer is legalized on one side of it. Record 019 had the register file's ref_freq flops 380 um
+# from their leaf buffer, on 0.29 pF of wire, at 0.26 ns of clock slew at the typical corner.
+set units [$block getDbUnitsPerMicron]
+set split 0
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  set net [[$buffer findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || [string match clk* [$load getName]] || [string match clock_* [$load getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > 200 * $units} {
+      lappend far "[$load getName]/[[$iterm getMTerm] getName]"
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $far]} continue
+  set x [expr {double($sum_x) / [llength $far] / $units}]
+  set y [expr {double($sum_y) / [llength $far] / $units}]
+  set inserted [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $far \
+    -location [list $x $y] -buffer_name clkbuf_far_$split -net_name clknet_far_$split]
+  [[[sta::sta_to_db_inst $inserted] findITerm X] getNet] setSigType CLOCK
+  incr split
+}
+puts "clock tree: $split far register groups on a buffer of their own"
+detailed_placement
+
 # Port budgets follow the built tree, so the constraints are read again, then setup and hold
 # are repaired as the stock step would have.
 set ::clock_tree_built 1
