@@ -13,7 +13,7 @@ NO_METAL_FILL = (160, 0)
 NO_METAL2_FILL = (10, 23)
 FRONT_END = [(1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (28, 0), (31, 0), (32, 0), (44, 0), (46, 21)]
 ACTIV, GATPOLY = 1, 5
-METALS = {"Metal1": 8, "Metal2": 10}
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30}
 DRAWING, PIN, FILL = 0, 2, 22
 
 # Activ:filler under a GatPoly:filler square on a 5 um pitch. The GatPoly squares are 0.8 apart
