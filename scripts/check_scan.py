@@ -213,7 +213,7 @@ class Checker:
                 self.clock_cache[start] = result
                 return result
             if cell.startswith("sg13g2_slgcp"):
-                branch = branch or instance
+                branch = branch or self.gate_family(instance)
                 net = netlist.pin(instance, "CLK")
             elif cell.startswith("sg13g2_mux2"):
                 branch = branch or instance
@@ -225,6 +225,24 @@ class Checker:
                 break
         self.clock_cache[start] = (None, None, None)
         return (None, None, None)
+
+    def gate_family(self, gate):
+        """The gate that stands for every clock gate with the same enable and test enable sources.
+        The flow clones each functional gate into leaf gates that share its enable, test enable
+        and clock, and the tree and repair buffers may then part their nets."""
+        netlist = self.netlist
+        if not hasattr(self, "families"):
+            members = {}
+            for instance, cell in netlist.cells.items():
+                if cell.startswith("sg13g2_slgcp") and not GROUP_GATE.match(instance):
+                    key = tuple(self.data_source(netlist.pin(instance, pin)) for pin in ("GATE", "SCE"))
+                    members.setdefault(key if None not in key else instance, []).append(instance)
+            self.families = {}
+            for names in members.values():
+                named = sorted(name for name in names if not name.startswith("clock_gate_leaf_"))
+                for name in names:
+                    self.families[name] = (named or sorted(names))[0]
+        return self.families.get(gate, gate)
 
     def data_source(self, net):
         """The cell that drives a net through buffers, and its pin."""

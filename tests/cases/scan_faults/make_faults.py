@@ -114,6 +114,13 @@ def build():
                    S="test_mode_pad", X=f"dac_data_pad[{k}]")
         design.add("sg13g2_tielo", f"lane_tie_{k}", L_LO=f"u_core.lane_data[{k}]")
 
+    # a leaf clone of unit 0's gate, behind a tree buffer of its own, takes chain 0's last flop
+    design.add("sg13g2_buf_2", "clkbuf_leaf_clone", A="u_core.u_clocks.g_group[0].u_gate.gated_clock",
+               X="clknet_leaf_clone")
+    design.add("sg13g2_slgcp_1", "clock_gate_leaf_0", CLK="clknet_leaf_clone", GATE="unit_enable",
+               SCE="scan_en_pad", GCLK="clock_gate_leaf_0_net")
+    design.find(flop_name(0, FLOPS - 1))[2]["CLK"] = "clock_gate_leaf_0_net"
+
     # the beat synchronizer of channel 0 at the head of chain 0
     first = design.find(flop_name(0, 0))
     first[2]["D"] = "beat_pad[0]"
@@ -137,6 +144,11 @@ def missing_lockup(design):
     design.remove("scan_lockup_chain2_1")
     design.remove("scan_lockup_chain2_1_tie")
     design.find(flop_name(2, 2))[2]["SCD"] = "u_core.u_chain_2.data[1]"
+
+
+def clone_other_enable(design):
+    design.add("sg13g2_tiehi", "other_enable_tie", L_HI="other_enable")
+    design.find("clock_gate_leaf_0")[2]["GATE"] = "other_enable"
 
 
 def lockup_wrong_clock(design):
@@ -205,6 +217,7 @@ FAULTS = [
     ("wrong_group", wrong_group, "not group 0"),
     ("missing_lockup", missing_lockup, "no lockup latch"),
     ("lockup_wrong_clock", lockup_wrong_clock, "not the launching branch"),
+    ("clone_other_enable", clone_other_enable, "no lockup latch"),
     ("long_chain", long_chain, "chains of group 2 differ"),
     ("unbalanced_groups", unbalanced_groups, "groups differ"),
     ("wrong_start", wrong_start, "chain 5: breaks"),
