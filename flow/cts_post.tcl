@@ -80,11 +80,14 @@ puts "clock gates: $moved root buffers moved next to their gate"
 detailed_placement
 
 # Test-mode taps of the domain multiplexers one level down, on the nearest quadrant buffer of
-# their group. On the group root the SPI, DAC, ADC and trace port B registers arrived 0.77 ns
-# before the test clock's mean at the slow corner (record 019), and at the leaves a whole tree late.
+# their group. On the group root the ADC receiver's registers arrived up to 0.77 ns and port
+# B's up to 0.66 ns before the test clock's mean of 2.77 ns at the slow corner (record 019), and
+# at the leaves a whole tree late. The SPI registers, whose mean was 3.02 ns on the root, keep
+# their tap there.
 set moved 0
 foreach mux [$block getInsts] {
   if {![string match "u_core.u_clocks.u_*_mux.u_cell" [$mux getName]]} continue
+  if {[$mux getName] eq "u_core.u_clocks.u_spi_mux.u_cell"} continue
   set input [$mux findITerm A1]
   set net [$input getNet]
   if {$net eq "NULL" || ![regexp {^clock_group(\d)_root_net} [$net getName] -> group]} continue
@@ -108,8 +111,8 @@ foreach mux [$block getInsts] {
   puts "clock taps: [$mux getName] on [$nearest getName]"
   incr moved
 }
-if {$moved != 5} {
-  error "clock taps: $moved multiplexers moved, 5 expected"
+if {$moved != 4} {
+  error "clock taps: $moved multiplexers moved, 4 expected"
 }
 
 # Far registers on a buffer of their own. Where a leaf's registers straddle a macro, the leaf
