@@ -68,13 +68,20 @@ proc scan_stitch::trace_clock {net} {
   return [list -1 none none]
 }
 
-# A synchronizer's first stage takes its D straight from a pad, a tie cell or a flop of
-# another clock domain. Such a flop must be followed in its chain by another flop.
+# A synchronizer's first stage takes its D, through buffers at most, from a pad, a tie cell or
+# a flop of another clock domain. Such a flop must be followed in its chain by another flop.
+# The chain check reads the final netlist the same way, where record 019's chain 5 ended on a
+# port B pin register whose D came from its collar through two placement buffers.
 proc scan_stitch::first_stage {inst domain_of} {
   upvar $domain_of domain
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} { return 0 }
   set source [driver $net]
+  while {$source ne "NULL" && [string match {sg13g2_buf_*} [[[$source getInst] getMaster] getName]]} {
+    set net [[[$source getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set source [driver $net]
+  }
   if {$source eq "NULL"} { return 0 }
   set driver_inst [$source getInst]
   set master [[$driver_inst getMaster] getName]
