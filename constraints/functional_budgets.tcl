@@ -65,7 +65,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]
 # which passes data only while scan_en is high, in test mode, where both domains run on the group 3
 # clock at the 25 ns test period. Outside test mode the timer still checks that input against the
 # unrelated functional clocks (-3.34 ns from an adc_clk latch into an SPI register at placement), so
-# the hop is bounded by the test period instead.
+# the hop is bounded by the test period instead. The scan check of the final netlist shows that
+# each such latch feeds only scan data inputs whose scan enable is the scan_en pad, which func
+# and mbist mode hold low, so no flop takes the latch's output there and its hold is no check.
 set domain_lockups [get_pins -quiet scan_lockup_domain_*/Q]
 if {[llength $domain_lockups]} {
   set_max_delay 25.0 -ignore_clock_latency -through $domain_lockups

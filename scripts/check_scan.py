@@ -244,6 +244,27 @@ class Checker:
                     self.families[name] = (named or sorted(names))[0]
         return self.families.get(gate, gate)
 
+    def check_domain_lockups(self):
+        """A lockup latch between clock domains may feed, through buffers, only scan data inputs
+        whose scan enable comes from the scan_en pad. With scan_en low, as in func and mbist mode,
+        no flop takes the latch's output, which is the proof behind the functional constraints'
+        false hold path through these latches."""
+        netlist = self.netlist
+        latches = sorted(instance for instance, cell in netlist.cells.items()
+                         if cell == LOCKUP_CELL and instance.startswith("scan_lockup_domain_"))
+        for latch in latches:
+            pending = [netlist.pin(latch, "Q")]
+            while pending:
+                for instance, pin in netlist.loads.get(pending.pop(), []):
+                    cell = netlist.cells[instance]
+                    if PASS_THROUGH.match(cell) and pin == "A":
+                        pending.append(netlist.pin(instance, "X"))
+                    elif not FLOP.match(cell) or pin != "SCD":
+                        self.fail(f"FAIL domain lockup latch {latch} feeds {instance}/{pin}, not a scan data input")
+                    elif (self.data_source(netlist.pin(instance, "SCE")) or ("",))[0] != "u_pad_scan_en":
+                        self.fail(f"FAIL domain lockup latch {latch} feeds {instance}, whose scan enable is not scan_en")
+        print(f"scan check: {len(latches)} domain lockup latches feed scan data inputs enabled by scan_en alone")
+
     def data_source(self, net):
         """The cell that drives a net through buffers, and its pin."""
         netlist = self.netlist
@@ -434,6 +455,7 @@ class Checker:
         for flop in scan_flops:
             if flop not in on_chain:
                 self.fail(f"FAIL scan flop {flop} is on no chain")
+        self.check_domain_lockups()
         if len(lengths) == CHAINS:
             # groups within 5%, and the two chains of each group within 1%
             sets = [("groups", group_counts, GROUP_LIMIT)]

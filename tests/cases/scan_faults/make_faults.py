@@ -104,7 +104,7 @@ def build():
                        Y=f"u_core.u_chain_{k}.next[{(index + 1) % FLOPS}]")
             scan_in = f"u_core.u_chain_{k}.data[{index}]"
             if index == 1:
-                latch = f"scan_lockup_chain{k}_1"
+                latch = f"scan_lockup_domain_chain{k}_1" if k == 7 else f"scan_lockup_chain{k}_1"
                 design.add("sg13g2_dllrq_1", latch, D=scan_in, GATE_N=clocks[1], RESET_B=f"{latch}_reset_n",
                            Q=f"{latch}_q")
                 design.add("sg13g2_tiehi", f"{latch}_tie", L_HI=f"{latch}_reset_n")
@@ -149,6 +149,15 @@ def missing_lockup(design):
 def clone_other_enable(design):
     design.add("sg13g2_tiehi", "other_enable_tie", L_HI="other_enable")
     design.find("clock_gate_leaf_0")[2]["GATE"] = "other_enable"
+
+
+def domain_lockup_to_logic(design):
+    design.find(f"logic_7_2")[2]["A"] = "scan_lockup_domain_chain7_1_q"
+
+
+def domain_lockup_enable(design):
+    design.add("sg13g2_tiehi", "scan_enable_tie", L_HI="scan_enable_high")
+    design.find(flop_name(7, 2))[2]["SCE"] = "scan_enable_high"
 
 
 def lockup_wrong_clock(design):
@@ -218,6 +227,8 @@ FAULTS = [
     ("missing_lockup", missing_lockup, "no lockup latch"),
     ("lockup_wrong_clock", lockup_wrong_clock, "not the launching branch"),
     ("clone_other_enable", clone_other_enable, "no lockup latch"),
+    ("domain_lockup_to_logic", domain_lockup_to_logic, "not a scan data input"),
+    ("domain_lockup_enable", domain_lockup_enable, "whose scan enable is not scan_en"),
     ("long_chain", long_chain, "chains of group 2 differ"),
     ("unbalanced_groups", unbalanced_groups, "groups differ"),
     ("wrong_start", wrong_start, "chain 5: breaks"),
