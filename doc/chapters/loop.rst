@@ -513,6 +513,14 @@ register stages that placement may need. The piston path runs alongside: *w* at
 enter the multiplier at 15 and 16, *H'* at 19 and the actuator word at 20. The
 four products of a slot therefore enter the multiplier on four different cycles
 of the slot, and channels never compete for it.
+
+The multiplier registers its operands on the edge on which they enter and gives
+the product two edges later. Its first register holds the first operand and the
+nine radix-4 Booth digits of the second, decoded ahead of the register. The
+second holds the carry-save sum and carry of the nine Booth rows and the row of
+sign constants, and the third holds the product. One digit select drives twenty row
+bits and one bit of the first operand eighteen, so each first-stage register is
+held twice, and each copy serves half of the rows or of the row bits.
 The mean correction of *R* and *C* takes effect at cycle 17 of channel 31, one
 cycle before channel 0 of the next round reads *R*.
 
