@@ -576,10 +576,21 @@ a west and an east buffer, and each of those drives the buffers of its two quadr
 lines divide the quadrants, and each quadrant buffer stands at the centre of the group gate's loads in its
 quadrant. The west and east buffers stand midway between their quadrant buffers. The tree builder then
 builds 16 trees, one from each quadrant buffer down, and leaves the levels above alone. The test-mode
-inputs of the clock multiplexers (the ADC, DAC and SPI multiplexers on group 3, the two trace port B
-multiplexers on group 2) stay on the group's root net. Below each multiplexer the domain's own tree adds
-its insertion, so a tap at the leaves, as until record 018, put those registers a whole tree late on the
-test clock (1.12 ns of port skew on ``clk_test`` in record 018).
+inputs of the clock multiplexers take the clock above the tree builder's trees, since below each
+multiplexer the domain's own tree adds its insertion. A tap at the leaves, as until record 018, put those
+registers a whole tree late on the test clock (1.12 ns of port skew on ``clk_test`` in record 018), and a
+tap on the group root, as in record 019, up to 0.77 ns early. After the tree is built, the ADC and DAC
+multiplexers (group 3) and the two trace port B multiplexers (group 2) therefore move to the output of
+their group's nearest quadrant buffer, one level below the root (``flow/cts_post.tcl``). The SPI
+multiplexer stays on group 3's root net, where record 019 already had the SPI registers at a mean of
+3.02 ns against the test clock's 2.77 ns.
+
+Where a leaf's registers straddle a macro, the tree builder's leaf buffer is legalized on one side of it
+and drives the registers on the other over a long wire. Record 019 had two of the register file's
+``ref_freq`` flops 380 um from their leaf buffer, on 0.29 pF of wire, at 0.26 ns of clock slew at the
+typical corner against the limit of 0.15 ns. After the tree is built, registers more than 200 um from
+their leaf buffer move to a clone of it, driven from the same net and placed at their centre, so that
+they keep their depth in the tree.
 
 Before the trunk is built, every functional clock gate is cloned into leaf gates of at most eight registers
 each, each placed at the centre of its registers (``flow/clock_gates.tcl``). A leaf gate takes the place of

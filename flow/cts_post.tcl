@@ -115,9 +115,11 @@ if {$moved != 4} {
   error "clock taps: $moved multiplexers moved, 4 expected"
 }
 
-# Far registers on a buffer of their own. Where a leaf's registers straddle a macro, the leaf
-# buffer is legalized on one side of it. Record 019 had the register file's ref_freq flops 380 um
-# from their leaf buffer, on 0.29 pF of wire, at 0.26 ns of clock slew at the typical corner.
+# Far registers on a clone of their leaf buffer, driven from the same net, so that they keep
+# their tree depth. Where a leaf's registers straddle a macro, the leaf buffer is legalized on
+# one side of it. Record 019 had the register file's ref_freq flops 380 um from their leaf buffer,
+# on 0.29 pF of wire, at 0.26 ns of clock slew at the typical corner. A buffer below the leaf
+# instead made those flops the latest sinks, and the balance lifted the whole core clock 0.23 ns.
 set units [$block getDbUnitsPerMicron]
 set split 0
 foreach buffer [$block getInsts] {
@@ -134,20 +136,30 @@ foreach buffer [$block getInsts] {
     if {[[$load getMaster] isBlock] || [string match clk* [$load getName]] || [string match clock_* [$load getName]]} continue
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $buffer_x) + abs($y - $buffer_y) > 200 * $units} {
-      lappend far "[$load getName]/[[$iterm getMTerm] getName]"
+      lappend far $iterm
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
   }
   if {![llength $far]} continue
-  set x [expr {double($sum_x) / [llength $far] / $units}]
-  set y [expr {double($sum_y) / [llength $far] / $units}]
-  set inserted [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $far \
-    -location [list $x $y] -buffer_name clkbuf_far_$split -net_name clknet_far_$split]
-  [[[sta::sta_to_db_inst $inserted] findITerm X] getNet] setSigType CLOCK
+  set x [expr {double($sum_x) / [llength $far]}]
+  set y [expr {double($sum_y) / [llength $far]}]
+  # by odb, since the resizer's insert_buffer stops on the tree builder's parasitics (EST-0104)
+  set inst [odb::dbInst_create $block [$buffer getMaster] clkbuf_far_$split]
+  set far_net [odb::dbNet_create $block clknet_far_$split]
+  $far_net setSigType CLOCK
+  [$inst findITerm A] connect [[$buffer findITerm A] getNet]
+  [$inst findITerm X] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
   incr split
 }
-puts "clock tree: $split far register groups on a buffer of their own"
+global_connect
+puts "clock tree: $split far register groups on a clone of their leaf buffer"
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again, then setup and hold
