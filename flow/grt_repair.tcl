@@ -23,10 +23,16 @@ foreach round {1 2 3} {
   # and only there. Buffer removal is skipped, since the incremental route stopped on GRT-0703
   # at the first merged net.
   set_false_path -hold -to [get_clocks {adc_clk adc_sck}]
-  # The second round sizes only. With buffering it took a trial on record 015's placement from
-  # -3.90 to -6.36 ns, on a path through a new chain of 30 sg13g2_buf_1 (record 016).
+  # Neither round buffers. With buffering the second round took a trial on record 015's placement
+  # from -3.90 to -6.36 ns, on a path through a new chain of 30 sg13g2_buf_1 (record 016), and on the
+  # multiplier's change the first round strung 43 rebuffer cells in series on the engine's
+  # piston_error path and 39 on the multiplier's product path, and left -5.08 ns once routed,
+  # against -1.70 ns without. Taking the chains out again stopped the incremental route on
+  # GRT-0013 in the same round and with a crash in the next. Long wires are still buffered by
+  # the electrical repair above.
   if {$round == 1} {
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal \
+      -sequence "sizeup,swap,clone,split" -verbose
   } elseif {$round == 2} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap" -verbose
   }
