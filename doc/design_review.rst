@@ -55,7 +55,9 @@ Findings on the plan
        the fast corner, from the engine's host write flag into the profile SRAM's write enable, as in
        func mode. The misses stand in ``signoff/pending``, so this finding is not yet shown closed. On
        record 018's first ECO pass, capture setup from ``scan_en`` passes with 4.60 ns at the slow corner,
-       and capture hold misses only at the test inputs timed at their pins (beat, up to 2.47 ns).
+       and capture hold misses only at the test inputs timed at their pins (beat, up to 2.47 ns). On
+       record 021's release run capture hold misses only at the beat inputs, by 0.11 ns at the fast corner
+       (F8), so the finding is not yet shown closed.
    * - R4
      - high
      - BIST tested the trace macros' port B on the core clock while ``B_CLK`` stayed on ``spi_sck``. The
@@ -71,7 +73,9 @@ Findings on the plan
        ``signoff/pending``). Sign-off timing ran in mbist mode, and its misses stand in ``signoff/pending``
        with the other routed-timing misses. On record 018's first ECO pass mbist setup misses only on the
        engine's piston path, as in func mode, and hold misses by 0.50 ns at the slow corner from the
-       trace phase collar into port B's pin registers.
+       trace phase collar into port B's pin registers. On record 021's release run mbist hold passes at
+       every corner, and mbist setup misses only where func mode does (the multiplier's product and the
+       functional bound from ``rst_n``).
    * - R5
      - high
      - BIST was started or aborted while the loop ran. The engine read March patterns as gains and
@@ -132,7 +136,9 @@ Findings on the plan
        4.20 ns and 1.53 ns on the test clock. With leaf clock gates, the balance's trim and the fitted
        estimate, record 018's first ECO pass reads 2.77 ns and 0.42 ns in func mode at the slow corner
        and 1.37 ns and 0.33 ns at the fast one, which meet the limits, and 3.43 ns and 1.08 ns in mbist and
-       3.76 ns and 1.42 ns on the test clock at the slow corner, which do not. Open in mbist and test mode.
+       3.76 ns and 1.42 ns on the test clock at the slow corner, which do not. Record 021's release run
+       reads 2.99 ns and 0.45 ns in func mode, 3.12 ns and 0.86 ns in mbist and 3.53 ns and 1.26 ns on
+       the test clock at the slow corner. Open in mbist and test mode.
    * - R10
      - medium
      - Output pads into the 5 pF board load exceed their Liberty limit (2.10 pF for ``sg13g2_IOPadOut16mA``
@@ -480,6 +486,49 @@ shown on a placed or routed database.
        placement check, the early sign-off and the mode reports read the legal placement that the tree
        stage starts from. The unread repair step is gone.
      - Record 019: the floorplan check's placed utilization (55.5%) and sign-off's die area.
+   * - F5
+     - high
+     - The multiplier decoded its Booth digits after the operand register, and one digit select drove the
+       20 bits of its row through three buffers, one first-operand bit 18 row cells. Record 019's 25 setup
+       misses (-1.25 ns) all ran from the operand registers into the partial sums.
+     - The digits are decoded ahead of the register, and the first operand and the digits are held twice,
+       each copy serving half the rows or row bits, with the latency unchanged (commit 72a4b3b, ``make
+       multiplier``).
+     - Record 021: no partial sum or carry misses. The product's adder then misses by 1.12 ns on 10
+       endpoints, since the placer put 57 of the 190 flops south of the profile SRAM. Open.
+   * - F6
+     - medium
+     - A leaf of the tree builder that straddles a macro is driven from one side. Record 019 had two
+       ``ref_freq`` flops 380 um from their leaf buffer at 0.26 ns of clock slew (typical corner).
+     - Registers over 200 um from their leaf buffer move to a clone of it on the same input net
+       (``flow/cts_post.tcl``).
+     - Record 021: clock slew passes. Two parents of clones drive nine loads against eight, which commit
+       cee588e on branch ``closure-next`` avoids, not yet routed. Open.
+   * - F7
+     - medium
+     - The multiplexers' test inputs on the group root made the ADC receiver's and port B's registers up to
+       0.77 ns early on the test clock (record 019, port skew 0.77 ns).
+     - The ADC, DAC and port B multiplexers take the clock from their group's nearest quadrant buffer, the
+       SPI one stays on the root (``flow/cts_post.tcl``).
+     - Record 021: sign-off's port skew passes. The clock report still fails on skew on the test clock
+       (1.26 ns) and in mbist (0.86 ns). Open.
+   * - F8
+     - medium
+     - The hold repair of the test inputs before detailed routing left the beat inputs 0.32 ns short once
+       routed (record 019, -0.23 ns), and its ``rst_n`` chain at the pad also delays the functional paths
+       from ``rst_n``. In record 021 the chain took eleven cells and the functional bound into the SPI front
+       end missed by 1.26 ns after the ECO stage.
+     - The beat inputs are repaired to 0.35 ns more hold (``flow/route_pre.tcl``). Commit af8ed4f on branch
+       ``closure-next`` holds the chain within the functional bound and delays single reset branches.
+     - Record 021: the beat inputs' hold improved to -0.11 ns. The branch version, read on record 021's
+       global route, leaves the ADC synchronizer's removal at -0.64 ns. Open.
+   * - F9
+     - medium
+     - The global-route repair's buffering strung up to 43 rebuffer cells in series on one net (first trial
+       of the multiplier's change, -5.08 ns once routed), and taking them out stopped the incremental route.
+     - The global-route repair sizes, swaps pins, clones and splits loads, but inserts no buffer beside the
+       electrical repair (``flow/grt_repair.tcl``).
+     - Record 021: -1.73 ns at global route on 429 endpoints, against record 019's -1.11 ns on 52. Open.
 
 Review of the DPLL's unwrap across the half turn
 ================================================

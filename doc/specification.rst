@@ -663,7 +663,10 @@ through the clock multiplexers, took them to 3.76 ns and 1.42 ns. The balance ai
 registers in func mode, which leaves those branches out of it. With the multiplexers' test inputs on the
 group root nets, record 019 reads 3.12 ns and 0.56 ns at the slow corner in func mode, and those
 registers now arrive early: 3.21 ns and 1.40 ns in shift and capture and 3.12 ns and 1.31 ns in mbist, the
-ADC receiver's registers at 2.00 ns against a mean of 2.77 ns.
+ADC receiver's registers at 2.00 ns against a mean of 2.77 ns. With the ADC, DAC and port B taps on the
+quadrant buffers and the far-register clones, record 021 reads 2.99 ns and 0.45 ns at the slow corner in func
+mode, 3.12 ns and 0.86 ns in mbist, and 3.53 ns and 1.26 ns in shift and capture, where the SPI registers,
+tapped at the root, reach 3.70 ns and the clusters' earliest registers 2.24 ns.
 
 The balance reads the clock on global-route parasitics, and those follow the extraction only as far as the
 estimate does (see Parasitic estimate). With the platform's wire figures the estimate read each register's
@@ -814,7 +817,10 @@ repair delays ``rst_n`` once, with a chain of ``sg13g2_dlygate4sd3_1`` at its pa
 pass at both corners. In func mode ``rst_n`` only asserts the resets and clears the synchronizers, whose
 bound of one core cycle from the pad leaves room for the chain. The other inputs get hold buffers. On
 record 019's global route the chain took seven cells, and 414 cells in all took the inputs' worst hold from
--2.77 ns to +0.45 ns at the slow corner and to +0.09 ns at the fast one.
+-2.77 ns to +0.45 ns at the slow corner and to +0.09 ns at the fast one. On record 021's, with the ADC
+synchronizer's test clock later, the chain took eleven cells, and the functional bound from ``rst_n`` into
+the SPI front end, through the front end's own reset tree, read -4.27 ns extracted and -1.26 ns after the
+ECO stage. The room for the chain is therefore not there, and the bound must limit it.
 
 Leaving test mode
 -----------------

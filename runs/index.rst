@@ -193,3 +193,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      -
      -
      -
+   * - ``021-multiplier-digits-clock-taps-release-run`` (sign-off of the release run; recovery from ``rst_n``, hold in shift)
+     - routed, filled, signed off
+     - -1.257
+     - -5.3 (recovery -82.8)
+     - -0.109
+     - 0
+     - 0
+     - 1,015,430
