@@ -233,5 +233,6 @@ Not run or not checked
 The versions of ``flow/route_pre.tcl`` and ``flow/cts_post.tcl`` after this run (commits af8ed4f and
 cee588e) were judged on this run's databases only, and neither has been routed. They stand on branch
 ``closure-next``, and the release line keeps the run's versions. The multiplier's product
-stage and the ``rst_n`` chain are the next causes to close. The integration notes' pin timing tables and
-scan chain lengths were not renewed from this run and still come from record 015.
+stage and the ``rst_n`` chain are the next causes to close. The integration notes take the pin timing of the
+SPI, DAC and ``irq`` ports, the clock insertion range and the scan chains from this run. Their ADC rows and
+the test-mode pin timing were not renewed and still come from record 015.
