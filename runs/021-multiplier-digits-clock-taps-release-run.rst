@@ -233,6 +233,8 @@ Not run or not checked
 The versions of ``flow/route_pre.tcl`` and ``flow/cts_post.tcl`` after this run (commits af8ed4f and
 cee588e) were judged on this run's databases only, and neither has been routed. They stand on branch
 ``closure-next``, and the release line keeps the run's versions. The multiplier's product
-stage and the ``rst_n`` chain are the next causes to close. The integration notes take the pin timing of the
-SPI, DAC and ``irq`` ports, the clock insertion range and the scan chains from this run. Their ADC rows and
-the test-mode pin timing were not renewed and still come from record 015.
+stage and the ``rst_n`` chain are the next causes to close. The integration notes take the pin timing, the
+clock insertion range and the scan chains from this run's ``build/handoff/timing`` files, its clock report,
+its scan check and its scan simulation. The ADC port's windows are referred to ``adc_sck`` at its pin by the
+latency of that clock in a timing report of the same database (7.10 ns at the slow corner, 3.01 ns at the
+fast one), which the hand-off files do not give.
