@@ -227,11 +227,35 @@ Figures
      - 55.5%
      - 55.6%
 
+Trials after the run
+--------------------
+
+Three trials ran from this run's databases on branch ``closure-next`` and were not signed off in full.
+
+Commit af8ed4f's test-input hold repair was routed from this run's global route through the ECO stage, metal
+fill and ``signoff run --only slack,clocks,electrical``. Recovery from ``rst_n`` passes in every mode, and the
+rest moves little:
+
+.. code-block:: text
+
+   eco slack: after slow setup -1.073 ns, hold 0.180 ns, recovery 0.878 ns, removal 0.718 ns
+   fail setup/func/slow_1p08V_125C: -1.0729 ns (at least 0), ...partial_sum[1]$_DFF_PN0_/Q to ...product[34]$_DFF_PN0_/D; 14 of 17135 endpoints miss
+   fail removal/shift/fast_1p32V_m40C: -0.25564 ns (at least 0), rst_n to u_core.u_spi.request_data[38]$_DFFE_PN0P_/RESET_B; 2 of 6647 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.1043 ns (at least 0), beat[8] to ...u_beat_sync.stage_0$_DFF_PN0_/D; 12 of 17093 endpoints miss
+
+The fanout misses stay, since that trial kept this run's tree. Commit bc8c55e sums the product with a
+parallel prefix of carries, six levels for 36 bits. From a new synthesis with commit cee588e's tree it read
+-1.56 ns at global route on 102 endpoints, the worst a product bit behind 22 rebuffer cells in series from
+the repair after the tree. With that repair also kept from buffering (commit c014ca4) it read -1.72 ns on
+101 endpoints, again on the product (``product[32]``). The placer put 43 of the multiplier's 190 flops south
+of the profile SRAM, so the product's wires, not its logic depth, set the path. The multiplier needs its
+cells kept together, or one more register stage.
+
 Not run or not checked
 ----------------------
 
 The versions of ``flow/route_pre.tcl`` and ``flow/cts_post.tcl`` after this run (commits af8ed4f and
-cee588e) were judged on this run's databases only, and neither has been routed. They stand on branch
+cee588e) were judged only by the trials above, and no trial ran the full sign-off. They stand on branch
 ``closure-next``, and the release line keeps the run's versions. The multiplier's product
 stage and the ``rst_n`` chain are the next causes to close. The integration notes take the pin timing, the
 clock insertion range and the scan chains from this run's ``build/handoff/timing`` files, its clock report,

@@ -5,9 +5,9 @@ Release 1.1 is the commit that carries this record, and it supersedes release 1.
 record 021's release run: ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` and then ``make handoff`` at the
 same counts, in one pass, from a clean clone of commit 5f04a32. The commits between 5f04a32 and this one
 change only the documents, the records, ``signoff/pending`` and ``runs/signoff.csv``, which the run wrote.
-Two later flow changes that were judged on the run's databases but never routed (commits af8ed4f and
-cee588e) and a change of the multiplier's final sum (commit bc8c55e) stand on branch ``closure-next``, and
-the release line keeps the run's versions of those files.
+Later changes to the flow and the multiplier's final sum, judged on trials only, stand on branch
+``closure-next`` (record 021, Trials after the run), and the release line keeps the run's versions of
+those files.
 
 Verdict
 -------
@@ -21,11 +21,12 @@ is listed.
    SIGNOFF FAIL cbc_chip-workload (not signed off): 23 passed; failed: drc, clocks, electrical; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ``signoff run --release`` on the same tree, with its ``--out`` apart, read every check against the release
-bars, where nothing may be open:
+bars, where nothing may be open. Its drc and clocks items fail only on the release run's stale pending rows,
+and its record check compares the run's figures with the ``runs/signoff.csv`` that the run wrote:
 
 .. code-block:: text
 
-   RELEASE_VERDICT
+   SIGNOFF FAIL cbc_chip-workload (not signed off): 24 passed; failed: routing, drc, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
 Both ran in the clean clone outside the project's checkout, where the lock check has no locked files to
 compare, so it reads not applicable there. ``signoff lock`` in the checkout passes.

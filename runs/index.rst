@@ -201,3 +201,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 1,015,430
+   * - ``022-release-1.1``
+     - release of record 021
+     -
+     -
+     -
+     -
+     -
+     -
