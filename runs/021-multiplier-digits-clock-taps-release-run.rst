@@ -11,7 +11,8 @@ Multiplier
 ----------
 
 Record 019's 25 setup misses all ran from the multiplier's operand registers into its partial sums. Read on
-record 019's database at the slow corner, the worst path spends 1.6 ns before the first Booth row cell:
+record 019's database at the slow corner, the worst path reaches the first Booth row cell at 2.62 ns, 2.07 ns
+of it in the digit decode and its fanout buffers:
 
 .. code-block:: text
 
@@ -93,8 +94,8 @@ round therefore sizes, swaps pins, clones gates and splits loads but inserts no 
 Of the 415 endpoints that the global-route estimate read short at the end, 263 are DAC FIFO entries, whose
 write-enable decode drives its rows through ``sg13g2_nand4_1`` and ``sg13g2_nand3_1`` cells into 0.12 to
 0.14 pF (-0.88 ns), 12 are the multiplier's product, and the worst is the loop-state read data into the
-register file's read register, through a ``sg13g2_o21ai_1`` driving 0.29 pF (3.3 ns) and a ``sg13g2_a21oi_2`` driving 0.11 pF (2.0 ns)
-(-1.73 ns). The gate before detailed routing (-0.10 ns) was not met, and the run went on to detailed routing
+register file's read register, through a ``sg13g2_o21ai_1`` driving 0.29 pF (3.3 ns) and a
+``sg13g2_a21oi_2`` driving 0.11 pF (2.0 ns), at -1.73 ns. The gate before detailed routing (-0.10 ns) was not met, and the run went on to detailed routing
 and the ECO stage, which repairs the electrical limits and sizes for setup on the extraction.
 
 .. image:: routed-021.png
@@ -117,11 +118,11 @@ repair and route to -1.26 ns again. The ECO stage's sizing turned three of the d
    eco slack: after slow setup -1.257 ns, hold -0.002 ns, recovery -1.257 ns, removal -0.002 ns
    eco electrical: after fanout 2 pins over, worst 9 loads at clkbuf_0_u_core.trace_metric_b_clock_regs/X (limit 8 loads)
 
-Commit af8ed4f, on branch ``closure-next``, holds the pad chain within the functional bound and puts delay cells on single reset
-branches instead. Read on this run's global-route database it stops the pad chain at one cell, adds 162
+Commit af8ed4f, on branch ``closure-next``, holds the pad chain within the functional bound and puts delay
+cells on single reset branches instead. Read on this run's global-route database it stops the pad chain at one cell, adds 162
 cells on branches, keeps the bound at 1.20 ns or more by the placement estimate, and leaves removal at
--0.64 ns on the ADC synchronizer's two flops, where the bound holds the branch back. That version was not
-routed.
+-0.64 ns on the ADC synchronizer's two flops, where the bound holds the branch back. Its routed trial is
+given under Trials after the run.
 
 Sign-off
 --------
