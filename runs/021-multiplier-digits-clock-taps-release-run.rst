@@ -1,5 +1,5 @@
 Multiplier digits, test-clock taps and far clock sinks: the release run
-=====================================================================
+=======================================================================
 
 This record holds the release run of commit 5f04a32 and the trials that shaped it. The release run is a
 clean clone of that commit built with ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` and then ``make
