@@ -122,6 +122,7 @@ if {$moved != 4} {
 # instead made those flops the latest sinks, and the balance lifted the whole core clock 0.23 ns.
 set units [$block getDbUnitsPerMicron]
 set split 0
+set crowded 0
 foreach buffer [$block getInsts] {
   if {![string match clkbuf_* [$buffer getName]]} continue
   set net [[$buffer findITerm X] getNet]
@@ -142,6 +143,14 @@ foreach buffer [$block getInsts] {
     }
   }
   if {![llength $far]} continue
+  # The clone is one more load on the leaf buffer's input net, which Liberty's fanout limit of 8
+  # binds. Record 021 cloned two leaves whose parent already drove eight, and sign-off's fanout
+  # check failed on both parents.
+  set parent [[$buffer findITerm A] getNet]
+  if {[llength [lmap iterm [$parent getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]] >= 8} {
+    incr crowded
+    continue
+  }
   set x [expr {double($sum_x) / [llength $far]}]
   set y [expr {double($sum_y) / [llength $far]}]
   # by odb, since the resizer's insert_buffer stops on the tree builder's parasitics (EST-0104)
@@ -159,7 +168,7 @@ foreach buffer [$block getInsts] {
   incr split
 }
 global_connect
-puts "clock tree: $split far register groups on a clone of their leaf buffer"
+puts "clock tree: $split far register groups on a clone of their leaf buffer, $crowded left where the parent drives eight"
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again, then setup and hold

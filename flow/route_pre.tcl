@@ -6,17 +6,7 @@
 # constraints are read over the flow's.
 source $::env(FLOW_DIR)/incremental.tcl
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/shift.sdc
-# The flow's constraints stay loaded, and their exceptions on beat and rst_n, which are
-# asynchronous in func mode, are taken off. Their bounds of one core cycle against the shift
-# mode's input delay of 10 ns would leave every path from them short of setup, and the hold
-# repair leaves such paths alone. Sign-off judges the functional bounds with the added delay.
-unset_path_exceptions -from [get_ports {beat[*] rst_n}]
 set_propagated_clock [all_clocks]
-# Routed, the clock at the beat synchronizers came 0.32 ns later at the fast corner than this
-# estimate had it (record 019, 0.086 ns here and -0.232 ns at sign-off), so the beat inputs are
-# repaired to 0.35 ns more hold than their budget asks.
-set_input_delay -clock clk_test -min -0.35 [get_ports {beat[*]}]
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -global_routing
 
@@ -53,6 +43,23 @@ proc reset_slack {delay} {
   }
   return $least
 }
+# The functional bound from rst_n, one core cycle to every reset pin, read on the flow's
+# constraints before the shift constraints replace them.
+set functional_start [reset_slack max]
+
+read_sdc $::env(CONSTRAINTS_DIR)/shift.sdc
+# The flow's constraints stay loaded, and their exceptions on beat and rst_n, which are
+# asynchronous in func mode, are taken off. Their bounds of one core cycle against the shift
+# mode's input delay of 10 ns would leave every path from them short of setup, and the hold
+# repair leaves such paths alone. Sign-off judges the functional bounds with the added delay.
+unset_path_exceptions -from [get_ports {beat[*] rst_n}]
+set_propagated_clock [all_clocks]
+# Routed, the clock at the beat synchronizers came later at the fast corner than this estimate had
+# it, by 0.32 ns in record 019 and by at least 0.45 ns in the routed trial of this hook on record
+# 021's global route (repaired to 0.35 ns, -0.10 ns at sign-off). The beat inputs are therefore
+# repaired to 0.55 ns more hold than their budget asks.
+set_input_delay -clock clk_test -min -0.55 [get_ports {beat[*]}]
+
 test_hold_report before
 
 incremental::start $::env(OBJECTS_DIR)/test_hold
@@ -60,16 +67,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # rst_n reaches every reset pin in test mode through the bypasses in the resets block and the
 # reset stages. A repair at those pins would also slow the functional release from the stages, so
-# rst_n is delayed once, by a chain of delay cells at the pad's core-side pin, until its removal
-# checks pass. In func mode rst_n only asserts and feeds the synchronizers, whose bound of one core
-# cycle leaves room for the chain. Twelve cells are the most it takes.
+# rst_n is delayed first by a chain of delay cells at the pad's core-side pin. The chain delays the
+# functional paths from rst_n as much, and record 021's eleven cells took the bound of one core
+# cycle into the SPI front end to -4.27 ns once extracted. The chain therefore stops while the
+# functional bound keeps a margin, counted from the fall of the shift setup slack from rst_n,
+# which the chain lowers by the same delay.
 set block [ord::get_db_block]
 set pad_pin [[$block findInst u_pad_rst_n] findITerm p2c]
 lassign [$pad_pin getAvgXY] found pin_x pin_y
 set units [expr {double([$block getDbUnitsPerMicron])}]
+set functional_margin 1.0
+set step 0.7
 set delays 0
 set removal [reset_slack min]
-while {$removal < 0.1 && $delays < 12} {
+set shift_start [reset_slack max]
+set functional $functional_start
+while {$removal < 0.1 && $delays < 12 && $functional - $step >= $functional_margin} {
   set net [$pad_pin getNet]
   set loads [lmap iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] } else continue
@@ -79,13 +92,77 @@ while {$removal < 0.1 && $delays < 12} {
     -buffer_name reset_test_delay_$delays -net_name reset_test_delay_${delays}_net
   incr delays
   set removal [reset_slack min]
+  set shift [reset_slack max]
+  set step [expr {max($step, ($shift_start - $shift) - ($functional_start - $functional))}]
+  set functional [expr {$functional_start - ($shift_start - $shift)}]
 }
-puts [format "test hold: %d delay cells on rst_n, removal %.3f ns, setup from rst_n %.3f ns" $delays $removal \
-  [reset_slack max]]
+puts [format "test hold: %d delay cells on rst_n, removal %.3f ns, functional bound %.3f ns before and %.3f ns after" \
+  $delays $removal $functional_start $functional]
 
+# Reset pins whose removal still misses get delay cells of their own, shared by the pins of one net,
+# so that only their branch of the reset tree slows. A branch takes no more cells once its latest
+# pin would leave the functional bound less than the margin. The bound is set again for this, as
+# the functional constraints state it, from the pad with no input delay, and read with test_mode
+# low, where the bypasses pass no rst_n path. A branch that rst_n reaches only through a bypass has
+# no functional bound. The shift constraints' values are put back after.
+proc functional_rooms {nets} {
+  set rooms {}
+  set_case_analysis 0 [get_ports test_mode]
+  dict for {net pins} $nets {
+    set least 1e9
+    foreach pin $pins {
+      foreach path [find_timing_paths -from [get_ports rst_n] -to $pin -path_delay max -group_path_count 1 \
+                      -corner slow] {
+        set least [expr {min($least, [sta::time_sta_ui [$path slack]])}]
+      }
+    }
+    dict set rooms $net $least
+  }
+  set_case_analysis 1 [get_ports test_mode]
+  return $rooms
+}
+set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
+set_input_delay -clock clk_test -max 0.0 [get_ports rst_n]
+set branch_step 0.7
+set branch_cells 0
+set held {}
+foreach round {1 2 3 4 5 6 7 8 9 10 11 12} {
+  set nets {}
+  foreach path [find_timing_paths -from [get_ports rst_n] -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0.1] {
+    set pin [$path pin]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $held $net]} continue
+    dict lappend nets $net $pin
+  }
+  if {![dict size $nets]} break
+  set rooms [functional_rooms $nets]
+  dict for {net pins} $nets {
+    if {[dict get $rooms $net] - $branch_step < $functional_margin} {
+      dict set held $net [llength $pins]
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net \
+      -load_pins [lsort -unique [lmap pin $pins {get_full_name $pin}]] \
+      -buffer_name reset_branch_delay_$branch_cells -net_name reset_branch_delay_${branch_cells}_net
+    incr branch_cells
+  }
+}
+puts [format "test hold: %d delay cells on reset branches, %d branches held by the functional bound, removal %.3f ns" \
+  $branch_cells [dict size $held] [reset_slack min]]
+unset_path_exceptions -setup -from [get_ports rst_n]
+set_input_delay -clock clk_test -max 10.0 [get_ports rst_n]
+
+# The beat inputs keep their functional bound as the setup check of the hold repair, read from the
+# pad with no input delay, so that their delay cells leave it 0.1 ns. The same trial met hold on
+# beat[8] by -0.10 ns while the bound on beat[0] had only 0.12 ns left.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports {beat[*]}]
+set_input_delay -clock clk_test -max 0.0 [get_ports {beat[*]}]
 set_false_path -hold -from [get_ports rst_n]
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -verbose
 unset_path_exceptions -hold -from [get_ports rst_n]
+unset_path_exceptions -setup -from [get_ports {beat[*]}]
+set_input_delay -clock clk_test -max 10.0 [get_ports {beat[*]}]
 
 set added [incremental::finish]
 puts "test hold: $added cells added"
