@@ -23,8 +23,11 @@ set_output_delay -clock adc_sck -max 23.0 [get_ports {adc_cnv adc_cs_n}]
 set_output_delay -clock adc_sck -min 0.0 [get_ports {adc_cnv adc_cs_n}]
 
 # The beat notes are asynchronous and enter through two-flop synchronizers. The bound
-# keeps each pad-to-synchronizer delay, and so the spread between channels, inside one core cycle.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {beat[*]}]
+# keeps each pad-to-synchronizer delay, and so the spread between channels, inside one core cycle,
+# which the synchronizer's own sampling already adds. A bound of 5 ns left no room between it and
+# the delay that the test-mode hold at these inputs asks for, about 3.4 ns of test-clock insertion
+# at the slow corner, once both were given margin (record 023).
+set_max_delay 7.142 -ignore_clock_latency -from [get_ports {beat[*]}]
 # no hold check on the asynchronous beat inputs
 set_false_path -hold -from [get_ports {beat[*]}]
 

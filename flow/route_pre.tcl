@@ -154,9 +154,9 @@ unset_path_exceptions -setup -from [get_ports rst_n]
 set_input_delay -clock clk_test -max 10.0 [get_ports rst_n]
 
 # The beat inputs keep their functional bound as the setup check of the hold repair, read from the
-# pad with no input delay, so that their delay cells leave it 0.1 ns. The same trial met hold on
-# beat[8] by -0.10 ns while the bound on beat[0] had only 0.12 ns left.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {beat[*]}]
+# pad with no input delay, so that their delay cells leave it 0.1 ns. The same trial missed hold on
+# beat[8] by 0.10 ns while the bound on beat[0] had only 0.12 ns left.
+set_max_delay 7.142 -ignore_clock_latency -from [get_ports {beat[*]}]
 set_input_delay -clock clk_test -max 0.0 [get_ports {beat[*]}]
 set_false_path -hold -from [get_ports rst_n]
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -verbose
