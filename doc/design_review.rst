@@ -57,7 +57,8 @@ Findings on the plan
        record 018's first ECO pass, capture setup from ``scan_en`` passes with 4.60 ns at the slow corner,
        and capture hold misses only at the test inputs timed at their pins (beat, up to 2.47 ns). On
        record 021's release run capture hold misses only at the beat inputs, by 0.11 ns at the fast corner
-       (F8), so the finding is not yet shown closed.
+       (F8). On record 023's release run capture hold passes at every data pin, and removal from ``rst_n``
+       misses by 0.155 ns on four reset synchronizer flops (F8), so the finding is not yet shown closed.
    * - R4
      - high
      - BIST tested the trace macros' port B on the core clock while ``B_CLK`` stayed on ``spi_sck``. The
@@ -75,7 +76,7 @@ Findings on the plan
        engine's piston path, as in func mode, and hold misses by 0.50 ns at the slow corner from the
        trace phase collar into port B's pin registers. On record 021's release run mbist hold passes at
        every corner, and mbist setup misses only where func mode does (the multiplier's product and the
-       functional bound from ``rst_n``).
+       functional bound from ``rst_n``). On record 023's it misses only where func mode does, by 0.84 ns.
    * - R5
      - high
      - BIST was started or aborted while the loop ran. The engine read March patterns as gains and
@@ -138,7 +139,9 @@ Findings on the plan
        and 1.37 ns and 0.33 ns at the fast one, which meet the limits, and 3.43 ns and 1.08 ns in mbist and
        3.76 ns and 1.42 ns on the test clock at the slow corner, which do not. Record 021's release run
        reads 2.99 ns and 0.45 ns in func mode, 3.12 ns and 0.86 ns in mbist and 3.53 ns and 1.26 ns on
-       the test clock at the slow corner. Open in mbist and test mode.
+       the test clock at the slow corner. Record 023's reads 3.07 ns and 0.54 ns in func mode, 3.24 ns and
+       0.83 ns in mbist and 3.28 ns and 0.87 ns on the test clock, so insertion now passes in every mode.
+       Open on skew in mbist and test mode.
    * - R10
      - medium
      - Output pads into the 5 pF board load exceed their Liberty limit (2.10 pF for ``sg13g2_IOPadOut16mA``
@@ -495,15 +498,17 @@ shown on a placed or routed database.
        each copy serving half the rows or row bits, with the latency unchanged (commit 72a4b3b, ``make
        multiplier``).
      - Record 021: no partial sum or carry misses. The product's adder then misses by 1.12 ns on 10
-       endpoints, since the placer put 57 of the 190 flops south of the profile SRAM. Open.
+       endpoints, since the placer put 57 of the 190 flops south of the profile SRAM. Record 023: -0.84 ns
+       on the product among 51 endpoints; holding the multiplier in a box during placement met the product
+       stage at global route and pushed the engine out of its band (record 023, trials). Open.
    * - F6
      - medium
      - A leaf of the tree builder that straddles a macro is driven from one side. Record 019 had two
        ``ref_freq`` flops 380 um from their leaf buffer at 0.26 ns of clock slew (typical corner).
      - Registers over 200 um from their leaf buffer move to a clone of it on the same input net
        (``flow/cts_post.tcl``).
-     - Record 021: clock slew passes. Two parents of clones drive nine loads against eight, which commit
-       cee588e on branch ``closure-next`` avoids, not yet routed. Open.
+     - Record 021: clock slew passes. Two parents of clones drive nine loads against eight. Record 023, with
+       no clone under a parent that drives eight (commit cee588e): fanout and clock slew pass. Closed.
    * - F7
      - medium
      - The multiplexers' test inputs on the group root made the ADC receiver's and port B's registers up to
@@ -511,7 +516,8 @@ shown on a placed or routed database.
      - The ADC, DAC and port B multiplexers take the clock from their group's nearest quadrant buffer, the
        SPI one stays on the root (``flow/cts_post.tcl``).
      - Record 021: sign-off's port skew passes. The clock report still fails on skew on the test clock
-       (1.26 ns) and in mbist (0.86 ns). Open.
+       (1.26 ns) and in mbist (0.86 ns). Record 023: 0.87 ns and 0.83 ns, insertion within 3.5 ns in every
+       mode. Open.
    * - F8
      - medium
      - The hold repair of the test inputs before detailed routing left the beat inputs 0.32 ns short once
@@ -520,15 +526,19 @@ shown on a placed or routed database.
        end missed by 1.26 ns after the ECO stage.
      - The beat inputs are repaired to 0.35 ns more hold (``flow/route_pre.tcl``). Commit af8ed4f on branch
        ``closure-next`` holds the chain within the functional bound and delays single reset branches.
-     - Record 021: the beat inputs' hold improved to -0.11 ns. The branch version, read on record 021's
-       global route, leaves the ADC synchronizer's removal at -0.64 ns. Open.
+     - Record 021: the beat inputs' hold improved to -0.11 ns. Record 023, with the pad chain held within
+       the functional bound, branch delay cells and the beat bound of one core cycle kept as the repair's
+       setup check (commits af8ed4f and c0ffd85): recovery and the test inputs' hold pass, and removal
+       misses by 0.155 ns on the DAC FIFO's four reset synchronizer flops, whose branch the repair's
+       estimate read as met. Open.
    * - F9
      - medium
      - The global-route repair's buffering strung up to 43 rebuffer cells in series on one net (first trial
        of the multiplier's change, -5.08 ns once routed), and taking them out stopped the incremental route.
      - The global-route repair sizes, swaps pins, clones and splits loads, but inserts no buffer beside the
        electrical repair (``flow/grt_repair.tcl``).
-     - Record 021: -1.73 ns at global route on 429 endpoints, against record 019's -1.11 ns on 52. Open.
+     - Record 021: -1.73 ns at global route on 429 endpoints, against record 019's -1.11 ns on 52. Record
+       023: -1.42 ns on 400, and -0.84 ns after the ECO stage. Open.
 
 Review of the DPLL's unwrap across the half turn
 ================================================

@@ -666,7 +666,9 @@ registers now arrive early: 3.21 ns and 1.40 ns in shift and capture and 3.12 ns
 ADC receiver's registers at 2.00 ns against a mean of 2.77 ns. With the ADC, DAC and port B taps on the
 quadrant buffers and the far-register clones, record 021 reads 2.99 ns and 0.45 ns at the slow corner in func
 mode, 3.12 ns and 0.86 ns in mbist, and 3.53 ns and 1.26 ns in shift and capture, where the SPI registers,
-tapped at the root, reach 3.70 ns and the clusters' earliest registers 2.24 ns.
+tapped at the root, reach 3.70 ns and the clusters' earliest registers 2.24 ns. Record 023, with no clone
+under a parent that drives eight, reads 3.07 ns and 0.54 ns in func mode, 3.24 ns and 0.83 ns in mbist and
+3.28 ns and 0.87 ns in shift and capture.
 
 The balance reads the clock on global-route parasitics, and those follow the extraction only as far as the
 estimate does (see Parasitic estimate). With the platform's wire figures the estimate read each register's
@@ -821,6 +823,21 @@ record 019's global route the chain took seven cells, and 414 cells in all took 
 synchronizer's test clock later, the chain took eleven cells, and the functional bound from ``rst_n`` into
 the SPI front end, through the front end's own reset tree, read -4.27 ns extracted and -1.26 ns after the
 ECO stage. The room for the chain is therefore not there, and the bound must limit it.
+
+The repair therefore stops the chain while the functional bound from ``rst_n``, read on the flow's
+constraints before the shift constraints replace them, keeps 1 ns. Each reset net whose pins still miss
+removal by the repair's 0.1 ns margin then gets delay cells of its own, one per round for up to twelve
+rounds, unless its latest pin's functional room, read with ``test_mode`` low, would fall below the same
+1 ns. On record 023's global route the chain stopped at one cell and 173 branch cells followed, and the
+routed design meets recovery with 0.75 ns to spare. Removal misses by 0.155 ns at the fast corner on the
+DAC FIFO's four reset synchronizer flops, which the estimate had read as met.
+
+The beat inputs' hold repair keeps their functional bound of one core cycle as its setup check, read from
+the pad with no input delay, and repairs to 0.55 ns more hold than the budget asks, since the routed clock
+at their synchronizers came at least 0.45 ns later than the estimate. The test clock reaches the west
+cluster's synchronizers about 3.4 ns late at the slow corner, and hold there asks for as much delay on the
+beat path, so a bound of 5 ns left two inputs 0.38 ns short. With the bound of one core cycle every beat
+input meets hold in record 023, and the bound passes with 0.32 ns to spare.
 
 Leaving test mode
 -----------------

@@ -209,3 +209,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      -
      -
      -
+   * - ``023-reset-branches-beat-bound-release-run`` (sign-off of the release run; removal from ``rst_n`` in shift)
+     - routed, filled, signed off
+     - -0.835
+     - -10.6 (removal -0.6)
+     - -0.155
+     - 0
+     - 0
+     - 1,018,406
