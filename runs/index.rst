@@ -217,3 +217,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 1,018,406
+   * - ``024-release-1.2``
+     - release of record 023
+     -
+     -
+     -
+     -
+     -
+     -
