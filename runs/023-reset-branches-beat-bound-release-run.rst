@@ -1,5 +1,5 @@
 Reset branches, the beat bound and the multiplier's placement: the release run
-=============================================================================
+==============================================================================
 
 This record holds the release run of commit c0ffd85 and the trials that shaped it. The release run is a
 clean clone of that commit built with ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` and then ``make
