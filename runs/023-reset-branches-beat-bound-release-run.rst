@@ -94,7 +94,7 @@ tree's placement push the cells already there up to 250 um away, and the partial
      - 243
    * - Box where the placer put most of the cells
      - -5.610
-     - 
+     -
      - 299
    * - This run, no box
      - -1.420
