@@ -52,6 +52,11 @@ proc clock_balance::input_iterm {inst} {
   if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
     return [$inst findITerm A]
   }
+  # A domain multiplexer passes the core clock only in test mode and under BIST, on its
+  # group-clock input.
+  if {[string match sg13g2_mux2_* $master]} {
+    return [$inst findITerm A1]
+  }
   return NULL
 }
 

@@ -60,11 +60,18 @@ puts "clock tree: $moved buffers moved to the middle of their loads"
 # builder puts the root buffers of a gated tree at the centre of its registers, up to a millimetre
 # away. Routed, a gate took 1.6 ns and a 1.8 ns slew over that wire, twice on the engine's paths.
 # Moved next to the gate, a sg13g2_buf_16 drives the long wire instead.
+# The SPI and trace port B multiplexers are treated alike. Their mux2_2 drove the wire to the
+# domain's root buffer in 0.58 to 0.62 ns at the slow corner (record 023), which left the SPI and
+# port B registers the latest on the test clock, up to 0.21 ns after the core's latest.
 set block [ord::get_db_block]
 set moved 0
 foreach gate [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
-  set net [[$gate findITerm GCLK] getNet]
+  if {[string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+    set net [[$gate findITerm GCLK] getNet]
+  } elseif {[$gate getName] in {u_core.u_clocks.u_spi_mux.u_cell u_core.u_clocks.u_trace_metric_mux.u_cell
+                                u_core.u_clocks.u_trace_phase_mux.u_cell}} {
+    set net [[$gate findITerm X] getNet]
+  } else continue
   if {$net eq "NULL"} continue
   set box [$gate getBBox]
   foreach iterm [$net getITerms] {
@@ -76,7 +83,7 @@ foreach gate [$block getInsts] {
     incr moved
   }
 }
-puts "clock gates: $moved root buffers moved next to their gate"
+puts "clock gates: $moved root buffers moved next to their gate or multiplexer"
 detailed_placement
 
 # Test-mode taps of the domain multiplexers one level down, on the nearest quadrant buffer of

@@ -126,10 +126,13 @@ set_input_delay -clock clk_test -max 0.0 [get_ports rst_n]
 set branch_step 0.7
 set branch_cells 0
 set held {}
+# Record 023's sign-off read -0.155 ns of removal on the DAC FIFO's reset synchronizers, whose
+# branch this estimate had left alone at 0.1 ns or more, so the branches are repaired to 0.35 ns.
+set branch_target 0.35
 foreach round {1 2 3 4 5 6 7 8 9 10 11 12} {
   set nets {}
   foreach path [find_timing_paths -from [get_ports rst_n] -path_delay min -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max 0.1] {
+                  -endpoint_path_count 1 -slack_max $branch_target] {
     set pin [$path pin]
     set net [get_full_name [get_nets -of_objects $pin]]
     if {[dict exists $held $net]} continue

@@ -77,6 +77,7 @@ module cbc_loop_engine #(
     logic [4:0]  slot_back_2;
     logic [4:0]  slot_back_3;
     logic [7:0]  at;
+    logic        cordic_start_inverted;
     logic [7:0]  stage_clock;
 
     // per-slot flags for the channels in flight, one stage per 8 cycles
@@ -242,6 +243,17 @@ module cbc_loop_engine #(
         end
     end
 
+    // The cordic starts from a copy of at[1] of its own. Shared with the stage gate and the residual
+    // select, at[1] reached the cordic's 48 load selects through ten buffers and 6 ns at the slow
+    // corner (record 023). Synthesis merges equal registers, so the copy holds the inverted value.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            cordic_start_inverted <= 1'b1;
+        end else begin
+            cordic_start_inverted <= !at[0];
+        end
+    end
+
     // a register on stage_clock[o] loads at the end of the cycle with offset o
     for (genvar o = 0; o < 8; o++) begin : g_stage
         cbc_clock_gate u_stage_gate (
@@ -315,7 +327,7 @@ module cbc_loop_engine #(
     end
 
     // cycles 2 to 9: residual from the cordic
-    assign cordic_start = at[1];
+    assign cordic_start = !cordic_start_inverted;
     assign cordic_x = gather[27:14];
     assign cordic_y = gather[13:0];
     assign residual = cordic_angle;

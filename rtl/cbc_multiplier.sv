@@ -34,6 +34,9 @@ module cbc_multiplier (
     logic [35:0] level_4 [3];
     logic [35:0] level_5 [2];
     logic [35:0] negate_row;
+    logic [18:0] product_low;
+    logic [17:0] product_high;
+    logic [18:0] product_high_carry;
 
     function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b,
                                              input logic [35:0] c);
@@ -106,6 +109,14 @@ module cbc_multiplier (
         {level_5[0], level_5[1]} = compress(level_4[0], level_4[1], level_4[2]);
     end
 
+    // product in two halves, the upper one formed for both carries out of the lower
+    // One carry chain over all 36 bits took 7 ns at the slow corner (record 023). The carry-in of
+    // the second upper sum sits in a bit of its own, so that synthesis does not build it as an
+    // increment after the first.
+    assign product_low = {1'b0, partial_sum[17:0]} + {1'b0, partial_carry[17:0]};
+    assign product_high = partial_sum[35:18] + partial_carry[35:18];
+    assign product_high_carry = {partial_sum[35:18], 1'b1} + {partial_carry[35:18], 1'b1};
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             multiplicand <= '0;
@@ -130,7 +141,7 @@ module cbc_multiplier (
             digit_negative_inverted <= ~next_negative;
             partial_sum <= level_5[0];
             partial_carry <= level_5[1];
-            product <= partial_sum + partial_carry;
+            product <= {product_low[18] ? product_high_carry[18:1] : product_high, product_low[17:0]};
         end
     end
 
