@@ -244,7 +244,7 @@ module cbc_loop_engine #(
     end
 
     // The cordic starts from a copy of at[1] of its own. Shared with the stage gate and the residual
-    // select, at[1] reached the cordic's 48 load selects through ten buffers and 6 ns at the slow
+    // select, at[1] reached the cordic's load selects through ten buffers and 6 ns at the slow
     // corner (record 023). Synthesis merges equal registers, so the copy holds the inverted value.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin

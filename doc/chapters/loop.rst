@@ -107,7 +107,11 @@ the step's inputs so that no shifter follows an adder within the cycle. All
 values are 18-bit two's complement. The angle becomes *z* + *u* *A(i)* +
 *v* *A(j)*, with *A(i)* = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10,
 5 (atan 2^-*i* in units of 2^-16 turn). The residual *d* is the final *z*, a
-16-bit angle that wraps at one turn. The model's self-test finds the angle
+16-bit angle that wraps at one turn. The CORDIC loads its inputs in the cycle
+at slot offset 1, on a start flag of its own. The flag register holds the
+inverse of the engine's offset flag, so that synthesis keeps it apart from the
+engine's copy, and it drives only the CORDIC's load selects. The model's
+self-test finds the angle
 within 13.6 (2^-16 turn) of the exact one over 2,000 random full-scale vectors,
 and the error grows as the window sums shrink.
 
@@ -520,7 +524,10 @@ nine radix-4 Booth digits of the second, decoded ahead of the register. The
 second holds the carry-save sum and carry of the nine Booth rows and the row of
 sign constants, and the third holds the product. One digit select drives twenty row
 bits and one bit of the first operand eighteen, so each first-stage register is
-held twice, and each copy serves half of the rows or of the row bits.
+held twice, and each copy serves half of the rows or of the row bits. The third
+stage adds sum and carry in two 18-bit halves. The upper half is formed for both
+carries out of the lower one, and that carry selects it, so no carry runs over
+more than 18 bits in the cycle.
 The mean correction of *R* and *C* takes effect at cycle 17 of channel 31, one
 cycle before channel 0 of the next round reads *R*.
 
