@@ -59,6 +59,7 @@ Findings on the plan
        record 021's release run capture hold misses only at the beat inputs, by 0.11 ns at the fast corner
        (F8). On record 023's release run capture hold passes at every data pin, and removal from ``rst_n``
        misses by 0.155 ns on four reset synchronizer flops (F8), so the finding is not yet shown closed.
+       On record 025's release run capture hold and removal pass at every pin. Closed.
    * - R4
      - high
      - BIST tested the trace macros' port B on the core clock while ``B_CLK`` stayed on ``spi_sck``. The
@@ -76,7 +77,8 @@ Findings on the plan
        engine's piston path, as in func mode, and hold misses by 0.50 ns at the slow corner from the
        trace phase collar into port B's pin registers. On record 021's release run mbist hold passes at
        every corner, and mbist setup misses only where func mode does (the multiplier's product and the
-       functional bound from ``rst_n``). On record 023's it misses only where func mode does, by 0.84 ns.
+       functional bound from ``rst_n``). On record 023's it misses only where func mode does, by 0.84 ns,
+       and on record 025's by 0.24 ns, on the same endpoints as func mode.
    * - R5
      - high
      - BIST was started or aborted while the loop ran. The engine read March patterns as gains and
@@ -141,7 +143,10 @@ Findings on the plan
        reads 2.99 ns and 0.45 ns in func mode, 3.12 ns and 0.86 ns in mbist and 3.53 ns and 1.26 ns on
        the test clock at the slow corner. Record 023's reads 3.07 ns and 0.54 ns in func mode, 3.24 ns and
        0.83 ns in mbist and 3.28 ns and 0.87 ns on the test clock, so insertion now passes in every mode.
-       Open on skew in mbist and test mode.
+       Record 025, with the SPI and port B root buffers next to their multiplexers and the multiplexed
+       domains balanced on the test clock, reads 2.82 ns and 0.48 ns in func mode and mbist and 2.82 ns
+       and 0.57 ns on the test clock at the slow corner, within the limits in every mode. Closed, with the
+       test clock 0.03 ns inside the skew limit (F7).
    * - R10
      - medium
      - Output pads into the 5 pF board load exceed their Liberty limit (2.10 pF for ``sg13g2_IOPadOut16mA``
@@ -500,7 +505,8 @@ shown on a placed or routed database.
      - Record 021: no partial sum or carry misses. The product's adder then misses by 1.12 ns on 10
        endpoints, since the placer put 57 of the 190 flops south of the profile SRAM. Record 023: -0.84 ns
        on the product among 51 endpoints; holding the multiplier in a box during placement met the product
-       stage at global route and pushed the engine out of its band (record 023, trials). Open.
+       stage at global route and pushed the engine out of its band (record 023, trials). Record 025, with
+       the product summed in two 18-bit halves (commit 9ad9d3f): no product endpoint misses. Closed.
    * - F6
      - medium
      - A leaf of the tree builder that straddles a macro is driven from one side. Record 019 had two
@@ -508,7 +514,9 @@ shown on a placed or routed database.
      - Registers over 200 um from their leaf buffer move to a clone of it on the same input net
        (``flow/cts_post.tcl``).
      - Record 021: clock slew passes. Two parents of clones drive nine loads against eight. Record 023, with
-       no clone under a parent that drives eight (commit cee588e): fanout and clock slew pass. Closed.
+       no clone under a parent that drives eight (commit cee588e): fanout and clock slew pass. Record 025:
+       one clone served registers 600 um apart and clock slew failed on six pins (251 ps). Commit 4b49297
+       gives each group of far registers within 200 um its own clone. Reopened until a run shows it.
    * - F7
      - medium
      - The multiplexers' test inputs on the group root made the ADC receiver's and port B's registers up to
@@ -517,7 +525,9 @@ shown on a placed or routed database.
        SPI one stays on the root (``flow/cts_post.tcl``).
      - Record 021: sign-off's port skew passes. The clock report still fails on skew on the test clock
        (1.26 ns) and in mbist (0.86 ns). Record 023: 0.87 ns and 0.83 ns, insertion within 3.5 ns in every
-       mode. Open.
+       mode. Record 025, with the SPI and port B root buffers next to their multiplexers and a balance pass
+       on the test clock: 0.57 ns and 0.48 ns. Closed. The test-clock pass reads the SPI tree on the
+       global-route estimate, which moved by 0.4 ns between passes in that run.
    * - F8
      - medium
      - The hold repair of the test inputs before detailed routing left the beat inputs 0.32 ns short once
@@ -530,7 +540,8 @@ shown on a placed or routed database.
        the functional bound, branch delay cells and the beat bound of one core cycle kept as the repair's
        setup check (commits af8ed4f and c0ffd85): recovery and the test inputs' hold pass, and removal
        misses by 0.155 ns on the DAC FIFO's four reset synchronizer flops, whose branch the repair's
-       estimate read as met. Open.
+       estimate read as met. Record 025, with the branches repaired to 0.35 ns (commit 9ad9d3f): removal
+       and recovery pass in every mode. Closed.
    * - F9
      - medium
      - The global-route repair's buffering strung up to 43 rebuffer cells in series on one net (first trial
@@ -538,7 +549,17 @@ shown on a placed or routed database.
      - The global-route repair sizes, swaps pins, clones and splits loads, but inserts no buffer beside the
        electrical repair (``flow/grt_repair.tcl``).
      - Record 021: -1.73 ns at global route on 429 endpoints, against record 019's -1.11 ns on 52. Record
-       023: -1.42 ns on 400, and -0.84 ns after the ECO stage. Open.
+       023: -1.42 ns on 400, and -0.84 ns after the ECO stage. Record 025: -1.45 ns on 165, the worst two
+       behind gates on 0.3 to 0.5 pF that the electrical repair there left and the ECO stage mended, and
+       -0.24 ns after the ECO stage. Open.
+   * - F10
+     - medium
+     - The engine's slot flag ``at[1]`` drove the stage gate of offset 1, the residual select and every load
+       select of the CORDIC, through ten buffers and 6.0 ns at the slow corner (record 023, 30 endpoints
+       up to -0.38 ns).
+     - The CORDIC starts from a flag register of its own, which holds the inverse of ``at[1]`` so that
+       synthesis keeps it apart (commit 9ad9d3f).
+     - Record 025: no CORDIC register misses. Closed.
 
 Review of the DPLL's unwrap across the half turn
 ================================================

@@ -583,14 +583,20 @@ tap on the group root, as in record 019, up to 0.77 ns early. After the tree is 
 multiplexers (group 3) and the two trace port B multiplexers (group 2) therefore move to the output of
 their group's nearest quadrant buffer, one level below the root (``flow/cts_post.tcl``). The SPI
 multiplexer stays on group 3's root net, where record 019 already had the SPI registers at a mean of
-3.02 ns against the test clock's 2.77 ns.
+3.02 ns against the test clock's 2.77 ns. The root buffers of the SPI and trace port B trees stand next to
+their multiplexer, as a gate's root buffers stand next to the gate, so that a ``sg13g2_buf_16`` and not the
+multiplexer's ``sg13g2_mux2_2`` drives the wire to the domain's registers. In record 023 the multiplexers
+took 0.58 to 0.62 ns over that wire at the slow corner, and the SPI and port B registers were the latest
+on the test clock.
 
 Where a leaf's registers straddle a macro, the tree builder's leaf buffer is legalized on one side of it
 and drives the registers on the other over a long wire. Record 019 had two of the register file's
 ``ref_freq`` flops 380 um from their leaf buffer, on 0.29 pF of wire, at 0.26 ns of clock slew at the
 typical corner against the limit of 0.15 ns. After the tree is built, registers more than 200 um from
 their leaf buffer move to a clone of it, driven from the same net and placed at their centre, so that
-they keep their depth in the tree.
+they keep their depth in the tree. Far registers more than 200 um from each other take a clone each, as
+far as the parent's fanout of eight allows. In record 025 one clone served four SPI registers and two
+others 600 um south of them, on 0.36 pF, at 0.25 ns of clock slew at the typical corner.
 
 Before the trunk is built, every functional clock gate is cloned into leaf gates of at most eight registers
 each, each placed at the centre of its registers (``flow/clock_gates.tcl``). A leaf gate takes the place of
@@ -668,7 +674,15 @@ quadrant buffers and the far-register clones, record 021 reads 2.99 ns and 0.45 
 mode, 3.12 ns and 0.86 ns in mbist, and 3.53 ns and 1.26 ns in shift and capture, where the SPI registers,
 tapped at the root, reach 3.70 ns and the clusters' earliest registers 2.24 ns. Record 023, with no clone
 under a parent that drives eight, reads 3.07 ns and 0.54 ns in func mode, 3.24 ns and 0.83 ns in mbist and
-3.28 ns and 0.87 ns in shift and capture.
+3.28 ns and 0.87 ns in shift and capture. There the SPI and port B registers were the latest and the trace
+metric macro's port B clock pin and the DAC lanes the earliest, all of them behind a multiplexer.
+
+A second balance therefore follows with ``test_mode`` high and the port B multiplexers on the group clock,
+to the same target, and walks up through each domain multiplexer's group-clock input. A chain at that input
+delays only the test clock. A chain below it delays the domain's own clock too, whose pads are timed
+against it. On record 025's global route the first balance left the core clock's registers between 2.58
+and 2.99 ns at the slow corner. With test mode's selects the registers then read 2.27 to 3.54 ns, and after
+the second balance, with 99 buffers in 93 chains, 2.58 to 3.00 ns.
 
 The balance reads the clock on global-route parasitics, and those follow the extraction only as far as the
 estimate does (see Parasitic estimate). With the platform's wire figures the estimate read each register's
@@ -825,12 +839,14 @@ the SPI front end, through the front end's own reset tree, read -4.27 ns extract
 ECO stage. The room for the chain is therefore not there, and the bound must limit it.
 
 The repair therefore stops the chain while the functional bound from ``rst_n``, read on the flow's
-constraints before the shift constraints replace them, keeps 1 ns. Each reset net whose pins still miss
-removal by the repair's 0.1 ns margin then gets delay cells of its own, one per round for up to twelve
+constraints before the shift constraints replace them, keeps 1 ns. Each reset net whose pins still have
+less than 0.35 ns of removal slack then gets delay cells of its own, one per round for up to twelve
 rounds, unless its latest pin's functional room, read with ``test_mode`` low, would fall below the same
 1 ns. On record 023's global route the chain stopped at one cell and 173 branch cells followed, and the
-routed design meets recovery with 0.75 ns to spare. Removal misses by 0.155 ns at the fast corner on the
-DAC FIFO's four reset synchronizer flops, which the estimate had read as met.
+routed design meets recovery with 0.75 ns to spare. Removal missed by 0.155 ns at the fast corner on the
+DAC FIFO's four reset synchronizer flops, which the estimate had read at 0.1 ns or more, so the branches
+are repaired to 0.35 ns since record 025. There the chain stopped at one cell, 302 branch cells followed,
+four branches were held by the functional bound, and removal passes in every mode once routed.
 
 The beat inputs' hold repair keeps their functional bound of one core cycle as its setup check, read from
 the pad with no input delay, and repairs to 0.55 ns more hold than the budget asks, since the routed clock

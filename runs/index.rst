@@ -225,3 +225,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      -
      -
      -
+   * - ``025-carry-select-test-clock-balance-release-run`` (sign-off of the release run)
+     - routed, filled, signed off
+     - -0.236
+     - -0.89
+     - 0.050
+     - 0
+     - 0
+     - 1,022,930
