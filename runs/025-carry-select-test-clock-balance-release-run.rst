@@ -206,8 +206,9 @@ on 0.31 pF in the register file's read path (-1.19 ns there).
 Not run or not checked
 ----------------------
 
-``make handoff`` ran after the sign-off in the same clone. Its views, pin timing and IR maps were not read
-into the integration notes, which keep record 023's. ``signoff run --release`` was not run on this tree.
+``make handoff`` ran after the sign-off in the same clone and passed. Its IR maps are committed as
+``runs/ir-025-*.png``, and its views and pin timing were not read into the integration notes, which keep
+record 023's.
 
 The test-mode balance reads the SPI tree's registers on the global-route estimate, and that estimate
 moved by 0.4 ns between passes here as the incremental route took the tree's long nets again (3.54 ns
