@@ -208,7 +208,9 @@ Not run or not checked
 
 ``make handoff`` ran after the sign-off in the same clone and passed. Its IR maps are committed as
 ``runs/ir-025-*.png``, and its views and pin timing were not read into the integration notes, which keep
-record 023's.
+record 023's. ``signoff run --release`` on the same tree ended in SIGNOFF FAIL with 26 checks passing,
+failing on the routing's top layer (the ``tool:`` row), the slack and the clock slew, and its record check
+passes. No release is made from this run.
 
 The test-mode balance reads the SPI tree's registers on the global-route estimate, and that estimate
 moved by 0.4 ns between passes here as the incremental route took the tree's long nets again (3.54 ns
