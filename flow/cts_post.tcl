@@ -127,85 +127,55 @@ if {$moved != 4} {
 # one side of it. Record 019 had the register file's ref_freq flops 380 um from their leaf buffer,
 # on 0.29 pF of wire, at 0.26 ns of clock slew at the typical corner. A buffer below the leaf
 # instead made those flops the latest sinks, and the balance lifted the whole core clock 0.23 ns.
-# Far registers that lie apart from each other take a clone each. In record 025's release run
-# one clone served two registers 600 um south of four others, on 0.36 pF of wire, at 0.25 ns of
-# clock slew at the typical corner, and sign-off's clock slew check failed on all six.
 set units [$block getDbUnitsPerMicron]
 set split 0
 set crowded 0
-set left 0
 foreach buffer [$block getInsts] {
   if {![string match clkbuf_* [$buffer getName]]} continue
   set net [[$buffer findITerm X] getNet]
   if {$net eq "NULL"} continue
   lassign [$buffer getLocation] buffer_x buffer_y
   set far {}
+  set sum_x 0
+  set sum_y 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
     if {[[$load getMaster] isBlock] || [string match clk* [$load getName]] || [string match clock_* [$load getName]]} continue
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $buffer_x) + abs($y - $buffer_y) > 200 * $units} {
-      lappend far [list $x $y $iterm]
-    }
-  }
-  if {![llength $far]} continue
-  # far registers in groups within 200 um of each group's first register
-  set groups {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $far]] {
-    lassign $entry x y iterm
-    set joined 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex [lindex $groups $index] 0] first_x first_y
-      if {abs($x - $first_x) + abs($y - $first_y) <= 200 * $units} {
-        lset groups $index [concat [lindex $groups $index] [list $entry]]
-        set joined 1
-        break
-      }
-    }
-    if {!$joined} {
-      lappend groups [list $entry]
-    }
-  }
-  # Each clone is one more load on the leaf buffer's input net, which Liberty's fanout limit of 8
-  # binds. Record 021 cloned two leaves whose parent already drove eight, and sign-off's fanout
-  # check failed on both parents. The largest groups take the free places and the rest stay.
-  set parent [[$buffer findITerm A] getNet]
-  set room [expr {8 - [llength [lmap iterm [$parent getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]}]
-  if {$room < 1} {
-    incr crowded
-    continue
-  }
-  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
-  incr left [expr {max(0, [llength $groups] - $room)}]
-  foreach group [lrange $groups 0 [expr {$room - 1}]] {
-    set sum_x 0
-    set sum_y 0
-    foreach entry $group {
-      lassign $entry x y
+      lappend far $iterm
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set x [expr {double($sum_x) / [llength $group]}]
-    set y [expr {double($sum_y) / [llength $group]}]
-    # by odb, since the resizer's insert_buffer stops on the tree builder's parasitics (EST-0104)
-    set inst [odb::dbInst_create $block [$buffer getMaster] clkbuf_far_$split]
-    set far_net [odb::dbNet_create $block clknet_far_$split]
-    $far_net setSigType CLOCK
-    [$inst findITerm A] connect $parent
-    [$inst findITerm X] connect $far_net
-    foreach entry $group {
-      set iterm [lindex $entry 2]
-      $iterm disconnect
-      $iterm connect $far_net
-    }
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-    incr split
   }
+  if {![llength $far]} continue
+  # The clone is one more load on the leaf buffer's input net, which Liberty's fanout limit of 8
+  # binds. Record 021 cloned two leaves whose parent already drove eight, and sign-off's fanout
+  # check failed on both parents.
+  set parent [[$buffer findITerm A] getNet]
+  if {[llength [lmap iterm [$parent getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]] >= 8} {
+    incr crowded
+    continue
+  }
+  set x [expr {double($sum_x) / [llength $far]}]
+  set y [expr {double($sum_y) / [llength $far]}]
+  # by odb, since the resizer's insert_buffer stops on the tree builder's parasitics (EST-0104)
+  set inst [odb::dbInst_create $block [$buffer getMaster] clkbuf_far_$split]
+  set far_net [odb::dbNet_create $block clknet_far_$split]
+  $far_net setSigType CLOCK
+  [$inst findITerm A] connect [[$buffer findITerm A] getNet]
+  [$inst findITerm X] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  incr split
 }
 global_connect
-puts "clock tree: $split far register groups on a clone of their leaf buffer, $crowded leaves left where the parent drives eight, $left groups left for want of room"
+puts "clock tree: $split far register groups on a clone of their leaf buffer, $crowded left where the parent drives eight"
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again, then setup and hold
