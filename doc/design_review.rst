@@ -515,8 +515,10 @@ shown on a placed or routed database.
        (``flow/cts_post.tcl``).
      - Record 021: clock slew passes. Two parents of clones drive nine loads against eight. Record 023, with
        no clone under a parent that drives eight (commit cee588e): fanout and clock slew pass. Record 025:
-       one clone served registers 600 um apart and clock slew failed on six pins (251 ps). Commit 4b49297
-       gives each group of far registers within 200 um its own clone. Reopened until a run shows it.
+       one clone served registers 600 um apart and clock slew failed on six pins (251 ps). Record 026, a
+       clone for each group of far registers (commit 4b49297): clock slew passed, and the SPI registers on
+       the new clones came late on the test clock (port skew 0.88 ns, removal -0.10 ns), so the commit was
+       reverted. Open.
    * - F7
      - medium
      - The multiplexers' test inputs on the group root made the ADC receiver's and port B's registers up to

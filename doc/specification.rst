@@ -594,9 +594,11 @@ and drives the registers on the other over a long wire. Record 019 had two of th
 ``ref_freq`` flops 380 um from their leaf buffer, on 0.29 pF of wire, at 0.26 ns of clock slew at the
 typical corner against the limit of 0.15 ns. After the tree is built, registers more than 200 um from
 their leaf buffer move to a clone of it, driven from the same net and placed at their centre, so that
-they keep their depth in the tree. Far registers more than 200 um from each other take a clone each, as
-far as the parent's fanout of eight allows. In record 025 one clone served four SPI registers and two
-others 600 um south of them, on 0.36 pF, at 0.25 ns of clock slew at the typical corner.
+they keep their depth in the tree. In record 025 one clone served four SPI registers and two others 600 um
+south of them, on 0.36 pF, at 0.25 ns of clock slew at the typical corner against 0.15 ns. A clone for each
+group of far registers within 200 um of each other (record 026) met the slew limit, but each clone then
+hung on a long wire from its parent, the SPI front end's registers came 0.88 ns after the test clock's
+mean, and port skew and removal failed on them. The flow keeps one clone per leaf buffer.
 
 Before the trunk is built, every functional clock gate is cloned into leaf gates of at most eight registers
 each, each placed at the centre of its registers (``flow/clock_gates.tcl``). A leaf gate takes the place of

@@ -5,8 +5,8 @@ This record holds the release run of commit d23dc8f, a clean clone built with ``
 FLOW_THREADS=8 SIGNOFF_THREADS=8`` in one pass, and two ECO trials on its routed database. Against record
 023 it changes two RTL units and three flow steps, each at a cause that record 023's sign-off showed. Setup
 moves from -0.84 ns on 51 endpoints to -0.24 ns on 8, removal and the clock report pass in every mode, and
-a new clock slew miss on six SPI registers follows from a far-register clone, which commit 4b49297 mends
-for the next run.
+a new clock slew miss on six SPI registers follows from a far-register clone. Record 026 tried a fix for it
+that the flow did not keep.
 
 Product stage and the CORDIC's start
 ------------------------------------
@@ -108,9 +108,9 @@ engine's slot count and slot flags (up to -0.23 ns). The same endpoints miss in 
 
 The clock slew misses are the six registers on one far-register clone. The clone served four SPI registers
 at y = 1,621 to 1,644 um and two others at y = 1,016 to 1,028 um from its place at their centre, on 0.36 pF,
-and gave 0.25 ns of clock slew at the typical corner against 0.15 ns. Commit 4b49297 gives far registers
-more than 200 um from each other a clone each. On this run's placement that makes 39 groups in place of 33,
-and the run after it builds from that commit.
+and gave 0.25 ns of clock slew at the typical corner against 0.15 ns. Commit 4b49297 gave far registers
+more than 200 um from each other a clone each, 39 groups in place of 33 on this run's placement. Record 026
+is its run, after which it was reverted.
 
 The other checks of the run pass: DRC with the density deck, LVS, antennas, equivalence, crossings, the
 electrical limits, power and IR in all three workloads, the bench, coverage (99.5% of lines, 98.2% of
@@ -214,9 +214,11 @@ passes. No release is made from this run.
 
 The test-mode balance reads the SPI tree's registers on the global-route estimate, and that estimate
 moved by 0.4 ns between passes here as the incremental route took the tree's long nets again (3.54 ns
-before the first pass, 3.12 ns after it). In the run of commit 4b49297, on the same placement, the same
-pass ended with the SPI front end's registers at 3.62 ns against a target of 2.95 ns. The balance has no
-trim for the test clock, and the skew on the test clock is not yet held by anything but that estimate.
+before the first pass, 3.12 ns after it). In record 026, on the same placement, the same pass ended with
+the SPI front end's registers at 3.62 ns against a target of 2.95 ns. The balance has no trim for the test
+clock, and the skew on the test clock is not yet held by anything but that estimate. At sign-off the
+earliest registers on the test clock were the ADC receiver's (2.25 ns), which the test-mode pass does not
+see, since the flow's constraints put them on the generated ADC clock.
 
 The remaining setup paths were read and not changed. The phase accumulator's capture clock arrives 0.24 ns
 before its launch clock in the same channel, and the multiplier's operand registers take the engine's

@@ -233,3 +233,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 1,022,930
+   * - ``026-far-clone-groups-run`` (sign-off of commit 4b49297, reverted)
+     - routed, filled, signed off
+     - -1.055
+     - -24.8
+     - removal -0.103
+     - 0
+     - 0
+     -
