@@ -120,5 +120,6 @@ Not run or not checked
 The project's checks ran after the sign-off. The clock report fails on the test clock, 1.20 ns of skew at
 the slow corner and 0.79 ns at the fast one, with the SPI front end's registers the latest at 3.49 ns, and
 passes in func mode and mbist. The scan chain check, scan simulation, hold area (3.49%), signal layers and
-the final four-state reset simulation pass. ``make handoff`` and ``signoff run --release`` were not run on
-this tree, and nothing of it goes into the integration notes.
+the final four-state reset simulation pass. ``make handoff`` was started after the sign-off and stopped
+once the step was reverted, ``signoff run --release`` was not run on this tree, and nothing of it goes
+into the integration notes.
