@@ -78,6 +78,10 @@ module cbc_loop_engine #(
     logic [4:0]  slot_back_3;
     logic [7:0]  at;
     logic        cordic_start_inverted;
+    logic        dpll_ki_select_inverted;
+    logic        piston_select_inverted;
+    logic        piston_ki_select_inverted;
+    logic        piston_operand_enable;
     logic [7:0]  stage_clock;
 
     // per-slot flags for the channels in flight, one stage per 8 cycles
@@ -348,19 +352,36 @@ module cbc_loop_engine #(
     assign piston_enable = acquired[slot_back_2] || (at[6] && locked_mask[slot_back_2]);
     assign joining = locked_mask[slot_back_2] && !acquired[slot_back_2];
 
+    // Operand selects from registers of their own, set a cycle ahead. Shared with the engine's other
+    // selects, at[2] reached the multiplicand through six buffers and 3.1 ns (record 026), and the
+    // piston enable's decode of the slot left the Booth digits 0.23 ns short (record 025). The enable
+    // copy takes the lock flags as they will stand in the next cycle: at offset 6 they are unchanged,
+    // and at offset 7 acquired has taken the old locked_mask bit if valid_b was set at offset 6.
+    // The copies hold inverted values where synthesis would otherwise merge them with at[].
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            dpll_ki_select_inverted <= 1'b1;
+            piston_select_inverted <= 1'b1;
+            piston_ki_select_inverted <= 1'b1;
+            piston_operand_enable <= 1'b0;
+        end else begin
+            dpll_ki_select_inverted <= !at[1];
+            piston_select_inverted <= !(at[5] || at[6]);
+            piston_ki_select_inverted <= !at[6];
+            piston_operand_enable <= run_state && (acquired[slot_back_2]
+                                     || (locked_mask[slot_back_2] && (at[5] || valid_b)));
+        end
+    end
+
     always_comb begin
         multiplier_a = {2'b00, dpll_kp};
         multiplier_b = {{2{residual[15] ^ residual_flip}}, residual};
-        if (at[2]) begin
+        if (!dpll_ki_select_inverted) begin
             multiplier_a = {2'b00, dpll_ki};
         end
-        if (at[6]) begin
-            multiplier_a = {2'b00, piston_kp};
-            multiplier_b = piston_enable ? piston_error : 18'd0;
-        end
-        if (at[7]) begin
-            multiplier_a = {2'b00, piston_ki};
-            multiplier_b = piston_enable ? piston_error : 18'd0;
+        if (!piston_select_inverted) begin
+            multiplier_a = piston_ki_select_inverted ? {2'b00, piston_kp} : {2'b00, piston_ki};
+            multiplier_b = piston_operand_enable ? piston_error : 18'd0;
         end
     end
 

@@ -14,6 +14,9 @@ module cbc_phasemeter (
     logic        beat_sample;
     logic [23:0] phase;
     logic [23:0] word;
+    logic [12:0] phase_low;
+    logic [11:0] phase_high;
+    logic [11:0] phase_high_carry;
     logic        word_clock;
     logic        snapshot_clock;
     logic [4:0]  cosine_magnitude;
@@ -59,11 +62,18 @@ module cbc_phasemeter (
     );
 
     // nco
+    // The sum is formed in two 12-bit halves, the upper one for both carries out of the lower. As one
+    // 24-bit adder it took 6.1 ns at the slow corner (record 025), too long for the clock skew between
+    // a channel's word and phase registers.
+    assign phase_low = {1'b0, phase[11:0]} + {1'b0, word[11:0]};
+    assign phase_high = phase[23:12] + word[23:12];
+    assign phase_high_carry = phase[23:12] + word[23:12] + 12'd1;
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             phase <= '0;
         end else if (run) begin
-            phase <= phase + word;
+            phase <= {phase_low[12] ? phase_high_carry : phase_high, phase_low[11:0]};
         end else begin
             phase <= '0;
         end
