@@ -122,12 +122,117 @@ if {$moved != 4} {
   error "clock taps: $moved multiplexers moved, 4 expected"
 }
 
+# Far registers to the nearest leaf buffer of their own tree and level, where it has room below
+# Liberty's fanout limit of 8. The tree builder can hang registers from two places on one leaf: in
+# record 025 a leaf held four SPI registers and two others 600 um south of them, and their clone
+# at the centre gave 0.25 ns of clock slew at the typical corner. A leaf's tree is the root net
+# above its chain of tree buffers, so a register that moves keeps its gates and its depth.
+proc tree_key {buffer} {
+  set depth 0
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} break
+    incr depth
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return "[$net getName] $depth"
+}
+proc register_load {iterm} {
+  set load [$iterm getInst]
+  return [expr {[$iterm isInputSignal] && ![[$load getMaster] isBlock]
+                && ![string match clk* [$load getName]] && ![string match clock_* [$load getName]]}]
+}
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set units [$block getDbUnitsPerMicron]
+set leaves {}
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  set net [[$buffer findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[register_load $iterm]} {
+      incr registers
+    }
+  }
+  if {!$registers} continue
+  set key [tree_key $buffer]
+  if {$key ne ""} {
+    dict lappend leaves $key $buffer
+  }
+}
+set joined 0
+dict for {key buffers} $leaves {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set left 0
+    foreach iterm [$net getITerms] {
+      if {![register_load $iterm]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) <= 200 * $units} continue
+      set nearest NULL
+      set least 0
+      foreach other $buffers {
+        if {$other eq $buffer} continue
+        set other_net [[$other findITerm X] getNet]
+        if {[input_count $other_net] >= 8} continue
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance <= 200 * $units && ($nearest eq "NULL" || $distance < $least)} {
+          set nearest $other
+          set least $distance
+        }
+      }
+      if {$nearest eq "NULL"} continue
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm X] getNet]
+      incr joined
+      incr left
+    }
+    # the leaf back to the middle of the registers it keeps
+    if {$left} {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+      if {$count} {
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+      }
+    }
+  }
+}
+puts "clock tree: $joined far registers joined a nearer leaf of their own tree and level"
+
 # Far registers on a clone of their leaf buffer, driven from the same net, so that they keep
 # their tree depth. Where a leaf's registers straddle a macro, the leaf buffer is legalized on
 # one side of it. Record 019 had the register file's ref_freq flops 380 um from their leaf buffer,
 # on 0.29 pF of wire, at 0.26 ns of clock slew at the typical corner. A buffer below the leaf
 # instead made those flops the latest sinks, and the balance lifted the whole core clock 0.23 ns.
-set units [$block getDbUnitsPerMicron]
 set split 0
 set crowded 0
 foreach buffer [$block getInsts] {
