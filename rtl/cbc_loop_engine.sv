@@ -145,6 +145,7 @@ module cbc_loop_engine #(
     logic [7:0]  host_word;
     logic        host_issued;
     logic        host_replied;
+    logic        host_read_valid;
     logic        host_from_profile;
     logic        cancel_word_0;
     logic        cancel_word_1;
@@ -743,7 +744,9 @@ module cbc_loop_engine #(
             host_issued <= 1'b0;
             host_replied <= 1'b0;
             host_from_profile <= 1'b0;
+            host_read_valid <= 1'b0;
             engine_host_done <= 1'b0;
+            engine_host_read_data <= '0;
             cancel_word_0 <= 1'b0;
             cancel_word_1 <= 1'b0;
             cancel_setpoint <= 1'b0;
@@ -762,7 +765,15 @@ module cbc_loop_engine #(
                 host_from_profile <= host_profile_grant;
             end
             host_replied <= host_issued;
-            engine_host_done <= host_replied;
+            // The reply is registered here with its data, a cycle after the data reach the macro
+            // wrapper's register. Taken straight from that register and the select, the data and
+            // the done flag crossed to the register file with edges of up to 2 ns on 0.3 to 0.46 pF
+            // and missed by 1.7 ns (record 027's ECO stage).
+            host_read_valid <= host_replied;
+            engine_host_done <= host_read_valid;
+            if (host_read_valid) begin
+                engine_host_read_data <= host_from_profile ? profile_read_data : loop_state_read_data;
+            end
 
             // a host write between an engine read and its write of the same word wins
             if (host_loop_grant && host_is_write && host_word[7:3] == slot_back_2 && host_word[2:1] == 2'd0) begin
@@ -786,7 +797,5 @@ module cbc_loop_engine #(
             end
         end
     end
-
-    assign engine_host_read_data = host_from_profile ? profile_read_data : loop_state_read_data;
 
 endmodule

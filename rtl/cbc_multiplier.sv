@@ -34,9 +34,12 @@ module cbc_multiplier (
     logic [35:0] level_4 [3];
     logic [35:0] level_5 [2];
     logic [35:0] negate_row;
-    logic [18:0] product_low;
-    logic [17:0] product_high;
-    logic [18:0] product_high_carry;
+    logic [12:0] product_low;
+    logic [12:0] product_middle;
+    logic [13:0] product_middle_carry;
+    logic [12:0] product_middle_selected;
+    logic [11:0] product_high;
+    logic [12:0] product_high_carry;
 
     function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b,
                                              input logic [35:0] c);
@@ -109,13 +112,17 @@ module cbc_multiplier (
         {level_5[0], level_5[1]} = compress(level_4[0], level_4[1], level_4[2]);
     end
 
-    // product in two halves, the upper one formed for both carries out of the lower
-    // One carry chain over all 36 bits took 7 ns at the slow corner (record 023). The carry-in of
-    // the second upper sum sits in a bit of its own, so that synthesis does not build it as an
-    // increment after the first.
-    assign product_low = {1'b0, partial_sum[17:0]} + {1'b0, partial_carry[17:0]};
-    assign product_high = partial_sum[35:18] + partial_carry[35:18];
-    assign product_high_carry = {partial_sum[35:18], 1'b1} + {partial_carry[35:18], 1'b1};
+    // product in three 12-bit sections, the upper two formed for both carries into them
+    // One carry chain over all 36 bits took 7 ns at the slow corner (record 023), and two 18-bit
+    // halves still left the product 0.55 ns short on record 027's placement. The carry-in of each
+    // second sum sits in a bit of its own, so that synthesis does not build it as an increment
+    // after the first.
+    assign product_low = {1'b0, partial_sum[11:0]} + {1'b0, partial_carry[11:0]};
+    assign product_middle = {1'b0, partial_sum[23:12]} + {1'b0, partial_carry[23:12]};
+    assign product_middle_carry = {1'b0, partial_sum[23:12], 1'b1} + {1'b0, partial_carry[23:12], 1'b1};
+    assign product_high = partial_sum[35:24] + partial_carry[35:24];
+    assign product_high_carry = {partial_sum[35:24], 1'b1} + {partial_carry[35:24], 1'b1};
+    assign product_middle_selected = product_low[12] ? product_middle_carry[13:1] : product_middle;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -141,7 +148,8 @@ module cbc_multiplier (
             digit_negative_inverted <= ~next_negative;
             partial_sum <= level_5[0];
             partial_carry <= level_5[1];
-            product <= {product_low[18] ? product_high_carry[18:1] : product_high, product_low[17:0]};
+            product <= {product_middle_selected[12] ? product_high_carry[12:1] : product_high,
+                        product_middle_selected[11:0], product_low[11:0]};
         end
     end
 

@@ -16,7 +16,7 @@ module cbc_phasemeter (
     logic [23:0] word;
     logic [12:0] phase_low;
     logic [11:0] phase_high;
-    logic [11:0] phase_high_carry;
+    logic [12:0] phase_high_carry;
     logic        word_clock;
     logic        snapshot_clock;
     logic [4:0]  cosine_magnitude;
@@ -64,16 +64,17 @@ module cbc_phasemeter (
     // nco
     // The sum is formed in two 12-bit halves, the upper one for both carries out of the lower. As one
     // 24-bit adder it took 6.1 ns at the slow corner (record 025), too long for the clock skew between
-    // a channel's word and phase registers.
+    // a channel's word and phase registers. The carry-in of the second upper sum sits in a bit of
+    // its own, so that synthesis does not build it as an increment after the first.
     assign phase_low = {1'b0, phase[11:0]} + {1'b0, word[11:0]};
     assign phase_high = phase[23:12] + word[23:12];
-    assign phase_high_carry = phase[23:12] + word[23:12] + 12'd1;
+    assign phase_high_carry = {phase[23:12], 1'b1} + {word[23:12], 1'b1};
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             phase <= '0;
         end else if (run) begin
-            phase <= {phase_low[12] ? phase_high_carry : phase_high, phase_low[11:0]};
+            phase <= {phase_low[12] ? phase_high_carry[12:1] : phase_high, phase_low[11:0]};
         end else begin
             phase <= '0;
         end
