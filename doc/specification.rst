@@ -592,13 +592,18 @@ on the test clock.
 Where a leaf's registers straddle a macro, the tree builder's leaf buffer is legalized on one side of it
 and drives the registers on the other over a long wire. Record 019 had two of the register file's
 ``ref_freq`` flops 380 um from their leaf buffer, on 0.29 pF of wire, at 0.26 ns of clock slew at the
-typical corner against the limit of 0.15 ns. After the tree is built, registers more than 200 um from
-their leaf buffer move to a clone of it, driven from the same net and placed at their centre, so that
-they keep their depth in the tree. In record 025 one clone served four SPI registers and two others 600 um
+typical corner against the limit of 0.15 ns. After the tree is built, a register more than 200 um from
+its leaf buffer first moves to the nearest leaf buffer of the same tree and level that stands within
+200 um of it and drives fewer than eight loads. Its tree is the root net above the chain of tree
+buffers, so the register keeps its clock gates and its depth. The leaf buffer that it left returns to the
+middle of the loads it keeps. Registers that find no such leaf move to a clone of their leaf buffer,
+driven from the same net and placed at their centre. In record 025 one clone served four SPI registers and two others 600 um
 south of them, on 0.36 pF, at 0.25 ns of clock slew at the typical corner against 0.15 ns. A clone for each
 group of far registers within 200 um of each other (record 026) met the slew limit, but each clone then
 hung on a long wire from its parent, the SPI front end's registers came 0.88 ns after the test clock's
-mean, and port skew and removal failed on them. The flow keeps one clone per leaf buffer.
+mean, and port skew and removal failed on them. The flow keeps one clone per leaf buffer. On record
+025's placement, 29 far registers join a nearer leaf and the clones fall from 33 to 19, and those four
+SPI registers and the two south of them join leaves of the SPI tree beside them.
 
 Before the trunk is built, every functional clock gate is cloned into leaf gates of at most eight registers
 each, each placed at the centre of its registers (``flow/clock_gates.tcl``). A leaf gate takes the place of

@@ -44,7 +44,9 @@ Phasemeter
 The beat pin passes a two-flop synchronizer. Its output in cycle *t* is
 *b(t)*, the pin as sampled at edge *t* - 1, and *s(t)* = +1 when *b(t)* = 1,
 else -1. The NCO advances every cycle, *P(t+1)* = *P(t)* + *F(t)*, where *F(t)*
-is the frequency register in cycle *t*.
+is the frequency register in cycle *t*. The sum is formed in two 12-bit halves,
+and the carry out of the lower half selects one of two upper sums, formed for
+either carry, so that no carry runs over more than 12 bits in the cycle.
 
 The reference waveform is a 32-entry table on the top five phase bits
 *p* = *P*\ [23:19]. With *h(i)* = 31, 30, 27, 24, 20, 15, 9, 3 for
@@ -528,6 +530,14 @@ held twice, and each copy serves half of the rows or of the row bits. The third
 stage adds sum and carry in two 18-bit halves. The upper half is formed for both
 carries out of the lower one, and that carry selects it, so no carry runs over
 more than 18 bits in the cycle.
+
+The engine selects the operands from flag registers of their own, which are set
+one cycle ahead from the slot offset and hold inverted values, so that synthesis
+keeps them apart from the offset flags. The piston operand is zero until the
+channel's filter runs, and its enable is likewise registered a cycle ahead. At
+offset 5 the register takes the lock flags as they stand, and at offset 6 it
+takes them as they will stand after that cycle's update, in which ``acquired``
+takes the old ``locked_mask`` bit when the slot's data are valid.
 The mean correction of *R* and *C* takes effect at cycle 17 of channel 31, one
 cycle before channel 0 of the next round reads *R*.
 
@@ -566,8 +576,10 @@ at offset 7 with the bit mask 0x000000000000FFFF. ``perturb_*`` are sampled at
 offset 4 of slot *k* + 2 for channel *k*.
 
 A host request waits for its memory's offset, and ``engine_host_done`` rises
-with the read data two cycles after the host's pin cycle, at most 11 cycles
-after the request. A host write to a word in the middle of an engine
+with the read data three cycles after the host's pin cycle, at most 12 cycles
+after the request. The engine registers the reply and its data in the cycle
+after the data reach the macro wrapper's register, so that both leave for the
+register file from flops of their own. A host write to a word in the middle of an engine
 read-modify-write wins: the engine's write of that word is dropped, so the
 memory keeps the host's value. On ``u_loop_state`` this applies to words 0 and
 1 of channel *m* - 2, which the engine has read and not yet written when the
