@@ -295,7 +295,8 @@ proc nets_still_over {unchanged} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
     set name [$net getName]
-    if {![dict exists $unchanged $name] || [dict get $unchanged $name] ne [net_pins $net]} continue
+    if {$unchanged ne "all" && (![dict exists $unchanged $name]
+                                || [dict get $unchanged $name] ne [net_pins $net])} continue
     set drivers {}
     foreach each [$net getITerms] {
       if {[$each isOutputSignal]} {
@@ -367,7 +368,16 @@ set buffered 0
 # it. Placed at the origin, record 011's buffers took SRAM data outputs from 90 to 290 fF. A trial
 # on record 011's route that also buffered SRAM inputs at their pins lowered the capacitance
 # misses from 97 to 67 but took setup from -4.33 to -5.45 ns, so the input buffers are not kept.
-foreach {name pin} [concat {*}[nets_still_over $before]] {
+# The last pass, which repairs timing, takes every net still over its limit. The earlier passes
+# leave the nets that the repair changed to the next pass, whose extraction reads their route. In
+# record 027 a register's output that the repair had changed stayed at 337 fF through all three
+# passes and failed sign-off's capacitance limit of 300 fF.
+if {"setup" in $::env(ECO_REPAIR)} {
+  set candidates all
+} else {
+  set candidates $before
+}
+foreach {name pin} [concat {*}[nets_still_over $candidates]] {
   set net [get_nets $name]
   if {[llength $net] != 1} {
     error "eco: net $name not found in the timer"
