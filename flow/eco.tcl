@@ -279,15 +279,18 @@ proc connections {} {
   return $found
 }
 
-# Signal nets still over their slew or capacitance limit on the extraction, that is nets that
-# the resizer left unchanged, driven by a cell other than a pad. Each comes with its driver pin.
-proc nets_still_over {unchanged} {
+# Signal nets over their slew or capacitance limit in a checker's report, driven by a cell other
+# than a pad, each with its driver pin. Given the nets' pins at the start of the pass, only nets
+# that the resizer left unchanged count, whose figures come from the extraction.
+proc nets_over {report unchanged} {
   set block [ord::get_db_block]
-  set report $::env(REPORTS_DIR)/${::stage}_electrical_repaired.rpt
-  report_check_types -max_slew -max_capacitance -violators > $report
   set file [open $report]
   set nets {}
+  set section ""
   foreach line [split [read $file] "\n"] {
+    # the before report lists fanout too, which a buffer at the driver does not mend
+    regexp {^max (slew|capacitance|fanout)$} $line -> section
+    if {$section eq "fanout"} continue
     if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+\S*\s*\(VIOLATED\)$} $line -> name port]} continue
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} continue
@@ -307,7 +310,12 @@ proc nets_still_over {unchanged} {
     dict set nets $name [list $name [lindex $drivers 0]]
   }
   close $file
-  return [dict values $nets]
+  return $nets
+}
+proc nets_still_over {unchanged} {
+  set report $::env(REPORTS_DIR)/${::stage}_electrical_repaired.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  return [nets_over $report $unchanged]
 }
 
 # The stage works without fill cells, which leaves the room for new and larger cells, and places
@@ -368,16 +376,19 @@ set buffered 0
 # it. Placed at the origin, record 011's buffers took SRAM data outputs from 90 to 290 fF. A trial
 # on record 011's route that also buffered SRAM inputs at their pins lowered the capacitance
 # misses from 97 to 67 but took setup from -4.33 to -5.45 ns, so the input buffers are not kept.
-# The last pass, which repairs timing, takes every net still over its limit. The earlier passes
-# leave the nets that the repair changed to the next pass, whose extraction reads their route. In
-# record 027 a register's output that the repair had changed stayed at 337 fF through all three
-# passes and failed sign-off's capacitance limit of 300 fF.
+# The earlier passes leave the nets that the repair changed to the next pass, whose extraction
+# reads their route. The last pass, which repairs timing, has no next pass, so it takes every net
+# over its limit after the repair and every net that was over on its own extraction before it. In
+# record 027 a register's output stayed at 337 fF through all three passes, against sign-off's
+# limit of 300 fF. Each pass's repair changed its net and then read it within the limit on its
+# Steiner tree, and the router took it round again.
 if {"setup" in $::env(ECO_REPAIR)} {
-  set candidates all
+  set over [dict merge [nets_over $::env(REPORTS_DIR)/${::stage}_electrical_before.rpt all] \
+              [nets_still_over all]]
 } else {
-  set candidates $before
+  set over [nets_still_over $before]
 }
-foreach {name pin} [concat {*}[nets_still_over $candidates]] {
+foreach {name pin} [concat {*}[dict values $over]] {
   set net [get_nets $name]
   if {[llength $net] != 1} {
     error "eco: net $name not found in the timer"
