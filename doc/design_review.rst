@@ -518,7 +518,8 @@ shown on a placed or routed database.
        one clone served registers 600 um apart and clock slew failed on six pins (251 ps). Record 026, a
        clone for each group of far registers (commit 4b49297): clock slew passed, and the SPI registers on
        the new clones came late on the test clock (port skew 0.88 ns, removal -0.10 ns), so the commit was
-       reverted. Open.
+       reverted. Record 027, with far registers joining the nearest leaf of their own tree and level first
+       (commit c39396d): 36 registers joined, 15 clones remain, and clock slew passes (132 ps). Closed.
    * - F7
      - medium
      - The multiplexers' test inputs on the group root made the ADC receiver's and port B's registers up to
@@ -562,6 +563,37 @@ shown on a placed or routed database.
      - The CORDIC starts from a flag register of its own, which holds the inverse of ``at[1]`` so that
        synthesis keeps it apart (commit 9ad9d3f).
      - Record 025: no CORDIC register misses. Closed.
+   * - F11
+     - medium
+     - The multiplier's operand selects came from the engine's slot flags and its piston enable from a
+       decode of the slot into the lock flags. Record 025's Booth digit registers missed by 0.23 ns behind
+       the enable, and record 026's multiplicand by 1.05 ns behind ``at[2]`` through six buffers.
+     - Flag registers of their own for the selects and a registered enable, both set a cycle ahead
+       (commit e2a9d78). Bench copies without either of the enable's terms or with the select a cycle
+       short fail.
+     - Record 027: no digit or multiplicand register misses. Closed.
+   * - F12
+     - medium
+     - A phasemeter's 24-bit phase accumulator took 6.1 ns at the slow corner, and where the capture
+       clock came 0.24 ns early it missed (record 025, west channel 8).
+     - The sum in two 12-bit halves with a carry select (commits e2a9d78 and 8d992e4).
+     - Record 027: no accumulator misses. Closed.
+   * - F13
+     - medium
+     - The engine's host reply flag and the macro wrapper's read data crossed to the register file in the
+       reply's cycle, the flag's flop driving 0.44 pF with a 1.4 ns edge and the read multiplexer two gates
+       on 0.30 pF with 2.0 ns edges (record 027, -0.97 ns into ``read_data``, 7 endpoints).
+     - The engine registers the reply and its data a cycle later (commit 8d992e4). The reply then comes
+       at most 12 cycles after the request, within the 24 that the read timing allows.
+     - Record 028.
+   * - F14
+     - medium
+     - An output whose net each ECO pass's electrical repair changed was read within its limit on the
+       net's Steiner tree and so not buffered, and was routed the same long way again: 337 fF against
+       300 fF on ``u_regs.monitor_channel[2]`` (record 027).
+     - The last ECO pass also buffers at their driver the nets over their limit on its own extraction
+       (commit faea5c2).
+     - Trial on record 027's second-pass database: no capacitance miss. Record 028.
 
 Review of the DPLL's unwrap across the half turn
 ================================================

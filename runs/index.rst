@@ -241,3 +241,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      -
+   * - ``027-operand-selects-far-register-join-run`` (sign-off of commit c39396d)
+     - routed, filled, signed off
+     - -0.974
+     - -18.4
+     - 0.051
+     - 0
+     - 0
+     - 1,017,893
