@@ -554,7 +554,8 @@ shown on a placed or routed database.
      - Record 021: -1.73 ns at global route on 429 endpoints, against record 019's -1.11 ns on 52. Record
        023: -1.42 ns on 400, and -0.84 ns after the ECO stage. Record 025: -1.45 ns on 165, the worst two
        behind gates on 0.3 to 0.5 pF that the electrical repair there left and the ECO stage mended, and
-       -0.24 ns after the ECO stage. Open.
+       -0.24 ns after the ECO stage. Records 027 and 028: -3.06 ns and -5.30 ns at global route behind
+       gates with edges of 2.9 and 7.0 ns on long nets, mended by the ECO stage. Open.
    * - F10
      - medium
      - The engine's slot flag ``at[1]`` drove the stage gate of offset 1, the residual select and every load
@@ -585,7 +586,7 @@ shown on a placed or routed database.
        on 0.30 pF with 2.0 ns edges (record 027, -0.97 ns into ``read_data``, 7 endpoints).
      - The engine registers the reply and its data a cycle later (commit 8d992e4). The reply then comes
        at most 12 cycles after the request, within the 24 that the read timing allows.
-     - Record 028.
+     - Record 028: no ``read_data`` endpoint misses. Closed.
    * - F14
      - medium
      - An output whose net each ECO pass's electrical repair changed was read within its limit on the
@@ -593,7 +594,7 @@ shown on a placed or routed database.
        300 fF on ``u_regs.monitor_channel[2]`` (record 027).
      - The last ECO pass also buffers at their driver the nets over their limit on its own extraction
        (commit faea5c2).
-     - Trial on record 027's second-pass database: no capacitance miss. Record 028.
+     - Trial on record 027's second-pass database, and record 028: no capacitance miss. Closed.
 
 Review of the DPLL's unwrap across the half turn
 ================================================

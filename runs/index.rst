@@ -249,3 +249,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 1,017,893
+   * - ``028-host-reply-register-eco-buffers-run`` (sign-off of commit faea5c2)
+     - routed, filled, signed off
+     - -1.961
+     - -35.2
+     - 0.007
+     - 0
+     - 0
+     - 1,023,147
