@@ -59,7 +59,8 @@ Sign-off
 
 The electrical limits pass in every mode, and the clock slew passes (131 ps at the typical corner). The
 clocks check fails only on the pending row for the clock slew, which nothing fails under any more, and
-the landed ``signoff/pending`` drops the row. No ``read_data`` endpoint misses. The 39 setup misses are 23 of the product's
+the landed ``signoff/pending`` drops the row. With that file, ``signoff run --only clocks,electrical`` on
+the same tree passes both (32 of 32 and 37 of 37 items). No ``read_data`` endpoint misses. The 39 setup misses are 23 of the product's
 flops, 15 of the engine's ``perturbation`` register and one multiplicand flop.
 
 Gatesim fails on the synthesized netlist in the four runs that use the ADC (``test=adc`` and the three
