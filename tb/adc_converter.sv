@@ -38,19 +38,23 @@ module adc_converter (
   end
 
   // conversion start
+  // A rise at time zero is the port flop's random power-up value arriving, which starts no
+  // conversion. The other protocol checks below leave out the same first nanosecond.
   always @(posedge adc_cnv) begin
-    held = input_code;
-    history[conversions % 4096] = input_code;
-    conversions = conversions + 1;
-    conversion_interval_ns = $realtime - last_conversion_ns;
-    last_conversion_ns = $realtime;
-    sck_since_convert = 0;
-    converting = 1;
-    if (adc_cs_n !== 1'b1) begin
-      protocol_errors = protocol_errors + 1;
-      $display("NOTE adc: conversion started while adc_cs_n is low");
+    if ($realtime > 1.0) begin
+      held = input_code;
+      history[conversions % 4096] = input_code;
+      conversions = conversions + 1;
+      conversion_interval_ns = $realtime - last_conversion_ns;
+      last_conversion_ns = $realtime;
+      sck_since_convert = 0;
+      converting = 1;
+      if (adc_cs_n !== 1'b1) begin
+        protocol_errors = protocol_errors + 1;
+        $display("NOTE adc: conversion started while adc_cs_n is low");
+      end
+      -> converted;
     end
-    -> converted;
   end
 
   // the msb leaves when adc_cs_n falls, the next bit a little after each rising sck edge
