@@ -35,15 +35,17 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 # Yosys's own generic mapping inside synth runs ABC on the flat chip with no required time, so it
 # recovers area on every cone up to the depth of the deepest one and leaves ripple structures that
-# the library mapping after it cannot undo. Without it the worst register-to-register logic at the
-# slow corner, before any wire, fell from 5.48 to 4.26 ns and the multiplier's product stage from
-# 5.10 to 3.52 ns, for 1.9% more logic area (record 029).
+# the library mapping after it cannot undo. Without it, and with the ABC steps of flow/synth.tcl, the
+# worst register-to-register logic at the slow corner before any wire fell from 5.48 to 4.42 ns and
+# the multiplier's product stage from 5.10 to 3.57 ns, for 5,300 um2 more cells and scan flops than
+# record 028's netlist.
 export SYNTH_ARGS = -noabc
 # This variable takes the place of the platform's Kogge-Stone carry map in the synth arguments. The
 # value is yosys's default latch report, so carry chains keep yosys's own Brent-Kung form. The
-# Kogge-Stone form cost 34,000 um2 more cells for 0.36 ns less on the worst cone, which the
-# floorplan check's 56% utilization has no room for.
+# Kogge-Stone form cost 34,000 um2 more cells for 0.36 ns less on the worst cone, and the
+# floorplan check's 56% utilization has no room for them.
 export SYNTH_OPERATIONS_ARGS = -latches info
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_MEMORY_MAX_BITS = 8192
 
