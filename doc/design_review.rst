@@ -595,6 +595,18 @@ shown on a placed or routed database.
      - The last ECO pass also buffers at their driver the nets over their limit on its own extraction
        (commit faea5c2).
      - Trial on record 027's second-pass database, and record 028: no capacitance miss. Closed.
+   * - F16
+     - medium
+     - Record 028's synthesized netlist failed gatesim from seed 1 in the ``adc`` run and the three
+       ``resets`` runs. Its random power-up state started ``adc_cnv`` high and ``adc_cs_n`` low, and the
+       bench's converter model took that first value for a conversion started while selected, then a
+       read after no conversion time. Both errors fell before the first reset. Record 028's reading of a
+       derived-clock ordering was wrong.
+     - The converter model ignores a rise of ``adc_cnv`` in the first nanosecond, as its other protocol
+       checks already did (commit 2a68c02). The chip is unchanged.
+     - Record 028's synthesized netlist with the new model passes ``adc`` and ``resets`` from seed 1, and
+       an RTL copy that holds ``adc_cs_n`` low over each conversion fails the ADC protocol check in every
+       run.
 
 Review of the DPLL's unwrap across the half turn
 ================================================
