@@ -697,3 +697,63 @@ clear a third, the choice between the slot's own result and its held copy a four
 with bit 15 a fifth. The path starts at the CORDIC's angle register and the loop-state wrapper's
 read-data register and ends at the multiplier's operand register, ahead of its Booth rows. The other
 16 bits of the operand are unchanged. The flow was not run for this review.
+
+Mutants that survive the bench
+==============================
+
+Sign-off's mutant check of record 028 caught 28 of 30 mutants over all modules and 18 of 20 in control
+logic. The four survivors were worked through the Interface and the chapters for an input sequence that
+shows them at a port, and none exists within the documented operation, so the bench has no check for them
+and the RTL is unchanged. The numbers are those of record 028's draw. The reading of each change was taken
+from the mutated netlist that the check simulates, because the check's description of mutant 96 names the
+line of the read request, while the net it inverts is the value that the register keeps outside an
+accepted frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 66
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 12
+     - ``test_mode`` taken as 1 in ``shifting`` of ``cbc_clocks``, so that ``scan_en`` alone runs the
+       stagger counter and staggers the group gates.
+     - The logic differs only while ``scan_en`` is high and ``test_mode`` is low. ``scan_en`` is held low in
+       function and BIST (Interface, Ports), and the test procedure raises ``test_mode`` before ``scan_en``
+       and lowers it after (Integration notes, Scan and Leaving test mode). In that state every scan flop of
+       the netlist takes ``scan_en`` from its pad and shifts, so the chip has no function there that a test
+       could hold it to.
+   * - 14
+     - The quadrature sum of west channel 7's phasemeter keeps its value through the channel's reset.
+     - The old sum lasts until the channel's next window starts, at most one sweep after the release,
+       because the window marks follow ``sweep_position`` whether ``run`` is set or not. Only a snapshot
+       taken before then holds it, and the engine uses no snapshot while ``run`` is clear. Both resets of
+       the phasemeters, ``rst_n`` and the core soft reset, clear ``run``. The write that sets it again
+       completes at bit 88 of a later frame, at least 4.4 us (616 core cycles) after the reset's own write
+       or the release of ``rst_n``, and by then every window has started again at least twice. The loop
+       monitor records times, not snapshots.
+   * - 93
+     - ``plus_full`` loaded with 1 at every window close, so that a plus window short of samples would
+       count as full.
+     - Both windows of an iteration are P - S sweeps long, with P, S and m sampled at the iteration's start,
+       and the ADC receiver passes exactly one sample per sweep from the release of ``rst_n`` on, which no
+       soft reset stops. The two windows therefore hold the same number of samples. A short plus window
+       comes only with a short minus window, which by itself stops the gradient pass and sets
+       ``spgd_shortfall``.
+   * - 96
+     - ``request_toggle`` of ``cbc_spi_slave`` inverted instead of held at each ``spi_sck`` edge of a frame
+       that was not accepted, so that each such edge issues a request of the held word.
+     - A frame is not accepted only when ``rst_n`` has fallen in its middle, and then only until
+       ``spi_cs_n`` rises. ``rst_n`` has cleared the held word, so every extra request is a read of ``ID``.
+       Reads have no side effect, MISO stays low for the rest of the frame, and every later read loads the
+       read data register again before its data phase (Interface, Frames and Read timing).
+
+Copies of the RTL with probes added by hand, outside the repository, showed mutants 14 and 96 acting in
+bench runs without reaching a port. With mutant 96, runs ``resets`` (seed 1) and ``spi`` issued 78 and 110
+extra requests, all reads of address 0x0000, and passed. With mutant 14 on every phasemeter and the all-ones
+start of sign-off's mutant runs, runs ``resets`` (seed 1, and seed 3 from its random start), ``reset_sweep``
+and ``spgd`` loaded 24 to 6,273 stale snapshots, each with ``run`` clear and at least 7.47 us before the
+next write that set it, and passed. In the same copy, whose gradient search is unchanged, the two full flags
+agreed at all 68 pass decisions of run ``spgd``. A copy in which the read request's toggle is taken away
+instead, the literal reading of mutant 96's description, fails every bench run at the first read of ``ID``.
