@@ -555,7 +555,8 @@ shown on a placed or routed database.
        023: -1.42 ns on 400, and -0.84 ns after the ECO stage. Record 025: -1.45 ns on 165, the worst two
        behind gates on 0.3 to 0.5 pF that the electrical repair there left and the ECO stage mended, and
        -0.24 ns after the ECO stage. Records 027 and 028: -3.06 ns and -5.30 ns at global route behind
-       gates with edges of 2.9 and 7.0 ns on long nets, mended by the ECO stage. Open.
+       gates with edges of 2.9 and 7.0 ns on long nets, mended by the ECO stage. Record 029, after the
+       synthesis of F15: -0.85 ns on 76, the worst a gate on 0.31 pF with a 2.0 ns edge. Open.
    * - F10
      - medium
      - The engine's slot flag ``at[1]`` drove the stage gate of offset 1, the residual select and every load
@@ -595,6 +596,23 @@ shown on a placed or routed database.
      - The last ECO pass also buffers at their driver the nets over their limit on its own extraction
        (commit faea5c2).
      - Trial on record 027's second-pass database, and record 028: no capacitance miss. Closed.
+   * - F15
+     - high
+     - Synthesis ran Yosys's generic ABC mapping on the flat chip with no required time, and its area
+       recovery let every cone grow to the depth of the deepest one. The library mapping after it cannot
+       restructure, and the flow's delay target never reached either mapper. On record 028's synthesized
+       netlist at the slow corner, before any wire, 192 register inputs took over 4.5 ns, the worst
+       5.48 ns, and the multiplier's product stage 5.10 ns through 35 gates in series, where the
+       multiplier synthesized alone took 3.15 ns on its worst path. Five changes of the product's RTL
+       structure since record 021 gave no shorter chain.
+     - No generic mapping (``SYNTH_ARGS = -noabc``), Yosys's Brent-Kung carry chains, and a library
+       mapping that first merges equal logic, leaves upsizing to the placement repair, and merges equal
+       registers after it (commits 19140f0 and 52f2a8a, ``flow/synth.tcl``).
+     - The synthesized netlist of 52f2a8a: worst 4.42 ns, no register input over 4.5 ns, product stage
+       3.57 ns. Commit 19140f0's netlist placed at 56.2% utilization, over the floorplan check's 56%,
+       which 52f2a8a's ABC steps answer (55.9%). Record 029 at global route: -0.85 ns on 76 endpoints,
+       against record 028's -5.30 ns on 103, and -0.67 ns routed before the ECO stage. No product
+       register misses at sign-off. Closed.
    * - F16
      - medium
      - Record 028's synthesized netlist failed gatesim from seed 1 in the ``adc`` run and the three
@@ -606,7 +624,18 @@ shown on a placed or routed database.
        checks already did (commit 2a68c02). The chip is unchanged.
      - Record 028's synthesized netlist with the new model passes ``adc`` and ``resets`` from seed 1, and
        an RTL copy that holds ``adc_cs_n`` low over each conversion fails the ADC protocol check in every
-       run.
+       run. Record 029: gatesim passes on both netlists. Closed.
+   * - F17
+     - high
+     - The ECO stage made setup worse in record 029, from -0.67 ns routed to -1.12 ns. Its electrical
+       passes insert ``sg13g2_buf_1`` buffers that then drive rerouted nets of 0.24 to 0.29 pF, its
+       incremental routes take some nets more than 200 um beyond their pins (93 in the first pass, clock
+       nets among them), and a cell that its sizing enlarges is given back when detailed placement moves
+       it more than 20 um. The third pass read -0.135 ns at its sizing and -1.12 ns once routed. The same
+       reroutes left two outputs at 306 fF and one clock pin at a 185 ps edge.
+     - None yet. A hand pass with the small buffers barred from the electrical repair ended at -0.75 ns
+       on the same database, against -0.88 ns without the bar.
+     - Record 029 and its ECO trials. Open.
 
 Review of the DPLL's unwrap across the half turn
 ================================================

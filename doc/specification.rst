@@ -941,7 +941,8 @@ The pin registers and BIST collars added 1,164 flops. On the netlist of record 0
 a core of 1,601 um and a die of 2,324 um, past the die's goal below. The script therefore takes the
 largest core that the goal leaves inside the pad ring, 2,280 - 2 x 360 = 1,560 um, rounded down to the
 same 1,555.20 x 1,557.36 um, at 53.0% by this count. The floorplan check reads the legal placement, which
-the clock tree stage starts from, and holds its figure between 45% and 56%.
+the clock tree stage starts from, and holds its figure between 45% and 56%. Record 029's synthesis, which
+maps for shorter cones, counts 53.6% by the script, and its legal placement reads 55.9%.
 
 The die adds the pad ring on each side: 40 um from the core to the pads for the core power ring, 180 um of
 pad, 70 um of bond pad and 70 um to the die edge for the seal ring. The die side is

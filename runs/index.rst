@@ -257,3 +257,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 1,023,147
+   * - ``029-synthesis-without-generic-mapping-run`` (sign-off of commit 52f2a8a)
+     - routed, filled, signed off
+     - -1.124
+     - -11.5
+     - 0.037
+     - 0
+     - 0
+     - 1,028,489
