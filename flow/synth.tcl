@@ -1,4 +1,3 @@
-# The platform's synthesis script with its ABC call changed.
 # Without Yosys's generic mapping (SYNTH_ARGS in config.mk) two things that its area recovery did
 # are lost: equal logic was merged, and so were registers that it showed equal, such as the low
 # sine and cosine magnitude bits of each phasemeter. Here ABC merges equal logic first, the upsizing
@@ -7,6 +6,8 @@
 yosys -import
 rename abc platform_abc
 
+# The synthesis log still names the platform's script, since it prints the call before this
+# procedure takes it.
 proc abc {args} {
     set script_index [lsearch -exact $args -script]
     set args [lreplace $args $script_index [expr {$script_index + 1}] -script \
