@@ -634,7 +634,8 @@ shown on a placed or routed database.
        it more than 20 um. The third pass read -0.135 ns at its sizing and -1.12 ns once routed. The same
        reroutes left two outputs at 306 fF and one clock pin at a 185 ps edge.
      - None yet. A hand pass with the small buffers barred from the electrical repair ended at -0.75 ns
-       on the same database, against -0.88 ns without the bar.
+       on the same database, against -0.88 ns without the bar, and one that also gave no size back
+       ended at -1.28 ns. Each rerouted the host reply's fanout nets more than 200 um beyond their pins.
      - Record 029 and its ECO trials. Open.
 
 Review of the DPLL's unwrap across the half turn

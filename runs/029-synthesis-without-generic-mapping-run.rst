@@ -199,12 +199,15 @@ from synthesis. The repair at the tree mends that with 34 resized cells.
 ECO trials on this run's database
 ---------------------------------
 
-Two more passes were run by hand on the third pass's result, each with setup and hold repair. A fourth
+Three more passes were run by hand on the third pass's result, each with setup and hold repair. A fourth
 pass of the stage as it stands ended at -0.88 ns after its route, from -0.22 ns at its sizing. The same
 pass with ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred from the electrical repair ended at -0.75 ns.
 Both left the host reply path behind a ``sg13g2_buf_1`` that drives 0.24 to 0.26 pF, which the sizing
 does not keep. The stage gives a resized cell back its old cell and place when detailed placement
-moves it more than 20 um. Neither trial is in the flow.
+moves it more than 20 um. A third pass with the small buffers barred, no cell given back and the sizing
+on every failing endpoint ended at -1.28 ns, worse than either. In all three the incremental route took
+the same nets of the host reply's fanout tree more than 200 um beyond their pins, so the detours, not
+the sizes, set the result. None of the trials is in the flow.
 
 Not run or not checked
 ----------------------
