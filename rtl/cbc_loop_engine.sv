@@ -110,6 +110,7 @@ module cbc_loop_engine #(
     logic [15:0] piston_kp;
     logic [15:0] piston_ki;
     logic [16:0] perturbation;
+    logic        perturbation_carry;
     logic [31:0] dpll_integrator_next;
     logic [7:0]  lock_count_next;
     logic [23:0] previous_word;
@@ -132,9 +133,12 @@ module cbc_loop_engine #(
     logic [5:0]  locked_count;
     logic [24:0] error_mean;
     logic [31:0] acquired;
+    logic        locked_back_2;
+    logic        acquired_back_2;
     logic        piston_enable;
     logic        joining;
     logic [24:0] target_error;
+    logic [26:0] error_perturbed_wide;
     logic        join_negative;
     logic [7:0]  unwrapped_turns;
 
@@ -234,9 +238,6 @@ module cbc_loop_engine #(
 
     assign loop_run = run_state;
     assign slot = sweep_position[7:3];
-    assign slot_back_1 = slot - 5'd1;
-    assign slot_back_2 = slot - 5'd2;
-    assign slot_back_3 = slot - 5'd3;
 
     // Slot offset as a one-hot register that turns with the counter, so that the port
     // selects and stage gates start from flops rather than from a decode of the counter.
@@ -267,6 +268,21 @@ module cbc_loop_engine #(
             .test_enable (scan_en),
             .gated_clock (stage_clock[o])
         );
+    end
+
+    // earlier slots, loaded with the counter's own step into the next slot
+    // Decoded from the counter through a subtraction, the slot two back reached the 32-way selects
+    // of the lock flags and the filter enables behind them 0.31 ns late on record 029's route.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            slot_back_1 <= 5'd31;
+            slot_back_2 <= 5'd30;
+            slot_back_3 <= 5'd29;
+        end else if (at[7]) begin
+            slot_back_1 <= slot;
+            slot_back_2 <= slot - 5'd1;
+            slot_back_3 <= slot - 5'd2;
+        end
     end
 
     // slot flags: live (run at cycle 0), valid (live and built), first slot after a start
@@ -350,8 +366,8 @@ module cbc_loop_engine #(
     // A channel's filter sees zero error until the slot after its first lock of a start, so the
     // integrator holds its stored value and the actuator word is its upper half. The lock flags
     // are updated at the end of offset 6, when acquired takes the old locked_mask bit.
-    assign piston_enable = acquired[slot_back_2] || (at[6] && locked_mask[slot_back_2]);
-    assign joining = locked_mask[slot_back_2] && !acquired[slot_back_2];
+    assign piston_enable = acquired_back_2 || (at[6] && locked_back_2);
+    assign joining = locked_back_2 && !acquired_back_2;
 
     // Operand selects from registers of their own, set a cycle ahead. Shared with the engine's other
     // selects, at[2] reached the multiplicand through six buffers and 3.1 ns (record 026), and the
@@ -369,8 +385,7 @@ module cbc_loop_engine #(
             dpll_ki_select_inverted <= !at[1];
             piston_select_inverted <= !(at[5] || at[6]);
             piston_ki_select_inverted <= !at[6];
-            piston_operand_enable <= run_state && (acquired[slot_back_2]
-                                     || (locked_mask[slot_back_2] && (at[5] || valid_b)));
+            piston_operand_enable <= run_state && (acquired_back_2 || (locked_back_2 && (at[5] || valid_b)));
         end
     end
 
@@ -491,6 +506,7 @@ module cbc_loop_engine #(
             piston_kp <= '0;
             piston_ki <= '0;
             perturbation <= '0;
+            perturbation_carry <= 1'b0;
         end else begin
             frequency_base <= {ref_freq, 8'd128} + {{4{multiplier_product[35]}}, multiplier_product[35:8]};
             if (joining) begin
@@ -502,12 +518,18 @@ module cbc_loop_engine #(
             end
             piston_kp <= profile_read_data[47:32];
             piston_ki <= profile_read_data[63:48];
+            // A negative perturbation is held as the inverted amplitude and a carry that the next
+            // stage's sum takes in. The negation's carry chain after the amplitude's long route
+            // from the gradient search left this stage 0.67 ns short on record 029's route.
             if (!perturb_active) begin
                 perturbation <= '0;
+                perturbation_carry <= 1'b0;
             end else if (perturb_sign[slot_back_2]) begin
-                perturbation <= 17'd0 - {1'b0, perturb_amplitude};
+                perturbation <= ~{1'b0, perturb_amplitude};
+                perturbation_carry <= 1'b1;
             end else begin
                 perturbation <= {1'b0, perturb_amplitude};
+                perturbation_carry <= 1'b0;
             end
         end
     end
@@ -518,7 +540,10 @@ module cbc_loop_engine #(
     assign in_band = residual_magnitude <= {1'b0, lock_threshold};
     assign dpll_sum = {loop_state_read_data[63], loop_state_read_data[63:32]}
                     + {{5{multiplier_product[35]}}, multiplier_product[35:8]};
-    assign error_perturbed = {raw_error[24], raw_error} + {{9{perturbation[16]}}, perturbation};
+    // the carry of a negative perturbation enters through a bit of its own below the sum
+    assign error_perturbed_wide = {raw_error[24], raw_error, 1'b1}
+                                + {{9{perturbation[16]}}, perturbation, perturbation_carry};
+    assign error_perturbed = error_perturbed_wide[26:1];
 
     always_ff @(posedge stage_clock[5] or negedge reset_n) begin
         if (!reset_n) begin
@@ -604,6 +629,25 @@ module cbc_loop_engine #(
         end
     end
 
+    // Lock flags of the slot two back, kept beside the masks. They take the next slot's bits at
+    // offset 7 and follow the masks' update at offset 6, so each equals the mask bit at slot_back_2
+    // in every cycle.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            locked_back_2 <= 1'b0;
+            acquired_back_2 <= 1'b0;
+        end else if (!run_state) begin
+            locked_back_2 <= 1'b0;
+            acquired_back_2 <= 1'b0;
+        end else if (at[6] && valid_b) begin
+            locked_back_2 <= locked_now;
+            acquired_back_2 <= acquired_back_2 || locked_back_2;
+        end else if (at[7]) begin
+            locked_back_2 <= locked_mask[slot_back_1];
+            acquired_back_2 <= acquired[slot_back_1];
+        end
+    end
+
     assign common_sum = {{7{common_frequency[23]}}, common_frequency} - {error_mean[24], error_mean, 5'd0};
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -626,7 +670,7 @@ module cbc_loop_engine #(
         end else begin
             if (at[6] && valid_b) begin
                 locked_mask[slot_back_2] <= locked_now;
-                acquired[slot_back_2] <= acquired[slot_back_2] || locked_mask[slot_back_2];
+                acquired[slot_back_2] <= acquired_back_2 || locked_back_2;
             end
             // the common mean takes only channels whose filter runs
             if (at[6] && valid_b && locked_now && piston_enable) begin
