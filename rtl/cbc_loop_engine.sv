@@ -110,7 +110,6 @@ module cbc_loop_engine #(
     logic [15:0] piston_kp;
     logic [15:0] piston_ki;
     logic [16:0] perturbation;
-    logic        perturbation_carry;
     logic [31:0] dpll_integrator_next;
     logic [7:0]  lock_count_next;
     logic [23:0] previous_word;
@@ -238,6 +237,8 @@ module cbc_loop_engine #(
 
     assign loop_run = run_state;
     assign slot = sweep_position[7:3];
+    assign slot_back_1 = slot - 5'd1;
+    assign slot_back_3 = slot - 5'd3;
 
     // Slot offset as a one-hot register that turns with the counter, so that the port
     // selects and stage gates start from flops rather than from a decode of the counter.
@@ -270,18 +271,15 @@ module cbc_loop_engine #(
         );
     end
 
-    // earlier slots, loaded with the counter's own step into the next slot
-    // Decoded from the counter through a subtraction, the slot two back reached the 32-way selects
-    // of the lock flags and the filter enables behind them 0.31 ns late on record 029's route.
+    // slot two back, loaded with the counter's own step into the next slot
+    // Decoded from the counter through a subtraction, it reached the 32-way selects of the lock
+    // flags and the filter enables behind them 0.31 ns late on record 029's route. The slots one
+    // and three back stay decoded, since each register here adds to the largest scan group.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            slot_back_1 <= 5'd31;
             slot_back_2 <= 5'd30;
-            slot_back_3 <= 5'd29;
         end else if (at[7]) begin
-            slot_back_1 <= slot;
-            slot_back_2 <= slot - 5'd1;
-            slot_back_3 <= slot - 5'd2;
+            slot_back_2 <= slot_back_1;
         end
     end
 
@@ -506,7 +504,6 @@ module cbc_loop_engine #(
             piston_kp <= '0;
             piston_ki <= '0;
             perturbation <= '0;
-            perturbation_carry <= 1'b0;
         end else begin
             frequency_base <= {ref_freq, 8'd128} + {{4{multiplier_product[35]}}, multiplier_product[35:8]};
             if (joining) begin
@@ -518,18 +515,16 @@ module cbc_loop_engine #(
             end
             piston_kp <= profile_read_data[47:32];
             piston_ki <= profile_read_data[63:48];
-            // A negative perturbation is held as the inverted amplitude and a carry that the next
-            // stage's sum takes in. The negation's carry chain after the amplitude's long route
-            // from the gradient search left this stage 0.67 ns short on record 029's route.
+            // A negative perturbation is held as the inverted amplitude, whose top bit is then the
+            // carry that the next stage's sum takes in. The negation's carry chain after the
+            // amplitude's long route from the gradient search left this stage 0.67 ns short on
+            // record 029's route.
             if (!perturb_active) begin
                 perturbation <= '0;
-                perturbation_carry <= 1'b0;
             end else if (perturb_sign[slot_back_2]) begin
                 perturbation <= ~{1'b0, perturb_amplitude};
-                perturbation_carry <= 1'b1;
             end else begin
                 perturbation <= {1'b0, perturb_amplitude};
-                perturbation_carry <= 1'b0;
             end
         end
     end
@@ -542,7 +537,7 @@ module cbc_loop_engine #(
                     + {{5{multiplier_product[35]}}, multiplier_product[35:8]};
     // the carry of a negative perturbation enters through a bit of its own below the sum
     assign error_perturbed_wide = {raw_error[24], raw_error, 1'b1}
-                                + {{9{perturbation[16]}}, perturbation, perturbation_carry};
+                                + {{9{perturbation[16]}}, perturbation, perturbation[16]};
     assign error_perturbed = error_perturbed_wide[26:1];
 
     always_ff @(posedge stage_clock[5] or negedge reset_n) begin

@@ -539,16 +539,15 @@ offset 5 the register takes the lock flags as they stand, and at offset 6 it
 takes them as they will stand after that cycle's update, in which ``acquired``
 takes the old ``locked_mask`` bit when the slot's data are valid.
 
-The channel numbers of the slots one, two and three back from the current one
-come from registers that load at offset 7, on the edge on which the counter
-moves into the next slot, and reset to 31, 30 and 29 with the counter at zero.
-The ``locked_mask`` and ``acquired`` bits of the channel two back are likewise
-held in two registers. These take the next channel's bits at offset 7 and
-follow the masks' own update at offset 6, so that each equals its mask bit in
-every cycle, and the filter's enables read them without a 32-way select behind
-the slot decode. A negative perturbation is held at offset 4 as the inverted
-amplitude with a carry, which the perturbed error's sum at offset 5 takes in
-below its lowest bit.
+The channel two back from the current slot comes from a register that loads at
+offset 7, on the edge on which the counter moves into the next slot, and resets
+to 31 - 1 = 30 with the counter at zero. The ``locked_mask`` and ``acquired``
+bits of that channel are likewise held in two registers. These take the next
+channel's bits at offset 7 and follow the masks' own update at offset 6, so
+that each equals its mask bit in every cycle, and the filter's enables read
+them without a 32-way select behind the slot decode. A negative perturbation is
+held at offset 4 as the inverted amplitude, and the perturbed error's sum at
+offset 5 takes its top bit in as a carry below its lowest bit.
 The mean correction of *R* and *C* takes effect at cycle 17 of channel 31, one
 cycle before channel 0 of the next round reads *R*.
 
