@@ -363,7 +363,9 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 global_route -start_incremental
 estimate_parasitics -placement
 read_parasitics before
-set_dont_use $::env(DONT_USE_CELLS)
+# The smallest buffer is barred: in record 029 sg13g2_buf_1 cells of the electrical repair drove
+# 0.26 to 0.29 pF of rerouted wire on the worst path.
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 # A changed net is estimated on its Steiner tree, shorter than the routed wire, hence the margins.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
@@ -464,11 +466,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires, and so do the nets over the antenna
-# ratio, which the router then takes again with their diodes. The nets under the trunk's
-# double-width rule are routed again in every pass too: read back from the first pass of commit
-# 25f0e87, seven of them that the second pass had not changed failed the detailed router's
-# connectivity check (DRT-0206, pins not visited).
+# Nets whose pins changed or moved lose their wires. The nets under the trunk's double-width rule
+# are routed again in every pass too: read back from the first pass of commit 25f0e87, seven of
+# them that the second pass had not changed failed the detailed router's connectivity check
+# (DRT-0206, pins not visited). Nets over the antenna ratio keep their wires and get diodes in
+# the last pass. Routed again from the start, the 147 of record 029's route took 56 of the first
+# pass's 93 detours of more than 200 um.
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -483,7 +486,7 @@ set touched {}
 dict for {name pins} [connections] {
   set net [$block findNet $name]
   if {[dict exists $before $name] && [dict get $before $name] eq $pins
-      && $name ni $antennas_before && [$net getNonDefaultRule] eq "NULL"} continue
+      && [$net getNonDefaultRule] eq "NULL"} continue
   lappend touched $name
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -528,11 +531,13 @@ foreach name $touched {
 puts "eco: [llength [dict keys $inside]] rerouted nets with guides inside a macro [lsort [dict keys $inside]]"
 set markers [route_detail]
 
-# Antenna repair, each round followed by another detailed route. The rerouted nets bring new
-# violations, so the stage allows four rounds where the route stage allows two.
+# Antenna repair in the last pass, each round followed by another detailed route, with four rounds
+# where the route stage allows two. The diodes count as loads in the timer's fanout check, and in
+# record 029 the next pass's electrical repair answered them with fanout buffers on the host reply's
+# nets, which the route then took far round.
 set antennas [antenna_nets routed]
 set round 0
-while {[llength $antennas] && $round < 4} {
+while {"setup" in $::env(ECO_REPAIR) && [llength $antennas] && $round < 4} {
   repair_antennas -allow_congestion
   set markers [route_detail]
   set antennas [antenna_nets "repair [incr round]"]
@@ -544,7 +549,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-set failed [expr {$markers > 0 || [llength $antennas] > [llength $antennas_before]}]
+set failed [expr {$markers > 0 || ("setup" in $::env(ECO_REPAIR) && [llength $antennas] > [llength $antennas_before])}]
 if {$failed} {
   write_db $::env(RESULTS_DIR)/${::stage}_failed.odb
 } else {

@@ -5,6 +5,13 @@
 source $::env(FLOW_DIR)/incremental.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
+# Data nets are held to a 0.6 ns edge at the slow corner, the SRAM inputs' limit there and the
+# tightest input limit of the corner. Under the cells' own limit of about 2.5 ns a single gate
+# such as a sg13g2_xnor2_1 drove 75 to 110 fF of wire with a 1.0 to 1.3 ns edge, and one or two
+# such gates gave 0.6 to 1.7 ns of each path that missed on record 029's route. On the global
+# route of commit 892bf3d, a round with this limit took setup from -0.876 ns on 26 endpoints to
+# -0.572 ns on 8, with 1,196 buffers.
+set_max_transition 0.6 [current_design]
 # A third round repairs only the electrical limits, on the route that the second one left: in the
 # first run with the pin registers (record 018) a sg13g2_o21ai_1 drove 0.26 pF of rerouted wire with a
 # 3.8 ns edge after the second round, 2.9 ns of the worst path.
