@@ -469,9 +469,10 @@ check_placement -verbose
 # Nets whose pins changed or moved lose their wires. The nets under the trunk's double-width rule
 # are routed again in every pass too: read back from the first pass of commit 25f0e87, seven of
 # them that the second pass had not changed failed the detailed router's connectivity check
-# (DRT-0206, pins not visited). Nets over the antenna ratio keep their wires and get diodes in
-# the last pass. Routed again from the start, the 147 of record 029's route took 56 of the first
-# pass's 93 detours of more than 200 um.
+# (DRT-0206, pins not visited). Nets over the antenna ratio keep their wires until the last pass,
+# which routes them again with their diodes. Routed again in the first pass, the 147 of record
+# 029's route took 56 of its 93 detours of more than 200 um. Given diodes on their old wires, the
+# global router stopped on GRT-0183 (heap underflow in 3D maze routing) at a trunk net.
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -486,6 +487,7 @@ set touched {}
 dict for {name pins} [connections] {
   set net [$block findNet $name]
   if {[dict exists $before $name] && [dict get $before $name] eq $pins
+      && ($name ni $antennas_before || "setup" ni $::env(ECO_REPAIR))
       && [$net getNonDefaultRule] eq "NULL"} continue
   lappend touched $name
   if {[$net getWire] ne "NULL"} {
