@@ -633,10 +633,42 @@ shown on a placed or routed database.
        nets among them), and a cell that its sizing enlarges is given back when detailed placement moves
        it more than 20 um. The third pass read -0.135 ns at its sizing and -1.12 ns once routed. The same
        reroutes left two outputs at 306 fF and one clock pin at a 185 ps edge.
-     - None yet. A hand pass with the small buffers barred from the electrical repair ended at -0.75 ns
-       on the same database, against -0.88 ns without the bar, and one that also gave no size back
-       ended at -1.28 ns. Each rerouted the host reply's fanout nets more than 200 um beyond their pins.
-     - Record 029 and its ECO trials. Open.
+     - The nets over the antenna ratio keep their wires until the last pass, which routes them again
+       and repairs antennas, so that no earlier pass's electrical repair meets diodes and answers them
+       with fanout buffers, and ``sg13g2_buf_1`` is barred (commits b8b6e3b and bea2d70). Before that, a
+       hand pass with the small buffers barred ended at -0.75 ns on record 029's database, against
+       -0.88 ns without the bar, and one that also gave no size back ended at -1.28 ns.
+     - Trials of the new stage on record 029's routed database: first pass 180 nets rerouted with 40
+       detours (309 and 93 before), second pass 40 nets with 6 and setup held at -0.667 ns (the old
+       second pass ended at -1.173 ns). Record 030 gives the stage's figures on its own route. Open
+       until a run's stage ends no worse than its input.
+
+   * - F18
+     - medium
+     - On record 029's route before the ECO stage, 70 of the 84 endpoints that missed setup (the
+       engine's ``error_sum``, ``raw_error``, ``unwrapped_turns``, ``unwrapped_hold``, ``acquired`` and
+       ``locked_count``, up to -0.31 ns) lay behind the counter's subtraction into the slot two back and
+       the 32-way selects of ``locked_mask`` and ``acquired`` at that slot, and the worst four
+       (``perturbation``, -0.67 ns) behind a 16-bit negation after the amplitude's route from the
+       gradient search.
+     - The slot two back comes from a register loaded at offset 7, its two lock flags from registers
+       that follow the masks, and a negative perturbation is held as the inverted amplitude whose top
+       bit enters the next stage's sum as a carry (commits 7c42ed3 and 892bf3d). Register copies of the
+       slots one and three back were dropped again, since they took the engine's scan group 5.33% over
+       the smallest, above the stitch's 5%.
+     - Bench, coverage and a probe bench outside the repository that compared the registered slot and
+       flags with their decodes in every cycle of the 12 bench runs (no miss). Record 030. Open until
+       record 030 is read.
+   * - F19
+     - medium
+     - Every path that missed on record 029's route carried one or two single gates that drove 75 to
+       110 fF with a 1.0 to 1.3 ns edge at the slow corner, within the cells' own limit of about 2.5 ns,
+       a ``sg13g2_xnor2_1`` inside the multiplier among them. The repair after global route left them,
+       since neither its electrical repair nor its sizing saw a violation.
+     - The repair after global route holds data nets to 0.6 ns, the SRAM inputs' limit at the slow
+       corner (commit b8b6e3b).
+     - On commit 892bf3d's global route a repair round with the limit took setup from -0.876 ns on 26
+       endpoints to -0.572 ns on 8 with 1,196 buffers (trial). Record 030. Open.
 
 Review of the DPLL's unwrap across the half turn
 ================================================
