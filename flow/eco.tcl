@@ -538,6 +538,20 @@ set markers [route_detail]
 # record 029 the next pass's electrical repair answered them with fanout buffers on the host reply's
 # nets, which the route then took far round.
 set antennas [antenna_nets routed]
+# The repair's global route takes the trunk nets without their double-width rule. With the rule, the
+# last pass of commit bea2d70's run stopped on GRT-0183 (heap underflow in 3D maze routing) at a trunk
+# net, after the router had turned the rule off on another one. A trunk net that gets a diode is then
+# routed again at single width.
+if {"setup" in $::env(ECO_REPAIR) && [llength $antennas]} {
+  set cleared {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      lappend cleared [$net getName]
+    }
+  }
+  puts "eco: double-width rule taken off [llength $cleared] trunk nets for the antenna repair [lsort $cleared]"
+}
 set round 0
 while {"setup" in $::env(ECO_REPAIR) && [llength $antennas] && $round < 4} {
   repair_antennas -allow_congestion
