@@ -640,8 +640,10 @@ shown on a placed or routed database.
        -0.88 ns without the bar, and one that also gave no size back ended at -1.28 ns.
      - Trials of the new stage on record 029's routed database: first pass 180 nets rerouted with 40
        detours (309 and 93 before), second pass 40 nets with 6 and setup held at -0.667 ns (the old
-       second pass ended at -1.173 ns). Record 030 gives the stage's figures on its own route. Open
-       until a run's stage ends no worse than its input.
+       second pass ended at -1.173 ns). Record 030: the antenna repair of the last pass stopped on
+       GRT-0183 at a trunk net until commit d38e7a2 took the rule off the trunk nets for it, the stage
+       went from -1.100 to -1.157 ns with its sizing given back, and it left three slew misses on SRAM
+       inputs (0.67 ns against 0.6 ns). Open.
 
    * - F18
      - medium
@@ -657,8 +659,8 @@ shown on a placed or routed database.
        slots one and three back were dropped again, since they took the engine's scan group 5.33% over
        the smallest, above the stitch's 5%.
      - Bench, coverage and a probe bench outside the repository that compared the registered slot and
-       flags with their decodes in every cycle of the 12 bench runs (no miss). Record 030. Open until
-       record 030 is read.
+       flags with their decodes in every cycle of the 12 bench runs (no miss). Record 030: no engine
+       endpoint misses at global route, routed or after the ECO stage. Closed.
    * - F19
      - medium
      - Every path that missed on record 029's route carried one or two single gates that drove 75 to
@@ -668,7 +670,9 @@ shown on a placed or routed database.
      - The repair after global route holds data nets to 0.6 ns, the SRAM inputs' limit at the slow
        corner (commit b8b6e3b).
      - On commit 892bf3d's global route a repair round with the limit took setup from -0.876 ns on 26
-       endpoints to -0.572 ns on 8 with 1,196 buffers (trial). Record 030. Open.
+       endpoints to -0.572 ns on 8 with 1,196 buffers (trial). In record 030's three rounds the limit
+       added 2,189 cells, and successive rounds stacked four buffers on one net of the multiplier's
+       worst path (0.75 ns). Open.
 
 Review of the DPLL's unwrap across the half turn
 ================================================

@@ -265,3 +265,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 1,028,489
+   * - ``030-lock-flags-slew-limit-run`` (commits b8b6e3b to d38e7a2, see the record)
+     - routed, ECO stage
+     - -1.157
+     -
+     - 0.032
+     - 0
+     - 0
+     -
