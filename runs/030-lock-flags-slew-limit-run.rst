@@ -148,13 +148,30 @@ with none of its cells resized.
    * - Fast hold after the stage, ADC clocks and ``scan_en`` aside
      - +0.046 ns
      - +0.032 ns
+   * - Sign-off setup, func and mbist
+     - -1.12 ns, 67 endpoints, -11.5 ns in all
+     - -1.16 ns, 11 endpoints, -4.62 ns in all
+   * - Sign-off failures besides setup
+     - clocks (185 ps edge), electrical (306 fF)
+     - electrical (0.67 ns edge on SRAM inputs)
 
 Sign-off
 --------
 
-The finish stage and sign-off of this run were still running at the stop, so this record gives no
-sign-off verdict or figure. DRC, LVS, gatesim, power, the project's own checks and the release were not
-run on this tree.
+Sign-off gives SIGNOFF FAIL with 25 checks passed, electrical failed, and routing and slack open on their
+pending rows. Clocks now pass in every mode, where record 029 failed on one clock pin's 185 ps edge.
+Antennas, DRC, LVS, equivalence, crossings, power, IR, gatesim on both netlists, the bench, coverage and
+mutants pass.
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst u_core.u_profile.u_macro/A_BM[46] 0.6746 ns (at most 0.5952), u_core.u_trace_metric.u_macro/B_BIST_MEN 0.6213 ns (at most 0.5952)
+   fail setup/func/slow_1p08V_125C: -1.1573 ns (at least 0), u_core.u_multiplier.digit_one[1]$_DFF_PN0_/Q to u_core.u_multiplier.partial_sum[8]$_DFF_PN0_/D; 11 of 17330 endpoints miss, by 4.624 ns in all
+   SIGNOFF FAIL cbc_chip-workload (not signed off): 25 passed; failed: electrical; open: routing, slack
+
+The power and IR runs of the shift and BIST workloads and the project's own checks of the final
+database (clock report, scan, hold area, signal layers, final four-state check) were still running at
+the stop and were stopped, so this record has no figure from them. The release was not run.
 
 What remains
 ------------

@@ -266,9 +266,9 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 1,028,489
    * - ``030-lock-flags-slew-limit-run`` (commits b8b6e3b to d38e7a2, see the record)
-     - routed, ECO stage
+     - routed, signed off
      - -1.157
-     -
+     - -4.6
      - 0.032
      - 0
      - 0
