@@ -1,7 +1,10 @@
-# Bad input for the hold-buffer check: 4,000 more buffers named as repair_timing names hold
-# buffers, about 11% of the cell area, which must take the share over its limit.
+# Bad input for the hold-area check: 2,000 buffers named as repair_timing names hold buffers and
+# 2,000 delay cells with names of no hold repair, about 5.5% and 3.8% of the cell area. Only a
+# count of both, the delay cells whatever their name, takes the share over its limit.
 set block [ord::get_db_block]
-set master [[ord::get_db] findMaster sg13g2_buf_8]
-for {set index 0} {$index < 4000} {incr index} {
-  odb::dbInst_create $block $master "hold[expr {900000 + $index}]"
+set buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+for {set index 0} {$index < 2000} {incr index} {
+  odb::dbInst_create $block $buffer "hold[expr {900000 + $index}]"
+  odb::dbInst_create $block $delay "spare_delay_$index"
 }
