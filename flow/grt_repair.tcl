@@ -10,13 +10,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # such as a sg13g2_xnor2_1 drove 75 to 110 fF of wire with a 1.0 to 1.3 ns edge, and one or two
 # such gates gave 0.6 to 1.7 ns of each path that missed on record 029's route. On the global
 # route of commit 892bf3d, a round with this limit took setup from -0.876 ns on 26 endpoints to
-# -0.572 ns on 8, with 1,196 buffers.
-set_max_transition 0.6 [current_design]
+# -0.572 ns on 8, with 1,196 buffers. The limit holds in the first round only: kept in all three, it
+# strung four buffers on one multiplier net over the rounds of record 030, each round buffering the
+# wire that the previous one had left, and 0.75 ns of the worst path lay in them. The later rounds
+# keep the cells' own limits.
 # A third round repairs only the electrical limits, on the route that the second one left: in the
 # first run with the pin registers (record 018) a sg13g2_o21ai_1 drove 0.26 pF of rerouted wire with a
 # 3.8 ns edge after the second round, 2.9 ns of the worst path.
 foreach round {1 2 3} {
   incremental::start $::env(OBJECTS_DIR)/grt_repair
+  if {$round == 1} {
+    set_max_transition 0.6 [current_design]
+  } else {
+    set_max_transition 10.0 [current_design]
+  }
   # test_mode is held at 0 in the flow's constraints, so a net that only test mode drives, such as
   # rst_n's bypass into every reset stage, reads as a constant. Placed, a sg13g2_nand2_1 drove the 30
   # datapath stages with a 7.9 ns edge. The electrical repair therefore runs with test_mode free.
