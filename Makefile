@@ -2,14 +2,14 @@ PYTHON ?= python3
 SIGNOFF_THREADS ?= 8
 CONFIG = signoff/cbc_chip.toml
 
-.PHONY: ci check-model multiplier multiplier-fault cases bench mutants signoff final-checks final-xcheck clock-report hold-area signal-layers piston-sweep model-misses clean
+.PHONY: ci check-model multiplier multiplier-fault dac-reset dac-reset-fault cases bench mutants signoff final-checks final-xcheck clock-report hold-area signal-layers piston-sweep model-misses clean
 
 include flow/flow.mk
 include tests/reset_xcheck/xcheck.mk
 include tests/scan_shift/scan.mk
 include flow/handoff.mk
 
-ci: check-model multiplier multiplier-fault xcheck xcheck-fault bench mutants scan-faults ci-flow
+ci: check-model multiplier multiplier-fault dac-reset dac-reset-fault xcheck xcheck-fault bench mutants scan-faults ci-flow
 
 # reference model self-tests
 check-model:
@@ -36,6 +36,28 @@ multiplier-fault:
 	vvp -n $(MULTIPLIER_WORK)/fault.vvp > $(MULTIPLIER_WORK)/fault.log
 	cat $(MULTIPLIER_WORK)/fault.log
 	grep -q '^multiplier: FAIL' $(MULTIPLIER_WORK)/fault.log
+
+# the DAC FIFO and lanes under core soft resets whose clears reach the FIFO's storage, its read side and
+# the lanes at swept offsets around a pop, and the same bench on a copy of cbc_resets that leaves the
+# lanes out of the core soft reset
+DAC_RESET_WORK = build/dac_reset
+DAC_RESET_BENCH = iverilog -g2012 -s cbc_dac_reset_tb tb/cbc_dac_reset_tb.sv tb/dac_receiver.sv rtl/cbc_sync.sv \
+	rtl/cbc_reset_stage.sv rtl/cbc_dac_fifo.sv rtl/cbc_dac_lanes.sv
+dac-reset:
+	mkdir -p $(DAC_RESET_WORK)
+	$(DAC_RESET_BENCH) -o $(DAC_RESET_WORK)/design.vvp rtl/cbc_resets.sv
+	vvp -n $(DAC_RESET_WORK)/design.vvp > $(DAC_RESET_WORK)/design.log
+	cat $(DAC_RESET_WORK)/design.log
+	grep -q '^dac reset: PASS' $(DAC_RESET_WORK)/design.log
+
+dac-reset-fault:
+	mkdir -p $(DAC_RESET_WORK)
+	sed -f tests/cases/dac_reset_lanes_fault.sed rtl/cbc_resets.sv > $(DAC_RESET_WORK)/fault.sv
+	! cmp -s rtl/cbc_resets.sv $(DAC_RESET_WORK)/fault.sv
+	$(DAC_RESET_BENCH) -o $(DAC_RESET_WORK)/fault.vvp $(DAC_RESET_WORK)/fault.sv
+	vvp -n $(DAC_RESET_WORK)/fault.vvp > $(DAC_RESET_WORK)/fault.log
+	cat $(DAC_RESET_WORK)/fault.log
+	grep -q '^dac reset: FAIL, [1-9][0-9]* of [0-9]* trials failed, [0-9]* frames, 0 bench errors' $(DAC_RESET_WORK)/fault.log
 
 # expected data for the bench, generated from the model
 cases:

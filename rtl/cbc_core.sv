@@ -52,7 +52,6 @@ module cbc_core #(
     logic         core_reset_n;
     logic         datapath_reset_n;
     logic         fifo_write_reset_n;
-    logic         fifo_read_reset_n;
     logic         dac_reset_n;
     logic         adc_reset_n;
     logic         spi_frame_reset_n;
@@ -271,7 +270,6 @@ module cbc_core #(
         .core_reset_n       (core_reset_n),
         .datapath_reset_n   (datapath_reset_n),
         .fifo_write_reset_n (fifo_write_reset_n),
-        .fifo_read_reset_n  (fifo_read_reset_n),
         .dac_reset_n        (dac_reset_n),
         .adc_reset_n        (adc_reset_n),
         .spi_frame_reset_n  (spi_frame_reset_n),
@@ -808,7 +806,7 @@ module cbc_core #(
         .overflow      (fifo_overflow),
         .dac_ready     (dac_ready),
         .read_clock    (dac_clock),
-        .read_reset_n  (fifo_read_reset_n),
+        .read_reset_n  (dac_reset_n),
         .entry_pop     (entry_pop),
         .entry_valid   (entry_valid),
         .entry_index   (entry_index),

@@ -10,7 +10,6 @@ module cbc_resets (
     output logic core_reset_n,
     output logic datapath_reset_n,
     output logic fifo_write_reset_n,
-    output logic fifo_read_reset_n,
     output logic dac_reset_n,
     output logic adc_reset_n,
     output logic spi_frame_reset_n,
@@ -19,20 +18,20 @@ module cbc_resets (
 
     logic datapath_assert_n;
     logic fifo_assert_n;
-    logic dac_assert_n;
     logic core_release;
     logic datapath_release;
     logic fifo_write_release;
-    logic fifo_read_release;
     logic dac_release;
     logic adc_release;
 
     // assertion terms, asynchronous
     // The soft-reset bits are scan flops, so in test mode they are kept off the synchronizers,
     // which a shift would otherwise reset at random.
+    // The lanes take the FIFO's entries and valid flag without a register between, so a clear of the
+    // FIFO under running lanes could start a frame from a cleared entry. The dac domain therefore
+    // shares the FIFO's assertion term, and every reset of the FIFO resets the lanes too.
     assign datapath_assert_n = rst_n && (test_mode || !core_soft_reset);
     assign fifo_assert_n = rst_n && (test_mode || (!core_soft_reset && !dac_soft_reset));
-    assign dac_assert_n = rst_n && (test_mode || !dac_soft_reset);
 
     // release synchronizers, one per domain
     cbc_sync u_core_sync (
@@ -56,16 +55,9 @@ module cbc_resets (
         .data_out (fifo_write_release)
     );
 
-    cbc_sync u_fifo_read_sync (
-        .clock    (dac_clock),
-        .reset_n  (fifo_assert_n),
-        .data_in  (1'b1),
-        .data_out (fifo_read_release)
-    );
-
     cbc_sync u_dac_sync (
         .clock    (dac_clock),
-        .reset_n  (dac_assert_n),
+        .reset_n  (fifo_assert_n),
         .data_in  (1'b1),
         .data_out (dac_release)
     );
@@ -81,7 +73,6 @@ module cbc_resets (
     assign core_reset_n = test_mode ? rst_n : core_release;
     assign datapath_reset_n = test_mode ? rst_n : datapath_release;
     assign fifo_write_reset_n = test_mode ? rst_n : fifo_write_release;
-    assign fifo_read_reset_n = test_mode ? rst_n : fifo_read_release;
     assign dac_reset_n = test_mode ? rst_n : dac_release;
     assign adc_reset_n = test_mode ? rst_n : adc_release;
 

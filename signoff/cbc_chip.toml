@@ -106,8 +106,15 @@ reason = "DAC FIFO Gray pointers, and the toggle that marks a completed SPI word
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_dac_fifo.read_ready", "u_core.u_regs.core_soft_reset", "u_core.u_regs.dac_soft_reset"]
-reason = "soft resets and the FIFO's ready flag assert the other side's reset, which is released through its own synchronizer"
+from = ["u_core.u_regs.core_soft_reset", "u_core.u_regs.dac_soft_reset"]
+to = ["u_core.u_resets.u_dac_sync.*"]
+reason = "each soft reset clears the dac domain's release synchronizer asynchronously, and the synchronizer releases the FIFO's read side and the DAC lanes together on clk_dac"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_dac_fifo.read_ready"]
+to = ["u_core.u_dac_fifo.u_ready_sync.*"]
+reason = "the FIFO's read-side ready flag, low while the dac domain is in reset, reaches the write side only through its two-flop ready synchronizer"
 
 [[crossing]]
 scheme = "qualified"
