@@ -25,6 +25,7 @@ module cbc_core #(
     localparam int GROUP_WEST = 0;
     localparam int GROUP_SOUTH = 1;
     localparam int GROUP_NORTH = 2;
+    localparam int GROUP_WINDOW_LENGTH = 2;
     localparam int GROUP_ENGINE = 0;
     localparam int GROUP_CORDIC = 1;
     localparam int GROUP_MULTIPLIER = 2;
@@ -439,9 +440,10 @@ module cbc_core #(
     end
 
     cbc_pm_cluster #(
-        .FIRST    (0),
-        .SIZE     (12),
-        .CHANNELS (CHANNELS)
+        .FIRST        (0),
+        .SIZE         (12),
+        .CHANNELS     (CHANNELS),
+        .LENGTH_GROUP (GROUP_WINDOW_LENGTH)
     ) u_cluster_west (
         .clock            (group_clock[GROUP_WEST]),
         .group_clock      (group_clock),
@@ -460,9 +462,10 @@ module cbc_core #(
     );
 
     cbc_pm_cluster #(
-        .FIRST    (12),
-        .SIZE     (12),
-        .CHANNELS (CHANNELS)
+        .FIRST        (12),
+        .SIZE         (12),
+        .CHANNELS     (CHANNELS),
+        .LENGTH_GROUP (GROUP_WINDOW_LENGTH)
     ) u_cluster_south (
         .clock            (group_clock[GROUP_SOUTH]),
         .group_clock      (group_clock),
@@ -481,9 +484,10 @@ module cbc_core #(
     );
 
     cbc_pm_cluster #(
-        .FIRST    (24),
-        .SIZE     (8),
-        .CHANNELS (CHANNELS)
+        .FIRST        (24),
+        .SIZE         (8),
+        .CHANNELS     (CHANNELS),
+        .LENGTH_GROUP (GROUP_WINDOW_LENGTH)
     ) u_cluster_north (
         .clock            (group_clock[GROUP_NORTH]),
         .group_clock      (group_clock),

@@ -1,7 +1,8 @@
 module cbc_pm_cluster #(
     parameter int FIRST = 0,
     parameter int SIZE = 12,
-    parameter int CHANNELS = 32
+    parameter int CHANNELS = 32,
+    parameter int LENGTH_GROUP = 2
 ) (
     input  logic            clock,
     input  logic [3:0]      group_clock,
@@ -25,6 +26,8 @@ module cbc_pm_cluster #(
     logic [7:0]      position;
     logic            run;
     logic [4:0]      window_length;
+    logic [4:0]      window_previous;
+    logic            length_clock;
     logic [SIZE-1:0] window_first;
     logic [SIZE-1:0] window_last;
     logic [SIZE-1:0] load;
@@ -38,6 +41,9 @@ module cbc_pm_cluster #(
     logic [23:0]     scatter_word;
     logic [4:0]      first_slot;
     logic [4:0]      last_slot;
+    logic [5:0]      second_reach;
+    logic [4:0]      second_slot;
+    logic            second_due;
     logic            in_cluster;
 
     function automatic logic owns(input logic [4:0] channel);
@@ -68,17 +74,42 @@ module cbc_pm_cluster #(
         if (!cluster_reset_n) begin
             position <= '0;
             run <= 1'b0;
-            window_length <= '0;
         end else begin
             position <= sweep_position;
             run <= loop_run;
+        end
+    end
+
+    // window length of this sweep and of the last, taken before the sweep's first mark
+    // These registers sit in shift group LENGTH_GROUP rather than the cluster's own, so that the
+    // groups' flop counts can be balanced.
+    cbc_clock_gate u_length_gate (
+        .clock       (group_clock[LENGTH_GROUP]),
+        .enable      (position == 8'd254),
+        .test_enable (scan_en),
+        .gated_clock (length_clock)
+    );
+
+    always_ff @(posedge length_clock or negedge cluster_reset_n) begin
+        if (!cluster_reset_n) begin
+            window_length <= '0;
+            window_previous <= '0;
+        end else begin
             window_length <= window_code;
+            window_previous <= window_length;
         end
     end
 
     // window marks, one cycle after each contribution's cycle
-    assign first_slot = position[7:3] + window_length + 5'd1;
+    // After a raise, the start marks at the new length of the channels from the previous length to
+    // the new length - 1 fell in the sweep before, under the previous length. Those channels take a
+    // mark at the previous length instead, beside the slot's own mark, so that no window grows beyond
+    // 32 slots. Code 0 stands for 32.
     assign last_slot = position[7:3] + 5'd1;
+    assign first_slot = last_slot + window_length;
+    assign second_reach = {1'b0, last_slot} + {window_previous == 5'd0, window_previous};
+    assign second_slot = second_reach[4:0];
+    assign second_due = second_reach < {window_length == 5'd0, window_length};
 
     always_ff @(posedge clock or negedge cluster_reset_n) begin
         if (!cluster_reset_n) begin
@@ -86,7 +117,8 @@ module cbc_pm_cluster #(
             window_last <= '0;
         end else begin
             for (int i = 0; i < SIZE; i++) begin
-                window_first[i] <= position[2:0] == 3'd7 && first_slot == 5'(FIRST + i);
+                window_first[i] <= position[2:0] == 3'd7
+                                   && (first_slot == 5'(FIRST + i) || (second_due && second_slot == 5'(FIRST + i)));
                 window_last[i] <= position[2:0] == 3'd6 && last_slot == 5'(FIRST + i);
             end
         end
