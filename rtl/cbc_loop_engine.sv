@@ -152,8 +152,8 @@ module cbc_loop_engine #(
     logic        host_from_profile;
     logic        cancel_word_0;
     logic        cancel_word_1;
-    logic        cancel_setpoint;
     logic        setpoint_pending;
+    logic [2:0]  update_profile;
     logic [15:0] setpoint_hold;
     logic [15:0] setpoint_sum;
 
@@ -752,7 +752,17 @@ module cbc_loop_engine #(
     assign setpoint_read = at[0] && run_state && setpoint_update && {1'b0, slot} < BUILT;
     assign piston_read = at[1] && valid_b && run_state;
     assign host_profile_grant = at[4] && host_pending && host_profile;
-    assign setpoint_write = at[6] && run_state && setpoint_pending && !cancel_setpoint;
+    assign setpoint_write = at[6] && run_state && setpoint_pending;
+
+    // The setpoint write and the host-wins compare use the profile taken with the read, so that a change
+    // of profile_select in between cannot carry the sum into another profile's word.
+    always_ff @(posedge stage_clock[0] or negedge reset_n) begin
+        if (!reset_n) begin
+            update_profile <= '0;
+        end else begin
+            update_profile <= profile_select;
+        end
+    end
 
     always_comb begin
         profile_address = {profile_select, slot};
@@ -760,6 +770,9 @@ module cbc_loop_engine #(
         profile_bit_mask = 64'h0000_0000_0000_FFFF;
         if (at[1]) begin
             profile_address = {profile_select, slot_back_2};
+        end
+        if (at[6]) begin
+            profile_address = {update_profile, slot};
         end
         if (at[4]) begin
             profile_address = host_word;
@@ -788,7 +801,6 @@ module cbc_loop_engine #(
             engine_host_read_data <= '0;
             cancel_word_0 <= 1'b0;
             cancel_word_1 <= 1'b0;
-            cancel_setpoint <= 1'b0;
             setpoint_pending <= 1'b0;
         end else begin
             if (host_request) begin
@@ -826,13 +838,15 @@ module cbc_loop_engine #(
                     cancel_word_1 <= 1'b0;
                 end
             end
-            if (host_profile_grant && host_is_write && host_word == {profile_select, slot}) begin
-                cancel_setpoint <= 1'b1;
-            end else if (at[6]) begin
-                cancel_setpoint <= 1'b0;
-            end
+
+            // The setpoint write is due from the read until the host writes the same word, which wins,
+            // or until setpoint_update falls. That flag rises only at a sweep's start, so a write still
+            // due at offset 6 adds a step that the search loaded for this channel at offset 4.
             if (at[0]) begin
                 setpoint_pending <= setpoint_read;
+            end else if (!setpoint_update
+                         || (host_profile_grant && host_is_write && host_word == {update_profile, slot})) begin
+                setpoint_pending <= 1'b0;
             end
         end
     end
