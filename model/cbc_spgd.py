@@ -20,6 +20,15 @@ THIRD = 21846
 WINDOW_OFFSET = 224
 STEP_MIN = -32768
 STEP_MAX = 32767
+PHASE_FLOOR = 5
+SETTLE_FLOOR = 4
+
+# A sample converted at edge t of the core clock (the rise of adc_cnv) is counted in cycle t + 242. A DAC
+# set loads at the fall of dac_ldac_n, at the latest in cycle 130 of the round after the one that computed
+# it, with the write pointer's synchronizer a clk_dac cycle late and the output pad's delay. The engine
+# computes a set every second round.
+ADC_LATENCY = 242
+LOAD_LATEST = 131
 
 
 def lfsr_step(state):
@@ -65,12 +74,12 @@ class Settings:
     shift: int = 0
     amplitude: int = 0
     phase_sweeps: int = 8
-    settle_sweeps: int = 2
+    settle_sweeps: int = 4
     samples: int = 0
 
     def effective(self):
-        phase = max(self.phase_sweeps & 0xFF, 2)
-        settle = max(self.settle_sweeps & 0xFF, 1)
+        phase = max(self.phase_sweeps & 0xFF, PHASE_FLOOR)
+        settle = max(self.settle_sweeps & 0xFF, SETTLE_FLOOR)
         return phase, settle, self.samples & 3
 
 
@@ -85,6 +94,15 @@ def windows(settings):
             opening = closing
         result.append((opening, closing))
     return result
+
+
+def settle_margin(settle, sweep0_writes):
+    """Cycles from the load of a phase's first DAC set to the conversion of the earliest sample that a
+    window opened after `settle` sweeps can count. The set is computed in sweep 0 when that round writes,
+    else in sweep 1."""
+    load = (1 if sweep0_writes else 2) * SWEEP_CYCLES + LOAD_LATEST
+    conversion = (settle - 1) * SWEEP_CYCLES + WINDOW_OFFSET - ADC_LATENCY
+    return conversion - load
 
 
 def phase_metric(samples, window, count_log2):
@@ -120,10 +138,6 @@ class Spgd:
         self.iteration = 0
         self.valid_count = 0
         self.shortfall = False
-
-    def iteration_length(self, settings):
-        phase, _, _ = settings.effective()
-        return 2 * phase * SWEEP_CYCLES
 
     def run_iteration(self, samples, settings):
         signs = self.lfsr
@@ -178,29 +192,55 @@ class Beam:
         return min(65535, int(power * 65535))
 
 
-def climb(inverted=False, iterations=300, seed=5):
+def climb(inverted=False, iterations=200, seed=5, sweep0_writes=False, conversion_position=0):
+    """Search from the reset counts under the chip's delays, returning the bucket power before and after.
+
+    The engine computes a DAC set from the setpoints and perturbations in every second round, and the set
+    moves the beams LOAD_LATEST cycles into the next round. Channels 30 and 31 take their signs a sweep
+    later than the others. One sample per sweep is converted at conversion_position and counted
+    ADC_LATENCY cycles later.
+    """
     rng = random.Random(seed)
     beam = Beam(rng, inverted)
-    settings = Settings(gain=2048, shift=12, amplitude=1200, phase_sweeps=2, settle_sweeps=1, samples=1)
+    settings = Settings(gain=2048, shift=12, amplitude=1200)
     engine = Spgd()
-    setpoints = [0] * CHANNELS
-    first = beam.power(setpoints, [0] * CHANNELS)
+    phase, _, _ = settings.effective()
+    sweeps = 2 * phase
+    length = sweeps * SWEEP_CYCLES
+    signs = [LFSR_SEED]
     for _ in range(iterations):
-        signs = engine.lfsr
-        length = engine.iteration_length(settings)
+        signs.append(lfsr_advance(signs[-1], 32))
+    setpoints = [[0] * CHANNELS]
+    writing = 0 if sweep0_writes else 1
+
+    def round_phases(number):
+        if number < 0:
+            return [0] * CHANNELS
+        result = []
+        for channel in range(CHANNELS):
+            iteration, local = divmod(number + (channel >= 30), sweeps)
+            lowered = ((signs[iteration] >> channel) & 1) ^ (local >= phase)
+            offset = -settings.amplitude if lowered else settings.amplitude
+            result.append(setpoints[number // sweeps][channel] + offset)
+        return result
+
+    def actuators(cycle):
+        number = (cycle - LOAD_LATEST) // SWEEP_CYCLES - 1
+        if (number - writing) % 2:
+            number -= 1
+        return round_phases(number)
+
+    for i in range(iterations):
         samples = []
-        for cycle in range(0, length, 97):
-            minus_phase = cycle >= length // 2
-            offsets = []
-            for channel in range(CHANNELS):
-                lowered = ((signs >> channel) & 1) ^ minus_phase
-                offsets.append(-settings.amplitude if lowered else settings.amplitude)
-            samples.append((cycle, beam.metric(setpoints, offsets)))
+        for sweep in range(i * sweeps - 1, (i + 1) * sweeps):
+            conversion = sweep * SWEEP_CYCLES + conversion_position
+            counted = conversion + ADC_LATENCY - i * length
+            if 0 <= counted < length:
+                samples.append((counted, beam.metric(actuators(conversion), [0] * CHANNELS)))
         result = engine.run_iteration(samples, settings)
-        if result.complete:
-            setpoints = [(setpoints[c] + result.steps[c]) % 65536 for c in range(CHANNELS)]
-    last = beam.power(setpoints, [0] * CHANNELS)
-    return first, last
+        steps = result.steps if result.complete else [0] * CHANNELS
+        setpoints.append([(setpoints[-1][c] + steps[c]) % 65536 for c in range(CHANNELS)])
+    return beam.power([0] * CHANNELS, [0] * CHANNELS), beam.power(setpoints[-1], [0] * CHANNELS)
 
 
 def check(condition, message, failures):
@@ -226,13 +266,24 @@ def self_test(inverted=False):
     check(setpoint_step(7, 5, 1, 1) == 17, "step floor", failures)
     check(setpoint_step(-7, 5, 1, 1) == -18, "step floor of a negative product", failures)
 
+    check(Settings().effective() == (8, SETTLE_FLOOR, 0), "reset counts", failures)
+    check(Settings(phase_sweeps=1, settle_sweeps=3).effective() == (PHASE_FLOOR, SETTLE_FLOOR, 0), "floors", failures)
+    empty = [count for count in range(256) if len(set(windows(Settings(phase_sweeps=count))[0])) < 2]
+    check(not empty, "every phase count gives a window at the reset settle count", failures)
+    margins = [settle_margin(SETTLE_FLOOR, sweep0_writes) for sweep0_writes in (False, True)]
+    print(f"settle floor {SETTLE_FLOOR}: first counted sample converted {margins[0]} cycles after the load when "
+          f"sweep 0 writes no set, {margins[1]} when it writes")
+    check(min(margins) > 0, "the settle floor counts only samples converted after the load", failures)
+    check(settle_margin(SETTLE_FLOOR - 1, False) <= 0, "a lower settle floor counts a sample from before the load",
+          failures)
+
     rng = random.Random(1)
     stale = [[rng.randrange(1 << 32) for _ in range(256)] for _ in range(4)]
     engine = Spgd(stale)
-    settings = Settings(gain=30, shift=3, phase_sweeps=4, settle_sweeps=2, samples=2)
+    settings = Settings(gain=30, shift=3, phase_sweeps=10, settle_sweeps=4, samples=2)
     plus_window, minus_window = windows(settings)
-    samples = [(plus_window[0] + 50 * k, 40000 + k) for k in range(6)]
-    samples += [(minus_window[0] + 50 * k, 39000) for k in range(6)]
+    samples = [(plus_window[0] + SWEEP_CYCLES * k, 40000 + k) for k in range(6)]
+    samples += [(minus_window[0] + SWEEP_CYCLES * k, 39000) for k in range(6)]
     samples += [(plus_window[0] - 1, 0), (minus_window[1], 0)]
     first = engine.run_iteration(samples, settings)
     expected_plus = (40000 + 40001 + 40002 + 40003) >> 2
@@ -253,9 +304,12 @@ def self_test(inverted=False):
     short = engine.run_iteration(samples[:6], settings)
     check(not short.complete and engine.shortfall and engine.iteration == 3, "short iteration", failures)
 
-    first_power, last_power = climb(inverted)
-    print(f"climb: combined power {first_power:.3f} at start, {last_power:.3f} after 300 iterations")
-    check(last_power > 0.9, "combined power climbs above 0.9 of full scale", failures)
+    for sweep0_writes in (False, True):
+        for position in (100, 238):
+            first_power, last_power = climb(inverted, sweep0_writes=sweep0_writes, conversion_position=position)
+            case = f"sweep 0 {'writes' if sweep0_writes else 'writes no set'}, conversions at position {position}"
+            print(f"climb, {case}: combined power {first_power:.3f} at start, {last_power:.3f} after 200 iterations")
+            check(last_power > 0.9, f"combined power climbs above 0.9 of full scale, {case}", failures)
 
     if failures:
         print(f"SELF-TEST FAIL ({len(failures)} failures)")

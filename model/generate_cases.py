@@ -90,7 +90,7 @@ def update_cases():
     UPDATE_METRICS[0] - UPDATE_METRICS[1], and entry 32 (UPDATE_ITERATIONS + n) + c the same
     for the opposite difference.
     """
-    settings = cbc_spgd.Settings(gain=UPDATE_GAIN, shift=UPDATE_SHIFT, phase_sweeps=2, settle_sweeps=1,
+    settings = cbc_spgd.Settings(gain=UPDATE_GAIN, shift=UPDATE_SHIFT, phase_sweeps=5, settle_sweeps=4,
                                  samples=0)
     plus, minus = cbc_spgd.windows(settings)
     steps = []

@@ -259,7 +259,7 @@ module cbc_regs #(
             spgd_amplitude <= 16'd0;
             spgd_shift <= 4'd0;
             spgd_phase_sweeps <= 8'd8;
-            spgd_settle_sweeps <= 8'd2;
+            spgd_settle_sweeps <= 8'd4;
             spgd_samples <= 2'd0;
             dac_command <= 4'h3;
             monitor_channel <= 5'd0;

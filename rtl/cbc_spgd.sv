@@ -68,6 +68,8 @@ module cbc_spgd (
     localparam logic [31:0] LFSR_MASK = 32'h80200003;
     localparam logic [31:0] LFSR_SEED = 32'h6A09E667;
     localparam logic [15:0] THIRD = 16'd21846;
+    localparam logic [7:0]  PHASE_FLOOR = 8'd5;
+    localparam logic [7:0]  SETTLE_FLOOR = 8'd4;
 
     // sweep position decode
     logic [7:0] sweep_position;
@@ -259,16 +261,20 @@ module cbc_spgd (
     end
 
     // settings sampled at each iteration start
+    // Settle counts below 4 act as 4. A phase's signs and the previous update reach the actuators with
+    // a DAC set that loads by position 131 of the phase's sweep 2, and the earliest sample counted from
+    // position 224 of sweep 3 was converted 242 cycles before, at 238 of sweep 2. Phase counts below 5
+    // act as 5, so that a phase count under the settle floor still gives a window.
     always_ff @(posedge settings_clock or negedge reset_n) begin
         if (!reset_n) begin
             perturb_amplitude <= 16'd0;
-            phase_last <= 8'd1;
+            phase_last <= 8'd0;
             settle_last <= 8'd0;
             samples_log2 <= 2'd0;
         end else begin
             perturb_amplitude <= spgd_amplitude;
-            phase_last <= (spgd_phase_sweeps < 8'd2) ? 8'd1 : spgd_phase_sweeps - 8'd1;
-            settle_last <= (spgd_settle_sweeps == 8'd0) ? 8'd0 : spgd_settle_sweeps - 8'd1;
+            phase_last <= (spgd_phase_sweeps < PHASE_FLOOR) ? PHASE_FLOOR - 8'd1 : spgd_phase_sweeps - 8'd1;
+            settle_last <= (spgd_settle_sweeps < SETTLE_FLOOR) ? SETTLE_FLOOR - 8'd1 : spgd_settle_sweeps - 8'd1;
             samples_log2 <= spgd_samples;
         end
     end
