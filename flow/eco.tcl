@@ -367,7 +367,12 @@ read_parasitics before
 # 0.26 to 0.29 pF of rerouted wire on the worst path.
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 # A changed net is estimated on its Steiner tree, shorter than the routed wire, hence the margins.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# The drive pass after the last one leaves the resizer out. It runs on a route with antenna diodes,
+# which the resizer's fanout check counts as loads, and buffers only nets over their slew or
+# capacitance limit on the extraction, at their driver pin.
+if {"drive" ni $::env(ECO_REPAIR)} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
 
 # Nets that the router took far around the SRAMs carry much more wire than their Steiner
 # tree, which is all that the resizer sees of a net, so it leaves some of them over. Each of
@@ -384,7 +389,7 @@ set buffered 0
 # record 027 a register's output stayed at 337 fF through all three passes, against sign-off's
 # limit of 300 fF. Each pass's repair changed its net and then read it within the limit on its
 # Steiner tree, and the router took it round again.
-if {"setup" in $::env(ECO_REPAIR)} {
+if {"setup" in $::env(ECO_REPAIR) || "drive" in $::env(ECO_REPAIR)} {
   set over [dict merge [nets_over $::env(REPORTS_DIR)/${::stage}_electrical_before.rpt all] \
               [nets_still_over all]]
 } else {
@@ -533,16 +538,17 @@ foreach name $touched {
 puts "eco: [llength [dict keys $inside]] rerouted nets with guides inside a macro [lsort [dict keys $inside]]"
 set markers [route_detail]
 
-# Antenna repair in the last pass, each round followed by another detailed route, with four rounds
-# where the route stage allows two. The diodes count as loads in the timer's fanout check, and in
-# record 029 the next pass's electrical repair answered them with fanout buffers on the host reply's
-# nets, which the route then took far round.
+# Antenna repair in the timing pass and the drive pass after it, each round followed by another
+# detailed route, with four rounds where the route stage allows two. The diodes count as loads in the
+# timer's fanout check, and in record 029 the next pass's electrical repair answered them with fanout
+# buffers on the host reply's nets, which the route then took far round.
+set antenna_pass [expr {"setup" in $::env(ECO_REPAIR) || "drive" in $::env(ECO_REPAIR)}]
 set antennas [antenna_nets routed]
 # The repair's global route takes the trunk nets without their double-width rule. With the rule, the
 # last pass of commit bea2d70's run stopped on GRT-0183 (heap underflow in 3D maze routing) at a trunk
 # net, after the router had turned the rule off on another one. A trunk net that gets a diode is then
 # routed again at single width.
-if {"setup" in $::env(ECO_REPAIR) && [llength $antennas]} {
+if {$antenna_pass && [llength $antennas]} {
   set cleared {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -553,7 +559,7 @@ if {"setup" in $::env(ECO_REPAIR) && [llength $antennas]} {
   puts "eco: double-width rule taken off [llength $cleared] trunk nets for the antenna repair [lsort $cleared]"
 }
 set round 0
-while {"setup" in $::env(ECO_REPAIR) && [llength $antennas] && $round < 4} {
+while {$antenna_pass && [llength $antennas] && $round < 4} {
   repair_antennas -allow_congestion
   set markers [route_detail]
   set antennas [antenna_nets "repair [incr round]"]
@@ -565,7 +571,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-set failed [expr {$markers > 0 || ("setup" in $::env(ECO_REPAIR) && [llength $antennas] > [llength $antennas_before])}]
+set failed [expr {$markers > 0 || ($antenna_pass && [llength $antennas] > [llength $antennas_before])}]
 if {$failed} {
   write_db $::env(RESULTS_DIR)/${::stage}_failed.odb
 } else {
