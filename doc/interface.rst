@@ -283,8 +283,11 @@ Register map
 Addresses 0x0000 to 0x00FF select registers, each one 64-bit word. Bits not listed read as zero and ignore
 writes. Unused addresses in this range read as zero and ignore writes. RW registers read back what was
 written, RO registers ignore writes, W1C bits are cleared by writing 1, and WO bits act on a write of 1 and
-read as given. Reset values apply after ``rst_n``. The core soft reset and the dac soft reset clear only the
-run bit among the registers.
+read as given. The core takes each request at the fourth rising edge of ``clk_core`` after the rising edge of
+its access bit (bit 88 of a write, bit 24 of a read), or at the fifth when the first edge comes too soon for
+the first stage of the request synchronizer. This is the request's edge below, and a written register holds
+its new value from that edge on. Reset values apply after ``rst_n``. The core soft reset and the dac soft
+reset clear only the run bit among the registers.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -326,44 +329,48 @@ run bit among the registers.
      - [0] ``fifo_overflow``
      - W1C
      - 0
-     - A DAC set was dropped because the FIFO could not take all four entries.
+     - A DAC set was dropped because the FIFO could not take all four entries. Set two cycles after the
+       engine's write of the set's index 0.
    * - 
      - 
      - [1] ``run_refused``
      - W1C
      - 0
-     - A write setting ``run`` was refused because BIST was busy or a soft reset was in progress.
+     - A write setting ``run`` was refused because BIST was busy or a soft reset was in progress. Set at the
+       request's edge.
    * - 
      - 
      - [2] ``bist_refused``
      - W1C
      - 0
-     - A BIST start was refused because ``run`` was set or BIST was busy.
+     - A BIST start was refused because ``run`` was set or BIST was busy. Set one cycle after the request's
+       edge.
    * - 
      - 
      - [3] ``host_refused``
      - W1C
      - 0
      - A memory access was refused because the core datapath was in reset or BIST was busy. A refused read
-       returns zero, a refused write is dropped.
+       returns zero, a refused write is dropped. Set at the request's edge.
    * - 
      - 
      - [4] ``host_timeout``
      - W1C
      - 0
-     - A memory owner did not reply within 32 cycles. The read returned zero.
+     - A memory owner did not reply within 32 cycles. The read returned zero. Set 32 cycles after the
+       request's edge.
    * - 
      - 
      - [5] ``bist_done``
      - W1C
      - 0
-     - A BIST run finished or its abort completed.
+     - A BIST run finished or its abort completed. Set two cycles after ``bist_busy`` falls.
    * - 
      - 
      - [6] ``bist_fail``
      - W1C
      - 0
-     - A BIST run finished with a failing macro.
+     - A BIST run finished with a failing macro. Set with ``bist_done``.
    * - 
      - 
      - [16] ``run``
@@ -465,13 +472,14 @@ run bit among the registers.
      - [7:0]
      - RW
      - 8
-     - Sweeps in each perturbation phase. Values below 2 act as 2.
+     - Sweeps in each perturbation phase. Values below 5 act as 5.
    * - 0x0014
      - ``SPGD_SETTLE_SWEEPS``
      - [7:0]
      - RW
-     - 2
-     - Sweeps at the start of each phase whose metric samples are not used. 0 acts as 1.
+     - 4
+     - Sweeps at the start of each phase whose metric samples are not used. Values below 4 act as 4, which
+       keeps out every sample converted before the phase's perturbation reached the actuators.
    * - 0x0015
      - ``SPGD_SAMPLES``
      - [1:0]
@@ -484,7 +492,9 @@ run bit among the registers.
      - RO
      - 0
      - Iterations since the last start, valid gradients per channel (0 to 4), and a phase with too few
-       samples since the last start.
+       samples since the last start. The iteration and valid counts rise at the end of the update sweep that
+       carries the iteration's setpoint updates. An iteration whose pass or update sweep a stop cuts off is
+       not counted.
    * - 0x0018
      - ``DAC_COMMAND``
      - [3:0]
@@ -571,14 +581,16 @@ run bit among the registers.
 Macro bits in ``TEST_INSTRUCTION`` are 0 ``u_loop_state``, 1 ``u_profile``, 2 to 5 ``u_grad_bank0`` to
 ``u_grad_bank3``, 6 ``u_trace_metric`` and 7 ``u_trace_phase``.
 
-``irq`` is the OR of ``STATUS[6:0] & IRQ_MASK[6:0]``, registered once in the core domain. It stays high until
-every enabled sticky bit is cleared or masked.
+``irq`` is the OR of ``STATUS[6:0] & IRQ_MASK[6:0]``, registered once in the core domain, so it follows a
+change of a sticky bit or of the mask one cycle later. It stays high until every enabled sticky bit is cleared
+or masked.
 
 The loop monitor records ``CYCLE_COUNT`` when the monitored channel's snapshot enters its cluster's gather
 register (engine cycle 0) and when its NCO frequency register loads. Both events are taken through one
-register stage, so ``MONITOR_LOAD.load - MONITOR_LOAD.gather`` (modulo 2^16) is the correction latency in core
-cycles, and ``MONITOR_GATHER.last - MONITOR_GATHER.previous`` is the sweep length. Each register holds its
-pair from one moment, so one read of each gives a consistent figure, whatever the time between the two reads.
+register stage, and each records the value that ``CYCLE_COUNT`` holds in the cycle after the event, so
+``MONITOR_LOAD.load - MONITOR_LOAD.gather`` (modulo 2^16) is the correction latency in core cycles, and
+``MONITOR_GATHER.last - MONITOR_GATHER.previous`` is the sweep length. Each register holds its pair from one
+moment, so one read of each gives a consistent figure, whatever the time between the two reads.
 A write of ``MONITOR_CHANNEL`` takes effect at the next slot of the new channel. The first figures after it
 may mix the two channels and are discarded.
 
@@ -668,8 +680,9 @@ Shared resources
      - They cannot meet, because both are SPI writes and requests are served one at a time. The first to
        arrive wins and the second is refused.
    * - Host access to a macro while BIST is busy
-     - Refused: a read returns zero, a write is dropped, and ``host_refused`` is set. The macro's
-       contents are undefined after BIST.
+     - Refused: a read returns zero, a write is dropped, and ``host_refused`` is set. A trace read returns
+       undefined data and sets nothing. After BIST the macros hold all zeros after a complete run and
+       undefined data after an abort.
 
 DAC lanes
 ---------
@@ -701,9 +714,11 @@ Bit 23 of a frame is launched on ``dac_data[l]`` at the same rising edge of ``cl
 ``dac_sync_n`` falls, and bit 0 at the 24th edge. ``dac_sync_n`` rises at the 25th edge and stays high for at
 least two cycles. A DAC samples each bit on the rising edge after it is launched. ``dac_ldac_n`` is low
 for the one cycle that starts at the 26th edge when the frame just sent had index 3 and the three before it
-had indices 0, 1 and 2, in that order and with no reset between them. A frame whose index breaks the order
-is still sent but loads nothing, and an index 0 always starts a new set. The next frame can start at the
-27th edge, so a set takes 104 ``clk_dac`` cycles (2.08 us). ``dac_data`` is low outside frames.
+had indices 0, 1 and 2, in that order, with no reset of the lanes between them. Each of ``rst_n``, the core
+soft reset and the dac soft reset resets the lanes, and a frame in progress then stops short with
+``dac_sync_n`` high. A frame whose index breaks the order is still sent but loads nothing, and an index 0
+always starts a new set. The next frame can start at the 27th edge, so a set takes 104 ``clk_dac`` cycles
+(2.08 us). ``dac_data`` is low outside frames.
 
 The command nibble is taken from ``DAC_COMMAND`` when the engine writes an entry into the FIFO, so a write of
 that register applies from the next entry written.
@@ -769,9 +784,9 @@ Resets
      - Core 3 ``clk_core`` edges, dac 2 ``clk_dac`` edges, adc 2 ``adc_clk`` edges after the core's
    * - Core soft reset (``SOFT_RESET[0]``)
      - Phasemeters, clusters, engine, CORDIC, multiplier, gradient search, trace writer, the DAC FIFO (both
-       sides) and ``run``
+       sides), the DAC lanes and ``run``
      - 16 core cycles, made by hardware
-     - 3 core edges after the 16 cycles
+     - Core 3 ``clk_core`` edges, dac 2 ``clk_dac`` edges after the 16 cycles
    * - dac soft reset (``SOFT_RESET[1]``)
      - DAC lanes, the DAC FIFO (both sides) and ``run``
      - 16 core cycles, made by hardware
@@ -783,7 +798,9 @@ Resets
      - At the fall of ``spi_cs_n``
 
 ``rst_n`` is asserted asynchronously, so every flop is cleared within the pad and reset tree delay, with no
-clock edge needed. The minimum length is set by the transfers between clocks. 100 ns gives ``clk_dac``, the
+clock edge needed. ``rst_n`` leaves the memories' contents. An access on the macro pins at the edge at which
+``rst_n`` falls may or may not be made. The minimum length is set by the transfers between clocks. 100 ns
+gives ``clk_dac``, the
 slowest clock that runs during reset (``adc_clk`` stops while the core domain is in reset), five edges, so a
 reset that arrives in the middle of a crossing (an SPI request toggle, a FIFO pointer in its synchronizer)
 holds both sides in reset together before either side restarts. After release the
@@ -794,8 +811,10 @@ unit, the ADC divider starts, and the adc domain leaves reset 2 ``adc_clk`` edge
 A soft reset is started by writing 1 to its bit. ``cbc_regs`` then holds the reset for 16 core cycles
 (114 ns) whatever the host does, and releases it through the domain's synchronizer and reset stages. The
 phasemeters, clusters, engine, CORDIC, multiplier, the gradient search's sweep counter, the DAC FIFO and the
-DAC lanes are cleared asynchronously through the datapath, FIFO and dac releases. The gradient search and the
-trace writer run on the core reset instead. They take the core soft reset as a synchronous input, clear
+DAC lanes are cleared asynchronously through the datapath, FIFO and dac releases. The lanes take the FIFO's
+entries without a register between, so both soft resets clear the FIFO and the lanes together, and the FIFO's
+read side and the lanes leave reset on the one dac release. The gradient search and the trace writer run on
+the core reset instead. They take the core soft reset as a synchronous input, clear
 their iteration state, pointers and pending host requests at the first edge after it rises and stay idle
 while it is high. No soft-reset clear therefore depends on pipeline depth. The length is set by the clocks
 that the reset crosses. 16 core cycles span at least five ``clk_dac`` edges, so the dac domain's release
@@ -805,7 +824,8 @@ again. Memory accesses are refused from the write of the bit until 7 core cycles
 Registers, the SPI front end, the ADC receiver, test access and BIST are not affected by either soft reset.
 
 A core soft reset stops the memory accesses in flight at the edge that sets it, edge *E* in the table
-below. The asynchronous clear of the engine spreads over its flops after *E*, and a partly cleared slot
+below, which is the request's edge of the ``SOFT_RESET`` write (section Register map). The asynchronous
+clear of the engine spreads over its flops after *E*, and a partly cleared slot
 counter would address another channel's word, so the engine's selects and write strobes of ``u_loop_state``
 and ``u_profile`` are gated by the soft-reset register itself from *E* on. The gradient search and the trace
 writer take the same register as their enable. An access counts as in flight from the cycle in which its
@@ -874,12 +894,12 @@ In test mode the front end runs on the shift-group 3 clock, and ``rst_n`` alone 
 the frame flag, so that they shift and capture whatever ``spi_cs_n`` does. With ``scan_en`` low each
 test-clock edge counts as a bit and shifts ``spi_mosi`` in, from the rise of ``test_mode`` or of ``rst_n``
 in test mode, and the count stops at bit 96. The clear by a high ``spi_cs_n`` acts again only when
-``test_mode`` is low. After ``test_mode`` falls the frame logic therefore holds what the test clock left in
-it, pattern data after a scan load, until ``spi_cs_n`` has been high for 50 ns. A frame whose ``spi_cs_n``
-falls earlier, or is already low, continues from that state. Its command and address are bits that the test
+``test_mode`` is low. After ``test_mode`` falls, a high ``spi_cs_n`` clears the frame logic, and a frame that
+follows at least 50 ns of it starts afresh. A frame whose ``spi_cs_n`` is already low when ``test_mode``
+falls continues from the state that the test clock left. Its command and address are bits that the test
 clock shifted in, so it can be ignored, read another location or write one. When ``test_mode`` rises with
 ``spi_cs_n`` high and eight or more test-clock edges follow with ``scan_en`` and ``spi_mosi`` low, the
-command is zero and the frame is ignored as a whole: it makes no access and MISO stays low, so a read
+command is zero and such a frame is ignored as a whole: it makes no access and MISO stays low, so a read
 returns zero.
 
 Test access
@@ -887,10 +907,12 @@ Test access
 
 Memory BIST runs March C- at 140 MHz in two passes of four macros: the gradient banks first, then the loop
 state, profile and trace macros, on both ports of the two-port macros. It is started and watched through
-``TEST_INSTRUCTION``. BIST keeps every macro deselected for one cycle on each side of a change of its BIST
-enable, aborts included, and ``bist_busy`` covers these cycles. ``bist_done`` in ``STATUS`` is set when
-``bist_busy`` falls after a run or an abort. While BIST is busy the trace port B runs on the core clock, so
-SPI reads of the trace addresses return undefined data.
+``TEST_INSTRUCTION``. ``bist_busy`` rises at the request's edge of a start, and ``bist_active``, which keeps
+the owners off the macros and stops the trace writes, rises one cycle later. After the request's edge of an
+abort, ``bist_active`` falls five cycles and ``bist_busy`` six cycles later. BIST keeps every macro deselected
+for one cycle on each side of a change of its BIST enable, aborts included, and ``bist_busy`` covers these
+cycles. While BIST is busy the trace port B runs on the core clock, so SPI reads of the trace addresses
+return undefined data.
 
 In scan shift and capture (``test_mode`` high) the reset synchronizers are bypassed and ``rst_n`` drives
 every reset directly. Chain k shifts in from ``beat[k]`` and out on ``dac_data[k]``. The clear of the SPI

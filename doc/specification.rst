@@ -76,7 +76,7 @@ shift-group clock (0 to 3) of each unit's flops, as described under Test.
      - 32 x 480
    * - ``cbc_pm_cluster``
      - Phasemeters of one pad edge, gather multiplexer and register, scatter register
-     - west 0, south 1, north 2
+     - west 0, south 1, north 2, window length registers of all three 2
      - 3 x 400
    * - ``cbc_loop_engine``
      - Slot sequencer, gather and scatter, NCO phase model, DPLL and piston PI, common reference, memory
@@ -467,8 +467,12 @@ In test mode each stage is bypassed like the synchronizers. Its clear and its ou
 domain's reset, which is ``rst_n`` in test mode, so ``rst_n`` drives every reset directly and no scan flop
 resets another.
 
-The dac and adc domains keep a single release. In record 015 the dac reset reached 205 flops within
-682 x 412 um on a 20 ns clock, the adc reset 39 flops within 117 x 49 um, and the FIFO's read side 12.
+The dac and adc domains keep a single release. The dac release follows ``rst_n`` and either soft reset, like
+the release of the FIFO's write side, and clears the FIFO's read side together with the lanes. The lanes take
+the FIFO's entries without a register between, so a clear of the FIFO under running lanes could load a
+cleared entry as a frame, and a core soft reset therefore resets the lanes too. In record 015 the dac reset
+reached 205 flops within 682 x 412 um on a 20 ns clock, the adc reset 39 flops within 117 x 49 um, and the
+FIFO's read side, then on a release of its own, 12.
 
 Modes
 -----
@@ -870,8 +874,9 @@ end this bypasses its clear by ``spi_cs_n`` as well (``cbc_resets``), and its fr
 group 3 clock like any other flop. With ``scan_en`` low the logic takes each test-clock edge for a frame bit.
 When ``test_mode`` falls, the clear by a high ``spi_cs_n`` returns, but only a ``spi_cs_n`` that is high
 after the fall clears what the test clock left. The rule is the one between frames, 50 ns of ``spi_cs_n``
-high, counted from the fall of ``test_mode``. A frame that starts earlier continues the test clock's count
-and can be ignored, read another location or write one (Interface, section SPI front end and resets). A
+high, counted from the fall of ``test_mode``. A frame whose ``spi_cs_n`` is already low when ``test_mode``
+falls continues the test clock's count and can be ignored, read another location or write one (Interface,
+section SPI front end and resets). A
 clear on the fall of ``test_mode`` itself would need a pulse made from a mode pin, and a clear by
 ``spi_cs_n`` in test mode would hold the frame logic in reset through every shift with ``spi_cs_n`` high, so
 the design keeps the bypass and the rule. The effect lies in the frame logic alone, so register reads are
@@ -942,7 +947,11 @@ a core of 1,601 um and a die of 2,324 um, past the die's goal below. The script 
 largest core that the goal leaves inside the pad ring, 2,280 - 2 x 360 = 1,560 um, rounded down to the
 same 1,555.20 x 1,557.36 um, at 53.0% by this count. The floorplan check reads the legal placement, which
 the clock tree stage starts from, and holds its figure between 45% and 56%. Record 029's synthesis, which
-maps for shorter cones, counts 53.6% by the script, and its legal placement reads 55.9%.
+maps for shorter cones, counts 53.6% by the script, and record 030's legal placement reads 55.9%.
+
+The requirement's 50% is therefore missed, and the README's table of targets lists the miss with these
+figures. The floorplan check's window of 45% to 56% guards the flow against a floorplan that cannot be
+placed or routed. It is not the requirement, and a netlist that passes it still misses 50%.
 
 The die adds the pad ring on each side: 40 um from the core to the pads for the core power ring, 180 um of
 pad, 70 um of bond pad and 70 um to the die edge for the seal ring. The die side is

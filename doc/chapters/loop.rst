@@ -72,6 +72,19 @@ cluster's gather register takes the snapshot at engine cycle 0. A full-length
 window sums at most 256 x 31 = 7,936 in magnitude, which fits the 14-bit
 accumulators (8,191).
 
+The clusters take ``window_slots`` once a sweep, as it stands in cycle 254,
+and apply the new *n* from cycle 0 of the next sweep. In that sweep the window
+of channel *k* has the new length when *k* ≥ *n*, so that it opens within the
+sweep, and the previous length when *k* < *n*. A window that is open when the
+value is taken therefore ends with the previous length. The exception is a
+decrease, after which the window of a channel *k* ≥ *n* starts again at the
+new length and drops the contributions before it. After a raise, the channels
+from the previous *n* to the new *n* - 1 open their windows at the previous
+length, because their start at the new length fell before the change, so each
+of the first slots of the sweep starts two windows. No window is longer than
+32 slots, and the bound above holds through every change. After a reset of
+the datapath the first sweep has *n* = 32.
+
 While ``run`` is clear every NCO's phase and frequency word are held at zero.
 The hold reaches the phasemeters two cycles after ``run`` changes, through the
 engine's and the cluster's registers, which is the same path a frequency word
@@ -177,13 +190,14 @@ same through the integrator. ``trace_phase_error`` is sat16(*e*).
 Common reference
 ~~~~~~~~~~~~~~~~
 
-The reference *R* advances by (``ref_freq`` << 11) + *C* in every slot, which is
-256 times the reference frequency per sweep, and the channel of the slot uses
-the value before the advance. A frequency shifter that is off from its
-programmed value would make every piston phase ramp together and drive every
-actuator to its end. The engine therefore corrects *R* and *C* once per sweep
-from the mean error of the locked channels whose piston filters run, so the
-piston filters see only differences between channels.
+The reference *R* advances by (``ref_freq`` << 11) + *C* in every slot that
+runs, unbuilt channels' slots included, which is 256 times the reference
+frequency per sweep, and the channel of the slot uses the value before the
+advance. A frequency shifter that is off from its programmed value would make
+every piston phase ramp together and drive every actuator to its end. The
+engine therefore corrects *R* and *C* once per sweep from the mean error of the
+locked channels whose piston filters run, so the piston filters see only
+differences between channels.
 
 A channel's lock count rises by one, up to 16, in every sweep in which
 \|\ *d*\ \| ≤ ``lock_threshold`` and returns to 0 otherwise. The channel is
@@ -192,13 +206,19 @@ sampled at 140 MHz leaves a residual noise of several hundred (2^-16 turn). The
 model's self-test sees up to 731 in its last sweep at a 10.37 MHz beat and sets
 the threshold to 0x1000.
 
-For the channels of a round (channels 0 to 31 in order) that are locked and whose piston filter
-runs, the engine adds *r* into a sum *S* and counts them in *N*. A channel counts from its joining
-slot on (section Acquisition), with the *r* of its restarted *U*. Its first locked slot does not
-count, because the *U* of that slot is the one that the joining slot discards. After channel 31, if *N* > 0, the mean is
+For the channels of a round (channels 0 to 31 in order) whose lock count after
+the slot's update is 16 and whose piston filter runs, the engine adds *r* into
+a sum *S* and counts them in *N*. A channel counts from its joining slot on
+(section Acquisition), with the *r* of its restarted *U*. Its first locked slot
+does not count, because the *U* of that slot is the one that the joining slot
+discards. After channel 31, if *N* > 0, the mean is
 *m* = *S* >>> ceil(log2 *N*), and
 
     *R* ← *R* - *m*·2^14 (modulo 2^32),  *C* ← sat24(*C* - *m*·2^5).
+
+The correction is made at engine cycle 17 of channel 31 (section Cycle table),
+so channel 31's own slot advances *R* with *C* as it stands before the
+correction.
 
 This is a type-2 loop with gains 1/4 and 1/64 per sweep and a double pole at
 0.875. A constant frequency offset therefore leaves no steady common error, and
@@ -212,22 +232,35 @@ Start and stop
 
 While ``run`` is clear the engine makes no engine access to either memory,
 loads no frequency word, writes nothing to the DAC FIFO and holds *R*, *C*,
-*S*, *N*, ``locked_mask`` and its round state at zero. A slot runs only if
-``run`` is set at its engine cycle 0 and stays set, and a fall of ``run``
-abandons the slots in progress. The first slot of each channel after ``run``
-rises is a start: the engine uses zero for *M*, *F*, *U* and the lock count,
-which are then exact, because the NCO holds zero until the slot's own word
-loads. The integrators keep their stored values, which the host may preset.
-The first window after a start holds contributions from before the start, and
-if ``run`` was clear for less than one window these include cycles in which the
-NCO still ran, so that first residual depends on the history before the stop.
-Unbuilt channels keep their slots but make no access, load nothing, are never
-locked and give the actuator word 0x8000.
+*S*, *N*, ``locked_mask`` and its round state at zero. The engine takes
+``run`` through a register of its own, so it sees a change of ``run`` one cycle
+after ``run`` changes. The gradient search takes ``run`` without a register and
+sees a change one cycle before the engine (Gradient search engine chapter,
+section Start and stop). A slot runs only if the engine sees ``run`` set at the
+slot's engine cycle 0 and stays set. The first slot of each channel after
+``run`` rises is a start: the engine uses zero for *M*, *F*, *U* and the lock
+count, which are then exact, because the NCO holds zero until the slot's own
+word loads. The integrators keep their stored values, which the host may
+preset. The first window after a start holds contributions from before the
+start, and if ``run`` was clear for less than one window these include cycles
+in which the NCO still ran, so that first residual depends on the history
+before the stop. Unbuilt channels keep their slots but make no access, load
+nothing, are never locked and give the actuator word 0x8000.
+
+A fall of ``run`` abandons the slots in progress. In the first cycle in which
+the engine sees ``run`` low it makes no read and no setpoint write, but its slot
+flags clear only at the end of that cycle. The loop-state write that an
+abandoned slot presents in that cycle (engine cycles 18 to 20) is therefore
+still made, and so is its trace sample when that cycle is its engine cycle 14,
+both with the slot's new values. Each loop-state word of an abandoned slot
+holds its old value or its new one.
 
 The engine writes the DAC FIFO every second round. Entry *j* (channels 8\ *j*
 to 8\ *j* + 7) is written at engine cycle 21 of channel 8\ *j* + 7. Only rounds
 that ran from channel 0 with ``run`` set count, and the first such round after
-a start writes, so each set holds one round's words in index order 0 to 3.
+a start writes, so each set holds one round's words in index order 0 to 3. The
+FIFO write is registered after the engine's copy of ``run``, so it sees a change
+of ``run`` two cycles after ``run`` changes, as the phasemeters' hold does.
 
 Actuator delay and piston gains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,8 +615,21 @@ offset 5, because the engine's write of word 0 takes offset 3.
 The profile word is that of ``profile_select``. In a sweep with
 ``setpoint_update`` set, the engine reads the setpoint of the slot's channel at
 offset 1, adds ``setpoint_step`` as sampled at offset 5 and writes the sum back
-at offset 7 with the bit mask 0x000000000000FFFF. ``perturb_*`` are sampled at
-offset 4 of slot *k* + 2 for channel *k*.
+at offset 7 with the bit mask 0x000000000000FFFF. The sum goes back to the word
+that was read. The engine takes ``profile_select`` once for the update, in the
+cycle in which it presents the read. The write's address and the comparison
+with a host write (below) use that value, so a change of ``CONTROL.profile``
+between the read and the write does not move the update to another profile.
+``perturb_*`` are sampled at offset 4 of slot *k* + 2 for channel *k*.
+
+The write is made only if ``setpoint_update`` is still set at offset 5. The
+gradient search loads the step of channel *k* at the end of sweep position
+8\ *k* + 4 only while the flag is set, and the flag rises only at the start of
+a sweep, so a step sampled with the flag set is the channel's own. When the
+search stops in an update sweep, a channel whose setpoint has been read keeps
+it if the search is seen inactive at sweep position 8\ *k* + 4 or earlier, and
+takes its own step if the search is seen inactive later. No channel takes
+another channel's step.
 
 A host request waits for its memory's offset, and ``engine_host_done`` rises
 with the read data three cycles after the host's pin cycle, at most 12 cycles

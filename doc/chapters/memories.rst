@@ -214,8 +214,9 @@ Traces
 
 ``cbc_trace`` writes two circular traces of 256 samples through port A of the trace macros, on the shift-group
 2 clock. ``u_trace_metric`` takes every metric sample of the ADC receiver (``metric`` with ``metric_valid``),
-and ``u_trace_phase`` takes the phase error of the monitored channel, which the loop engine delivers once per
-sweep (``trace_phase_error`` with ``trace_valid``). The monitored channel is the register ``MONITOR_CHANNEL``.
+and ``u_trace_phase`` takes the phase error of the monitored channel, which the loop engine delivers in each
+slot of that channel that runs (``trace_phase_error`` with ``trace_valid``). The monitored channel is the
+register ``MONITOR_CHANNEL``.
 
 Each trace has an 8-bit write pointer, which is the address of the next write and, once the trace has wrapped,
 of its oldest sample. A sample that arrives in cycle x is presented to the wrapper in cycle x+1 at the
@@ -241,9 +242,12 @@ Memory BIST
 
 ``cbc_mbist`` runs March C- on every macro at the core clock of 140 MHz. The host starts and aborts it through
 the test instruction register over SPI, and ``cbc_test_access`` passes the commands on as one-cycle pulses
-``bist_start`` and ``bist_abort``. A start is refused while the run bit is set or a run is in progress. While
-BIST is active, and in its deselect cycles, ``bist_active`` is high, and the register file refuses a write that
-sets the run bit.
+``bist_start`` and ``bist_abort``. Each pulse is high in the cycle that begins at the request's edge of its
+``TEST_INSTRUCTION`` write (Interface, section Register map). ``bist_active`` therefore rises one cycle after
+that edge for a start. An abort takes the run to the last four cycles of the table below, so ``bist_active``
+falls five cycles and ``bist_busy`` six cycles after the abort's edge. A start is refused while the run bit
+is set or a run is in progress. While BIST is active, and in its deselect cycles, ``bist_active`` is high,
+and the register file refuses a write that sets the run bit.
 
 March C- has six elements, each applied to every address in turn, with a solid background of all zeros or all
 ones across the word. The ten operations per address give 2,560 accesses per port of a 256-word macro at one
@@ -347,9 +351,9 @@ the read and the compare of the last read, and the return of its flag. ``bist_fa
 mismatch of macro i on either port and ``bist_done[i]`` when every port of macro i has finished its March. A
 start clears the done flags at once and the fail flags within four cycles, when its clear has passed the
 collars. After an abort the done flags of the macros that finished stay set and the others stay clear, and a
-read still in the collars when the abort arrives is compared before ``bist_active`` falls. The run leaves the
-macros' contents lost (the last element leaves all zeros in a complete run), so the host reloads the profiles
-and the loop state before it sets the run bit.
+read still in the collars when the abort arrives is compared before ``bist_active`` falls. The macros hold all
+zeros after a complete run and undefined data after an abort, so the host reloads the profiles and the loop
+state before it sets the run bit.
 
 .. list-table:: BIST ports of ``cbc_mbist``
    :header-rows: 1

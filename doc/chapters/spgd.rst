@@ -48,11 +48,11 @@ values are ports of ``cbc_spgd`` that ``cbc_regs`` reads back.
    * - ``spgd_phase_sweeps``
      - 8
      - 8
-     - Length P of each perturbation phase in sweeps. Values below 2 act as 2.
+     - Length P of each perturbation phase in sweeps. Values below 5 act as 5.
    * - ``spgd_settle_sweeps``
      - 8
-     - 2
-     - Sweeps S at the start of each phase whose metric samples are not used. 0 acts as 1.
+     - 4
+     - Sweeps S at the start of each phase whose metric samples are not used. Values below 4 act as 4.
    * - ``spgd_samples``
      - 2
      - 0
@@ -80,9 +80,11 @@ history banks are not cleared, because the valid count already keeps their old w
 
 In the cycle after the search is seen inactive, ``perturb_active`` and ``setpoint_update`` are low and the
 unit makes no further bank access except for the host. An update sweep in progress is cut off, so the
-channels whose slots had not yet come keep their setpoints. A core soft reset has the same effect and also
-clears the status values. A bank access whose port registers loaded at the edge that sets the soft reset
-still reaches its macro, and no later one is made.
+channels whose slots had not yet come keep their setpoints. The channel whose update had begun keeps its
+setpoint or takes its own step, never another channel's, because the engine writes the sum only if
+``setpoint_update`` is still high when it samples ``setpoint_step`` (Phase loops chapter, Memory schedule).
+A core soft reset has the same effect and also clears the status values. A bank access whose port registers
+loaded at the edge that sets the soft reset still reaches its macro, and no later one is made.
 
 Iterations
 ~~~~~~~~~~
@@ -114,9 +116,12 @@ the next iteration. Gain and shift are sampled at sweep position 228 of the iter
 These three perturbation outputs change only in cycles with sweep position 0, or at a stop. A sign bit of 1
 means that the channel's setpoint is lowered by the amplitude, and a 0 means it is raised.
 
-The first sweep of an iteration also carries the setpoint updates of the iteration before, because the
-update and the new perturbation both settle during that phase's settling sweeps. Each phase therefore has
-at least one settling sweep.
+The first sweep of an iteration also carries the setpoint updates of the iteration before. The engine
+writes channel k's new setpoint at offset 7 of slot k, and for the channel's actuator word it reads the
+setpoint at offset 2 and samples the perturbation at offset 4 of slot k + 2, which for channels 30 and 31
+lies in the next sweep (Phase loops chapter, Memory schedule). The first DAC set that the engine computes in
+the plus phase therefore carries the update and the new perturbation of every channel, and both reach the
+actuators with it, before the window opens (section Metric windows).
 
 Perturbation signs
 ~~~~~~~~~~~~~~~~~~
@@ -140,13 +145,49 @@ gives the unit the time to form the difference before the first gradient write o
 decided at position 239 and is on the macro pins at 241, cycle 1 of the pass's first slot (section Engine
 interface timing).
 
+The settling sweeps keep out every sample that the ADC converted before the phase's first DAC set loaded.
+The engine computes a set in every second round (Phase loops chapter, Start and stop), so the phase's first
+set comes from its sweep 0, or from sweep 1 when sweep 0 writes no set. A set loads at the fall of
+``dac_ldac_n`` in cycle 129 of the round after the one that computed it (Phase loops chapter, Actuator
+delay). Counted from the RTL, the fall comes 380 to 383 cycles after the start of the computing round, and
+386 cycles after it when the FIFO's write pointer synchronizer resolves one ``clk_dac`` cycle late. The
+output pad adds less than a cycle, so the first set has loaded by position 131 of the phase's sweep 1 or
+sweep 2. A sample reaches the unit 242 cycles after the rise of ``adc_cnv`` that converted it, 30
+``adc_clk`` periods to its last bit (Interface, ADC receiver) and two core cycles to ``metric_valid``. The
+earliest sample that a window counts was therefore converted at position 238 of the phase's sweep S-2.
+
+.. list-table:: Conversion of the first counted sample against the load of the phase's first set
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - S
+     - Sweep 0 writes a set
+     - Sweep 0 writes no set
+   * - 3
+     - 107 cycles after
+     - 149 cycles before
+   * - 4
+     - 363 cycles after
+     - 107 cycles after
+
+S = 4 is the least value that holds whichever round the phase starts on, with a margin of 107 cycles
+(0.76 us). Settle counts below 4 therefore act as 4, and the unit needs no knowledge of the rounds in which
+the engine writes. Phase counts below 5 act as 5, one sweep more than the settle floor, so that a phase
+count under the floor still gives a window. The piston filter takes up a changed setpoint over several sets
+at the rate of its gains (Phase loops chapter, Actuator delay and piston gains), so a larger S lets more of
+the perturbation reach the beams before the window opens. The model's self-test
+(``python3 -m model.cbc_spgd``) computes these margins and runs the search under these delays from the
+reset values.
+
 The first 2^m samples in the window are summed and the rest are ignored. At the close the phase's metric is
 J = floor(W / 2^m), where W is the 19-bit sum. If a window holds fewer than 2^m samples, the iteration is
 short. It writes no gradient and updates no setpoint, the iteration and valid counts stay as they were,
 ``spgd_shortfall`` is set, and the next iteration starts as usual. A window whose S is not below P is empty.
 
-With P = 8 and S = 2 the window is six sweeps long (1,536 cycles or 11.0 us). At the ADC's sample rate this
-must hold at least 2^m samples, which the host ensures when it programs P, S and m.
+The ADC converts once per sweep, so a window of P - S sweeps holds exactly P - S samples, and 2^m must not
+exceed P - S. The host ensures this when it programs P, S and m. With the reset values P = 8 and S = 4 the
+window is four sweeps long (1,024 cycles or 7.3 us) and holds four samples, enough for m up to 2, and an
+iteration lasts 16 sweeps (29.3 us).
 
 Gradient and history
 ~~~~~~~~~~~~~~~~~~~~
