@@ -43,7 +43,7 @@ export SYNTH_ARGS = -noabc
 # This variable takes the place of the platform's Kogge-Stone carry map in the synth arguments. The
 # value is yosys's default latch report, so carry chains keep yosys's own Brent-Kung form. The
 # Kogge-Stone form cost 34,000 um2 more cells for 0.36 ns less on the worst cone, and the
-# floorplan check's 56% utilization has no room for them.
+# floorplan check's window, which ended at 56% then, had no room for them.
 export SYNTH_OPERATIONS_ARGS = -latches info
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export REMOVE_ABC_BUFFERS = 1
