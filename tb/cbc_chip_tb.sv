@@ -406,6 +406,12 @@ module cbc_chip_tb;
     end
   endtask
 
+  // a DAC set loads at this cycle of the round after the one that wrote it (Phase loops, Actuator delay)
+  localparam int LOAD_CYCLE = 129;
+
+  // reset value of SPGD_PHASE_SWEEPS
+  localparam int RESET_PHASE_SWEEPS = 8;
+
   task automatic test_workload();
     int          setpoints[32];
     logic [31:0] locked_mask;
@@ -415,27 +421,26 @@ module cbc_chip_tb;
     real         power_before;
     real         power_after;
     int          spgd_sweeps;
-    int          spgd_gain;
-    int          phase_sweeps;
+    real         access_ns;
+    int          load_cycles;
     u_score.watchdog_ns = 8.0e6;
     power_up();
     for (int k = 0; k < 32; k++) begin
       setpoints[k] = 0;
     end
     set_up_loop(setpoints, setpoints, 256, 1024);
-    spgd_gain = 1024;
-    phase_sweeps = 6;
-    write(SPGD_GAIN, 64'(spgd_gain));
-    write(SPGD_SHIFT, 64'd12);
-    write(SPGD_AMPLITUDE, 64'd1000);
-    write(SPGD_PHASE_SWEEPS, 64'(phase_sweeps));
-    write(SPGD_SETTLE_SWEEPS, 64'(phase_sweeps - 2));
-    write(SPGD_SAMPLES, 64'd0);
+
+    // the search's phase, settle and sample counts keep their reset values
+    write(SPGD_GAIN, 64'd4);
+    write(SPGD_SHIFT, 64'd2);
+    write(SPGD_AMPLITUDE, 64'd1500);
     write(MONITOR_CHANNEL, 64'd5);
     write(IRQ_MASK, 64'h7F);
     start_beats(TEN_MHZ_WORD);
+
+    // far-field errors over half a turn, so that the locked loops give about half the full power
     for (int k = 0; k < 32; k++) begin
-      u_beats.far_field_error[k] = (real'(random32() % 10000) / 10000.0 - 0.5) * 0.4;
+      u_beats.far_field_error[k] = real'(random32() % 10000) / 10000.0 * 0.5 - 0.25;
     end
     plant_metric = 1;
     update_metric();
@@ -456,9 +461,20 @@ module cbc_chip_tb;
     u_score.check(latency == 17, "correction latency of the cycle table",
                   $sformatf("%0d cycles from snapshot to NCO load, the Phase loops chapter's cycle table gives 17", latency));
 
-    // gradient search
+    // Gradient search with every phase starting on a round that writes no DAC set. The round of a
+    // load writes none and the next one writes, so CONTROL lands in the middle of a writing round and
+    // the first iteration starts on the round after it. Phases of an even number of sweeps keep the parity.
     average_power(4, power_before);
-    write(CONTROL, 64'h101);
+    access_ns = u_dac.last_load_ns + real'(SWEEP - LOAD_CYCLE + SWEEP / 2) * core_period_ns;
+    while (access_ns < $realtime + 88.0 * BIT_NS + 100.0) begin
+      access_ns = access_ns + real'(2 * SWEEP) * core_period_ns;
+    end
+    write_at(access_ns, CONTROL, 64'h101);
+    @(u_dac.load_done);
+    load_cycles = int'((u_dac.last_load_ns - access_ns) / core_period_ns);
+    u_score.check(load_cycles > SWEEP / 2 + LOAD_CYCLE - 32 && load_cycles < SWEEP / 2 + LOAD_CYCLE + 32,
+                  "search started in a round that writes a set",
+                  $sformatf("next load %0d cycles after CONTROL, %0d expected", load_cycles, SWEEP / 2 + LOAD_CYCLE));
     spgd_sweeps = 0;
     if (!$value$plusargs("sweeps=%d", spgd_sweeps)) begin
       spgd_sweeps = 360;
@@ -466,10 +482,10 @@ module cbc_chip_tb;
     wait_sweeps(spgd_sweeps);
     average_power(8, power_after);
     $display("NOTE bucket power %0.3f before the search, %0.3f after %0d sweeps", power_before, power_after, spgd_sweeps);
-    u_score.check(power_after > power_before + 0.03, "metric rises",
-                  $sformatf("bucket power %0.3f before, %0.3f after", power_before, power_after));
+    u_score.check(power_after > power_before + 0.05, "metric rises from the reset counts with phases on rounds without a set",
+                  $sformatf("bucket power %0.3f before, %0.3f after %0d sweeps", power_before, power_after, spgd_sweeps));
     read(SPGD_STATUS, data);
-    u_score.check(data[15:0] >= 16'(spgd_sweeps / (2 * phase_sweeps) - 1) && data[18:16] == 3'd4 && data[24] == 1'b0, "spgd status",
+    u_score.check(data[15:0] >= 16'(spgd_sweeps / (2 * RESET_PHASE_SWEEPS) - 1) && data[18:16] == 3'd4 && data[24] == 1'b0, "spgd status",
                   $sformatf("iteration %0d, valid count %0d, shortfall %0d", data[15:0], data[18:16], data[24]));
     read(LOCKED, data);
     u_score.check(data[31:0] == built_mask(), "lock held during the search", $sformatf("LOCKED 0x%08x", data[31:0]));
@@ -688,7 +704,7 @@ module cbc_chip_tb;
   localparam logic [63:0] RW_MASK [RW_COUNT] = '{64'h170, 64'h7F, 64'h3F, 64'hFFFFFF, 64'hFFFF, 64'hFFFF, 64'hFFFF,
       64'hFFFF, 64'hFFFF, 64'hF, 64'hFF, 64'hFF, 64'h3, 64'hF, 64'h1F};
   localparam logic [63:0] RW_RESET [RW_COUNT] = '{64'h0, 64'h0, 64'd32, 64'h0, 64'h0, 64'h0, 64'h0, 64'h0, 64'h0,
-      64'h0, 64'd8, 64'd2, 64'h0, 64'h3, 64'h0};
+      64'h0, 64'd8, 64'd4, 64'h0, 64'h3, 64'h0};
 
   // sweep position of a host request completed at a bench time, from the loop
   // monitor of channel 0 and one read of the cycle counter. Every planned access
@@ -2172,8 +2188,37 @@ module cbc_chip_tb;
     worst = worst_relative_error(targets);
     $display("NOTE after restart: worst phase error %0.4f turn", worst);
     u_score.check(worst < 0.03, "piston phases back at their setpoints after restart", $sformatf("worst error %0.4f turn", worst));
+    window_raises();
     check_unbuilt_words("unbuilt channels send the zero word after restart");
     check_dac_clean("dac frames");
+  endtask
+
+  // WINDOW_SLOTS raised from 27 to 32 with every channel locked, at sweep positions spread over the
+  // built channels' slots. A window longer than 32 slots can wrap the 14-bit accumulators and throw
+  // its channel out of lock, so LOCKED must keep every built channel two sweeps after each raise. Each
+  // raise waits for the lock of every channel, so that a lock lost in one trial does not carry over.
+  localparam int WINDOW_TRIALS = 6;
+
+  task automatic window_raises();
+    logic [63:0] data;
+    logic [31:0] locked_mask;
+    int          position;
+    calibrate_sweep();
+    for (int t = 0; t < WINDOW_TRIALS; t++) begin
+      position = 12 + 36 * t;
+      write(WINDOW_SLOTS, 64'd27);
+      read(LOCKED, data);
+      locked_mask = data[31:0];
+      if (locked_mask != built_mask()) begin
+        wait_locked(60, locked_mask);
+      end
+      u_score.check(locked_mask == built_mask(), "lock with a window of 27 slots", $sformatf("LOCKED 0x%08x", locked_mask));
+      write_at(time_of_position(position, $realtime + 88.0 * BIT_NS + 100.0), WINDOW_SLOTS, 64'd32);
+      wait_sweeps(2);
+      read(LOCKED, data);
+      u_score.check(data[31:0] == built_mask(), "lock kept over a raise of WINDOW_SLOTS",
+                    $sformatf("raise from 27 to 32 slots at sweep position %0d: LOCKED 0x%08x", position, data[31:0]));
+    end
   endtask
 
   // Open loop, bit exact: square-wave beats from integer phase accumulators, started at
@@ -2276,6 +2321,15 @@ module cbc_chip_tb;
   // from preloaded stale banks, and host writes
   // of setpoints against the search's read-modify-writes
   localparam int UPDATE_ITERATIONS = 72;
+
+  // seed of the sign generator, and the signs of the first iteration after a start
+  localparam logic [31:0] SIGN_SEED = 32'h6A09E667;
+
+  // Phases of five sweeps, four of them settling, leave one sample in each window, so runs of five
+  // equal samples give every iteration the same difference.
+  localparam int UPDATE_PHASE_SWEEPS = 5;
+  localparam int UPDATE_SETTLE_SWEEPS = 4;
+  localparam int ITERATION_SWEEPS = 2 * UPDATE_PHASE_SWEEPS;
   logic [31:0] stale [128];
   logic [31:0] update_settings [5];
   logic [15:0] update_steps [2 * 32 * UPDATE_ITERATIONS];
@@ -2297,9 +2351,139 @@ module cbc_chip_tb;
     return int'(product);
   endfunction
 
+  function automatic logic [15:0] case_step(input int half, input int iteration, input int channel);
+    return update_steps[32 * (UPDATE_ITERATIONS * half + iteration) + channel];
+  endfunction
+
+  // Profile switches and stops in update sweeps. Each trial starts the search afresh, so that the
+  // case's steps of its first iterations apply. The update sweep of iteration 1 meets a switch to
+  // another profile near channel SWITCH_CHANNEL's setpoint read, and that of iteration 2 a stop near
+  // the read of a channel whose step differs from the one of the channel before it. Both move by two
+  // cycles from trial to trial, so that they cross the read-modify-write. The words of the switched
+  // channel in both profiles, and the setpoints of the stopped channel and its neighbours, are read
+  // after each trial.
+  localparam int EVENT_TRIALS = 6;
+  localparam int SWITCH_CHANNEL = 12;
+  localparam int SWITCH_PROFILE = 5;
+
+  task automatic update_events();
+    logic [63:0] data;
+    logic [15:0] address [5];
+    logic [63:0] old_words [5];
+    logic [63:0] new_words [5];
+    logic [15:0] step;
+    logic [15:0] updated;
+    string       switch_outcomes;
+    string       stop_outcomes;
+    int          stop_channel;
+    int          channel;
+    int          difference;
+    int          half;
+    int          switch_offset;
+    int          stop_offset;
+    real         start_ns;
+    real         iteration_ns;
+
+    // first channel whose step in iteration 1 and the previous channel's are not zero and differ
+    stop_channel = -1;
+    for (int c = 1; c <= 5 && stop_channel < 0; c++) begin
+      if (case_step(0, 1, c - 1) != 16'h0 && case_step(0, 1, c) != 16'h0 && case_step(0, 1, c - 1) != case_step(0, 1, c)) begin
+        stop_channel = c;
+      end
+    end
+    u_score.check(stop_channel > 0, "a channel to stop at", "no channel 1 to 5 with a step of its own next to another");
+    if (stop_channel < 0) begin
+      stop_channel = 1;
+    end
+
+    // profile 0 words of the stopped channel and its neighbours, both profiles' words of the switched channel
+    for (int w = 0; w < 3; w++) begin
+      address[w] = PROFILE + 16'(stop_channel - 1 + w);
+    end
+    address[3] = PROFILE + 16'(SWITCH_CHANNEL);
+    address[4] = PROFILE + 16'(32 * SWITCH_PROFILE + SWITCH_CHANNEL);
+    for (int w = 0; w < 5; w++) begin
+      new_words[w] = {48'h0, 16'(random32())};
+    end
+    new_words[4] = {random32(), 16'(random32()), new_words[3][15:0] + 16'h8000};
+    for (int w = 0; w < 5; w++) begin
+      write(address[w], new_words[w]);
+    end
+
+    switch_outcomes = "";
+    stop_outcomes = "";
+    for (int t = 0; t < EVENT_TRIALS; t++) begin
+      switch_offset = 2 * t - 5;
+      stop_offset = 2 * t - 3;
+      old_words = new_words;
+      start_ns = time_of_position(128, $realtime + 88.0 * BIT_NS + 100.0);
+      write_at(start_ns, CONTROL, 64'h101);
+      iteration_ns = start_ns + real'(SWEEP - 128) * core_period_ns;
+      write_at(iteration_ns + real'(ITERATION_SWEEPS * SWEEP + 8 * SWITCH_CHANNEL + switch_offset) * core_period_ns, CONTROL,
+               64'h101 | (64'(SWITCH_PROFILE) << 4));
+      write(CONTROL, 64'h101);
+      write_at(iteration_ns + real'(2 * ITERATION_SWEEPS * SWEEP + 8 * stop_channel + stop_offset) * core_period_ns, CONTROL,
+               64'h1);
+      read(GRADIENT_BANK, data);
+      difference = SIGN_SEED[0] ? -int'(data[31:0]) : int'(data[31:0]);
+      half = (difference == int'(metric_high) - int'(metric_low)) ? 0 : 1;
+      u_score.check(difference == int'(metric_high) - int'(metric_low) || difference == int'(metric_low) - int'(metric_high),
+                    "metric difference of the update events", $sformatf("trial %0d: difference %0d", t, difference));
+      for (int w = 0; w < 5; w++) begin
+        read(address[w], new_words[w]);
+      end
+
+      // the switched channel's step goes to one profile's word, and the other word keeps its value
+      step = case_step(half, 0, SWITCH_CHANNEL);
+      if (new_words[3] == {old_words[3][63:16], old_words[3][15:0] + step} && new_words[4] == old_words[4]) begin
+        switch_outcomes = {switch_outcomes, "0"};
+      end
+      else if (new_words[3] == old_words[3] && new_words[4] == {old_words[4][63:16], old_words[4][15:0] + step}) begin
+        switch_outcomes = {switch_outcomes, "p"};
+      end
+      else begin
+        switch_outcomes = {switch_outcomes, "x"};
+      end
+      u_score.check(switch_outcomes[t] != "x", "profile switch in an update sweep: the step goes to one profile's word",
+                    $sformatf("switch at offset %0d of channel %0d's slot: profile 0 0x%04x to 0x%04x, profile %0d 0x%04x to 0x%04x, step 0x%04x",
+                              switch_offset, SWITCH_CHANNEL, old_words[3][15:0], new_words[3][15:0], SWITCH_PROFILE, old_words[4][15:0],
+                              new_words[4][15:0], step));
+
+      // iteration 1 updated the channels below the switch, and iteration 2 adds each channel's own step or nothing
+      for (int w = 0; w < 3; w++) begin
+        channel = stop_channel - 1 + w;
+        updated = old_words[w][15:0] + case_step(half, 0, channel);
+        step = case_step(half, 1, channel);
+        u_score.check(new_words[w] == {old_words[w][63:16], updated} || new_words[w] == {old_words[w][63:16], updated + step},
+                      "stop in an update sweep: a setpoint keeps its value or takes its own step",
+                      $sformatf("stop at offset %0d of channel %0d's slot: channel %0d reads 0x%04x, 0x%04x before the update, own step 0x%04x",
+                                stop_offset, stop_channel, channel, new_words[w][15:0], updated, step));
+        if (w == 1) begin
+          stop_outcomes = {stop_outcomes, (new_words[w][15:0] == updated) ? "k" : "s"};
+        end
+      end
+    end
+    $display("NOTE update events: switch outcomes %s (0 profile 0, p profile %0d), stop outcomes %s at channel %0d (k kept, s stepped)",
+             switch_outcomes, SWITCH_PROFILE, stop_outcomes, stop_channel);
+    u_score.check(switch_outcomes.len() == EVENT_TRIALS && count_letter(switch_outcomes, "0") > 0 &&
+                  count_letter(switch_outcomes, "p") > 0, "profile switches cross the setpoint read", switch_outcomes);
+    u_score.check(count_letter(stop_outcomes, "k") > 0 && count_letter(stop_outcomes, "s") > 0,
+                  "stops cross the setpoint write", stop_outcomes);
+  endtask
+
+  function automatic int count_letter(input string text, input string letter);
+    int count;
+    count = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == letter[0]) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic test_spgd();
     localparam int CHECKED = 8;
-    localparam logic [31:0] SEED = 32'h6A09E667;
     logic [63:0] data;
     logic [31:0] settings [4];
     logic [15:0] setpoint [CHECKED];
@@ -2375,9 +2559,9 @@ module cbc_chip_tb;
       read(GRADIENT_BANK + 16'(8 * c), data);
       gradient[c] = data[31:0];
       if (c == 0) begin
-        difference = SEED[0] ? -int'(gradient[0]) : int'(gradient[0]);
+        difference = SIGN_SEED[0] ? -int'(gradient[0]) : int'(gradient[0]);
       end
-      u_score.check(int'(gradient[c]) == (SEED[c] ? -difference : difference), "gradient sign",
+      u_score.check(int'(gradient[c]) == (SIGN_SEED[c] ? -difference : difference), "gradient sign",
                     $sformatf("channel %0d gradient %0d, metric difference %0d", c, int'(gradient[c]), difference));
       read(PROFILE + 16'(c), data);
       value = 16'(setpoint[c] + 16'(first_step(int'(gradient[c]))));
@@ -2393,13 +2577,13 @@ module cbc_chip_tb;
                   $sformatf("the first iteration saw a difference of %0d, 65504 expected", difference));
     for (int c = channels; c < 32; c++) begin
       read(GRADIENT_BANK + 16'(8 * c), data);
-      u_score.check(int'(data[31:0]) == (SEED[c] ? -difference : difference), "unbuilt channel gradient",
+      u_score.check(int'(data[31:0]) == (SIGN_SEED[c] ? -difference : difference), "unbuilt channel gradient",
                     $sformatf("channel %0d gradient %0d, metric difference %0d", c, int'(data[31:0]), difference));
     end
 
     // host profile writes at consecutive core cycles around the update sweep's
-    // setpoint read-modify-write. The metric alternates every two samples, so each
-    // iteration sees the same difference and the model gives every step.
+    // setpoint read-modify-write. The metric alternates in runs of one phase's samples,
+    // so each iteration sees the same difference and the model gives every step.
     $readmemh("tests/cases/spgd_update_settings.hex", update_settings);
     $readmemh("tests/cases/spgd_update_steps.hex", update_steps);
     u_score.check(!$isunknown(update_settings[4]) && !$isunknown(update_steps[2 * 32 * UPDATE_ITERATIONS - 1]), "case files",
@@ -2407,11 +2591,11 @@ module cbc_chip_tb;
     write(SPGD_GAIN, 64'(update_settings[0]));
     write(SPGD_SHIFT, 64'(update_settings[1]));
     write(SPGD_AMPLITUDE, 64'd0);
-    write(SPGD_PHASE_SWEEPS, 64'd2);
-    write(SPGD_SETTLE_SWEEPS, 64'd1);
+    write(SPGD_PHASE_SWEEPS, 64'(UPDATE_PHASE_SWEEPS));
+    write(SPGD_SETTLE_SWEEPS, 64'(UPDATE_SETTLE_SWEEPS));
     metric_high = 16'(update_settings[2]);
     metric_low = 16'(update_settings[3]);
-    metric_run = 2;
+    metric_run = UPDATE_PHASE_SWEEPS;
     metric_pattern = 1;
     calibrate_sweep();
     when = time_of_position(128, $realtime + 88.0 * BIT_NS + 500.0);
@@ -2419,14 +2603,14 @@ module cbc_chip_tb;
     iteration_ns = when + real'(SWEEP - 128) * core_period_ns;
 
     // the first gradient gives the sign of the difference
-    read_at(iteration_ns + real'(4 * SWEEP + 400) * core_period_ns, GRADIENT_BANK, data);
-    difference = SEED[0] ? -int'(data[31:0]) : int'(data[31:0]);
+    read_at(iteration_ns + real'(ITERATION_SWEEPS * SWEEP + 400) * core_period_ns, GRADIENT_BANK, data);
+    difference = SIGN_SEED[0] ? -int'(data[31:0]) : int'(data[31:0]);
     half = (difference == int'(metric_high) - int'(metric_low)) ? 0 : 1;
     u_score.check(difference == int'(metric_high) - int'(metric_low) || difference == int'(metric_low) - int'(metric_high),
                   "metric difference of the update test", $sformatf("difference %0d, metrics 0x%04x and 0x%04x", difference,
                                                                      metric_high, metric_low));
     for (int i = 0; i < MERGE_WRITES; i++) begin
-      iteration = 2 + 2 * i;
+      iteration = 2 + i;
       arrival = -14 + i;
       channel = 2 + (5 * i) % (channels - 2);
       for (int tries = 0; tries < channels && update_steps[32 * (UPDATE_ITERATIONS * half + iteration) + channel] == 16'h0; tries++) begin
@@ -2436,7 +2620,7 @@ module cbc_chip_tb;
       host = {random32(), random32()};
       updated = {host[63:16], host[15:0] + step};
       // iteration n's steps are carried by the first sweep of iteration n + 1
-      when = iteration_ns + real'(4 * SWEEP * (iteration + 1)) * core_period_ns;
+      when = iteration_ns + real'(ITERATION_SWEEPS * SWEEP * (iteration + 1)) * core_period_ns;
       write_at(when + real'(8 * channel + arrival) * core_period_ns, PROFILE + 16'(channel), host);
       read_at(when + real'(8 * channel + 220) * core_period_ns, PROFILE + 16'(channel), data);
       whole[i] = data == host;
@@ -2450,10 +2634,12 @@ module cbc_chip_tb;
              boundary, boundary, boundary + 7);
     u_score.check(boundary >= -7 && boundary <= 1, "profile host cycle against the calibration",
                   $sformatf("boundary at arrival %0d, -3 expected within 4", boundary));
-    metric_pattern = 0;
     read(SPGD_STATUS, data);
-    u_score.check(data[15:0] > 16'(2 * MERGE_WRITES) && data[18:16] == 3'd4 && !data[24], "search ran",
+    u_score.check(data[15:0] > 16'(MERGE_WRITES) && data[18:16] == 3'd4 && !data[24], "search ran",
                   $sformatf("SPGD_STATUS 0x%08x", data[31:0]));
+    write(CONTROL, 64'h1);
+    update_events();
+    metric_pattern = 0;
     write(CONTROL, 64'h0);
 
     // unbuilt channels: gradients like every channel, but the engine leaves their profiles alone
