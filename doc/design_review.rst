@@ -668,11 +668,14 @@ shown on a placed or routed database.
        a ``sg13g2_xnor2_1`` inside the multiplier among them. The repair after global route left them,
        since neither its electrical repair nor its sizing saw a violation.
      - The repair after global route holds data nets to 0.6 ns, the SRAM inputs' limit at the slow
-       corner (commit b8b6e3b).
+       corner (commit b8b6e3b), in its first round only (commit 4200411).
      - On commit 892bf3d's global route a repair round with the limit took setup from -0.876 ns on 26
        endpoints to -0.572 ns on 8 with 1,196 buffers (trial). In record 030's three rounds the limit
        added 2,189 cells, and successive rounds stacked four buffers on one net of the multiplier's
-       worst path (0.75 ns). Open.
+       worst path (0.75 ns). In record 031, with the limit in the first round alone, the later rounds
+       added two cells and no buffers stand in series on the worst path. That path still carries a
+       ``sg13g2_xor2_1`` that drives 81 fF with a 1.07 ns edge (1.14 ns of the path) at sign-off,
+       within the cell's own limit, on a net that the later stages changed after the first round. Open.
 
 Review of the DPLL's unwrap across the half turn
 ================================================
@@ -814,6 +817,14 @@ accepted frame.
        ``spi_cs_n`` rises. ``rst_n`` has cleared the held word, so every extra request is a read of ``ID``.
        Reads have no side effect, MISO stays low for the rest of the frame, and every later read loads the
        read data register again before its data phase (Interface, Frames and Read timing).
+
+Record 031's check caught 27 of 30 mutants over all modules and 18 of 20 in control logic. Its survivors
+are mutants 12, 14, 93 and 96 above, with the same changes, and mutant 9, which compares
+``spgd_settle_sweeps`` with 5 instead of the settle floor of 4 in the settings register of ``cbc_spgd``.
+The two comparisons differ only for a value of 4, where the register's two arms agree, since the floor's
+arm gives 4 - 1 and the value's own arm 4 - 1. The mutant therefore changes no register and no output
+for any input. The check's proof did not decide it in its time and counts it as a survivor. The bench
+gets no check for it.
 
 Copies of the RTL with probes added by hand, outside the repository, showed mutants 14 and 96 acting in
 bench runs without reaching a port. With mutant 96, runs ``resets`` (seed 1) and ``spi`` issued 78 and 110

@@ -273,3 +273,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      -
+   * - ``031-fault-mends-drive-pass-run`` (commit 2fc51bb, sign-off at 31148af)
+     - routed, filled, signed off
+     - -0.731
+     - -6.1
+     - 0.043
+     - 0
+     - 0
+     - 1,063,901
