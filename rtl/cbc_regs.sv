@@ -134,7 +134,7 @@ module cbc_regs #(
     // address decode
     assign is_register = request_address[15:8] == 8'h00;
     assign is_engine = request_address[15:9] == 7'b0001000;
-    assign is_spgd = request_address[15:10] == 6'b000101 || (request_address[15:10] == 6'b000100 && request_address[9]);
+    assign is_spgd = request_address[15:9] == 7'b0001001 || request_address[15:9] == 7'b0001010;
     assign register_address = request_address[7:0];
     assign register_write = request && request_write && is_register;
     assign test_write = register_write && register_address == ADDRESS_TEST_INSTRUCTION;
