@@ -26,14 +26,16 @@ module cbc_multiplier (
     logic [DIGITS-1:0] next_negative;
     logic [35:0] partial_sum;
     logic [35:0] partial_carry;
+    logic [DIGITS-1:0] partial_negative;
 
-    logic [35:0] rows [10];
-    logic [35:0] level_1 [7];
-    logic [35:0] level_2 [5];
-    logic [35:0] level_3 [4];
-    logic [35:0] level_4 [3];
-    logic [35:0] level_5 [2];
-    logic [35:0] negate_row;
+    logic [35:0] rows [9];
+    logic [35:0] level_1 [6];
+    logic [35:0] level_2 [4];
+    logic [35:0] level_3 [3];
+    logic [35:0] level_4 [2];
+    logic [35:0] final_sum;
+    logic [35:0] final_carry;
+    logic [35:0] partial_negate_row;
     logic [12:0] product_low;
     logic [12:0] product_middle;
     logic [13:0] product_middle_carry;
@@ -64,6 +66,15 @@ module cbc_multiplier (
     end
 
     // booth rows with the sign extension folded into one constant
+    function automatic logic [35:0] sign_row(input logic [DIGITS-1:0] negative);
+        logic [35:0] row;
+        row = 36'haaab00000;
+        for (int i = 0; i < DIGITS; i++) begin
+            row[2*i] = negative[i];
+        end
+        return row;
+    endfunction
+
     always_comb begin
         logic [17:0] source;
         logic [19:0] extended;
@@ -71,7 +82,6 @@ module cbc_multiplier (
         logic        one;
         logic        two;
         logic        negative;
-        negate_row = 36'haaab00000;
         for (int i = 0; i < DIGITS; i++) begin
             source = (i < 5) ? multiplicand : ~multiplicand_inverted;
             extended = {{2{source[17]}}, source};
@@ -90,38 +100,39 @@ module cbc_multiplier (
                 selected[bit_index] = selected[bit_index] ^ negative;
             end
             rows[i] = 36'({!selected[19], selected}) << (2 * i);
-            negate_row[2*i] = digit_negative[i];
         end
-        rows[9] = negate_row;
     end
 
-    // carry-save tree, ten rows to two
+    // carry-save tree, ten rows to three
+    // The row of sign constants joins only at the last 3:2 level, which sits after the second register.
+    // Five levels ahead of that register left the stage 0.73 ns short at the slow corner (record 031),
+    // while the product stage had 1.07 ns to spare.
     always_comb begin
         {level_1[0], level_1[1]} = compress(rows[0], rows[1], rows[2]);
         {level_1[2], level_1[3]} = compress(rows[3], rows[4], rows[5]);
         {level_1[4], level_1[5]} = compress(rows[6], rows[7], rows[8]);
-        level_1[6] = rows[9];
         {level_2[0], level_2[1]} = compress(level_1[0], level_1[1], level_1[2]);
         {level_2[2], level_2[3]} = compress(level_1[3], level_1[4], level_1[5]);
-        level_2[4] = level_1[6];
         {level_3[0], level_3[1]} = compress(level_2[0], level_2[1], level_2[2]);
         level_3[2] = level_2[3];
-        level_3[3] = level_2[4];
         {level_4[0], level_4[1]} = compress(level_3[0], level_3[1], level_3[2]);
-        level_4[2] = level_3[3];
-        {level_5[0], level_5[1]} = compress(level_4[0], level_4[1], level_4[2]);
     end
+
+    // last 3:2 level, three rows to two
+    // The sum register resets to minus the sign constants, so that the product stays zero after reset.
+    assign partial_negate_row = sign_row(partial_negative);
+    assign {final_sum, final_carry} = compress(partial_sum, partial_carry, partial_negate_row);
 
     // product in three 12-bit sections, the upper two formed for both carries into them
     // One carry chain over all 36 bits took 7 ns at the slow corner (record 023), and two 18-bit
     // halves still left the product 0.55 ns short on record 027's placement. The carry-in of each
     // second sum sits in a bit of its own, so that synthesis does not build it as an increment
     // after the first.
-    assign product_low = {1'b0, partial_sum[11:0]} + {1'b0, partial_carry[11:0]};
-    assign product_middle = {1'b0, partial_sum[23:12]} + {1'b0, partial_carry[23:12]};
-    assign product_middle_carry = {1'b0, partial_sum[23:12], 1'b1} + {1'b0, partial_carry[23:12], 1'b1};
-    assign product_high = partial_sum[35:24] + partial_carry[35:24];
-    assign product_high_carry = {partial_sum[35:24], 1'b1} + {partial_carry[35:24], 1'b1};
+    assign product_low = {1'b0, final_sum[11:0]} + {1'b0, final_carry[11:0]};
+    assign product_middle = {1'b0, final_sum[23:12]} + {1'b0, final_carry[23:12]};
+    assign product_middle_carry = {1'b0, final_sum[23:12], 1'b1} + {1'b0, final_carry[23:12], 1'b1};
+    assign product_high = final_sum[35:24] + final_carry[35:24];
+    assign product_high_carry = {final_sum[35:24], 1'b1} + {final_carry[35:24], 1'b1};
     assign product_middle_selected = product_low[12] ? product_middle_carry[13:1] : product_middle;
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -134,8 +145,9 @@ module cbc_multiplier (
             digit_one_inverted <= '1;
             digit_two_inverted <= '1;
             digit_negative_inverted <= '1;
-            partial_sum <= '0;
+            partial_sum <= 36'h555500000;
             partial_carry <= '0;
+            partial_negative <= '0;
             product <= '0;
         end else begin
             multiplicand <= operand_a;
@@ -146,8 +158,9 @@ module cbc_multiplier (
             digit_one_inverted <= ~next_one;
             digit_two_inverted <= ~next_two;
             digit_negative_inverted <= ~next_negative;
-            partial_sum <= level_5[0];
-            partial_carry <= level_5[1];
+            partial_sum <= level_4[0];
+            partial_carry <= level_4[1];
+            partial_negative <= digit_negative;
             product <= {product_middle_selected[12] ? product_high_carry[12:1] : product_high,
                         product_middle_selected[11:0], product_low[11:0]};
         end

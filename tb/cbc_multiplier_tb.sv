@@ -42,6 +42,11 @@ module cbc_multiplier_tb;
             expected[index % (LATENCY + 1)] = 36'($signed(operand_a) * $signed(operand_b));
             #1 clock = 1'b1;
             #1 clock = 1'b0;
+            // the first edge after reset passes on the reset state, which is a zero product
+            if (index == 0 && product !== '0) begin
+                errors++;
+                $display("multiplier: first product after reset %h, expected zero", product);
+            end
             if (index >= LATENCY && product !== expected[(index - LATENCY) % (LATENCY + 1)]) begin
                 errors++;
                 if (errors <= 5) begin
