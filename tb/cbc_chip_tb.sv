@@ -592,6 +592,7 @@ module cbc_chip_tb;
   // memory bist through the test instruction register
   task automatic test_mbist();
     logic [63:0]  data;
+    logic [63:0]  status_before;
     logic [255:0] returned;
     bit          seen;
     int          frames_before;
@@ -668,6 +669,14 @@ module cbc_chip_tb;
     read(STATUS, data);
     u_score.check(!data[BIST_REFUSED] && data[BIST_BUSY], "no access from spi_sck while deselected",
                   $sformatf("STATUS 0x%08x", data[31:0]));
+
+    // trace writes while bist is busy set no status bit, host_refused included
+    status_before = data;
+    write(TRACE_METRIC + 16'h006E, 64'h3C63_66BA_5ECA_4EEF);
+    write(TRACE_PHASE + 16'h00C5, {random32(), random32()});
+    read(STATUS, data);
+    u_score.check((data & ~status_before & 64'h7F) == 64'h0 && data[BIST_BUSY], "trace writes during bist set no status bit",
+                  $sformatf("STATUS 0x%08x before the trace writes, 0x%08x after", status_before[31:0], data[31:0]));
     write(TEST_INSTRUCTION, 64'h2);
     wait_status(BIST_BUSY, 1'b0, 10000.0, seen);
     u_score.check(seen, "bist abort after deselected clocks", "bist still busy after abort");
@@ -893,6 +902,8 @@ module cbc_chip_tb;
     logic [255:0] returned;
     logic [63:0]  words [8];
     logic [15:0]  addresses [8];
+    logic [63:0]  status_before;
+    logic [63:0]  gradient;
     u_score.watchdog_ns = 4.0e6;
     power_up();
 
@@ -952,6 +963,19 @@ module cbc_chip_tb;
     read_phases(LOOP_STATE + 16'hFF, words[1], '1, "loop state read phase");
     read_phases(GRADIENT_BANK + 16'h2AA, words[6], 64'hFFFF_FFFF, "gradient read phase");
     expect_read(STATUS, 64'h0, 64'h7F, "memory accesses make no error");
+
+    // trace writes leave the gradient word of the same low address and set no status bit
+    read(STATUS, status_before);
+    write(GRADIENT_BANK + 16'h006E, 64'h0000_0000_8B3A_3319);
+    write(TRACE_METRIC + 16'h006E, 64'h3C63_66BA_5ECA_4EEF);
+    expect_read(GRADIENT_BANK + 16'h006E, 64'h0000_0000_8B3A_3319, '1, "metric trace write ignored");
+    gradient = {32'h0, random32()};
+    write(GRADIENT_BANK + 16'h01C5, gradient);
+    write(TRACE_PHASE + 16'h00C5, {random32(), ~gradient[31:0]});
+    expect_read(GRADIENT_BANK + 16'h01C5, gradient, '1, "phase trace write ignored");
+    read(STATUS, data);
+    u_score.check((data & ~status_before & 64'h7F) == 64'h0, "trace writes set no status bit",
+                  $sformatf("STATUS 0x%08x before the trace writes, 0x%08x after", status_before[31:0], data[31:0]));
 
     // with the engine running, profile reads at every phase of the slot
     write(CONTROL, 64'h1);
