@@ -350,8 +350,8 @@ reset clear only the run bit among the registers.
      - [3] ``host_refused``
      - W1C
      - 0
-     - A memory access was refused because the core datapath was in reset or BIST was busy. A refused read
-       returns zero, a refused write is dropped. Set at the request's edge.
+     - An access to 0x1000 to 0x15FF was refused because the core datapath was in reset or BIST was busy. A
+       refused read returns zero, a refused write is dropped. Set at the request's edge.
    * - 
      - 
      - [4] ``host_timeout``
@@ -641,7 +641,7 @@ writes.
 Host accesses to the single-port macros go through ``cbc_regs`` to the macro's owner, which serves them in
 the host's fixed cycle of the slot. They work whether ``run`` is set or not. While ``run`` is set the engine
 rewrites the loop state of each channel every sweep, so a host write to ``u_loop_state`` is a preset that the
-next sweep may overwrite. Writes to the trace addresses are ignored.
+next sweep may overwrite. Writes to the trace addresses are ignored and set no status bit.
 
 Shared resources
 ----------------
@@ -681,7 +681,7 @@ Shared resources
        arrive wins and the second is refused.
    * - Host access to a macro while BIST is busy
      - Refused: a read returns zero, a write is dropped, and ``host_refused`` is set. A trace read returns
-       undefined data and sets nothing. After BIST the macros hold all zeros after a complete run and
+       undefined data, a trace write is ignored, and neither sets a status bit. After BIST the macros hold all zeros after a complete run and
        undefined data after an abort.
 
 DAC lanes

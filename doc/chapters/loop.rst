@@ -556,13 +556,16 @@ of the slot, and channels never compete for it.
 The multiplier registers its operands on the edge on which they enter and gives
 the product two edges later. Its first register holds the first operand and the
 nine radix-4 Booth digits of the second, decoded ahead of the register. The
-second holds the carry-save sum and carry of the nine Booth rows and the row of
-sign constants, and the third holds the product. One digit select drives twenty row
-bits and one bit of the first operand eighteen, so each first-stage register is
-held twice, and each copy serves half of the rows or of the row bits. The third
-stage adds sum and carry in two 18-bit halves. The upper half is formed for both
-carries out of the lower one, and that carry selects it, so no carry runs over
-more than 18 bits in the cycle.
+second holds the carry-save sum and carry of the nine Booth rows, after four 3:2
+levels, and the nine negative-digit bits, and the third holds the product. One
+digit select drives twenty row bits and one bit of the first operand eighteen, so
+each first-stage register is held twice, and each copy serves half of the rows or
+of the row bits. The third stage first compresses sum, carry and the row of sign
+constants, whose low bits are the negative digits, into two rows. It then adds
+them in three 12-bit sections. The upper two sections are formed for both carries
+into them, and the carry out of the section below selects one, so no carry runs
+over more than 12 bits in the cycle. The sum register resets to minus the sign
+constants, so the product is zero on the first edge after reset.
 
 The engine selects the operands from flag registers of their own, which are set
 one cycle ahead from the slot offset and hold inverted values, so that synthesis
