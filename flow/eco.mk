@@ -1,8 +1,7 @@
 ECO_FIRST_ODB = $(FLOW_RESULTS)/5_4_eco_1.odb
 ECO_SECOND_ODB = $(FLOW_RESULTS)/5_4_eco_2.odb
 ECO_TIMING_ODB = $(FLOW_RESULTS)/5_4_eco_3.odb
-ECO_WEAK_ODB = $(FLOW_RESULTS)/5_4_eco_4.odb
-ECO_DRIVE_ODB = $(FLOW_RESULTS)/5_4_eco_5.odb
+ECO_DRIVE_ODB = $(FLOW_RESULTS)/5_4_eco_4.odb
 ECO_ODB = $(FLOW_RESULTS)/5_4_eco.odb
 
 .PHONY: eco
@@ -40,17 +39,12 @@ $(ECO_SECOND_ODB): $(ECO_FIRST_ODB) flow/eco.tcl
 $(ECO_TIMING_ODB): $(ECO_SECOND_ODB) flow/eco.tcl
 	$(call eco_pass,5_4_eco_2.odb,5_4_eco_3,setup hold)
 
-# Buffers at the weak drivers of the paths that still miss, after the sizing, on the timing pass's
-# extraction. In record 031 the stage ended at -0.731 ns with 1.07 ns edges on the worst path.
-$(ECO_WEAK_ODB): $(ECO_TIMING_ODB) flow/eco.tcl
-	$(call eco_pass,5_4_eco_3.odb,5_4_eco_4,weak)
-
 # The timing pass routes the nets over the antenna ratio again with their diodes, and in record 030
 # left three SRAM inputs with edges of 0.62 to 0.68 ns against their limit of 0.595 ns. A last pass
 # buffers the nets over their slew or capacitance limit on its extraction at their driver pin and
 # repairs nothing else.
-$(ECO_DRIVE_ODB): $(ECO_WEAK_ODB) flow/eco.tcl
-	$(call eco_pass,5_4_eco_4.odb,5_4_eco_5,drive)
+$(ECO_DRIVE_ODB): $(ECO_TIMING_ODB) flow/eco.tcl
+	$(call eco_pass,5_4_eco_3.odb,5_4_eco_4,drive)
 
 $(ECO_ODB): $(ECO_DRIVE_ODB)
 	cp $(ECO_DRIVE_ODB) $(ECO_ODB)

@@ -312,45 +312,6 @@ proc nets_over {report unchanged} {
   close $file
   return $nets
 }
-# The nets whose edge is over the given one at the slow corner on the worst path of each endpoint
-# within the margin of missing setup, as nets_over gives them. Pads, macros and the buffers of an
-# earlier round are left alone.
-proc weak_drivers {edge margin} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-    foreach pin [[$path_end path] pins] {
-      set name [get_full_name $pin]
-      # the path's pins run back from the endpoint, and the launching clock pin ends its data part
-      if {[string match */CLK $name]} break
-      if {[sta::pin_direction $pin] ne "output" || [get_property $pin slew_max] <= $edge} continue
-      set slash [string last / $name]
-      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isPad] || [[$inst getMaster] isBlock]
-          || [string match eco_weak_* [$inst getName]]} continue
-      set iterm [$inst findITerm [string range $name $slash+1 end]]
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-      dict set nets [$net getName] [list [$net getName] $iterm]
-    }
-  }
-  return $nets
-}
-
-proc buffer_at_driver {name pin prefix} {
-  set net [get_nets $name]
-  if {[llength $net] != 1} {
-    error "eco: net $name not found in the timer"
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [$pin getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location $location \
-    -buffer_name $prefix -net_name $prefix
-}
-
 proc nets_still_over {unchanged} {
   set report $::env(REPORTS_DIR)/${::stage}_electrical_repaired.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
@@ -409,7 +370,7 @@ set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 # The drive pass after the last one leaves the resizer out. It runs on a route with antenna diodes,
 # which the resizer's fanout check counts as loads, and buffers only nets over their slew or
 # capacitance limit on the extraction, at their driver pin.
-if {"drive" ni $::env(ECO_REPAIR) && "weak" ni $::env(ECO_REPAIR)} {
+if {"drive" ni $::env(ECO_REPAIR)} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
 }
 
@@ -435,34 +396,20 @@ if {"setup" in $::env(ECO_REPAIR) || "drive" in $::env(ECO_REPAIR)} {
   set over [nets_still_over $before]
 }
 foreach {name pin} [concat {*}[dict values $over]] {
-  buffer_at_driver $name $pin eco_drive_$buffered
+  set net [get_nets $name]
+  if {[llength $net] != 1} {
+    error "eco: net $name not found in the timer"
+  }
+  set box [$pin getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location $location \
+    -buffer_name eco_drive_$buffered -net_name eco_drive_$buffered
   incr buffered
 }
 puts "eco: $buffered nets over their limit on the extraction buffered at their driver pin"
 
 report_slack electrical
-
-# A sg13g2_xor2_1 or sg13g2_xnor2_1 has no larger size, and the sizing leaves such a gate on a long
-# net: in record 031 one drove 81 fF with a 1.07 ns edge on the worst path (design review F19). The
-# weak-driver pass buffers, at the driver pin, each net with an edge over 0.35 ns on the worst path
-# of an endpoint within 0.05 ns of missing setup. Each round reads the paths again with the nets that
-# the one before changed on their estimate. On record 031's database, before routing, three rounds
-# took setup from -0.731 to -0.205 ns with 35 buffers, and the third still found two nets (trial),
-# so the pass allows five.
-if {"weak" in $::env(ECO_REPAIR)} {
-  set weak 0
-  foreach round {1 2 3 4 5} {
-    set drivers [weak_drivers 0.35 0.05]
-    foreach {name pin} [concat {*}[dict values $drivers]] {
-      buffer_at_driver $name $pin eco_weak_$weak
-      incr weak
-    }
-    puts [format "eco weak: round %d, %d nets buffered, setup %.3f ns on %d endpoints" $round \
-      [dict size $drivers] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
-    if {![dict size $drivers]} break
-  }
-  report_slack weak
-}
 
 # Every pass repairs the electrical limits first. Those that ECO_REPAIR names then repair setup
 # at the slow corner and hold at the fast one. Unbounded here on record 011's route, setup and
@@ -591,12 +538,11 @@ foreach name $touched {
 puts "eco: [llength [dict keys $inside]] rerouted nets with guides inside a macro [lsort [dict keys $inside]]"
 set markers [route_detail]
 
-# Antenna repair in the timing pass and the passes after it, each round followed by another
+# Antenna repair in the timing pass and the drive pass after it, each round followed by another
 # detailed route, with four rounds where the route stage allows two. The diodes count as loads in the
 # timer's fanout check, and in record 029 the next pass's electrical repair answered them with fanout
 # buffers on the host reply's nets, which the route then took far round.
-set antenna_pass [expr {"setup" in $::env(ECO_REPAIR) || "drive" in $::env(ECO_REPAIR)
-                         || "weak" in $::env(ECO_REPAIR)}]
+set antenna_pass [expr {"setup" in $::env(ECO_REPAIR) || "drive" in $::env(ECO_REPAIR)}]
 set antennas [antenna_nets routed]
 # The repair's global route takes the trunk nets without their double-width rule. With the rule, the
 # last pass of commit bea2d70's run stopped on GRT-0183 (heap underflow in 3D maze routing) at a trunk
