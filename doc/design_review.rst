@@ -675,7 +675,16 @@ shown on a placed or routed database.
        worst path (0.75 ns). In record 031, with the limit in the first round alone, the later rounds
        added two cells and no buffers stand in series on the worst path. That path still carries a
        ``sg13g2_xor2_1`` that drives 81 fF with a 1.07 ns edge (1.14 ns of the path) at sign-off,
-       within the cell's own limit, on a net that the later stages changed after the first round. Open.
+       within the cell's own limit, on a net that the later stages changed after the first round.
+       An ECO pass after the sizing that buffered such drivers at their pin (commit 86e2a1e, taken out
+       again by 458bf3b before any layout run) was tried on record 031's timing-pass database. It buffered
+       every net with an edge over 0.35 ns on the worst path of an endpoint within 0.05 ns of missing
+       setup, and three rounds took the estimate from -0.731 to -0.205 ns with 35 ``sg13g2_buf_4``. With
+       the unchanged cells locked, detailed placement put 29 of the buffers 42 to 199 um from their
+       drivers, and the routed database read -2.104 ns on 18 endpoints. A second trial outside the
+       repository left the 855 cells within 15 um of a buffer free to move. The buffers then stood 3 to
+       70 um from their drivers, but 690 nets were routed again, the route ended with 30 markers and
+       the extraction read -7.85 ns. The multiplier's area has no room for the buffers once placed. Open.
 
 Review of the DPLL's unwrap across the half turn
 ================================================
