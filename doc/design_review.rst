@@ -685,6 +685,18 @@ shown on a placed or routed database.
        repository left the 855 cells within 15 um of a buffer free to move. The buffers then stood 3 to
        70 um from their drivers, but 690 nets were routed again, the route ended with 30 markers and
        the extraction read -7.85 ns. The multiplier's area has no room for the buffers once placed. Open.
+   * - F20
+     - high
+     - In record 031 all 13 endpoints that missed setup lay in the multiplier's first stage, the Booth
+       selection and five 3:2 levels (-0.73 ns at sign-off), while the product stage had 1.07 ns to
+       spare. The multiplier's registers lie over about 400 by 500 um, so the tree's single gates drive
+       30 to 100 fF of wire.
+     - The second register holds the fourth level's sum and carry and the negative digits, and the last
+       3:2 level, with the row of sign constants, joins the product stage (commit f4ead70).
+     - Record 032: legal placement -0.56 ns on 4 endpoints (record 031: -1.34 ns on 13). At global route
+       the product stage leads with -0.68 ns on ``product[27]``, the first stage follows at -0.43 ns,
+       and the routed database reads -0.94 ns on 25 endpoints, ``partial_negative[4]`` to
+       ``product[33]`` the worst. The miss now lies on both sides of the register. Open.
 
 Review of the DPLL's unwrap across the half turn
 ================================================

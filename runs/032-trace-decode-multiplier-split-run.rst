@@ -1,0 +1,116 @@
+Trace-write decode and the multiplier's last 3:2 level behind its register
+========================================================================
+
+This record holds the layout run of issue 31's mend together with a change of the multiplier for issue
+13, ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` from a clean clone of commit f4ead70. During its
+global route the clone was moved to commit ccdcfbe, whose changes are the bench (``tb/cbc_chip_tb.sv``),
+two documents and the README, which no stage of the flow reads. At the commit of this record the run had
+not finished: it had placed, routed and passed the first two of the ECO stage's four passes, and its
+third pass was in its antenna repair. No sign-off has run on this layout, so nothing here is signed off,
+and the README's sign-off figures remain record 031's.
+
+.. image:: routed-032.png
+   :width: 320
+   :alt: routed cbc_chip of record 032's run after the second pass of its ECO stage
+
+Changes
+-------
+
+The register file decodes the gradient search's macros as 0x1200 to 0x15FF only (commit 17023dd), so a
+host write to the trace addresses makes no core request. Before, such a write reached ``cbc_spgd``,
+which took it as word xx of ``u_grad_bank0`` or ``u_grad_bank1``. The bench's ``test=spi`` and
+``test=mbist`` fail on the old decode (commit 257701f).
+
+The multiplier's second register now holds the sum and carry after four 3:2 levels and the nine negative
+digits, and the product stage compresses them with the row of sign constants before its 12-bit sections
+(commit f4ead70). In record 031 the first stage missed by 0.73 ns at sign-off while the product stage
+had 1.07 ns to spare. The change adds nine flops to shift group 2. The groups hold 2,052, 1,970, 1,982
+and 1,981 flops, 4.00% apart, and the synthesized netlist has 47,858 cells against record 031's 47,794.
+
+Placement
+---------
+
+.. code-block:: text
+
+   check: cells 44554, cell area 833800 um2, macro area 499356 um2, utilization 0.560
+   check: func setup: WNS -0.561 ns, TNS -1.677 ns
+
+Legal placement reads 56.0%, as in record 031, and -0.56 ns on four endpoints, all of them
+``partial_sum`` and ``partial_carry`` bits 17 to 19 behind ``digit_two[3]``, against record 031's -1.34 ns
+on 13. The product stage reads +0.37 ns at placement.
+
+Global route and routing
+------------------------
+
+.. code-block:: text
+
+   timing repair: round 1, 2338 cells added, setup -0.837 ns, hold -2.564 ns, 29 setup and 40 hold endpoints missing
+   timing repair: round 2, 3 cells added, setup -0.682 ns, hold -2.564 ns, 27 setup and 40 hold endpoints missing
+   timing repair: round 3, 2 cells added, setup -0.682 ns, hold -2.564 ns, 27 setup and 40 hold endpoints missing
+
+Global route ends at -0.68 ns with no overflow. Its worst endpoints are now the product stage's:
+``product[27]`` at -0.68 ns, behind ``partial_carry[8]``, the last 3:2 level, the low section's carry and
+both selects, some 21 gates. ``partial_sum[17]`` follows at -0.43 ns, and two phasemeter bits and the
+register file's ``read_data[9]`` miss by up to 0.37 ns. The multiplier's registers lie over about 400 by
+500 um (the first operand's from x 1,260 to 1,631 um, the second register's from y 756 to 1,262 um), so
+the single gates of both stages drive 30 to 100 fF of wire. Detailed routing took 12 iterations and 1 h 26 min and
+ended without a marker at -0.938 ns on 25 endpoints, the worst ``partial_negative[4]`` to
+``product[33]``.
+
+ECO stage
+---------
+
+The first pass buffered 24 nets over their limits at their drivers and routed 102 nets again, 9 of them
+more than 200 um beyond their pins (record 031: 94 and 8). The second buffered one more and left no slew
+or capacitance miss. Both ended at -0.945 ns on 25 endpoints. The third pass's sizing reached -0.432 ns,
+and 19 of its 26 enlarged cells, moved more than 20 um by detailed placement, were given back. Its
+antenna repair found 108 nets over the ratio after the route, and its first round, whose detailed route
+ran about an hour, left four.
+
+.. code-block:: text
+
+   eco slack: before slow setup -0.938 ns, hold 0.226 ns, recovery 1.673 ns, removal 0.709 ns
+   eco slack: after slow setup -0.945 ns, hold 0.118 ns, recovery 1.673 ns, removal 0.709 ns
+   eco slack: setup slow setup -0.432 ns, hold 0.118 ns, recovery 1.673 ns, removal 0.709 ns
+   eco: 19 resized cells moved more than 20 um given back their cell and place
+   eco antenna: repair 1 4 nets over the ratio clknet_5_13__leaf_u_core.spi_clock_regs net14364 net19384 net21984
+
+.. list-table:: Against record 031, slow corner setup
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Stage
+     - Record 031
+     - Record 032
+   * - Legal placement
+     - -1.34 ns on 13, 56.0%
+     - -0.56 ns on 4, 56.0%
+   * - Global route, rounds 1 to 3
+     - -0.87, -0.82, -0.82 ns
+     - -0.84, -0.68, -0.68 ns
+   * - Routed, before the ECO stage
+     - -1.13 ns on 13
+     - -0.94 ns on 25
+   * - Second ECO pass
+     - -1.03 ns
+     - -0.95 ns on 25
+   * - Third ECO pass, its sizing
+     - -0.49 ns, 20 cells given back
+     - -0.43 ns, 19 cells given back
+   * - After the ECO stage
+     - -0.73 ns on 13
+     - not reached at this commit
+
+What was not run
+----------------
+
+The rest of the third pass, the drive pass, fill, the final report, sign-off, the shift and BIST power
+runs and the project's checks of the final database had not run when this record was written, so there
+is no figure for hold, recovery or removal at sign-off, or for DRC, LVS, antennas, equivalence, power or
+IR. The picture is of the second ECO pass's database. The run goes on in its clone. Issue 31 needs its sign-off, and the README names
+record 031 as the latest complete one until then.
+
+Against record 031 the change of the multiplier improved every stage that ran, but it moved the miss
+rather than removing it: the product stage, with its added 3:2 level, now leads at global route and after
+routing, and the first stage still misses. The registers of both stages are spread over about 400 by
+500 um (design review F20).
