@@ -1,13 +1,13 @@
 Trace-write decode and the multiplier's last 3:2 level behind its register
-========================================================================
+==========================================================================
 
-This record holds the layout run of issue 31's mend together with a change of the multiplier for issue
-13, ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` from a clean clone of commit f4ead70. During its
-global route the clone was moved to commit ccdcfbe, whose changes are the bench (``tb/cbc_chip_tb.sv``),
-two documents and the README, which no stage of the flow reads. At the commit of this record the run had
-not finished: it had placed, routed and passed the first two of the ECO stage's four passes, and its
-third pass was in its antenna repair. No sign-off has run on this layout, so nothing here is signed off,
-and the README's sign-off figures remain record 031's.
+This record holds the layout run of issue 31's mend together with a change of the multiplier for issue 13,
+``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` from a clean clone of commit f4ead70. After legal
+placement the clone was moved to commit ccdcfbe, whose changes are the bench (``tb/cbc_chip_tb.sv``), two
+documents and the README, which no stage of the flow reads. At the commit of this record the run had not
+finished: it had been placed and routed, the first two of the ECO stage's four passes had run, and the
+third pass was in the third round of its antenna repair. No sign-off has run on this layout, so nothing
+here is signed off, and the README's sign-off figures remain record 031's.
 
 .. image:: routed-032.png
    :width: 320
@@ -53,8 +53,8 @@ Global route ends at -0.68 ns with no overflow. Its worst endpoints are now the 
 both selects, some 21 gates. ``partial_sum[17]`` follows at -0.43 ns, and two phasemeter bits and the
 register file's ``read_data[9]`` miss by up to 0.37 ns. The multiplier's registers lie over about 400 by
 500 um (the first operand's from x 1,260 to 1,631 um, the second register's from y 756 to 1,262 um), so
-the single gates of both stages drive 30 to 100 fF of wire. Detailed routing took 12 iterations and 1 h 26 min and
-ended without a marker at -0.938 ns on 25 endpoints, the worst ``partial_negative[4]`` to
+the single gates of both stages drive 30 to 100 fF of wire. Detailed routing took 12 iterations and 1 h 26
+min and ended without a marker at -0.938 ns on 25 endpoints, the worst ``partial_negative[4]`` to
 ``product[33]``.
 
 ECO stage
@@ -64,8 +64,9 @@ The first pass buffered 24 nets over their limits at their drivers and routed 10
 more than 200 um beyond their pins (record 031: 94 and 8). The second buffered one more and left no slew
 or capacitance miss. Both ended at -0.945 ns on 25 endpoints. The third pass's sizing reached -0.432 ns,
 and 19 of its 26 enlarged cells, moved more than 20 um by detailed placement, were given back. Its
-antenna repair found 108 nets over the ratio after the route, and its first round, whose detailed route
-ran about an hour, left four.
+antenna repair found 108 nets over the ratio after the route. The first round's detailed route ran about
+an hour and left four nets over, the second about 15 minutes and left two. The third round's detailed
+route still held 46 markers at its 14th iteration, an hour after it began, when this record was written.
 
 .. code-block:: text
 
@@ -74,6 +75,7 @@ ran about an hour, left four.
    eco slack: setup slow setup -0.432 ns, hold 0.118 ns, recovery 1.673 ns, removal 0.709 ns
    eco: 19 resized cells moved more than 20 um given back their cell and place
    eco antenna: repair 1 4 nets over the ratio clknet_5_13__leaf_u_core.spi_clock_regs net14364 net19384 net21984
+   eco antenna: repair 2 2 nets over the ratio net21986 net21994
 
 .. list-table:: Against record 031, slow corner setup
    :header-rows: 1
@@ -104,11 +106,12 @@ ran about an hour, left four.
 What was not run
 ----------------
 
-The rest of the third pass, the drive pass, fill, the final report, sign-off, the shift and BIST power
-runs and the project's checks of the final database had not run when this record was written, so there
-is no figure for hold, recovery or removal at sign-off, or for DRC, LVS, antennas, equivalence, power or
-IR. The picture is of the second ECO pass's database. The run goes on in its clone. Issue 31 needs its sign-off, and the README names
-record 031 as the latest complete one until then.
+The rest of the third pass, whose route may yet end with markers and stop the stage, the drive pass, fill,
+the final report, sign-off, the shift and BIST power runs and the project's checks of the final database
+had not run when this record was written, so there is no figure for hold, recovery or removal at sign-off,
+or for DRC, LVS, antennas, equivalence, power or IR. The picture is of the second ECO pass's database. The
+run goes on in its clone. Issue 31 needs its sign-off, and the README names record 031 as the latest
+complete one until then.
 
 Against record 031 the change of the multiplier improved every stage that ran, but it moved the miss
 rather than removing it: the product stage, with its added 3:2 level, now leads at global route and after
