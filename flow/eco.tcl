@@ -564,6 +564,15 @@ while {$antenna_pass && [llength $antennas] && $round < 4} {
   set markers [route_detail]
   set antennas [antenna_nets "repair [incr round]"]
 }
+
+# A route that ends with markers gets up to two more detailed routes from where it stands. In the
+# first attempt of record 032, the third antenna round of the timing pass inserted two diodes and
+# its route stood at 46 markers from the 12th iteration on.
+set retries 0
+while {$markers > 0 && $retries < 2} {
+  set markers [route_detail]
+  set antennas [antenna_nets "reroute [incr retries]"]
+}
 puts "eco: $markers router markers"
 
 # fill cells, as the flow's route stage places them
