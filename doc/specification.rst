@@ -1149,6 +1149,12 @@ have about 270 tracks each across its width, less the TopMetal1 pair's via stack
 trace writer crosses the channel east to west on Metal3 and Metal5. The placer is held to 30% density in the
 channel from 60 um south of the shelf to 60 um north of it.
 
+The multiplier stands at the band's east end. During global placement its registers are held in a block of
+190 by 220 um, centred on the band and ending 10 um west of the shelf's east edge, with the product column
+facing the engine and the operand columns facing the mouth. From the repair on they move like any other
+cell. Placed freely, they spread over about 400 by 500 um into the channel, whose lower density drew the
+carry-save tree apart (run record 032).
+
 The first floorplan had a 65.5 um channel, the column flush with the core's east edge and 40 um between the
 back-to-back pairs. Its global route ended with an overflow of 7,067, on the vertical layers in the channel
 and in the narrow gaps, whose placed logic had no vertical way out, and on the horizontal layers at the east

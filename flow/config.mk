@@ -78,6 +78,7 @@ export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 # The longest wire that one cell drives, derived in flow/place_resize.tcl and used by every repair.
 export MAX_WIRE_LENGTH_UM = 1000
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_cluster.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/place_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_connect.tcl
 
