@@ -692,11 +692,16 @@ shown on a placed or routed database.
        spare. The multiplier's registers lie over about 400 by 500 um, so the tree's single gates drive
        30 to 100 fF of wire.
      - The second register holds the fourth level's sum and carry and the negative digits, and the last
-       3:2 level, with the row of sign constants, joins the product stage (commit f4ead70).
+       3:2 level, with the row of sign constants, joins the product stage (commit f4ead70). During
+       global placement the multiplier's registers are held in a block of 190 by 220 um at the engine
+       band's east end (commit 8b05928).
      - Record 032: legal placement -0.56 ns on 4 endpoints (record 031: -1.34 ns on 13). At global route
        the product stage leads with -0.68 ns on ``product[27]``, the first stage follows at -0.43 ns,
        and the routed database reads -0.94 ns on 25 endpoints, ``partial_negative[4]`` to
-       ``product[33]`` the worst. The miss now lies on both sides of the register. Open.
+       ``product[33]`` the worst. The miss now lies on both sides of the register. Record 033, with the
+       block: legal placement +0.21 ns, and at global route the multiplier's worst endpoint reads
+       +0.44 ns (``partial_sum[17]``) against the whole design's -0.56 ns on ``u_cordic.angle[14]``.
+       Open until a routed sign-off.
 
 Review of the DPLL's unwrap across the half turn
 ================================================

@@ -289,3 +289,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      -
+   * - ``033-multiplier-block-run`` (commit 8b05928, not finished)
+     - global route
+     - -0.557
+     -
+     -
+     - 0
+     -
+     - 834,718
