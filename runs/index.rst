@@ -296,4 +296,4 @@ the fast corner. The DRC column counts the detailed router's violations.
      -
      - 0
      -
-     - 834,718
+     -
