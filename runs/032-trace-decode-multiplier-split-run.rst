@@ -4,10 +4,10 @@ Trace-write decode and the multiplier's last 3:2 level behind its register
 This record holds the layout run of issue 31's mend together with a change of the multiplier for issue 13,
 ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` from a clean clone of commit f4ead70. After legal
 placement the clone was moved to commit ccdcfbe, whose changes are the bench (``tb/cbc_chip_tb.sv``), two
-documents and the README, which no stage of the flow reads. At the commit of this record the run had not
-finished: it had been placed and routed, the first two of the ECO stage's four passes had run, and the
-third pass was in the third round of its antenna repair. No sign-off has run on this layout, so nothing
-here is signed off, and the README's sign-off figures remain record 031's.
+documents and the README, which no stage of the flow reads. The run was placed and routed and the first
+two of the ECO stage's four passes ran. It was stopped twice in the third pass, the second time for good,
+once record 033's routed database had met setup, so no sign-off has run on this layout and nothing here is
+signed off.
 
 .. image:: routed-032.png
    :width: 320
@@ -65,8 +65,17 @@ more than 200 um beyond their pins (record 031: 94 and 8). The second buffered o
 or capacitance miss. Both ended at -0.945 ns on 25 endpoints. The third pass's sizing reached -0.432 ns,
 and 19 of its 26 enlarged cells, moved more than 20 um by detailed placement, were given back. Its
 antenna repair found 108 nets over the ratio after the route. The first round's detailed route ran about
-an hour and left four nets over, the second about 15 minutes and left two. The third round's detailed
-route still held 46 markers at its 14th iteration, an hour after it began, when this record was written.
+an hour and left four nets over, the second about 15 minutes and left two. The third round inserted two
+diodes, and its detailed route still held 46 markers at its 14th iteration, an hour after it began, when
+the session that ran it ended.
+
+The run was resumed from the third pass in the same clone, moved to commit c510966, which gives a route
+that ends with markers up to two more detailed routes. The first two passes' databases were kept, since
+the change acts only on a route that ends with markers and theirs had none. At 8 threads the third pass
+repeated the first attempt's figures step by step, 175 nets routed again, 108 over the antenna ratio,
+then four and two after the first two rounds, and its third round stood at 114 markers in its 8th
+iteration, as the first attempt had. It was stopped there, since record 033's route had met setup by
+then and the machine went to that run.
 
 .. code-block:: text
 
@@ -101,17 +110,16 @@ route still held 46 markers at its 14th iteration, an hour after it began, when 
      - -0.43 ns, 19 cells given back
    * - After the ECO stage
      - -0.73 ns on 13
-     - not reached at this commit
+     - not reached, stopped in the third pass
 
 What was not run
 ----------------
 
-The rest of the third pass, whose route may yet end with markers and stop the stage, the drive pass, fill,
-the final report, sign-off, the shift and BIST power runs and the project's checks of the final database
-had not run when this record was written, so there is no figure for hold, recovery or removal at sign-off,
-or for DRC, LVS, antennas, equivalence, power or IR. The picture is of the second ECO pass's database. The
-run goes on in its clone. Issue 31 needs its sign-off, and the README names record 031 as the latest
-complete one until then.
+The rest of the third pass, the drive pass, fill, the final report, sign-off, the shift and BIST power runs
+and the project's checks of the final database did not run, so there is no figure for hold, recovery or
+removal at sign-off, or for DRC, LVS, antennas, equivalence, power or IR. The picture is of the second ECO
+pass's database. Whether the third antenna round would have ended clean, and whether the retries of
+commit c510966 would have cleared it otherwise, is not known.
 
 Against record 031 the change of the multiplier improved every stage that ran, but it moved the miss
 rather than removing it: the product stage, with its added 3:2 level, now leads at global route and after

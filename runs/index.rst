@@ -281,7 +281,7 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 1,063,901
-   * - ``032-trace-decode-multiplier-split-run`` (commit f4ead70, not finished)
+   * - ``032-trace-decode-multiplier-split-run`` (commit f4ead70, stopped)
      - routed, second ECO pass
      - -0.945
      -
