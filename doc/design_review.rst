@@ -701,7 +701,9 @@ shown on a placed or routed database.
        ``product[33]`` the worst. The miss now lies on both sides of the register. Record 033, with the
        block: legal placement +0.21 ns, and at global route the multiplier's worst endpoint reads
        +0.44 ns (``partial_sum[17]``) against the whole design's -0.56 ns on ``u_cordic.angle[14]``.
-       Open until a routed sign-off.
+       Its sign-off: no multiplier endpoint misses, and setup misses by 0.014 ns on
+       ``u_cordic.angle[14]`` alone, behind a single XOR gate driving 182 fF. Closed for the
+       multiplier; the CORDIC's net stays in ``signoff/pending``.
 
 Review of the DPLL's unwrap across the half turn
 ================================================

@@ -6,13 +6,17 @@ engine band's east end during global placement. The netlist, floorplan and skip-
 032's (commit f4ead70, whose RTL and constraints are those of commit 8b05928). Global placement, legal
 placement, the clock tree and global route ran at 4 threads with the ORFS steps called one by one, in a
 clone of commit c510966 with the change applied, whose files are those that commit 8b05928 holds. The
-clone was then moved to commit 8b05928, and ``make signoff FLOW_THREADS=6 SIGNOFF_THREADS=6`` goes on from
-the global route. At the commit of this record the run was in detailed routing, so nothing here is signed
-off.
+clone was then moved to commit 8b05928, and ``make signoff FLOW_THREADS=6 SIGNOFF_THREADS=6`` went on from
+the global route through detailed routing and the ECO stage's first pass. It was stopped in the second
+pass, and ``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12`` in the same clone went on from that pass to
+the end. Its sign-off gives SIGNOFF OPEN with 26 checks passed, setup 14 ps short on one endpoint outside the
+multiplier and the routing check's ``tool:`` item open, so nothing here is signed off.
 
-.. image:: placed-033.png
+.. image:: routed-033.png
    :width: 320
-   :alt: placed cbc_chip of record 033's run
+   :alt: routed and filled cbc_chip of record 033's run
+
+The placed design is in ``placed-033.png``.
 
 Cause
 -----
@@ -73,10 +77,87 @@ the multiplier's misses were twenty gate levels deep.
      - 27
      - 26
 
-What was not run
-----------------
+Detailed routing and the ECO stage
+----------------------------------
 
-Detailed routing, the ECO stage, fill, sign-off and the project's checks of the final database had not run
-when this record was written. There is no routed figure, and none for hold, DRC, LVS, antennas, power or
-IR. The global-route figures were read with the flow's own estimate, as in record 032, not with sign-off's
-extraction.
+Detailed routing took 51 minutes at 6 threads and ended without a marker, with 3,346,951 um of wire and
+394,700 vias. The routed database met setup on the flow's extraction before the ECO stage, where record
+032's missed by 0.94 ns on 25 endpoints.
+
+.. code-block:: text
+
+   eco slack: before slow setup 0.014 ns, hold 0.187 ns, recovery 1.635 ns, removal 0.660 ns
+   eco slack: before endpoints missing setup 0, hold 17
+   eco slack: setup slow setup 0.045 ns, hold 0.163 ns, recovery 1.635 ns, removal 0.660 ns
+   eco antenna: repair 1 14 nets over the ratio
+   eco antenna: repair 2 3 nets over the ratio
+   eco antenna: repair 3 1 nets over the ratio net20790
+   eco antenna: repair 4 1 nets over the ratio net20790
+   eco slack: after slow setup -0.014 ns, hold 0.185 ns, recovery 1.529 ns, removal 0.660 ns
+
+The first pass buffered 29 nets over their limits at their drivers and routed 106 nets again, two of them
+more than 200 um beyond their pins. The second buffered one more. The third pass's sizing reached
++0.045 ns, and its antenna repair took the 121 nets over the ratio after its route to one in four rounds.
+After the antenna rounds one endpoint missed by 14 ps. The fast corner's hold misses on the flow's view (17 endpoints)
+lie on the ADC clocks and ``scan_en``, which sign-off judges in the modes that time them. The net left
+over the ratio, ``net20790``, reaches ``fanout20782/A`` over a Metal2 run at a cumulative ratio of 276
+against 200, and no round's diode moved it below that. The drive pass buffered the two SRAM inputs left at
+0.61 ns against 0.60 ns and again tried the antenna repair on that net.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   OPEN  slack        82 of 84 items passed
+   fail setup/func/slow_1p08V_125C: -0.013961 ns (at least 0), u_core.u_cordic.pair[0]$_DFFE_PN1P_/Q to u_core.u_cordic.angle[14]$_DFFE_PN0P_/D; 1 of 17371 endpoints miss
+   OPEN  routing      5 of 6 items passed
+   fail top_layer: 56 nets above Metal5: adc_cnv on TopMetal2 at 2173.000 1720.000 um, ...
+   PASS  lvs          24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   SIGNOFF OPEN cbc_chip-workload (not signed off): 26 passed; open: routing, slack
+
+The one setup miss, in func and in mbist, runs from the CORDIC's ``pair[0]`` to ``angle[14]``. An
+``sg13g2_xor2_1`` there drives 182 fF of wire in 1.84 ns with a 2.32 ns edge before a wire buffer, as it
+drove 0.18 pF at global route. Every other endpoint meets, the multiplier's among them. Hold, recovery and
+removal are met in every mode and corner, the worst hold slack being +0.022 ns in shift and
+capture at the fast corner. The core rails drop 0.70% (VDD) and 0.57% (VSS) in the full-lock workload, and
+the chip draws 109.4 mW. Coverage is 99.5% of lines and 98.5% of branches, and the mutants check catches
+26 of 30 in the whole design and 18 of 20 in the control logic. The routing check's top layer item fails
+on the bond pads' pins, as on record 031's run, and stays a ``tool:`` row.
+
+.. list-table:: Slow corner setup, record 031 to record 033
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage
+     - Record 031
+     - Record 032
+     - Record 033
+   * - Legal placement
+     - -1.34 ns on 13
+     - -0.56 ns on 4
+     - +0.21 ns
+   * - Global route
+     - -0.82 ns
+     - -0.68 ns
+     - -0.56 ns
+   * - Routed, before the ECO stage
+     - -1.13 ns on 13
+     - -0.94 ns on 25
+     - +0.014 ns
+   * - Sign-off
+     - -0.73 ns on 13
+     - not reached
+     - -0.014 ns on 1
+
+What failed or was not run
+--------------------------
+
+Setup misses by 14 ps on one endpoint. A buffer at the XOR gate's output pin, placed and routed by a
+scripted ECO stage on the routed database, would take most of the 1.84 ns. It was not written in this
+session. The stages ran at three thread counts (4 to global route, 6 for detailed routing and the first
+ECO pass, 12 from the second pass on), so a rebuild at one count from a clean clone of commit 8b05928 is a
+new run whose figures may differ. The global-route figures were read with the flow's own estimate, as in
+record 032, not with sign-off's extraction.

@@ -289,11 +289,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      -
-   * - ``033-multiplier-block-run`` (commit 8b05928, not finished)
-     - global route
-     - -0.557
-     -
-     -
+   * - ``033-multiplier-block-run`` (commit 8b05928, see the record)
+     - routed, filled, signed off
+     - -0.014
+     - -0.014
+     - 0.022
      - 0
-     -
-     -
+     - 0
+     - 1,053,943
