@@ -123,7 +123,7 @@ The one setup miss, in func and in mbist, runs from the CORDIC's ``pair[0]`` to 
 drove 0.18 pF at global route. Every other endpoint meets, the multiplier's among them. Hold, recovery and
 removal are met in every mode and corner, the worst hold slack being +0.022 ns in shift and
 capture at the fast corner. The core rails drop 0.70% (VDD) and 0.57% (VSS) in the full-lock workload, and
-the chip draws 109.4 mW. Coverage is 99.5% of lines and 98.5% of branches, and the mutants check catches
+the chip draws 109.4 mW. The scan-shift and BIST variants pass power and IR, at 0.11% and 0.72% on VDD. Coverage is 99.5% of lines and 98.5% of branches, and the mutants check catches
 26 of 30 in the whole design and 18 of 20 in the control logic. The routing check's top layer item fails
 on the bond pads' pins, as on record 031's run, and stays a ``tool:`` row.
 
