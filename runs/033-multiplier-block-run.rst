@@ -121,11 +121,15 @@ Sign-off
 The one setup miss, in func and in mbist, runs from the CORDIC's ``pair[0]`` to ``angle[14]``. An
 ``sg13g2_xor2_1`` there drives 182 fF of wire in 1.84 ns with a 2.32 ns edge before a wire buffer, as it
 drove 0.18 pF at global route. Every other endpoint meets, the multiplier's among them. Hold, recovery and
-removal are met in every mode and corner, the worst hold slack being +0.022 ns in shift and
-capture at the fast corner. The core rails drop 0.70% (VDD) and 0.57% (VSS) in the full-lock workload, and
-the chip draws 109.4 mW. The scan-shift and BIST variants pass power and IR, at 0.11% and 0.72% on VDD. Coverage is 99.5% of lines and 98.5% of branches, and the mutants check catches
-26 of 30 in the whole design and 18 of 20 in the control logic. The routing check's top layer item fails
-on the bond pads' pins, as on record 031's run, and stays a ``tool:`` row.
+removal are met in every mode and corner, the worst hold slack being +0.022 ns in shift and capture at the
+fast corner. The core rails drop 0.70% (VDD) and 0.57% (VSS) in the full-lock workload, and the chip draws
+109.4 mW. The scan-shift and BIST variants pass power and IR, at 0.11% and 0.72% on VDD. Coverage is 99.5%
+of lines and 98.5% of branches, and the mutants check catches 26 of 30 in the whole design and 18 of 20 in
+the control logic. The project's own checks of the final database pass: the clock report (skew 0.565 ns and
+insertion 2.742 ns at the slow corner, the test clock included), the scan check with groups 4.00% apart, the
+scan simulation, hold area at 3.65% of the cell area, the signal layers and the four-state check. The
+routing check's top layer item fails on the bond pads' pins, as on record 031's run, and stays a ``tool:``
+row.
 
 .. list-table:: Slow corner setup, record 031 to record 033
    :header-rows: 1
