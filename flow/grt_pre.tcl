@@ -1,3 +1,6 @@
+# antenna diodes at the SRAMs
+source $::env(FLOW_DIR)/macro_diodes.tcl
+
 # Non-default rules other than the trunk's are taken off. With the tree builder's on about 300
 # tree nets, global route ended its 30 rounds with an overflow of about 98,000, almost all of it
 # on tree nets that it counted 200 times over on cells of no capacity.

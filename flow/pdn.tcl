@@ -36,9 +36,10 @@ puts [format "pdn: bus channel centred at core x %.2f, TopMetal1 VDD at %.2f + 1
   [expr {$channel_centre - $core_west}] $vdd_offset]
 
 # core: TopMetal ring joined to the four VDD and four VSS pads, TopMetal mesh, Metal1 rails
-# Offsets are strap centres.
+# Offsets are strap centres. The ring's two 12 um lines stand 5 um apart, since the kit's
+# recommended rule TM2.bR asks 5 um beside a TopMetal2 line over 5 um wide on a run of over 50 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 4.0 -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 5.0 -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 26.0 -pitch 100.0 -offset $vdd_offset -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -spacing 47.0 -pitch 100.0 -offset 32.0 -starts_with GROUND -extend_to_core_ring

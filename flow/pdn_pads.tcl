@@ -44,21 +44,26 @@ foreach swire [$vss getSWires] {
   }
 }
 
-# VDD bars from the VDD pads to the outer ring
+# VDD bars from the VDD pads to the outer ring, two of 25 um a pad with 15 um between them. TopMetal2
+# wider than 30 um in both directions needs slits (the kit's Slt.c.TM2).
 set vdd [$block findNet VDD]
 set bars [odb::dbSWire_create $vdd ROUTED]
 set ring_reach [expr {23 * $dbu}]
+set bar_width [expr {round(25.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] + round(7.5 * $dbu)}]
-  set x1 [expr {[$box xMax] - round(7.5 * $dbu)}]
-  if {[$box yMax] == $south_edge} {
-    odb::dbSBox_create $bars $top2 $x0 [expr {$south_edge - round(38.5 * $dbu)}] $x1 [expr {[$core yMin] - $ring_reach}] STRIPE
-    incr carried
-  } elseif {[$box yMin] == $north_edge} {
-    odb::dbSBox_create $bars $top2 $x0 [expr {[$core yMax] + $ring_reach}] $x1 [expr {$north_edge + round(38.5 * $dbu)}] STRIPE
-    incr carried
+  set west_bar [expr {[$box xMin] + round(7.5 * $dbu)}]
+  set east_bar [expr {[$box xMax] - round(7.5 * $dbu) - $bar_width}]
+  foreach x0 [list $west_bar $east_bar] {
+    set x1 [expr {$x0 + $bar_width}]
+    if {[$box yMax] == $south_edge} {
+      odb::dbSBox_create $bars $top2 $x0 [expr {$south_edge - round(38.5 * $dbu)}] $x1 [expr {[$core yMin] - $ring_reach}] STRIPE
+      incr carried
+    } elseif {[$box yMin] == $north_edge} {
+      odb::dbSBox_create $bars $top2 $x0 [expr {[$core yMax] + $ring_reach}] $x1 [expr {$north_edge + round(38.5 * $dbu)}] STRIPE
+      incr carried
+    }
   }
 }
 puts "pad connections added: $carried"

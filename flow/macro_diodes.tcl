@@ -1,0 +1,71 @@
+# The SRAMs' abstracts carry their input gates' area but not the metal inside the macro, which
+# takes up to 41% of the antenna limit, and their output drivers join the top's wires only through
+# the macro's own metal. check_antennas therefore passes nets that break the rule in the GDS. Each
+# SRAM input gets an sg13g2_antennanp beside its pin, and each gate that an SRAM output drives gets
+# one beside it, before global route so that both are routed with their nets.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set diode_height [$diode_master getHeight]
+set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
+
+proc add_macro_diode {block master net x y} {
+  set name "macro_diode_[incr ::macro_diode_count]"
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+
+# pin beside the macro, outside its halo
+proc macro_pin_place {macro_box pin_box halo width height} {
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2}]
+  set to_south [expr {[$pin_box yMin] - [$macro_box yMin]}]
+  set to_north [expr {[$macro_box yMax] - [$pin_box yMax]}]
+  set to_west [expr {[$pin_box xMin] - [$macro_box xMin]}]
+  set to_east [expr {[$macro_box xMax] - [$pin_box xMax]}]
+  set nearest [tcl::mathfunc::min $to_south $to_north $to_west $to_east]
+  if {$nearest == $to_south} {
+    set y [expr {[$macro_box yMin] - $halo - $height}]
+  } elseif {$nearest == $to_north} {
+    set y [expr {[$macro_box yMax] + $halo}]
+  } elseif {$nearest == $to_west} {
+    set x [expr {[$macro_box xMin] - $halo - $width}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  return [list $x $y]
+}
+
+set ::macro_diode_count 0
+set input_diodes 0
+set load_diodes 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set direction [[$iterm getMTerm] getIoType]
+    if {$direction eq "INPUT"} {
+      set pin_box [$iterm getBBox]
+      lassign [macro_pin_place $macro_box $pin_box $halo $diode_width $diode_height] x y
+      add_macro_diode $block $diode_master $net $x $y
+      incr input_diodes
+    } elseif {$direction eq "OUTPUT"} {
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isOutputSignal] || [[$load_inst getMaster] isBlock]} continue
+        set load_box [$load_inst getBBox]
+        add_macro_diode $block $diode_master $net [$load_box xMax] [$load_box yMin]
+        incr load_diodes
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement
+puts "macro diodes: $input_diodes beside SRAM inputs, $load_diodes beside gates that SRAM outputs drive"
