@@ -8,7 +8,6 @@ set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [$diode_master getWidth]
 set diode_height [$diode_master getHeight]
-set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
 
 proc add_macro_diode {block master net x y} {
   set name "macro_diode_[incr ::macro_diode_count]"
@@ -18,8 +17,9 @@ proc add_macro_diode {block master net x y} {
   $diode setPlacementStatus PLACED
 }
 
-# pin beside the macro, outside its halo
-proc macro_pin_place {macro_box pin_box halo width height} {
+# Beside the pin, outside the macro's edge. The rows stop short of each macro by its halo, and
+# legal placement takes the diode to the nearest row.
+proc macro_pin_place {macro_box pin_box width height} {
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2}]
   set to_south [expr {[$pin_box yMin] - [$macro_box yMin]}]
@@ -28,13 +28,13 @@ proc macro_pin_place {macro_box pin_box halo width height} {
   set to_east [expr {[$macro_box xMax] - [$pin_box xMax]}]
   set nearest [tcl::mathfunc::min $to_south $to_north $to_west $to_east]
   if {$nearest == $to_south} {
-    set y [expr {[$macro_box yMin] - $halo - $height}]
+    set y [expr {[$macro_box yMin] - $height}]
   } elseif {$nearest == $to_north} {
-    set y [expr {[$macro_box yMax] + $halo}]
+    set y [expr {[$macro_box yMax]}]
   } elseif {$nearest == $to_west} {
-    set x [expr {[$macro_box xMin] - $halo - $width}]
+    set x [expr {[$macro_box xMin] - $width}]
   } else {
-    set x [expr {[$macro_box xMax] + $halo}]
+    set x [expr {[$macro_box xMax]}]
   }
   return [list $x $y]
 }
@@ -51,7 +51,7 @@ foreach macro [$block getInsts] {
     set direction [[$iterm getMTerm] getIoType]
     if {$direction eq "INPUT"} {
       set pin_box [$iterm getBBox]
-      lassign [macro_pin_place $macro_box $pin_box $halo $diode_width $diode_height] x y
+      lassign [macro_pin_place $macro_box $pin_box $diode_width $diode_height] x y
       add_macro_diode $block $diode_master $net $x $y
       incr input_diodes
     } elseif {$direction eq "OUTPUT"} {
