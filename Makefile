@@ -2,6 +2,7 @@ PYTHON ?= python3
 SIGNOFF_THREADS ?= 8
 CONFIG = signoff/cbc_chip.toml
 
+.PHONY: top-metal-drc top-metal-drc-fault strict-antenna strict-antenna-fault
 .PHONY: ci check-model multiplier multiplier-fault dac-reset dac-reset-fault cases bench mutants signoff final-checks final-xcheck clock-report hold-area signal-layers piston-sweep model-misses clean
 
 include flow/flow.mk
@@ -9,7 +10,8 @@ include tests/reset_xcheck/xcheck.mk
 include tests/scan_shift/scan.mk
 include flow/handoff.mk
 
-ci: check-model multiplier multiplier-fault dac-reset dac-reset-fault xcheck xcheck-fault bench mutants scan-faults ci-flow
+ci: check-model multiplier multiplier-fault dac-reset dac-reset-fault xcheck xcheck-fault bench mutants scan-faults \
+	top-metal-drc-fault strict-antenna-fault ci-flow
 
 # reference model self-tests
 check-model:
@@ -87,7 +89,8 @@ signoff: fill
 	exit $$status
 
 # Each own check runs even where another has failed.
-final-checks: scan-check scan-sim scan-sim-fault clock-report hold-area signal-layers final-xcheck
+final-checks: scan-check scan-sim scan-sim-fault clock-report hold-area signal-layers final-xcheck \
+	top-metal-drc top-metal-drc-fault strict-antenna strict-antenna-fault
 
 final-xcheck:
 	$(MAKE) xcheck XCHECK_DESIGN=$(FINAL_NETLIST) XCHECK_WORK=build/xcheck/final
@@ -121,6 +124,38 @@ signal-layers:
 	! SIGNAL_LAYERS_CASE=tests/cases/signal_layers_fault.py SIGNAL_LAYERS_ODB=$(FINAL_ODB) \
 		openroad -python -no_init -exit scripts/check_signal_layers.py > build/signal_layers_case.log 2>&1
 	grep 'signal layers: FAIL .* on TopMetal1 at' build/signal_layers_case.log
+
+# The kit's main and full rules on the final GDS above Via4, and the project's own measure of
+# TopMetal2 spacing beside wide lines, then the same on a plate and a line pair that break them
+TOP_METAL_DRC = $(PYTHON) scripts/top_metal_drc.py --threads $(SIGNOFF_THREADS)
+top-metal-drc:
+	$(TOP_METAL_DRC) --gds $(FILLED_GDS) --top cbc_chip --work build/top_metal_drc > build/top_metal_drc.log 2>&1; \
+		status=$$?; grep '^top metal drc' build/top_metal_drc.log; [ $$status -eq 0 ]
+
+top-metal-drc-fault:
+	mkdir -p build/top_metal_drc_case
+	$(PYTHON) tests/cases/top_metal_fault.py build/top_metal_drc_case/fault.gds
+	! $(TOP_METAL_DRC) --gds build/top_metal_drc_case/fault.gds --top top_metal_fault --work build/top_metal_drc_case \
+		> build/top_metal_drc_case.log 2>&1
+	cat build/top_metal_drc_case.log
+	grep -q 'top metal drc: maximal Slt.c.TM2 1 at' build/top_metal_drc_case.log
+	grep -q 'top metal drc: spacing TM2.bR 1 at' build/top_metal_drc_case.log
+
+# The kit's antenna rules on the final GDS, with diodes and drivers counted only from the metal
+# that joins them, and the same on three gates of which one breaks them
+STRICT_ANTENNA = $(PYTHON) scripts/strict_antenna.py --threads $(SIGNOFF_THREADS)
+strict-antenna:
+	$(STRICT_ANTENNA) --gds $(FILLED_GDS) --top cbc_chip --work build/strict_antenna > build/strict_antenna.log 2>&1; \
+		status=$$?; grep '^strict antenna' build/strict_antenna.log; [ $$status -eq 0 ]
+
+strict-antenna-fault:
+	mkdir -p build/strict_antenna_case
+	$(PYTHON) tests/cases/antenna_fault.py build/strict_antenna_case/fault.gds
+	! $(STRICT_ANTENNA) --gds build/strict_antenna_case/fault.gds --top antenna_fault --work build/strict_antenna_case \
+		> build/strict_antenna_case.log 2>&1
+	cat build/strict_antenna_case.log
+	grep -q 'strict antenna: gate at (1.00, 0.50) Ant.b_Metal1 ratio 1066.7' build/strict_antenna_case.log
+	grep -q 'strict antenna: FAIL, 1 gates' build/strict_antenna_case.log
 
 # the piston test at the bench's gains and at two lower settings (Phase loops chapter, Acquisition)
 piston-sweep:

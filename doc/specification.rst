@@ -1170,6 +1170,19 @@ on Metal5. Four pads face the keep-out (``rst_n`` and ``irq`` on the north edge,
 ``adc_sdo`` on the east edge). Their nets run in the 40 um margin between core and pads to the nearest edge
 of the keep-out before they enter the core.
 
+SRAM antenna diodes
+-------------------
+
+The SRAMs' abstracts give each input pin its gate area and the metal of the pin, but not the macro's own
+wire behind it, which takes up to 41% of the antenna limit, and an SRAM output's driver joins the top's
+wire only through the macro's metal. OpenROAD's antenna check therefore passes nets that the kit's rules
+reject in the GDS. Before global route the flow puts an ``sg13g2_antennanp`` beside every SRAM input and
+beside every gate that an SRAM output drives (``flow/macro_diodes.tcl``). The diodes start at the macro's
+edge, and legal placement takes them to the nearest free site outside the 10 um halo. On record 034's tree
+that gave 1,540 input diodes and 320 load diodes, with a median of 36 um and at most 128 um between a diode
+and its pin. ``make strict-antenna`` measures the final GDS with the kit's antenna rules, counting a diode
+or a driver on each layer only where the metal up to that layer joins it.
+
 Pad ring
 --------
 
@@ -1254,7 +1267,7 @@ grid alone.
    * - TopMetal1 and TopMetal2 core ring
      - 12
      - one ring per net
-     - 4.5 um from the core, 4 um between VDD and VSS rings
+     - 4.5 um from the core, 5 um between VDD and VSS rings
    * - TopMetal1 straps, vertical
      - 4
      - 100
@@ -1272,6 +1285,13 @@ grid alone.
      - 5
      - two straps per net
      - Four straps across the macro's width, VDD and VSS alternating 30 um apart
+
+The ring's two lines stand 5 um apart, since the kit recommends 5 um beside a TopMetal2 line wider than
+5 um over a run of more than 50 um (TM2.bR). On the west and east edges the grid generator joins the ring to
+the supply pads. On the north and south edges the VSS straps on TopMetal1 run on to the pad ring's VSS bus,
+and each VDD pad's TopMetal2 pin joins the outer ring through two TopMetal2 bars of 25 um with 15 um between
+them, since TopMetal2 wider than 30 um in both directions needs slits (Slt.c.TM2). ``make top-metal-drc``
+runs the kit's main and full rules on the final GDS above Via4, with the project's own measure of TM2.bR.
 
 The strap pitch is set by the floorplan. The rows in the bus channel between the engine shelf and the east
 column are cut off by macros on both sides for parts of their length, so they are fed only by straps that
@@ -1334,7 +1354,7 @@ square. The ring bound uses TopMetal1, the higher of the two.
 
 The total of 13.6 mV is 71% of the 19.2 mV budget at twice the estimated power, and 6.8 mV (0.57% of 1.2 V)
 at the estimate. The widths come from the budget as follows. With the ring at 12 um, the widest that fits the
-40 um margin with the 4.5 um ring offset, 4 um between the rings and 7.5 um of clearance to the pads, the
+40 um margin with the 4.5 um ring offset, 5 um between the rings and 6.5 um of clearance to the pads, the
 ring takes 8.7 mV, and the
 mesh may take 4.3 mV of the 13 mV given to ring and mesh, which needs R_mesh at or below 0.57 ohm per square.
 TopMetal1 then needs at least 3.7 um at 100 um and TopMetal2 at least 2.5 um, rounded up to 4 um and 3 um.
