@@ -3,14 +3,14 @@ SIGNOFF_THREADS ?= 8
 CONFIG = signoff/cbc_chip.toml
 
 .PHONY: top-metal-drc top-metal-drc-fault strict-antenna strict-antenna-fault
-.PHONY: ci check-model multiplier multiplier-fault dac-reset dac-reset-fault cases bench mutants signoff final-checks final-xcheck clock-report hold-area signal-layers piston-sweep model-misses clean
+.PHONY: ci check-model multiplier multiplier-fault dac-reset dac-reset-fault spgd-gain spgd-gain-fault cases bench mutants signoff final-checks final-xcheck clock-report hold-area signal-layers piston-sweep model-misses clean
 
 include flow/flow.mk
 include tests/reset_xcheck/xcheck.mk
 include tests/scan_shift/scan.mk
 include flow/handoff.mk
 
-ci: check-model multiplier multiplier-fault dac-reset dac-reset-fault xcheck xcheck-fault bench mutants scan-faults \
+ci: check-model multiplier multiplier-fault dac-reset dac-reset-fault spgd-gain-fault xcheck xcheck-fault bench mutants scan-faults \
 	top-metal-drc-fault strict-antenna-fault ci-flow
 
 # reference model self-tests
@@ -60,6 +60,54 @@ dac-reset-fault:
 	vvp -n $(DAC_RESET_WORK)/fault.vvp > $(DAC_RESET_WORK)/fault.log
 	cat $(DAC_RESET_WORK)/fault.log
 	grep -q '^dac reset: FAIL, [1-9][0-9]* of [0-9]* trials failed, [0-9]* frames, 0 bench errors' $(DAC_RESET_WORK)/fault.log
+
+# the chip bench's spgd run, built like signoff's bench but with the kit's cell, pad and SRAM models, and
+# the same run on a copy of cbc_spgd that takes the gain in every cycle of the last minus sweep and at
+# position 229 of every sweep
+SPGD_GAIN_WORK = build/spgd_gain
+SPGD_GAIN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SPGD_GAIN_MODELS = $(SPGD_GAIN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SPGD_GAIN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SPGD_GAIN_KIT)/sg13g2_io/verilog/sg13g2_io.v $(addprefix $(SPGD_GAIN_KIT)/sg13g2_sram/verilog/, \
+	RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+SPGD_GAIN_DESIGN = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SPGD_GAIN_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SPGD_GAIN_RUN = +verilator+seed+1 +test=spgd +period_ns=7.142
+
+# The kit's pads drive their pins as inouts, which Verilator reports as assignments to inputs.
+SPGD_GAIN_VERILATE = verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 --top-module cbc_chip_tb \
+	--prefix Vbench -o bench $(SPGD_GAIN_MODELS)
+
+# The bench's main process becomes one C++ function of about 90,000 lines, which gcc takes minutes to
+# optimise, so the largest file is compiled at -O0. No file uses the precompiled header, whose flags
+# would have to match each file's.
+SPGD_GAIN_COMPILE = $(MAKE) -s -C $(1) -f Vbench.mk -j $(SIGNOFF_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	VK_PCH_I_FAST= VK_PCH_I_SLOW= --eval="$$(basename $$(ls -S $(1)/*.cpp | head -n 1) .cpp).o: override OPT_FAST := -O0"
+
+spgd-gain:
+	mkdir -p $(SPGD_GAIN_WORK)
+	rm -rf $(SPGD_GAIN_WORK)/design
+	$(SPGD_GAIN_VERILATE) --Mdir $(SPGD_GAIN_WORK)/design $(SPGD_GAIN_DESIGN) $(SPGD_GAIN_BENCH) \
+		> $(SPGD_GAIN_WORK)/design.build.log 2>&1
+	$(call SPGD_GAIN_COMPILE,$(SPGD_GAIN_WORK)/design) >> $(SPGD_GAIN_WORK)/design.build.log 2>&1
+	$(SPGD_GAIN_WORK)/design/bench $(SPGD_GAIN_RUN) > $(SPGD_GAIN_WORK)/design.log
+	grep -E '^(CHECK FAIL|checks|BENCH)' $(SPGD_GAIN_WORK)/design.log
+	grep -qx 'BENCH PASS' $(SPGD_GAIN_WORK)/design.log
+
+spgd-gain-fault:
+	mkdir -p $(SPGD_GAIN_WORK)
+	sed -f tests/cases/spgd_gain_load_fault.sed rtl/cbc_spgd.sv > $(SPGD_GAIN_WORK)/fault.sv
+	! cmp -s rtl/cbc_spgd.sv $(SPGD_GAIN_WORK)/fault.sv
+	rm -rf $(SPGD_GAIN_WORK)/fault
+	$(SPGD_GAIN_VERILATE) --Mdir $(SPGD_GAIN_WORK)/fault $(subst rtl/cbc_spgd.sv,$(SPGD_GAIN_WORK)/fault.sv,$(SPGD_GAIN_DESIGN)) \
+		$(SPGD_GAIN_BENCH) > $(SPGD_GAIN_WORK)/fault.build.log 2>&1
+	$(call SPGD_GAIN_COMPILE,$(SPGD_GAIN_WORK)/fault) >> $(SPGD_GAIN_WORK)/fault.build.log 2>&1
+	$(SPGD_GAIN_WORK)/fault/bench $(SPGD_GAIN_RUN) > $(SPGD_GAIN_WORK)/fault.log
+	grep -E '^(CHECK FAIL|checks|BENCH)' $(SPGD_GAIN_WORK)/fault.log
+	grep -q '^CHECK FAIL first update is the sampled gain times the first gradient at ' $(SPGD_GAIN_WORK)/fault.log
+	grep -qx 'BENCH FAIL' $(SPGD_GAIN_WORK)/fault.log
 
 # expected data for the bench, generated from the model
 cases:

@@ -2342,7 +2342,7 @@ module cbc_chip_tb;
   endtask
 
   // the loop engine bit exact in open loop, then the gradient search: a first update
-  // from preloaded stale banks, and host writes
+  // from preloaded stale banks with a gain written after its sample, and host writes
   // of setpoints against the search's read-modify-writes
   localparam int UPDATE_ITERATIONS = 72;
 
@@ -2506,6 +2506,15 @@ module cbc_chip_tb;
     return count;
   endfunction
 
+  // First iteration: phases of eight sweeps, and a stop early in the second iteration, after the first
+  // update and long before the next. The late gain is written in the first iteration's last sweep, about
+  // 12 cycles after the gain's sample at position 228 and before the pass's first product at 245. A gain
+  // of 1 keeps the steps of the saturating difference within range, so the two gains give different steps.
+  localparam int FIRST_PHASE_SWEEPS = 8;
+  localparam int FIRST_STOP_SWEEPS = 20;
+  localparam int LATE_GAIN_POSITION = 240;
+  localparam int LATE_GAIN = 1;
+
   task automatic test_spgd();
     localparam int CHECKED = 8;
     logic [63:0] data;
@@ -2525,7 +2534,6 @@ module cbc_chip_tb;
     int          arrival;
     int          boundary;
     real         when;
-    real         enabled_ns;
     real         iteration_ns;
     int          channel;
     u_score.watchdog_ns = 4.0e6;
@@ -2560,7 +2568,7 @@ module cbc_chip_tb;
     write(SPGD_GAIN, 64'(case_gain));
     write(SPGD_SHIFT, 64'(case_shift));
     write(SPGD_AMPLITUDE, 64'd0);
-    write(SPGD_PHASE_SWEEPS, 64'd8);
+    write(SPGD_PHASE_SWEEPS, 64'(FIRST_PHASE_SWEEPS));
     write(SPGD_SETTLE_SWEEPS, 64'd1);
     write(SPGD_SAMPLES, 64'd0);
 
@@ -2571,10 +2579,14 @@ module cbc_chip_tb;
     metric_run = 8;
     metric_pattern = 1;
     write(CONTROL, 64'h1);
-    write(CONTROL, 64'h101);
-    enabled_ns = u_spi.access_time_ns;
-    wait_ns(enabled_ns + 40000.0 - $realtime);
-    write(CONTROL, 64'h1);
+    when = time_of_position(128, $realtime + 88.0 * BIT_NS + 100.0);
+    write_at(when, CONTROL, 64'h101);
+    iteration_ns = when + real'(SWEEP - 128) * core_period_ns;
+
+    // a gain written after its sample waits for the next iteration
+    write_at(iteration_ns + real'((2 * FIRST_PHASE_SWEEPS - 1) * SWEEP + LATE_GAIN_POSITION) * core_period_ns, SPGD_GAIN,
+             64'(LATE_GAIN));
+    write_at(iteration_ns + real'(FIRST_STOP_SWEEPS * SWEEP) * core_period_ns, CONTROL, 64'h1);
     read(SPGD_STATUS, data);
     u_score.check(data[15:0] == 16'd1 && data[18:16] == 3'd1 && !data[24], "one iteration",
                   $sformatf("SPGD_STATUS iteration %0d valid %0d shortfall %0d", data[15:0], data[18:16], data[24]));
@@ -2589,9 +2601,9 @@ module cbc_chip_tb;
                     $sformatf("channel %0d gradient %0d, metric difference %0d", c, int'(gradient[c]), difference));
       read(PROFILE + 16'(c), data);
       value = 16'(setpoint[c] + 16'(first_step(int'(gradient[c]))));
-      u_score.check(data[15:0] == value && data[63:16] == 48'h0, "first update is gain times the first gradient",
-                    $sformatf("channel %0d setpoint 0x%04x, expected 0x%04x (gradient %0d)", c, data[15:0], value,
-                              int'(gradient[c])));
+      u_score.check(data[15:0] == value && data[63:16] == 48'h0, "first update is the sampled gain times the first gradient",
+                    $sformatf("channel %0d setpoint 0x%04x, expected 0x%04x from gain %0d, not %0d written at position %0d of the last sweep (gradient %0d)",
+                              c, data[15:0], value, case_gain, LATE_GAIN, LATE_GAIN_POSITION, int'(gradient[c])));
       for (int b = 1; b < 4; b++) begin
         expect_read(GRADIENT_BANK + 16'(256 * b + 8 * c), 64'(stale[32 * b + c]), '1, "other banks untouched");
       end
