@@ -51,8 +51,11 @@ def cut(source, target, top_name):
 def run_deck(deck, cut_gds, top_name, report, log, threads):
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={cut_gds}", "-rd", f"topcell={top_name}",
                "-rd", f"report={report}", "-rd", f"log={log}", "-rd", f"threads={threads}"]
-    with open(log + ".out", "w") as out:
-        status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+    try:
+        with open(log + ".out", "w") as out:
+            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=3600).returncode
+    except subprocess.TimeoutExpired:
+        sys.exit(f"top metal drc: FAIL, {os.path.basename(deck)} did not end within 3600 s")
     if status != 0 or not os.path.isfile(report):
         sys.exit(f"top metal drc: FAIL, {os.path.basename(deck)} ended with status {status}, see {log}.out")
 
