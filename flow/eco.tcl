@@ -430,6 +430,11 @@ if {"hold" in $::env(ECO_REPAIR)} {
   report_slack hold
 }
 
+# diodes again on SRAM nets that a repair has split from theirs
+source $::env(FLOW_DIR)/macro_diodes.tcl
+lassign [macro_diodes::add] inputs loads
+puts "eco: macro diodes added beside $inputs SRAM inputs and $loads gates that SRAM outputs drive"
+
 # Cells that kept their place and master are locked, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {

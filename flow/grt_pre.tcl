@@ -1,5 +1,10 @@
 # antenna diodes at the SRAMs
 source $::env(FLOW_DIR)/macro_diodes.tcl
+lassign [macro_diodes::add] inputs loads
+global_connect
+detailed_placement
+check_placement
+puts "macro diodes: $inputs beside SRAM inputs, $loads beside gates that SRAM outputs drive"
 
 # Non-default rules other than the trunk's are taken off. With the tree builder's on about 300
 # tree nets, global route ended its 30 rounds with an overflow of about 98,000, almost all of it

@@ -167,6 +167,11 @@ unset_path_exceptions -hold -from [get_ports rst_n]
 unset_path_exceptions -setup -from [get_ports {beat[*]}]
 set_input_delay -clock clk_test -max 10.0 [get_ports {beat[*]}]
 
+# diodes again on SRAM nets that a repair has split from theirs
+source $::env(FLOW_DIR)/macro_diodes.tcl
+lassign [macro_diodes::add] inputs loads
+puts "macro diodes: $inputs added beside SRAM inputs, $loads beside gates that SRAM outputs drive"
+
 set added [incremental::finish]
 puts "test hold: $added cells added"
 test_hold_report after
