@@ -1176,11 +1176,12 @@ SRAM antenna diodes
 The SRAMs' abstracts give each input pin its gate area and the metal of the pin, but not the macro's own
 wire behind it, which takes up to 41% of the antenna limit, and an SRAM output's driver joins the top's
 wire only through the macro's metal. OpenROAD's antenna check therefore passes nets that the kit's rules
-reject in the GDS. Before global route the flow puts an ``sg13g2_antennanp`` beside every SRAM input and
-beside every gate that an SRAM output drives (``flow/macro_diodes.tcl``). The diodes start at the macro's
-edge, and legal placement takes them to the nearest free site outside the 10 um halo. On record 034's tree
-that gave 1,540 input diodes and 320 load diodes, with a median of 36 um and at most 128 um between a diode
-and its pin. ``make strict-antenna`` measures the final GDS with the kit's antenna rules, counting a diode
+reject in the GDS. Before global route the flow puts an ``sg13g2_antennanp`` on every SRAM input net, beside
+the pin, and beside every gate that an SRAM output drives (``flow/macro_diodes.tcl``). The diodes start at
+the macro's edge, and legal placement takes them to the nearest free site outside the 10 um halo. On record
+034's tree that gave a median of 36 um and at most 128 um between a diode and its pin. A repair that
+buffers such a net at the SRAM pin leaves the diode on the driver's side, so the hold repair before
+detailed routing and every pass of the ECO stage give a new diode to each SRAM net that has none. ``make strict-antenna`` measures the final GDS with the kit's antenna rules, counting a diode
 or a driver on each layer only where the metal up to that layer joins it.
 
 Pad ring

@@ -297,3 +297,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      - 1,053,943
+   * - ``034-grid-bars-sram-diodes-run`` (commit 561d166, not finished)
+     - routed, third ECO pass
+     - +0.055
+     - 0
+     -
+     - 0
+     - 0
+     -
