@@ -305,3 +305,11 @@ the fast corner. The DRC column counts the detailed router's violations.
      - 0
      - 0
      -
+   * - ``035-sram-diodes-after-repair-run`` (commit ef9e35f)
+     - routed, filled, signed off
+     - +0.115
+     - 0
+     - 0.046
+     - 0
+     - 0
+     - 1,064,793
