@@ -74,8 +74,15 @@ record 033's setup miss, under which nothing fails any more. Routing stays open 
    OPEN  routing      5 of 6 items passed, 440 s
    SIGNOFF FAIL cbc_chip-workload (not signed off): 26 passed; failed: slack; open: routing
 
-The two rows are removed from ``signoff/pending`` with this record, and the slack check was run again
-alone on the same database (below).
+The two rows are removed from ``signoff/pending`` with this record. Run again alone on the same database
+with the new pending list, by ``signoff run signoff/cbc_chip.toml --only slack,routing -j 11``, the slack
+check passes and routing stays open on the same item.
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 140 s
+   OPEN  routing      5 of 6 items passed, 251 s
+   SIGNOFF PARTIAL cbc_chip-workload (not signed off): 1 passed; open: routing
 
 The project's checks of the final GDS and database pass.
 
@@ -121,9 +128,9 @@ The project's checks of the final GDS and database pass.
 What failed or was not run
 --------------------------
 
-The full sign-off of this database ends in SIGNOFF FAIL on the stale pending rows, and with them removed
-its verdict can be no better than SIGNOFF OPEN while the routing check's top layer item fails on the
-bond pads' pins. The strict antenna check's 20 markers are over the deck's limit by less than its margin of
+The full sign-off of this database ends in SIGNOFF FAIL on the stale pending rows. A full sign-off with
+them removed was not run, and its verdict can be no better than SIGNOFF OPEN while the routing check's
+top layer item fails on the bond pads' pins. The strict antenna check's 20 markers are over the deck's limit by less than its margin of
 10%, which the check lets stand. The test clock's skew in shift and capture is 2 ps inside its limit of 0.6 ns. The
 kit's full rules below Via4 are checked only by sign-off's drc check with the main and density decks,
 and not with the recommended or maximal rules.
