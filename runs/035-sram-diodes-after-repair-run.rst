@@ -84,6 +84,14 @@ check passes and routing stays open on the same item.
    OPEN  routing      5 of 6 items passed, 251 s
    SIGNOFF PARTIAL cbc_chip-workload (not signed off): 1 passed; open: routing
 
+A full sign-off of the same database with the new pending list, by ``signoff run signoff/cbc_chip.toml
+-j 11`` in its own folder, then gave SIGNOFF OPEN with 28 checks passed, the record check among them, and
+only the routing check's top layer item open.
+
+.. code-block:: text
+
+   SIGNOFF OPEN cbc_chip-workload (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
 The project's checks of the final GDS and database pass.
 
 .. code-block:: text
@@ -128,9 +136,9 @@ The project's checks of the final GDS and database pass.
 What failed or was not run
 --------------------------
 
-The full sign-off of this database ends in SIGNOFF FAIL on the stale pending rows. A full sign-off with
-them removed was not run, and its verdict can be no better than SIGNOFF OPEN while the routing check's
-top layer item fails on the bond pads' pins. The strict antenna check's 20 markers are over the deck's limit by less than its margin of
+The design is not signed off, since the routing check's top layer item fails on the bond pads' pins and
+keeps the verdict at SIGNOFF OPEN. The second sign-off ran on the database that ``make signoff`` had
+built, not from a new clone. The strict antenna check's 20 markers are over the deck's limit by less than its margin of
 10%, which the check lets stand. The test clock's skew in shift and capture is 2 ps inside its limit of 0.6 ns. The
 kit's full rules below Via4 are checked only by sign-off's drc check with the main and density decks,
 and not with the recommended or maximal rules.
